@@ -1,0 +1,344 @@
+Steerage-ME interface
+=====================
+
+Steerage-ME sits in the encoder pipeline between the fetch unit and integer
+search on one side and the mode encoder on the other. Five valid/ready streams
+cross the north edge, all on the core clock ``clk``. Software sets the block up
+over an AXI4-Lite slave on the west edge, clocked by ``ctl_clk``, which is
+``clk`` gated by ``ctl_clk_en`` inside the block.
+
+A transfer takes place on a rising edge of its clock where valid and ready are
+both high. Valid never waits for ready, and a source holds its data stable while
+valid is high and ready low. Every input is registered at the port, so ready
+depends only on the block's state, never on the data offered in the same cycle.
+
+Ports
+-----
+
+North edge, west to east, in the order of the encoder pipeline.
+
+================== ====== ===== ===================================================
+Port               Dir    Width Description
+================== ====== ===== ===================================================
+win_valid          in     1     window fill beat valid
+win_ready          out    1     window fill beat accepted
+win_data           in     256   two rows of 16 samples (see `Window fill`_)
+win_kind           in     2     0 strip, 1 tile, 2 window load, 3 reserved
+win_pic_first      in     1     first beat of a picture
+win_pic_id         in     2     picture number, modulo 4
+cur_valid          in     1     current macroblock beat valid
+cur_ready          out    1     current macroblock beat accepted
+cur_data           in     128   one row of 16 samples
+cur_pic_first      in     1     first beat of a picture
+cur_pic_id         in     2     picture number, modulo 4
+ivec_valid         in     1     integer vector beat valid
+ivec_ready         out    1     integer vector beat accepted
+ivec_data          in     64    see `Integer vectors`_
+ivec_pic_first     in     1     first beat of a picture
+ivec_pic_id        in     2     picture number, modulo 4
+dec_valid          out    1     decision beat valid
+dec_ready          in     1     decision beat accepted
+dec_data           out    128   see `Decision`_
+dec_first          out    1     first beat of a macroblock
+dec_last           out    1     last beat of a macroblock
+pred_valid         out    1     prediction beat valid
+pred_ready         in     1     prediction beat accepted
+pred_data          out    128   one row of 16 predicted samples
+pred_first         out    1     first beat of a macroblock
+pred_last          out    1     last beat of a macroblock
+================== ====== ===== ===================================================
+
+West edge.
+
+================== ====== ===== ===================================================
+Port               Dir    Width Description
+================== ====== ===== ===================================================
+clk                in     1     core clock, 900 ps
+rst_n              in     1     core reset, asynchronous, active low
+ctl_rst_n          in     1     control reset, asynchronous, active low
+ctl_clk_en         in     1     control clock enable, high in every other cycle
+s_axi_awvalid      in     1     AXI4-Lite write address
+s_axi_awready      out    1
+s_axi_awaddr       in     12
+s_axi_wvalid       in     1     AXI4-Lite write data
+s_axi_wready       out    1
+s_axi_wdata        in     32
+s_axi_wstrb        in     4
+s_axi_bvalid       out    1     AXI4-Lite write response
+s_axi_bready       in     1
+s_axi_bresp        out    2     always OKAY
+s_axi_arvalid      in     1     AXI4-Lite read address
+s_axi_arready      out    1
+s_axi_araddr       in     12
+s_axi_rvalid       out    1     AXI4-Lite read data
+s_axi_rready       in     1
+s_axi_rdata        out    32
+s_axi_rresp        out    2     always OKAY
+scan_en            in     1     scan shift enable
+test_mode          in     1     test mode: resets taken from the ports
+scan_in            in     16    scan chain inputs
+scan_out           out    16    scan chain outputs
+================== ====== ===== ===================================================
+
+``s_axi_awprot`` and ``s_axi_arprot`` are not provided, because the block
+ignores protection. All AXI signals are sampled on ``ctl_clk``. The SoC clocks
+its AXI fabric with the same phase as ``ctl_clk_en``, so both sides agree on the
+control clock's edges.
+
+In the RTL ``scan_out`` is driven low and ``scan_in`` is unused. The chains are
+stitched after the first placement, and they then run from ``scan_in[i]`` to
+``scan_out[i]``.
+
+Samples and vectors
+-------------------
+
+A sample is an unsigned 8-bit luma value. In every data bus, sample ``i`` of a
+row lies in bits ``8*i+7`` to ``8*i``.
+
+An integer vector is a pair of signed 8-bit components ``{y, x}``, with ``x`` in
+bits 7 to 0 and ``y`` in bits 15 to 8, in whole samples. A quarter-sample vector
+is a pair of signed 10-bit components ``{y, x}`` (``x`` in bits 9 to 0), in
+quarter samples.
+
+Streams and macroblock order
+----------------------------
+
+Macroblocks arrive in raster order. A picture is a sequence of picture rows, and
+a picture row is a sequence of macroblocks. For each macroblock, in this order on
+each port:
+
+* ``win``: its tile (64 beats), then its window strip (64 beats), or for the
+  first macroblock of a picture row its window load (512 beats);
+* ``cur``: its 16 rows (16 beats);
+* ``ivec``: its four vector beats.
+
+The three input streams are independent: a source may run ahead of the others
+by as much as the block's buffers accept. ``*_pic_first`` is high on the first
+beat of the first macroblock of a picture on each port, and ``*_pic_id`` carries
+the picture number on every beat. Consecutive pictures have consecutive
+numbers modulo 4.
+
+Window fill
+-----------
+
+The search window holds 128 x 128 reference samples. For macroblock ``k`` of a
+picture row (``k`` counted from 0 at the row start) it holds reference columns
+``16k - 56`` to ``16k + 71`` and rows ``-56`` to ``71``, counted from the top left
+sample of the row's first macroblock. The macroblock's own position in the
+window is therefore column 56 (for ``k = 0``) and row 56.
+
+Each beat carries two rows of 16 samples: bits 127 to 0 hold the even row and
+bits 255 to 128 the odd row.
+
+============ ====== ======================================================
+Kind         Beats  Beat ``n``
+============ ====== ======================================================
+window load  512    rows ``2p`` and ``2p + 1`` of the window, columns
+                    ``16g`` to ``16g + 15``, where ``n = 8p + g``
+strip        64     rows ``2n`` and ``2n + 1``, the 16 new columns, that is
+                    reference columns ``16k + 56`` to ``16k + 71``
+tile         64     rows ``2p`` and ``2p + 1`` of the tile, columns ``16g``
+                    to ``16g + 15``, where ``n = 4p + g``
+============ ====== ======================================================
+
+A window load is sent only for the first macroblock of a picture row, and a
+strip only for the others. The tile is the 64 x 32 sample region of the
+reference picture whose top left sample is the macroblock's tile origin (see
+`Integer vectors`_).
+
+The block accepts a tile beat when the tile buffer it goes to is free, which is
+the case unless the GMC pass of the macroblock two places earlier is still
+running. It accepts a strip or window load beat only after the macroblock before
+it in stream order has made its last window read, whether or not that
+macroblock has started. The last window read of a macroblock is the last row of
+its prediction pass, or of its quarter step when GMC wins.
+
+Current macroblock
+------------------
+
+Sixteen beats, row 0 first. The block accepts a macroblock's beats once the
+current macroblock buffer that it goes to has streamed out the prediction of the
+macroblock two places earlier.
+
+Integer vectors
+---------------
+
+Four beats per macroblock.
+
+====== ======= ===========================================================
+Beat   Bits    Field
+====== ======= ===========================================================
+0      15:0    frame vector (16x16), integer
+0      31:16   block 0 vector (8x8, top left), integer
+0      47:32   block 1 vector (top right), integer
+0      63:48   block 2 vector (bottom left), integer
+1      15:0    block 3 vector (bottom right), integer
+1      31:16   top field vector (even rows), integer, ``y`` in field rows
+1      47:32   bottom field vector (odd rows), integer, ``y`` in field rows
+1      48      first macroblock of a picture row
+1      49      the macroblock above lies in the picture
+1      50      the macroblock above and to the right lies in the picture
+1      63:51   reserved, 0
+2      19:0    block 2 vector of the macroblock above, quarter sample
+2      39:20   block 3 vector of the macroblock above, quarter sample
+2      59:40   block 2 vector of the macroblock above right, quarter sample
+2      63:60   reserved, 0
+3      11:0    tile origin ``tx``, signed, in samples of the picture
+3      23:12   tile origin ``ty``, signed, in samples of the picture
+3      63:24   reserved, 0
+====== ======= ===========================================================
+
+The vectors of the row above are the ones that the block reported for those
+macroblocks on ``dec`` (the encoder's controller keeps one picture row of them).
+Where the neighbour is missing, the field is ignored.
+
+Integer vector ranges, which keep every candidate inside the window:
+``x`` of every vector and ``y`` of the frame and block vectors lie in -48 to 47,
+and ``y`` of the field vectors in -24 to 23. The specification's warp keeps every
+warped position of the macroblock inside its tile (see the plan's `Global motion`
+section); a position outside it wraps at the tile's edges and sets
+``STATUS.TILE_OUTSIDE``.
+
+Decision
+--------
+
+Two beats per macroblock, ``dec_first`` on beat 0 and ``dec_last`` on beat 1.
+
+====== ========= =========================================================
+Beat   Bits      Field
+====== ========= =========================================================
+0      1:0       mode: 0 frame, 1 four-vector, 2 field, 3 GMC
+0      3:2       picture number
+0      15:4      macroblock index in the picture, raster order
+0      35:16     frame vector, quarter sample
+0      55:36     block 0 vector, quarter sample
+0      75:56     block 1 vector
+0      95:76     block 2 vector
+0      115:96    block 3 vector
+0      127:116   0
+1      19:0      top field vector, quarter sample (``y`` in quarter field rows)
+1      39:20     bottom field vector
+1      59:40     averaged GMC vector, quarter sample
+1      76:60     frame cost
+1      93:77     four-vector cost
+1      110:94    field cost
+1      127:111   GMC cost
+====== ========= =========================================================
+
+Every field is reported whatever the mode; the mode says which vectors the
+prediction used. The costs are the Lagrangian costs defined in the plan.
+
+Prediction
+----------
+
+Sixteen beats per macroblock, row 0 first, ``pred_first`` on beat 0 and
+``pred_last`` on beat 15. A macroblock's ``dec`` beats are offered before its
+``pred`` beats start, and both streams keep macroblock order.
+
+Registers
+---------
+
+Byte addresses on the AXI4-Lite slave. Registers are 32 bits wide; accesses are
+to whole words (``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are ignored),
+and ``s_axi_wstrb`` selects the bytes written. Unmapped addresses read as 0 and
+ignore writes. Every response is OKAY.
+
+======= ============ ====== ==================================================
+Offset  Name         Access Fields
+======= ============ ====== ==================================================
+0x000   ID           RO     0x534D4501
+0x004   COMMIT       RW1S   bit 0 COMMIT: 1 requests that the next picture
+                            start copies the register set; cleared by the block
+                            when it copies
+0x008   STATUS       RO/W1C bit 0 WAIT_COMMIT (RO): the block discards pictures
+                            until one starts with COMMIT set; bit 1
+                            TILE_OUTSIDE (W1C): a warped position fell outside
+                            its tile
+0x010   PICTURE      RW     bit 0 ROUNDING (rounding control); bits 3:1 F_CODE
+                            (1 to 7, 0 reads back as written and acts as 1);
+                            bits 5:4 WARP_POINTS (0 to 3); bits 9:6 LOG2_W;
+                            bits 13:10 LOG2_H
+0x014   LAMBDA       RW     bits 7:0 LAMBDA
+0x020   WARP0_DU     RW     bits 15:0, signed, 1/16 sample
+0x024   WARP0_DV     RW     bits 15:0, signed, 1/16 sample
+0x028   WARP1_DU     RW     bits 15:0
+0x02C   WARP1_DV     RW     bits 15:0
+0x030   WARP2_DU     RW     bits 15:0
+0x034   WARP2_DV     RW     bits 15:0
+======= ============ ====== ==================================================
+
+Reset values are 0, except ``PICTURE.F_CODE`` = 1 and ``PICTURE.LOG2_W`` =
+``PICTURE.LOG2_H`` = 4. Unused bits read as 0.
+
+The register set is PICTURE, LAMBDA and the six WARP registers. Software writes
+the set while COMMIT reads 0 and then writes 1 to COMMIT. A write to a register
+of the set while COMMIT reads 1 is ignored, so a set that has been committed
+cannot change before it is copied. Software polls COMMIT for 0 before it writes
+the next set.
+
+Picture start and commit
+------------------------
+
+A picture starts when its first macroblock is next in the block's schedule and
+the last prediction sample of the previous picture has left the filter. At that
+point, if COMMIT is 1, the block copies the register set into its core-side
+shadow registers and clears COMMIT. If COMMIT is 0, the picture runs with the
+shadows that it already has. A picture therefore never mixes two sets, and the
+last macroblock of one picture and the GMC pass of the first macroblock of the
+next never share a set.
+
+After a core reset the block holds no valid shadows. It then discards whole
+pictures, setting ``STATUS.WAIT_COMMIT``, until a picture starts while COMMIT is
+1. The same holds after power-on, so software commits a set before the first
+picture.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ctl_rst_n`` the control registers. Each passes
+through a plain two-flip-flop synchronizer in its own clock domain, so both its
+assertion and its release reach the logic on a clock edge, and the logic uses the
+synchronized reset synchronously. In ``test_mode`` the synchronizers are bypassed
+and the reset ports act directly.
+
+Core reset alone. While the synchronized core reset is asserted, ``win_ready``,
+``cur_ready``, ``ivec_ready``, ``dec_valid`` and ``pred_valid`` are low, and the
+macroblocks in flight, the buffers and the shadows are dropped. The control
+registers keep their values. In the first cycle after the reset ends, every
+input port is ready. The block accepts and discards beats on each of ``win``,
+``cur`` and ``ivec`` until it holds a first-of-picture beat on all three. If
+their picture numbers differ, the ports whose picture is older discard on to the
+next first-of-picture beat, until all three hold the same picture. That picture
+then starts as described above, or is discarded if COMMIT is 0. A macroblock
+whose ``dec`` or ``pred`` beats were cut by the reset is incomplete: its
+``dec_last`` or ``pred_last`` never comes, and the consumer drops the partial
+macroblock when the next ``*_first`` arrives.
+
+Control reset alone. While the synchronized control reset is asserted,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low, and the registers return to their reset values with
+COMMIT clear. The core keeps its shadows and goes on with the pictures in
+flight. ``ctl_rst_n`` is asserted together with the AXI fabric's reset, whose
+masters hold their valid signals low meanwhile, so no transfer is cut. On the
+first control clock edge after the reset ends, the slave accepts a write address,
+write data or read address, and a read then returns the reset value.
+
+Where requests meet
+-------------------
+
+=================================================== =============================================
+Case                                                Outcome
+=================================================== =============================================
+AXI read and write to one register, same edge       the read returns the value before the write
+write of 1 to COMMIT on the edge where the block    COMMIT ends at 0, and the set is the one
+copies the set                                      copied
+TILE_OUTSIDE cleared on the edge where a new        TILE_OUTSIDE stays set
+position falls outside
+write to a register of the set while COMMIT is 1    ignored
+write address before write data, or the other way   both orders are accepted; the write takes
+                                                    place when both are held
+strip or window load beat versus window reads       never at once: the beat waits for the last
+                                                    window read of the macroblock before it
+tile beat versus tile reads                         never in one tile buffer: tiles ping-pong
+current macroblock beat versus its buffer's reads   never in one buffer: buffers ping-pong
+=================================================== =============================================

@@ -1,0 +1,294 @@
+Steerage-ME plan
+================
+
+Steerage-ME is the quarter-sample motion and mode engine of an MPEG-4 Advanced
+Simple Profile encoder. For each 16x16 luma macroblock it takes the integer
+vectors of the integer search, refines the frame vector, the four 8x8 block
+vectors and the two 16x8 field vectors to quarter sample, evaluates global motion
+compensation (GMC) on a warped reference tile, picks the coding mode by a
+Lagrangian cost and streams the chosen luma prediction. It is one flat block of
+about 50,000 cells and 14 SRAMs at 1.111 GHz. The ports, registers and resets
+are specified in the interface document (Steerage-ME interface).
+
+Function
+--------
+
+This section is the reference model's definition. Where the encoder has a free
+choice (search order, costs, tie breaks), we give ours; where the decoder must
+agree (interpolation, GMC samples), we follow ISO/IEC 14496-2 (MPEG-4 Visual),
+clause 7.6.2 for quarter-sample interpolation and clause 7.8.7 for GMC.
+
+Quarter-sample interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition of ``W`` x ``H`` samples (16x16, 8x8 or 16x8) predicted with the
+quarter-sample vector ``(vx, vy)`` takes its reference block at the integer origin
+``(ox, oy) = (floor(vx / 4), floor(vy / 4))`` with phase ``(fx, fy) = (vx mod 4,
+vy mod 4)``. The reference block is ``(W + 1)`` x ``(H + 1)`` samples ``R[j][i]``,
+``i`` in 0 to ``W``, ``j`` in 0 to ``H``. As in the standard, the filter mirrors
+this block at its own edges: an index ``i < 0`` reads ``-1 - i``, and ``i > W``
+reads ``2W + 1 - i`` (so -1, -2, -3 read 0, 1, 2 and ``W+1``, ``W+2``, ``W+3`` read
+``W``, ``W-1``, ``W-2``).
+
+With rounding control ``rc`` (``PICTURE.ROUNDING``):
+
+* half sample: ``h(a) = clip((20 (a[0] + a[1]) - 6 (a[-1] + a[2]) + 3 (a[-2] +
+  a[3]) - (a[-3] + a[4]) + 16 - rc) >> 5)``, clipped to 0 to 255, where ``a[k]``
+  are the samples around the half position;
+* bilinear: ``avg(p, q) = (p + q + 1 - rc) >> 1``;
+* phase value of position ``k`` from integer samples ``I`` and the half sample
+  ``H[k]`` between ``I[k]`` and ``I[k+1]``: phase 0 gives ``I[k]``, 1 gives
+  ``avg(I[k], H[k])``, 2 gives ``H[k]``, 3 gives ``avg(H[k], I[k+1])``.
+
+The order is separable, as the standard requires: each reference row ``j`` (0 to
+``H``) is first filtered horizontally and taken to its horizontal phase ``fx``,
+giving ``W`` values ``T[j][k]``. The columns of ``T`` are then filtered
+vertically with the same mirroring over rows and taken to the vertical phase
+``fy``. Note that the vertical eight-tap runs on values that are already at the
+horizontal quarter phase, and that ``T`` is clipped to 0 to 255 before it.
+
+Refinement
+~~~~~~~~~~
+
+Each of the seven partitions is refined in two steps of nine candidates:
+
+============== ========== ========== ======================================
+Partition      Size       Position   Rows of the macroblock
+============== ========== ========== ======================================
+frame          16 x 16    (0, 0)     0 to 15
+block 0 to 3   8 x 8      (0, 0), (8, 0), (0, 8), (8, 8)
+top field      16 x 8     (0, 0)     even rows, ``y`` in field rows
+bottom field   16 x 8     (0, 0)     odd rows, ``y`` in field rows
+============== ========== ========== ======================================
+
+The half step takes the centre ``c = 4 v`` from the integer vector ``v`` and the
+candidates ``c + 2 (dx, dy)``; the quarter step takes the half step's best ``b``
+and the candidates ``b + (dx, dy)``, with ``dx`` and ``dy`` in -1, 0, 1. Candidate
+index ``3 (dy + 1) + (dx + 1)`` orders them. The cost of a candidate is its SAD
+over the partition against the current macroblock. The half step keeps the
+candidate with the least SAD, the lowest index on a tie.
+
+A field partition reads only the reference rows of its own parity: the field's
+reference row ``r`` is window row ``56 + parity + 2 r``, and its current rows are
+the macroblock rows of that parity.
+
+Global motion
+~~~~~~~~~~~~~
+
+The warp maps the picture sample ``(X, Y)`` to a reference position in 1/16
+sample. With ``s = 16``, the warping point displacements ``(du_i, dv_i)`` of
+registers WARP0 to WARP2 (in 1/16 sample) belong to the points ``(0, 0)``,
+``(W', 0)`` and ``(0, H')``, with ``W' = 2^LOG2_W`` and ``H' = 2^LOG2_H``. We keep
+the warp as an affine map in fixed point with 12 fraction bits below 1/16 sample
+(``F = 12``, so ``LOG2_W`` and ``LOG2_H`` are at most 12):
+
+* 0 points: ``P(X, Y) = 16 (X, Y)``;
+* 1 point: ``P = 16 (X, Y) + (du0, dv0)``;
+* 2 points: ``P = 16 (X, Y) + (du0, dv0) + (X (du1 - du0) - Y (dv1 - dv0), X (dv1 -
+  dv0) + Y (du1 - du0)) / W'``;
+* 3 points: ``P = 16 (X, Y) + (du0, dv0) + X (du1 - du0, dv1 - dv0) / W' + Y (du2 -
+  du0, dv2 - dv0) / H'``.
+
+In fixed point the map is ``A(X, Y) = A0 + X gx + Y gy`` with ``A0 = 2^12 (du0,
+dv0)``, ``gx = 2^12 (16, 0) + 2^(12 - LOG2_W) (du1 - du0, dv1 - dv0)`` and so on,
+which is exact. The position used is ``P = floor(A / 2^12)``, in 1/16 sample.
+Positions relative to the tile are ``u = P_x - 16 tx`` and ``w = P_y - 16 ty``,
+with integer part ``(u >> 4, w >> 4)`` and fraction ``(rx, ry) = (u & 15, w &
+15)``. The warped sample follows the standard's bilinear form:
+
+``g = ((16 - ry) ((16 - rx) t00 + rx t10) + ry ((16 - rx) t01 + rx t11) + 128 - rc)
+>> 8``
+
+where ``t00`` is the tile sample at the integer position, ``t10`` the one to its
+right, ``t01`` the one below and ``t11`` below right. Tile coordinates wrap
+(column mod 64, row mod 32), and any position whose integer part, or the
+neighbour taps, leave the tile sets ``STATUS.TILE_OUTSIDE``. The rate holds for
+the specification's warp range, which the worst warp of the workload spans: a
+rotation of up to 4 degrees and a zoom of up to 3%.
+
+The GMC cost is the SAD of the warped macroblock against the current
+macroblock. The averaged GMC vector, which the next macroblock's predictor uses
+where this one is coded in GMC, is ``floor((S + 512) / 1024)`` for each component,
+where ``S`` is the sum over the 256 samples of ``P - 16 (X, Y)``, the displacement
+in 1/16 sample.
+
+Decision
+~~~~~~~~
+
+Each vector is coded against a predictor, the component-wise median of three
+candidate vectors ``MV1`` (left), ``MV2`` (above) and ``MV3`` (above right):
+
+============= ======================= ======================= =======================
+Vector        MV1                     MV2                     MV3
+============= ======================= ======================= =======================
+frame, field  left block 1            above block 2           above right block 2
+block 0       left block 1            above block 2           above right block 2
+block 1       this block 0            above block 3           above right block 2
+block 2       left block 3            this block 0            this block 1
+block 3       this block 2            this block 0            this block 1
+============= ======================= ======================= =======================
+
+A neighbour outside the picture (left at a row start, above and above right as
+flagged on ``ivec``) is not valid. If one candidate is not valid it counts as
+(0, 0); if two are not valid, both take the value of the third; if none is
+valid, the predictor is (0, 0). The vector of a decided macroblock as a
+neighbour is its frame vector in frame mode, its block vectors in four-vector
+mode, the average of its field vectors in field mode (``x = (tx + bx) >> 1``, ``y
+= ty + by``), and its averaged GMC vector in GMC mode.
+
+The code length of a vector difference component ``d`` (quarter samples), with
+``r = F_CODE - 1`` and ``F_CODE`` 0 taken as 1, is 1 for ``d = 0`` and otherwise
+``M[m] + 1 + r`` with ``m = min(((|d| - 1) >> r) + 1, 16)``. ``M`` holds the
+motion code lengths of the standard's Table B-12 without the sign bit: 1, 2, 3,
+4, 6, 7, 7, 7, 9, 9, 9, 10, 10, 10, 10, 10, 10 for ``m`` = 0 to 16. The rate
+``R(v, p)`` of vector ``v`` with predictor ``p`` is the sum of the two
+components' lengths.
+
+The quarter step judges its nine candidates by ``J = SAD + LAMBDA R(v, p)``,
+least ``J`` and then lowest index. The frame and field vectors use the frame
+predictor (field vectors as they stand, in field rows). The four block vectors
+are decided in order 0 to 3, each with the predictor from the vectors decided
+before it; this is the four-vector rate loop, which takes at most 5 cycles
+from one block's decided vector to the next block's nine rate terms. The mode
+costs are the frame ``J``, the sum of the four block ``J``, the sum of the two
+field ``J``, and the GMC SAD. The least cost wins, and on a tie the first of
+frame, GMC, four-vector, field.
+
+Prediction
+~~~~~~~~~~
+
+A window mode streams the interpolation of the decided vectors (the frame vector
+over 16x16, the four block vectors over their 8x8 blocks, or the two field
+vectors over their rows). GMC streams the warped samples of the GMC pass.
+
+Units and pipeline
+------------------
+
+``ROW_WIDTH`` is the number of output positions that a row step pushes through
+the filters and the candidate engine. The RTL supports 4 and 8, the two widths
+at which the strips of the 8- and 16-column partitions run without idle lanes
+and a strip row fills whole 8-sample SRAM words.
+
+================================ =========================================================
+Unit                             Job
+================================ =========================================================
+port registers (``me_port_in``,  register every north port beside its pins, two-entry
+``me_port_out``)                 skid buffers
+window store                     8 x fakeram_256x64, fill writes, reads of 32 samples
+row select                       cut the partition's reference row out of a 32-sample
+                                 read, mirror it for both integer origins
+half-sample filter               horizontal and vertical eight-tap filters
+quarter stages                   horizontal and vertical bilinear phases
+candidate engine                 nine SAD lanes, running minimum
+current macroblock buffer        2 x fakeram7_128x64, macroblock, GMC or window prediction
+warp unit and tile store         GMC positions, tile reads, bilinear samples, SAD,
+                                 averaged vector, 4 x fakeram7_128x64
+decision                         predictors, code lengths, lambda, four-vector loop, mode
+sequencer                        macroblock schedule, vector queue, picture start, reset
+                                 realignment
+control registers                AXI4-Lite slave, register set, commit, status
+wrappers                         SRAMs with their clock gates, clock gates, reset
+                                 synchronizers
+================================ =========================================================
+
+Window store
+~~~~~~~~~~~~
+
+Window sample ``(x, y)`` lies in bank ``x[4:3]``, macro ``y[0]`` of that bank, word
+``{y[6:1], x[6:5]}``, byte ``x[2:0]``. A read names a column group ``x[6:3]`` and a
+row ``y``. Each bank reads its 8 samples of the 32 that start at that group,
+wrapping at column 128, from both macros, so one read gives rows ``y`` and ``y+1``
+of 32 contiguous samples. The read address is registered beside each bank and
+the data lands in read registers in the bank's channel, three cycles after the
+request. Columns are circular: the strip of macroblock ``k`` goes to window columns
+``(16k + 112) mod 128`` and up, which held the columns that macroblock ``k - 1``
+was the last to need.
+
+Row steps and strips
+~~~~~~~~~~~~~~~~~~~~
+
+A pass evaluates one partition in one step. Its nine candidates have at most two
+integer origins in each direction, ``ox0`` and ``ox0 + 1`` (and ``oy0``, ``oy0 +
+1``), so the pass reads the ``(W + 2)`` x ``(H + 2)`` region from ``(ox0, oy0)``. A
+strip covers ``ROW_WIDTH`` output columns; a pass takes ``W / ROW_WIDTH`` strips of
+``H + 2`` row steps each, and each row step reads one region row.
+
+For a row step the row select cuts the region row out of the 32 samples (it
+starts at most 7 samples into them and is at most 18 long) and emits, for each
+horizontal origin, the ``ROW_WIDTH + 8`` samples around the strip with that
+origin's mirroring. The horizontal eight-tap filters give one half sample per
+origin and position, and the horizontal bilinear stage gives the three
+horizontal candidate phases. A vertical register keeps the last eight rows of
+these. For each horizontal phase and vertical origin, the vertical eight-tap
+picks its eight taps from the register with that origin's mirroring, and the
+vertical bilinear stage gives the nine candidates' values. Output row ``j`` of
+vertical origin ``p`` leaves when region row ``j + 4 + p`` enters, so strips and
+passes follow back to back without a drain. Each eight-tap takes two register
+stages, a compressor tree and then the final add, rounding and clip.
+
+The candidate engine subtracts the current macroblock's row, read from its
+buffer, from each candidate's ``ROW_WIDTH`` values and accumulates nine SADs. At
+the end of a pass the nine costs are registered, and the nine-way compare and
+select into the running minimum closes in one cycle as four levels of compare
+and select.
+
+A prediction pass is a pass with a step of 0: all nine candidates equal the
+decided vector, and candidate 4's values are written into the current
+macroblock buffer's spare words, from which the prediction streams out.
+
+Macroblock schedule
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer issues the seven half-step passes (frame, blocks 0 to 3, top and
+bottom field) and then the seven quarter-step passes, so that each quarter step
+finds its half step finished without waiting. The decision follows the last
+quarter-step result. A window mode then runs the prediction pass, after which
+the strip of the next macroblock may fill. The GMC pass of the next macroblock
+runs in the warp unit beside all this, on the other tile and current buffer.
+
+=========================================== ========== ==========
+Step                                        Width 8    Width 4
+=========================================== ========== ==========
+half step: frame 2 x 18, blocks 4 x 10,     116        232
+fields 2 x 2 x 10 (width 4: 4 x 18,
+4 x 2 x 10, 2 x 4 x 10)
+quarter step                                116        232
+pipeline drain after the last pass          16         16
+decision, four-vector loop                  20         20
+prediction pass, 16x16 (worst of the three  52         88
+modes, with the pipeline)
+strip fill                                  64         64
+total                                       384        652
+limit (4,096 / width)                       512        1024
+=========================================== ========== ==========
+
+The GMC pass (warp unit, ``ROW_WIDTH / 2`` samples a cycle) takes 64 cycles plus
+one for each group that needs a second tile word, and at the worst warp about
+139 cycles at width 8. It overlaps the search of the macroblock before, so it is
+not on the critical path while it is shorter than that search. A row start also
+loads the whole window (512 beats), which counts separately.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the west edge and drives every register but the
+control registers. ``ctl_clk`` is ``clk`` through the control clock gate, whose
+enable is the port ``ctl_clk_en``. The SDC defines it as a generated clock on the
+gate's output with edges 1, 2 and 5 of ``clk``. Paths between the two clocks are
+synchronous and timed, with 900 ps either way.
+
+The block copies the register set at picture start. Copying takes one core
+cycle, reading the control registers directly. To clear COMMIT the core raises a
+request in a cycle where ``ctl_clk_en`` is high, so that exactly one control clock
+edge sees it.
+
+Floorplan
+---------
+
+The outline is a 5:3 rectangle with the north edge long, sized at 52%
+utilization with 2 um halos around the macros. The window banks stand in the
+south-west as two rows of two facing pairs, the current macroblock pair at the
+south edge under the filters, and the four tile macros in a column on the east
+edge with the warp unit beside them. North pins alternate on M5 and M7, west
+pins on M4 and M6. Signals route on M1 to M7, and M8 and M9 carry the power
+mesh.
