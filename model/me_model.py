@@ -114,3 +114,177 @@ def pass_sads(window, cur, mb_column, part, center, step, rounding):
 def least(costs):
     """Index of the least cost, the lowest index on a tie."""
     return min(range(len(costs)), key=lambda index: (costs[index], index))
+
+
+# Global motion
+
+def warp_map(setup):
+    """Affine map in 1/16 sample with 12 fraction bits: (A0, gx, gy)."""
+    points = setup["warp_points"]
+    du, dv = setup["du"], setup["dv"]
+    unit = 16 << 12
+    origin = (0, 0) if points == 0 else (du[0] << 12, dv[0] << 12)
+    step_x, step_y = (unit, 0), (0, unit)
+    if points >= 2:
+        shift_w = 12 - setup["log2_w"]
+        if shift_w < 0:
+            raise ValueError("LOG2_W above 12")
+        dx, dy = (du[1] - du[0]) << shift_w, (dv[1] - dv[0]) << shift_w
+        step_x = (unit + dx, dy)
+        if points == 2:
+            step_y = (-dy, unit + dx)
+        else:
+            shift_h = 12 - setup["log2_h"]
+            if shift_h < 0:
+                raise ValueError("LOG2_H above 12")
+            step_y = ((du[2] - du[0]) << shift_h, unit + ((dv[2] - dv[0]) << shift_h))
+    return origin, step_x, step_y
+
+
+def warp_position(setup, x, y):
+    """Reference position of picture sample (x, y) in 1/16 sample."""
+    origin, step_x, step_y = warp_map(setup)
+    return ((origin[0] + x * step_x[0] + y * step_y[0]) >> 12,
+            (origin[1] + x * step_x[1] + y * step_y[1]) >> 12)
+
+
+def warp_pass(tile, cur, setup, mb_x, mb_y, tile_x, tile_y):
+    rounding = setup["rounding"]
+    origin, step_x, step_y = warp_map(setup)
+    samples = []
+    outside = False
+    total_x = total_y = 0
+    for y in range(16):
+        row = []
+        picture_y = 16 * mb_y + y
+        for x in range(16):
+            picture_x = 16 * mb_x + x
+            position_x = (origin[0] + picture_x * step_x[0] + picture_y * step_y[0]) >> 12
+            position_y = (origin[1] + picture_x * step_x[1] + picture_y * step_y[1]) >> 12
+            total_x += position_x - 16 * picture_x
+            total_y += position_y - 16 * picture_y
+            u = position_x - 16 * tile_x
+            w = position_y - 16 * tile_y
+            column, fraction_x = u >> 4, u & 15
+            line, fraction_y = w >> 4, w & 15
+            if not (0 <= column <= 62 and 0 <= line <= 30):
+                outside = True
+
+            # Taps wrap inside the tile, as the tile store addresses do
+            top = tile[line % 32]
+            bottom = tile[(line + 1) % 32]
+            left, right = column % 64, (column + 1) % 64
+            upper = (16 - fraction_x) * top[left] + fraction_x * top[right]
+            lower = (16 - fraction_x) * bottom[left] + fraction_x * bottom[right]
+            row.append(((16 - fraction_y) * upper + fraction_y * lower + 128 - rounding) >> 8)
+        samples.append(row)
+    return dict(samples=samples, sad=sad(samples, cur),
+                average=((total_x + 512) >> 10, (total_y + 512) >> 10), outside=outside)
+
+
+# Decision
+
+# Motion code lengths of ISO/IEC 14496-2 Table B-12 without the sign bit, m = 0..16
+MOTION_CODE_LENGTHS = (1, 2, 3, 4, 6, 7, 7, 7, 9, 9, 9, 10, 10, 10, 10, 10, 10)
+
+FRAME, FOUR_VECTOR, FIELD, GMC = 0, 1, 2, 3
+TIE_ORDER = (FRAME, GMC, FOUR_VECTOR, FIELD)
+
+
+def code_length(difference, f_code):
+    if difference == 0:
+        return 1
+    extra = max(f_code, 1) - 1
+    magnitude = min(((abs(difference) - 1) >> extra) + 1, 16)
+    return MOTION_CODE_LENGTHS[magnitude] + 1 + extra
+
+
+def vector_rate(vector, predictor, f_code):
+    return (code_length(vector[0] - predictor[0], f_code)
+            + code_length(vector[1] - predictor[1], f_code))
+
+
+def median_predictor(neighbours):
+    """Median of three (vector, valid) pairs with the validity rule."""
+    valid = [vector for vector, is_valid in neighbours if is_valid]
+    if not valid:
+        return (0, 0)
+    if len(valid) == 1:
+        return valid[0]
+    vectors = [vector if is_valid else (0, 0) for vector, is_valid in neighbours]
+    return tuple(sorted(vector[axis] for vector in vectors)[1] for axis in range(2))
+
+
+def quarter_choice(result, predictor, setup):
+    center, sads = result
+    options = candidates(center, 1)
+    costs = [sads[index] + setup["lam"] * vector_rate(options[index], predictor, setup["f_code"])
+             for index in range(9)]
+    best = least(costs)
+    return options[best], costs[best]
+
+
+def neighbour_vectors(mode, frame, blocks, fields, gmc_average):
+    if mode == FRAME:
+        vectors = [frame] * 4
+    elif mode == FOUR_VECTOR:
+        vectors = list(blocks)
+    elif mode == FIELD:
+        top, bottom = fields
+        vectors = [((top[0] + bottom[0]) >> 1, top[1] + bottom[1])] * 4
+    else:
+        vectors = [tuple(gmc_average)] * 4
+    return dict(b0=vectors[0], b1=vectors[1], b2=vectors[2], b3=vectors[3])
+
+
+def decide(context, quarter, gmc, setup):
+    left_valid = not context["row_first"]
+    above_valid = context["above_valid"]
+    above_right_valid = context["above_right_valid"]
+    left_b1 = (tuple(context["left_b1"]), left_valid)
+    left_b3 = (tuple(context["left_b3"]), left_valid)
+    above_b2 = (tuple(context["above_b2"]), above_valid)
+    above_b3 = (tuple(context["above_b3"]), above_valid)
+    above_right_b2 = (tuple(context["above_right_b2"]), above_right_valid)
+
+    frame_predictor = median_predictor([left_b1, above_b2, above_right_b2])
+    frame, frame_cost = quarter_choice(quarter[0], frame_predictor, setup)
+    top, top_cost = quarter_choice(quarter[5], frame_predictor, setup)
+    bottom, bottom_cost = quarter_choice(quarter[6], frame_predictor, setup)
+
+    # Four-vector loop: each block's predictor uses the blocks decided before it
+    blocks, block_costs = [], []
+    for block in range(4):
+        if block == 0:
+            neighbours = [left_b1, above_b2, above_right_b2]
+        elif block == 1:
+            neighbours = [(blocks[0], True), above_b3, above_right_b2]
+        elif block == 2:
+            neighbours = [left_b3, (blocks[0], True), (blocks[1], True)]
+        else:
+            neighbours = [(blocks[2], True), (blocks[0], True), (blocks[1], True)]
+        vector, cost = quarter_choice(quarter[1 + block], median_predictor(neighbours), setup)
+        blocks.append(vector)
+        block_costs.append(cost)
+
+    gmc_sad, gmc_average = gmc
+    costs = [frame_cost, sum(block_costs), top_cost + bottom_cost, gmc_sad]
+    mode = min(TIE_ORDER, key=lambda candidate: (costs[candidate], TIE_ORDER.index(candidate)))
+    return dict(mode=mode, frame=frame, blocks=blocks, fields=[top, bottom], costs=costs,
+                neighbour=neighbour_vectors(mode, frame, blocks, (top, bottom), gmc_average))
+
+
+def pack_vector(vector):
+    return ((vector[1] & 0x3FF) << 10) | (vector[0] & 0x3FF)
+
+
+def dec_record(pic_id, mb_index, decision, gmc_average):
+    beat0 = decision["mode"] | (pic_id & 3) << 2 | (mb_index & 0xFFF) << 4
+    beat0 |= pack_vector(decision["frame"]) << 16
+    for block, vector in enumerate(decision["blocks"]):
+        beat0 |= pack_vector(vector) << (36 + 20 * block)
+    beat1 = pack_vector(decision["fields"][0]) | pack_vector(decision["fields"][1]) << 20
+    beat1 |= pack_vector(gmc_average) << 40
+    for index, cost in enumerate(decision["costs"]):
+        beat1 |= (cost & 0x1FFFF) << (60 + 17 * index)
+    return beat0, beat1

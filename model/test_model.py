@@ -160,6 +160,258 @@ def test_pass_sads_candidate_order():
     assert sads == [128, 0, 128] * 3
 
 
+# Global motion
+
+def numbered_tile():
+    return [[(7 * x + 13 * y) % 256 for x in range(64)] for y in range(32)]
+
+
+def warp_setup(points, du=(0, 0, 0), dv=(0, 0, 0), rounding=0, log2_w=4, log2_h=4):
+    return dict(rounding=rounding, f_code=1, warp_points=points, du=list(du), dv=list(dv),
+                log2_w=log2_w, log2_h=log2_h, lam=0)
+
+
+def test_warp_zero_is_tile_copy():
+    # No warp points: the registers are ignored and (X, Y) reads tile (X - tx, Y - ty)
+    tile = numbered_tile()
+    cur = [[tile[6 + y][12 + x] for x in range(16)] for y in range(16)]
+    cur[3][4] += 5
+    result = mm.warp_pass(tile, cur, warp_setup(0, (40, 3, 9), (-7, 2, 1)), 2, 1, 20, 10)
+    assert result["samples"][0][0] == tile[6][12]
+    assert all(result["samples"][y][x] == tile[6 + y][12 + x]
+               for y in range(16) for x in range(16))
+    assert result["sad"] == 5
+    assert result["average"] == (0, 0)
+    assert not result["outside"]
+
+
+def test_warp_translation():
+    # (4.5, 0.5) is (72, 8) in 1/16 sample, so every sample sits at fraction
+    # (8, 8): g = (64 (t00 + t10 + t01 + t11) + 128 - rc) >> 8. With tile origin
+    # (10, -4), sample (0, 0) of macroblock (1, 0) has its integer tap at (10, 4).
+    tile = numbered_tile()
+    tile[4][10], tile[4][11], tile[5][10], tile[5][11] = 10, 20, 30, 42
+    cur = [[0] * 16 for _ in range(16)]
+    for rounding, expected in ((0, 26), (1, 25)):   # 6656 >> 8, 6655 >> 8
+        result = mm.warp_pass(tile, cur, warp_setup(1, (72, 0, 0), (8, 0, 0), rounding),
+                              1, 0, 10, -4)
+        assert result["samples"][0][0] == expected
+        assert result["average"] == (18, 2)
+        assert not result["outside"]
+    result = mm.warp_pass(tile, cur, warp_setup(1, (72, 0, 0), (8, 0, 0)), 1, 0, 10, -4)
+    for y in range(16):
+        for x in range(16):
+            total = (tile[y + 4][x + 10] + tile[y + 4][x + 11]
+                     + tile[y + 5][x + 10] + tile[y + 5][x + 11])
+            assert result["samples"][y][x] == (total + 2) >> 2
+
+
+def test_warp_fraction():
+    # Two points with du1 - du0 = 16 and W' = 16 give P = 17 (X, Y). Sample
+    # (3, 2) of macroblock (2, 1) is (35, 18), so P = (595, 306); against tile
+    # origin (0, 8) that is tap (37, 11) at fraction (3, 2):
+    # (14 (13*100 + 3*200) + 2 (13*50 + 3*0) + 128) >> 8 = 28028 >> 8 = 109
+    tile = numbered_tile()
+    tile[11][37], tile[11][38], tile[12][37], tile[12][38] = 100, 200, 50, 0
+    cur = [[0] * 16 for _ in range(16)]
+    result = mm.warp_pass(tile, cur, warp_setup(2, (0, 16, 0)), 2, 1, 0, 8)
+    assert result["samples"][2][3] == 109
+    # Displacement (X, Y) summed: 16 (256*2 + 120) = 10112 and 16 (256 + 120) = 6016,
+    # (10112 + 512) >> 10 = 10 and (6016 + 512) >> 10 = 6
+    assert result["average"] == (10, 6)
+    assert not result["outside"]
+
+
+def test_warp_fixed_point():
+    # Three points, W' = H' = 256, a rotation near 4 degrees:
+    # gx = (65536 - 160, 4576) and gy = (-4576, 65536 - 160), A0 = (-5 * 4096, 0).
+    # At (3, 40): A_x = -20480 + 196128 - 183040 = -7392, floor(-7392 / 4096) = -2
+    #             A_y = 13728 + 2615040 = 2628768 -> 641
+    # At (40, 20): A_x = -20480 + 2615040 - 91520 = 2503040 -> 611, A_y = 1490560 -> 363
+    rotation = warp_setup(3, (-5, -15, -291), (0, 286, -10), log2_w=8, log2_h=8)
+    assert mm.warp_position(rotation, 3, 40) == (-2, 641)
+    assert mm.warp_position(rotation, 40, 20) == (611, 363)
+    # The two-point form of the same rotation derives gy from gx
+    two_points = warp_setup(2, (-5, -15, 0), (0, 286, 0), log2_w=8)
+    for position in ((3, 40), (40, 20), (127, 31)):
+        assert mm.warp_position(two_points, *position) == mm.warp_position(rotation, *position)
+    # In the pass, (3, 40) against tile origin (-1, 36) is tap (0, 4) at fraction
+    # (14, 1): with 0 and 255 in columns 0 and 1, (16 * 14 * 255 + 128) >> 8 = 223
+    tile = [[0, 255] + [0] * 62 for _ in range(32)]
+    cur = [[0] * 16 for _ in range(16)]
+    result = mm.warp_pass(tile, cur, rotation, 0, 2, -1, 36)
+    assert result["samples"][8][3] == 223
+
+
+def test_warp_outside_and_wrap():
+    tile = numbered_tile()
+    for y in range(32):
+        tile[y][63], tile[y][0] = 200, 11
+    cur = [[0] * 16 for _ in range(16)]
+    half_right = warp_setup(1, (8, 0, 0))
+
+    # Rightmost tap at column 62 is inside, at 63 its right neighbour wraps to 0
+    assert not mm.warp_pass(tile, cur, half_right, 0, 0, -47, 0)["outside"]
+    result = mm.warp_pass(tile, cur, half_right, 0, 0, -48, 0)
+    assert result["outside"]
+    assert result["samples"][5][15] == 106      # (200 + 11 + 1) >> 1
+
+    # Left of the tile: column -1 reads 63
+    result = mm.warp_pass(tile, cur, warp_setup(1, (-8, 0, 0)), 0, 0, 0, 0)
+    assert result["outside"]
+    assert result["samples"][0][0] == 106
+
+    # Row 31 sets the flag even at fraction 0, which leaves the sample exact
+    result = mm.warp_pass(tile, cur, warp_setup(0), 0, 0, 0, -16)
+    assert result["outside"]
+    assert result["samples"][15][1] == tile[31][1]
+    assert not mm.warp_pass(tile, cur, warp_setup(0), 0, 0, 0, -15)["outside"]
+
+
+def test_warp_average_of_translation():
+    # (-3.25, 1.75) samples is (-52, 28) in 1/16: (256 * -52 + 512) >> 10 = -13
+    tile = numbered_tile()
+    cur = [[0] * 16 for _ in range(16)]
+    result = mm.warp_pass(tile, cur, warp_setup(1, (-52, 0, 0), (28, 0, 0)), 1, 0, 0, -8)
+    assert result["average"] == (-13, 7)
+
+
+# Decision
+
+def test_code_length():
+    # Table B-12 lengths without sign, plus the sign and F_CODE - 1 residual bits
+    assert [mm.code_length(d, 1) for d in (0, 1, -1, 4, -8, 16, 17, -300)] == \
+        [1, 3, 3, 7, 10, 11, 11, 11]
+    assert [mm.code_length(d, 0) for d in (0, 1, 16)] == [1, 3, 11]
+    # F_CODE 2: m = ((|d| - 1) >> 1) + 1
+    assert [mm.code_length(d, 2) for d in (0, 1, 2, 3, -4, 5, 32, 33)] == \
+        [1, 4, 4, 5, 5, 6, 12, 12]
+    assert mm.vector_rate((3, -1), (1, -1), 1) == 4 + 1
+
+
+def test_median_predictor_validity():
+    left, above, above_right = (4, -8), (12, 2), (-6, 6)
+    assert mm.median_predictor([(left, True), (above, True), (above_right, True)]) == (4, 2)
+    assert mm.median_predictor([(left, True), (above, True), (above_right, False)]) == (4, 0)
+    assert mm.median_predictor([(left, False), (above, True), (above_right, True)]) == (0, 2)
+    assert mm.median_predictor([(left, True), (above, False), (above_right, False)]) == left
+    assert mm.median_predictor([(left, False), (above, False), (above_right, True)]) == above_right
+    assert mm.median_predictor([(left, False), (above, False), (above_right, False)]) == (0, 0)
+
+
+def first_context(**changes):
+    context = dict(row_first=True, above_valid=False, above_right_valid=False,
+                   above_b2=(0, 0), above_b3=(0, 0), above_right_b2=(0, 0),
+                   left_b1=(0, 0), left_b3=(0, 0))
+    context.update(changes)
+    return context
+
+
+def decision_setup(lam=1, f_code=1):
+    setup = warp_setup(0)
+    setup.update(lam=lam, f_code=f_code)
+    return setup
+
+
+def worked_quarter():
+    return {
+        0: ((0, 0), [100] * 4 + [60] + [100] * 4),
+        1: ((0, 0), [50] * 8 + [40]),
+        2: ((0, 0), [30] * 9),
+        3: ((-4, 0), [20] * 9),
+        4: ((0, 0), [10] * 9),
+        5: ((0, 0), [40] * 9),
+        6: ((0, 0), [40] * 9),
+    }
+
+
+def test_quarter_step_least_cost():
+    # Centre (8, 4), predictor (0, 0), lambda 2. Rates: x 7, 8, 9 -> 8, 10, 10,
+    # y 3, 4, 5 -> 5, 7, 8. J(7, 3) = 100 + 26 = 126 and J(8, 4) = 90 + 34 = 124.
+    setup = decision_setup(lam=2)
+    sads = [100] * 4 + [90] + [100] * 4
+    assert mm.quarter_choice(((8, 4), sads), (0, 0), setup) == ((8, 4), 124)
+    sads[4] = 93
+    assert mm.quarter_choice(((8, 4), sads), (0, 0), setup) == ((7, 3), 126)
+    sads[4] = 92                 # 126 against 126: the lower index wins
+    assert mm.quarter_choice(((8, 4), sads), (0, 0), setup) == ((7, 3), 126)
+
+
+def test_four_vector_loop():
+    # First macroblock of a picture, lambda 1.
+    # Block 0: predictor (0, 0), (1, 1) costs 40 + 6 = 46 against 50 + 2.
+    # Block 1: predictor b0 = (1, 1), since both above neighbours are missing.
+    # Block 2: left missing counts as (0, 0), median of (0, 0), b0, b1 = (1, 1);
+    #          x -3 costs 7 and y 1 costs 1, J = 28.
+    # Block 3: median of b2 (-3, 1), b0, b1 = (1, 1), J = 12.
+    decision = mm.decide(first_context(), worked_quarter(), (200, (0, 0)), decision_setup())
+    assert decision["blocks"] == [(1, 1), (1, 1), (-3, 1), (1, 1)]
+    assert decision["costs"] == [62, 46 + 32 + 28 + 12, 84, 200]
+    assert decision["frame"] == (0, 0) and decision["fields"] == [(0, 0), (0, 0)]
+    assert decision["mode"] == mm.FRAME
+
+
+def test_mode_tie_order():
+    setup = decision_setup()
+    quarter = worked_quarter()
+    assert mm.decide(first_context(), quarter, (62, (5, -3)), setup)["mode"] == mm.FRAME
+    decision = mm.decide(first_context(), quarter, (61, (5, -3)), setup)
+    assert decision["mode"] == mm.GMC
+    assert decision["neighbour"]["b1"] == (5, -3) and decision["neighbour"]["b3"] == (5, -3)
+
+    # Fields 78 + 40 = 118 tie with the four blocks; GMC at 118 beats both
+    quarter[0] = ((0, 0), [500] * 9)
+    quarter[5] = ((0, 0), [76] * 9)
+    quarter[6] = ((0, 0), [38] * 9)
+    assert mm.decide(first_context(), quarter, (500, (0, 0)), setup)["mode"] == mm.FOUR_VECTOR
+    assert mm.decide(first_context(), quarter, (118, (0, 0)), setup)["mode"] == mm.GMC
+    quarter[6] = ((0, 0), [37] * 9)
+    assert mm.decide(first_context(), quarter, (500, (0, 0)), setup)["mode"] == mm.FIELD
+
+
+def test_neighbour_rule():
+    blocks = [(1, 2), (3, 4), (5, 6), (7, 8)]
+    assert mm.neighbour_vectors(mm.FRAME, (9, 9), blocks, ((0, 0), (0, 0)), (0, 0))["b3"] == (9, 9)
+    four = mm.neighbour_vectors(mm.FOUR_VECTOR, (9, 9), blocks, ((0, 0), (0, 0)), (0, 0))
+    assert (four["b1"], four["b2"], four["b3"]) == ((3, 4), (5, 6), (7, 8))
+    # (-3 + 0) >> 1 = -2, 2 + 5 = 7
+    field = mm.neighbour_vectors(mm.FIELD, (9, 9), blocks, ((-3, 2), (0, 5)), (0, 0))
+    assert field["b1"] == (-2, 7)
+    assert mm.neighbour_vectors(mm.GMC, (9, 9), blocks, ((0, 0), (0, 0)), (4, -1))["b2"] == (4, -1)
+
+
+def test_context_neighbours():
+    # The left block 1 and the above block 2 enter the frame predictor
+    setup = decision_setup()
+    quarter = {part: ((0, 0), [0] * 9) for part in range(7)}
+    context = first_context(row_first=False, left_b1=(1, 0), left_b3=(-1, 1))
+    decision = mm.decide(context, quarter, (999, (0, 0)), setup)
+    assert decision["frame"] == (1, 0)
+    assert decision["fields"] == [(1, 0), (1, 0)]
+    # Block 2 takes left block 3, block 0 (1, 0), block 1 (1, 0): median (1, 0);
+    # with the above row valid, block 1 takes above block 3
+    context.update(above_valid=True, above_b2=(1, 1), above_b3=(-1, -1),
+                   above_right_valid=True, above_right_b2=(-1, -1))
+    decision = mm.decide(context, quarter, (999, (0, 0)), setup)
+    assert decision["frame"] == (1, 0)          # median of (1, 0), (1, 1), (-1, -1)
+    assert decision["blocks"][1] == (-1, -1)    # median of (1, 0), (-1, -1), (-1, -1)
+    # Block 2: median of (-1, 1), (1, 0), (-1, -1); block 3: of (-1, 0), (1, 0), (-1, -1)
+    assert decision["blocks"][2:] == [(-1, 0), (-1, 0)]
+
+
+def test_dec_record_fields():
+    decision = dict(mode=2, frame=(-1, 2), blocks=[(1, 0), (0, -1), (-512, 511), (3, 4)],
+                    fields=[(-2, -3), (5, 6)], costs=[1, 2, 3, 0x1FFFF])
+    beat0, beat1 = mm.dec_record(3, 5, decision, (7, -8))
+    # (2 << 10) | 0x3FF = 0xBFF, (0x3FF << 10) = 0xFFC00, (0x1FF << 10) | 0x200 = 0x7FE00
+    assert beat0 == (0x5E | 0xBFF << 16 | 0x001 << 36 | 0xFFC00 << 56
+                     | 0x7FE00 << 76 | 0x1003 << 96)
+    # top (0x3FD << 10) | 0x3FE, bottom (6 << 10) | 5, GMC (0x3F8 << 10) | 7
+    assert beat1 == (0xFF7FE | 0x1805 << 20 | 0xFE007 << 40 | 1 << 60 | 2 << 77
+                     | 3 << 94 | 0x1FFFF << 111)
+    assert beat1 >> 128 == 0 and beat0 >> 116 == 0
+
+
 def main():
     tests = [(name, test) for name, test in sorted(globals().items())
              if name.startswith("test_") and callable(test)]
