@@ -288,3 +288,232 @@ def dec_record(pic_id, mb_index, decision, gmc_average):
     for index, cost in enumerate(decision["costs"]):
         beat1 |= (cost & 0x1FFFF) << (60 + 17 * index)
     return beat0, beat1
+
+
+# Prediction of the decided mode
+
+def prediction(window, mb_column, decision, gmc_samples, rounding):
+    mode = decision["mode"]
+    if mode == GMC:
+        return [list(row) for row in gmc_samples]
+    if mode == FRAME:
+        return predict_partition(window, mb_column, 0, decision["frame"], rounding)
+    rows = [[0] * 16 for _ in range(16)]
+    if mode == FOUR_VECTOR:
+        for block, vector in enumerate(decision["blocks"]):
+            x, y = PARTS[1 + block][:2]
+            values = predict_partition(window, mb_column, 1 + block, vector, rounding)
+            for j in range(8):
+                rows[y + j][x:x + 8] = values[j]
+    else:
+        for parity, vector in enumerate(decision["fields"]):
+            values = predict_partition(window, mb_column, 5 + parity, vector, rounding)
+            for j in range(8):
+                rows[2 * j + parity] = values[j]
+    return rows
+
+
+# Beats and registers
+
+STRIP, TILE, WINDOW_LOAD = 0, 1, 2
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def samples_of(data, count):
+    return [(data >> (8 * i)) & 0xFF for i in range(count)]
+
+
+def pack_samples(samples):
+    return sum(sample << (8 * i) for i, sample in enumerate(samples))
+
+
+def split_win(beat):
+    """(pic_id, pic_first, kind, even row, odd row) of a win.hex line."""
+    data = beat & ((1 << 256) - 1)
+    return ((beat >> 259) & 3, (beat >> 258) & 1, (beat >> 256) & 3,
+            samples_of(data, 16), samples_of(data >> 128, 16))
+
+
+def split_narrow(beat, width):
+    """(pic_id, pic_first, data) of a cur.hex or ivec.hex line."""
+    return (beat >> (width + 1)) & 3, (beat >> width) & 1, beat & ((1 << width) - 1)
+
+
+def integer_vector(field):
+    return (signed(field, 8), signed(field >> 8, 8))
+
+
+def quarter_vector(field):
+    return (signed(field, 10), signed(field >> 10, 10))
+
+
+def read_ivec(words):
+    """Integer vectors, flags, row-above vectors and tile origin of four ivec words."""
+    first, second, third, fourth = words
+    vectors = [integer_vector(first >> (16 * i)) for i in range(4)]
+    vectors += [integer_vector(second >> (16 * i)) for i in range(3)]
+    return dict(vectors=vectors,
+                row_first=bool(second >> 48 & 1),
+                above_valid=bool(second >> 49 & 1),
+                above_right_valid=bool(second >> 50 & 1),
+                above_b2=quarter_vector(third),
+                above_b3=quarter_vector(third >> 20),
+                above_right_b2=quarter_vector(third >> 40),
+                tile_x=signed(fourth, 12),
+                tile_y=signed(fourth >> 12, 12))
+
+
+def setup_from_registers(registers):
+    """Register set in the order PICTURE, LAMBDA, WARP0_DU .. WARP2_DV."""
+    picture, lam = registers[0], registers[1]
+    warp = [signed(value, 16) for value in registers[2:8]]
+    return dict(rounding=picture & 1, f_code=(picture >> 1) & 7,
+                warp_points=(picture >> 4) & 3, log2_w=(picture >> 6) & 15,
+                log2_h=(picture >> 10) & 15, lam=lam & 0xFF,
+                du=warp[0::2], dv=warp[1::2])
+
+
+def registers_from_setup(setup):
+    picture = (setup["rounding"] | setup["f_code"] << 1 | setup["warp_points"] << 4
+               | setup["log2_w"] << 6 | setup["log2_h"] << 10)
+    warp = []
+    for du, dv in zip(setup["du"], setup["dv"]):
+        warp += [du & 0xFFFF, dv & 0xFFFF]
+    return [picture, setup["lam"]] + warp
+
+
+# Stream-level model
+
+class StreamModel:
+    """Macroblock by macroblock, from the beats of win, cur and ivec."""
+
+    def __init__(self, register_sets):
+        self.register_sets = list(register_sets)
+        self.window = [[0] * WINDOW_SIZE for _ in range(WINDOW_SIZE)]
+        self.picture = -1
+        self.previous = None
+
+    def load_window(self, beats):
+        for n, beat in enumerate(beats):
+            _, _, kind, even, odd = split_win(beat)
+            if kind != WINDOW_LOAD:
+                raise ValueError(f"window load beat {n} has kind {kind}")
+            row, group = 2 * (n // 8), 16 * (n % 8)
+            self.window[row][group:group + 16] = even
+            self.window[row + 1][group:group + 16] = odd
+
+    def load_strip(self, beats, mb_x):
+        first_column = (16 * mb_x + 112) % WINDOW_SIZE
+        for n, beat in enumerate(beats):
+            _, _, kind, even, odd = split_win(beat)
+            if kind != STRIP:
+                raise ValueError(f"strip beat {n} has kind {kind}")
+            self.window[2 * n][first_column:first_column + 16] = even
+            self.window[2 * n + 1][first_column:first_column + 16] = odd
+
+    @staticmethod
+    def read_tile(beats):
+        tile = [[0] * 64 for _ in range(32)]
+        for n, beat in enumerate(beats):
+            _, _, kind, even, odd = split_win(beat)
+            if kind != TILE:
+                raise ValueError(f"tile beat {n} has kind {kind}")
+            row, group = 2 * (n // 4), 16 * (n % 4)
+            tile[row][group:group + 16] = even
+            tile[row + 1][group:group + 16] = odd
+        return tile
+
+    def macroblock(self, win_beats, cur_beats, ivec_beats):
+        ivec_fields = [split_narrow(beat, 64) for beat in ivec_beats]
+        pic_id, pic_first = ivec_fields[0][:2]
+        context = read_ivec([data for _, _, data in ivec_fields])
+        cur_fields = [split_narrow(beat, 128) for beat in cur_beats]
+        win_fields = [split_win(beat) for beat in win_beats]
+
+        # Picture and macroblock position
+        firsts = (pic_first, cur_fields[0][1], win_fields[0][1])
+        if len(set(firsts)) != 1 or any(f[1] for f in ivec_fields[1:] + cur_fields[1:] + win_fields[1:]):
+            raise ValueError(f"pic_first differs between ports: {firsts}")
+        if {f[0] for f in ivec_fields + cur_fields + win_fields} != {pic_id}:
+            raise ValueError("pic_id differs within a macroblock")
+        if pic_first:
+            if not context["row_first"]:
+                raise ValueError("picture starts without a row start")
+            self.picture += 1
+            self.setup = setup_from_registers(self.register_sets[self.picture])
+            self.mb_index, self.mb_x, self.mb_y = 0, 0, -1
+        elif self.picture < 0:
+            raise ValueError("first macroblock without pic_first")
+        else:
+            self.mb_index += 1
+            self.mb_x += 1
+        if context["row_first"]:
+            self.mb_x = 0
+            self.mb_y += 1
+
+        # Window and tile
+        tile = self.read_tile(win_beats[:64])
+        fill = win_beats[64:]
+        if context["row_first"]:
+            if len(fill) != 512:
+                raise ValueError("row start without a window load")
+            self.load_window(fill)
+        else:
+            if len(fill) != 64:
+                raise ValueError("strip of the wrong length")
+            self.load_strip(fill, self.mb_x)
+        cur = [samples_of(data, 16) for _, _, data in cur_fields]
+        mb_column = (WINDOW_ORIGIN + 16 * self.mb_x) % WINDOW_SIZE
+        rounding = self.setup["rounding"]
+
+        # Half and quarter steps
+        quarter = {}
+        for part in range(7):
+            vx, vy = context["vectors"][part]
+            center = (4 * vx, 4 * vy)
+            half_sads = pass_sads(self.window, cur, mb_column, part, center, 2, rounding)
+            best = candidates(center, 2)[least(half_sads)]
+            quarter[part] = (best, pass_sads(self.window, cur, mb_column, part, best, 1, rounding))
+
+        warp = warp_pass(tile, cur, self.setup, self.mb_x, self.mb_y,
+                         context["tile_x"], context["tile_y"])
+
+        # Decision and prediction
+        row_first = context["row_first"]
+        left = self.previous if not row_first else dict(b1=(0, 0), b3=(0, 0))
+        decision_context = dict(row_first=row_first,
+                                above_valid=context["above_valid"],
+                                above_right_valid=context["above_right_valid"],
+                                above_b2=context["above_b2"], above_b3=context["above_b3"],
+                                above_right_b2=context["above_right_b2"],
+                                left_b1=left["b1"], left_b3=left["b3"])
+        decision = decide(decision_context, quarter, (warp["sad"], warp["average"]), self.setup)
+        self.previous = decision["neighbour"]
+        dec = dec_record(pic_id, self.mb_index, decision, warp["average"])
+        predicted = prediction(self.window, mb_column, decision, warp["samples"], rounding)
+        return dict(picture=self.picture, pic_id=pic_id, mb_index=self.mb_index,
+                    mb_x=self.mb_x, mb_y=self.mb_y, quarter=quarter, warp=warp,
+                    decision=decision, dec=list(dec),
+                    pred=[pack_samples(row) for row in predicted])
+
+
+def run_streams(win_beats, cur_beats, ivec_beats, register_sets):
+    """Per macroblock results of whole streams; beats as the lines of the case files."""
+    model = StreamModel(register_sets)
+    results = []
+    win_at = cur_at = 0
+    for ivec_at in range(0, len(ivec_beats), 4):
+        ivec = ivec_beats[ivec_at:ivec_at + 4]
+        row_first = bool(split_narrow(ivec[1], 64)[2] >> 48 & 1)
+        win_count = 64 + (512 if row_first else 64)
+        results.append(model.macroblock(win_beats[win_at:win_at + win_count],
+                                        cur_beats[cur_at:cur_at + 16], ivec))
+        win_at += win_count
+        cur_at += 16
+    if win_at != len(win_beats) or cur_at != len(cur_beats) or len(ivec_beats) % 4:
+        raise ValueError("streams end on different macroblocks")
+    return results

@@ -412,6 +412,160 @@ def test_dec_record_fields():
     assert beat1 >> 128 == 0 and beat0 >> 116 == 0
 
 
+# Stream-level model
+
+def win_line(pic_id, pic_first, kind, even, odd):
+    data = sum(v << (8 * i) for i, v in enumerate(even)) | sum(v << (128 + 8 * i) for i, v in enumerate(odd))
+    return pic_id << 259 | pic_first << 258 | kind << 256 | data
+
+
+def narrow_line(pic_id, pic_first, data, width):
+    return pic_id << (width + 1) | pic_first << width | data
+
+
+def flat_macroblock(pic_id, pic_first, row_first, value=100, window_rows=None, strip=None):
+    tile = [win_line(pic_id, pic_first if n == 0 else 0, 1, [value] * 16, [value] * 16)
+            for n in range(64)]
+    if row_first:
+        rows = window_rows or [[value] * 128 for _ in range(128)]
+        fill = [win_line(pic_id, 0, 2, rows[2 * (n // 8)][16 * (n % 8):16 * (n % 8) + 16],
+                         rows[2 * (n // 8) + 1][16 * (n % 8):16 * (n % 8) + 16])
+                for n in range(512)]
+    else:
+        columns = strip or [[value] * 16 for _ in range(128)]
+        fill = [win_line(pic_id, 0, 0, columns[2 * n], columns[2 * n + 1]) for n in range(64)]
+    row = sum(value << (8 * i) for i in range(16))
+    cur = [narrow_line(pic_id, pic_first if n == 0 else 0, row, 128) for n in range(16)]
+    ivec = [narrow_line(pic_id, pic_first, 0, 64),
+            narrow_line(pic_id, 0, int(row_first) << 48, 64),
+            narrow_line(pic_id, 0, 0, 64), narrow_line(pic_id, 0, 0, 64)]
+    return tile + fill, cur, ivec
+
+
+def test_stream_window_columns():
+    # Window column c of the load holds c; the strip of macroblock k holds 200 + k
+    # and lands at columns (16k + 112) mod 128 and up
+    registers = mm.registers_from_setup(decision_setup(lam=3))
+    model = mm.StreamModel([registers])
+    rows = [[(c + 3 * r) % 256 for c in range(128)] for r in range(128)]
+    model.macroblock(*flat_macroblock(1, 1, True, window_rows=rows))
+    assert model.window == rows
+    model.macroblock(*flat_macroblock(1, 0, False, strip=[[201] * 16] * 128))
+    assert model.window[0][0] == 201 and model.window[127][15] == 201
+    assert model.window[0][16] == 16 and model.window[127][127] == (127 + 381) % 256
+    for k in range(2, 9):
+        model.macroblock(*flat_macroblock(1, 0, False, strip=[[200 + k] * 16] * 128))
+        assert model.mb_x == k
+    assert model.window[5][16] == 202 and model.window[5][31] == 202
+    assert model.window[5][96] == 207 and model.window[5][111] == 207
+    assert model.window[5][112] == 208 and model.window[5][127] == 208
+
+
+def test_stream_flat_picture():
+    # Everything 100, lambda 3, first row. Every half SAD is 0, so the half step
+    # keeps candidate 0 at (-2, -2) and the quarter step takes (-1, -1) at rate
+    # 3 + 3 against the zero predictor: J = 18. Blocks 1 to 3 are predicted by
+    # (-1, -1) and cost 6 each, the four-vector cost is 36, fields 18 + 18.
+    # GMC costs 0 and wins, with averaged vector (0, 0).
+    registers = mm.registers_from_setup(decision_setup(lam=3))
+    win, cur, ivec = [], [], []
+    for k in range(2):
+        beats = flat_macroblock(2, int(k == 0), k == 0)
+        win += beats[0]
+        cur += beats[1]
+        ivec += beats[2]
+    results = mm.run_streams(win, cur, ivec, [registers])
+    assert len(results) == 2
+    minus_one = 0xFFFFF
+    for k, result in enumerate(results):
+        assert result["dec"][0] == (3 | 2 << 2 | k << 4 | minus_one << 16 | minus_one << 36
+                                    | minus_one << 56 | minus_one << 76 | minus_one << 96)
+        assert result["dec"][1] == (minus_one | minus_one << 20 | 0 << 40
+                                    | 18 << 60 | 36 << 77 | 36 << 94 | 0 << 111)
+        assert result["pred"] == [int("64" * 16, 16)] * 16
+
+
+def test_stream_positions():
+    registers = mm.registers_from_setup(decision_setup(lam=3))
+    win, cur, ivec = [], [], []
+    for picture in range(2):
+        for mb_y in range(2):
+            for mb_x in range(3):
+                beats = flat_macroblock(picture, int(mb_x == 0 and mb_y == 0), mb_x == 0)
+                win += beats[0]
+                cur += beats[1]
+                ivec += beats[2]
+    results = mm.run_streams(win, cur, ivec, [registers, registers])
+    assert [(r["picture"], r["mb_index"], r["mb_x"], r["mb_y"]) for r in results[4:8]] == \
+        [(0, 4, 1, 1), (0, 5, 2, 1), (1, 0, 0, 0), (1, 1, 1, 0)]
+
+
+def test_stream_rejects_bad_beats():
+    registers = mm.registers_from_setup(decision_setup(lam=3))
+    win, cur, ivec = flat_macroblock(0, 1, True)
+    win[100] ^= 3 << 256    # a window load beat marked as a strip
+    try:
+        mm.run_streams(win, cur, ivec, [registers])
+    except ValueError:
+        return
+    raise AssertionError("kind mismatch not seen")
+
+
+def test_register_set_round_trip():
+    setup = dict(rounding=1, f_code=5, warp_points=3, du=[-3, 200, -32768], dv=[7, -1, 32767],
+                 log2_w=7, log2_h=12, lam=201)
+    registers = mm.registers_from_setup(setup)
+    # 1 | 5 << 1 | 3 << 4 | 7 << 6 | 12 << 10 = 0x31FB
+    assert registers[:4] == [0x31FB, 201, 0xFFFD, 0x0007]
+    assert mm.setup_from_registers(registers) == setup
+
+
+def test_prediction_assembly():
+    window = [[(x + 2 * y) % 256 for x in range(128)] for y in range(128)]
+    decision = dict(mode=mm.FOUR_VECTOR, frame=(0, 0), fields=[(0, 0), (0, 0)],
+                    blocks=[(0, 0), (4, 0), (0, -4), (-4, 4)])
+    rows = mm.prediction(window, 56, decision, None, 0)
+    assert rows[0][0] == window[56][56] and rows[0][8] == window[56][65]
+    assert rows[8][0] == window[63][56] and rows[15][15] == window[72][70]
+    decision.update(mode=mm.FIELD, fields=[(0, 4), (0, 0)])
+    rows = mm.prediction(window, 56, decision, None, 0)
+    assert [row[0] for row in rows[:4]] == [window[58][56], window[57][56],
+                                            window[60][56], window[59][56]]
+    decision.update(mode=mm.FRAME, frame=(-8, 12))
+    assert mm.prediction(window, 56, decision, None, 0)[1][2] == window[60][56]
+    decision.update(mode=mm.GMC)
+    assert mm.prediction(window, 56, decision, [[7] * 16] * 16, 0) == [[7] * 16] * 16
+
+
+def test_read_ivec():
+    # Frame (-1, 2) = 0x02FF, block 3 (5, -48) = 0xD005, flags row start and
+    # above right; above block 3 (-4, 3) = (3 << 10) | 0x3FC = 0xFFC; tile (-24, 40)
+    words = [0x02FF, 0xD005 | 0b101 << 48, 0xFFC << 20, 0xFE8 | 0x028 << 12]
+    fields = mm.read_ivec(words)
+    assert fields["vectors"][0] == (-1, 2) and fields["vectors"][4] == (5, -48)
+    assert (fields["row_first"], fields["above_valid"], fields["above_right_valid"]) == \
+        (True, False, True)
+    assert fields["above_b3"] == (-4, 3) and fields["above_b2"] == (0, 0)
+    assert (fields["tile_x"], fields["tile_y"]) == (-24, 40)
+
+
+def test_stream_tile_to_gmc_prediction():
+    # The macroblock is a copy of the tile at origin (0, 0) under zero warp,
+    # so GMC costs 0 and streams tile rows 0 to 15, sample i in bits 8i+7:8i
+    registers = mm.registers_from_setup(decision_setup(lam=3))
+    tile = [[(5 * x + 9 * y) % 256 for x in range(64)] for y in range(32)]
+    win, cur, ivec = flat_macroblock(0, 1, True)
+    win[:64] = [win_line(0, int(n == 0), 1, tile[2 * (n // 4)][16 * (n % 4):16 * (n % 4) + 16],
+                         tile[2 * (n // 4) + 1][16 * (n % 4):16 * (n % 4) + 16]) for n in range(64)]
+    cur = [narrow_line(0, int(y == 0), sum(tile[y][i] << (8 * i) for i in range(16)), 128)
+           for y in range(16)]
+    result = mm.run_streams(win, cur, ivec, [registers])[0]
+    assert result["dec"][0] & 3 == mm.GMC
+    # Row 1 holds 9 + 5i: 0x09, 0x0E, .. 0x54 from the low byte up
+    assert result["pred"][1] == 0x544F4A45403B36312C27221D18130E09
+    assert result["pred"][0] & 0xFFFF == 0x0500
+
+
 def main():
     tests = [(name, test) for name, test in sorted(globals().items())
              if name.startswith("test_") and callable(test)]
