@@ -252,7 +252,7 @@ def decide(context, quarter, gmc, setup):
     top, top_cost = quarter_choice(quarter[5], frame_predictor, setup)
     bottom, bottom_cost = quarter_choice(quarter[6], frame_predictor, setup)
 
-    # Four-vector loop: each block's predictor uses the blocks decided before it
+    # Four-vector loop, blocks in order
     blocks, block_costs = [], []
     for block in range(4):
         if block == 0:
