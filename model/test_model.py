@@ -274,6 +274,10 @@ def test_warp_average_of_translation():
     cur = [[0] * 16 for _ in range(16)]
     result = mm.warp_pass(tile, cur, warp_setup(1, (-52, 0, 0), (28, 0, 0)), 1, 0, 0, -8)
     assert result["average"] == (-13, 7)
+    # (-53, 27) is (-13.25, 6.75) quarter samples: (-13568 + 512) >> 10 = -13,
+    # (6912 + 512) >> 10 = 7
+    result = mm.warp_pass(tile, cur, warp_setup(1, (-53, 0, 0), (27, 0, 0)), 1, 0, 0, -8)
+    assert result["average"] == (-13, 7)
 
 
 # Decision
