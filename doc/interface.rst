@@ -188,8 +188,11 @@ Beat   Bits    Field
 3      63:24   reserved, 0
 ====== ======= ===========================================================
 
-The vectors of the row above are the ones that the block reported for those
-macroblocks on ``dec`` (the encoder's controller keeps one picture row of them).
+The vectors of the row above are those macroblocks' vectors as neighbours, by
+the rule of the plan's Decision section: the frame vector of a frame
+macroblock, the block vector of a four-vector one, the average of the field
+vectors of a field one and the averaged GMC vector of a GMC one. The encoder's
+controller forms them from the ``dec`` beats and keeps one picture row of them.
 Where the neighbour is missing, the field is ignored.
 
 Integer vector ranges, which keep every candidate inside the window:
@@ -254,6 +257,7 @@ Offset  Name         Access Fields
                             until one starts with COMMIT set; bit 1
                             TILE_OUTSIDE (W1C): a warped position fell outside
                             its tile
+0x00C   CONFIG       RO     bits 3:0 ROW_WIDTH
 0x010   PICTURE      RW     bit 0 ROUNDING (rounding control); bits 3:1 F_CODE
                             (1 to 7, 0 reads back as written and acts as 1);
                             bits 5:4 WARP_POINTS (0 to 3); bits 9:6 LOG2_W;
