@@ -1,0 +1,1377 @@
+// Self-checking testbench of the Steerage-ME top level
+module steerage_me_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // The clock period comes from a plusarg, so every delay below is a variable.
+  /* verilator lint_off ZERODLY */
+
+  // Case array sizes
+  localparam int WIN_LINES = 20000;
+  localparam int CUR_LINES = 4096;
+  localparam int IVEC_LINES = 1024;
+  localparam int MB_LINES = 512;
+  localparam int PICTURE_LINES = 16;
+  localparam int SLOTS = 32;
+
+  // Input ports
+  localparam int WIN = 0;
+  localparam int CUR = 1;
+  localparam int IVEC = 2;
+
+  // Registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_COMMIT = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CONFIG = 12'h00C;
+  localparam logic [11:0] REG_PICTURE = 12'h010;
+  localparam logic [11:0] REG_LAMBDA = 12'h014;
+  localparam logic [31:0] ID_VALUE = 32'h534D_4501;
+  localparam logic [31:0] PICTURE_RESET = 32'h0000_1102;
+
+  // Run limits
+  localparam int STALL_LIMIT = 20000;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CTL_RESET_EDGES = 8;
+  localparam int ERRORS_SHOWN = 40;
+  localparam int ERRORS_MAX = 400;
+
+  // Ports of the block
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ctl_rst_n = 1'b0;
+  logic         ctl_clk_en = 1'b0;
+
+  logic         win_valid = 1'b0;
+  wire          win_ready;
+  logic [255:0] win_data = '0;
+  logic [1:0]   win_kind = '0;
+  logic         win_pic_first = 1'b0;
+  logic [1:0]   win_pic_id = '0;
+
+  logic         cur_valid = 1'b0;
+  wire          cur_ready;
+  logic [127:0] cur_data = '0;
+  logic         cur_pic_first = 1'b0;
+  logic [1:0]   cur_pic_id = '0;
+
+  logic         ivec_valid = 1'b0;
+  wire          ivec_ready;
+  logic [63:0]  ivec_data = '0;
+  logic         ivec_pic_first = 1'b0;
+  logic [1:0]   ivec_pic_id = '0;
+
+  wire          dec_valid;
+  logic         dec_ready = 1'b0;
+  wire  [127:0] dec_data;
+  wire          dec_first;
+  wire          dec_last;
+
+  wire          pred_valid;
+  logic         pred_ready = 1'b0;
+  wire  [127:0] pred_data;
+  wire          pred_first;
+  wire          pred_last;
+
+  logic         s_axi_awvalid = 1'b0;
+  wire          s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  wire          s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  steerage_me dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .ctl_clk_en     (ctl_clk_en),
+    .win_valid      (win_valid),
+    .win_ready      (win_ready),
+    .win_data       (win_data),
+    .win_kind       (win_kind),
+    .win_pic_first  (win_pic_first),
+    .win_pic_id     (win_pic_id),
+    .cur_valid      (cur_valid),
+    .cur_ready      (cur_ready),
+    .cur_data       (cur_data),
+    .cur_pic_first  (cur_pic_first),
+    .cur_pic_id     (cur_pic_id),
+    .ivec_valid     (ivec_valid),
+    .ivec_ready     (ivec_ready),
+    .ivec_data      (ivec_data),
+    .ivec_pic_first (ivec_pic_first),
+    .ivec_pic_id    (ivec_pic_id),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data       (dec_data),
+    .dec_first      (dec_first),
+    .dec_last       (dec_last),
+    .pred_valid     (pred_valid),
+    .pred_ready     (pred_ready),
+    .pred_data      (pred_data),
+    .pred_first     (pred_first),
+    .pred_last      (pred_last),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run options
+  string test_name = "workload";
+  string case_name = "";
+  int    seed = 1;
+  real   period_ns = 0.9;
+  real   drive_delay = 0.09;
+  bit    random_gaps = 1'b0;
+  int    cycle_budget = 100000;
+
+  // Case files
+  logic [263:0] win_file [WIN_LINES];
+  logic [131:0] cur_file [CUR_LINES];
+  logic [67:0]  ivec_file [IVEC_LINES];
+  logic [127:0] dec_file [2 * MB_LINES];
+  logic [127:0] pred_file [16 * MB_LINES];
+  logic [127:0] picture_file [PICTURE_LINES];
+  logic [31:0]  set_file [8 * PICTURE_LINES];
+  logic [31:0]  count_file [8];
+
+  // Case tables
+  int         pictures = 0;
+  int         row_mbs = 1;
+  int         row_width = 0;
+  int         beat_first [3][PICTURE_LINES];
+  int         beat_end [3][PICTURE_LINES];
+  int         mb_first [PICTURE_LINES];
+  int         mb_count [PICTURE_LINES];
+  logic [1:0] picture_id [PICTURE_LINES];
+
+  // Slots: the sequence of pictures fed in this run
+  int slot_count = 0;
+  bit required [SLOTS];
+  bit forbidden [SLOTS];
+  int out_count [SLOTS];
+
+  function automatic int slot_picture(int slot);
+    return slot % pictures;
+  endfunction
+
+  function automatic int slot_mbs(int slot);
+    return mb_count[slot_picture(slot)];
+  endfunction
+
+  // Beat offset of a macroblock's tile within its picture on win
+  function automatic int win_offset(int mb);
+    int row = mb / row_mbs;
+    int column = mb % row_mbs;
+    return row * (576 + (row_mbs - 1) * 128) + ((column == 0) ? 0 : 576 + (column - 1) * 128);
+  endfunction
+
+  function automatic logic [11:0] set_address(int i);
+    if (i == 0) return REG_PICTURE;
+    if (i == 1) return REG_LAMBDA;
+    return 12'(32'h020 + 4 * (i - 2));
+  endfunction
+
+  function automatic logic [31:0] set_mask(int i);
+    if (i == 0) return 32'h0000_3FFF;
+    if (i == 1) return 32'h0000_00FF;
+    return 32'h0000_FFFF;
+  endfunction
+
+  function automatic string set_name(int i);
+    string names [8] = '{"PICTURE", "LAMBDA", "WARP0_DU", "WARP0_DV", "WARP1_DU", "WARP1_DV", "WARP2_DU", "WARP2_DV"};
+    return names[i];
+  endfunction
+
+  // Random numbers, one xorshift generator for each stream
+  localparam int RANDOM_DEC = 3;
+  localparam int RANDOM_PRED = 4;
+  localparam int RANDOM_AXI = 5;
+  logic [31:0] random_state [6];
+
+  function automatic int random_below(int stream, int limit);
+    logic [31:0] x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return int'(x % 32'(limit));
+  endfunction
+
+  // Errors and the end of the run
+  int errors = 0;
+  bit finished = 1'b0;
+  int cycle = 0;
+
+  function automatic void report_error(string text);
+    errors++;
+    if (errors <= ERRORS_SHOWN) $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors == ERRORS_SHOWN) $display("further errors are counted but not shown");
+  endfunction
+
+  // AXI master state, seen by the sampler
+  bit axi_write_busy = 1'b0;
+  bit axi_read_busy = 1'b0;
+  bit random_axi = 1'b0;
+
+  // Checker state
+  int     out_slot = -1;
+  int     out_mb = -1;
+  bit     after_reset = 1'b0;
+  int     reset_floor = 0;
+  int     fed_max_slot = -1;
+  int     last_output_cycle = 0;
+  bit     dec_open = 1'b0;
+  logic [127:0] dec_beat0 = '0;
+  int     dec_first_cycle = 0;
+  bit     pred_open = 1'b0;
+  int     pred_beat = 0;
+  logic [127:0] pred_rows [16];
+  int     dec_queue [$];
+  logic [127:0] pred_pending [4][16];
+  int     pending_head = 0;
+  int     pending_count = 0;
+  int     dec_first_offers = 0;
+  int     pred_first_offers = 0;
+  bit     dec_waiting = 1'b0;
+  bit     pred_waiting = 1'b0;
+  logic [129:0] dec_held = '0;
+  logic [129:0] pred_held = '0;
+  int     rate_slot = -1;
+  int     rate_mb = -1;
+  int     rate_cycle = 0;
+  longint rate_sum = 0;
+  int     rate_count = 0;
+  int     mode_count [4] = '{0, 0, 0, 0};
+  int     mbs_checked = 0;
+  bit     power_on_done = 1'b0;
+
+  function automatic void final_checks();
+    for (int slot = 0; slot < slot_count && slot < SLOTS; slot++)
+      if (required[slot] && out_count[slot] != slot_mbs(slot))
+        report_error($sformatf("picture %0d (slot %0d) gave %0d of its %0d macroblocks",
+                               slot_picture(slot), slot, out_count[slot], slot_mbs(slot)));
+    if (dec_open) report_error("a decision is still open at the end");
+    if (pred_open) report_error("a prediction is still open at the end");
+    if (dec_queue.size() != 0) report_error($sformatf("%0d decisions never got their prediction", dec_queue.size()));
+    if (pending_count != 0) report_error($sformatf("%0d predictions never got their decision", pending_count));
+  endfunction
+
+  function automatic void finish_run(string reason);
+    if (finished) return;
+    finished = 1'b1;
+    if (reason != "") report_error(reason);
+    final_checks();
+    $display("test %s, case %s, seed %0d: %0d macroblocks checked in %0d cycles, %0d errors",
+             test_name, case_name, seed, mbs_checked, cycle, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  endfunction
+
+  // Input stream sources
+  bit streams_on = 1'b0;
+  int src_slot [3] = '{0, 0, 0};
+  int src_index [3] = '{0, 0, 0};
+  int src_gap [3] = '{0, 0, 0};
+  bit src_valid [3] = '{0, 0, 0};
+  bit src_fire [3] = '{0, 0, 0};
+  bit hold_on [3] = '{0, 0, 0};
+  int hold_slot [3] = '{0, 0, 0};
+  int hold_index [3] = '{0, 0, 0};
+
+  function automatic int gap_length(int port);
+    int r = random_below(port, 1000);
+    if (r < 8) return 20 + random_below(port, 60);
+    if (r < 250) return 1 + random_below(port, 4);
+    return 0;
+  endfunction
+
+  function automatic void source_step(int port);
+    if (src_fire[port]) begin
+      src_index[port]++;
+      if (src_index[port] == beat_end[port][slot_picture(src_slot[port])]) begin
+        src_slot[port]++;
+        src_index[port] = beat_first[port][slot_picture(src_slot[port])];
+      end
+      src_valid[port] = 1'b0;
+      if (random_gaps) src_gap[port] = gap_length(port);
+    end
+    if (!src_valid[port] && streams_on && src_slot[port] < slot_count) begin
+      if (src_gap[port] > 0)
+        src_gap[port]--;
+      else if (!(hold_on[port] && src_slot[port] == hold_slot[port] && src_index[port] == hold_index[port]))
+        src_valid[port] = 1'b1;
+    end
+  endfunction
+
+  function automatic void drive_sources();
+    win_valid = src_valid[WIN];
+    {win_pic_id, win_pic_first, win_kind, win_data} = win_file[src_index[WIN]][260:0];
+    cur_valid = src_valid[CUR];
+    {cur_pic_id, cur_pic_first, cur_data} = cur_file[src_index[CUR]][130:0];
+    ivec_valid = src_valid[IVEC];
+    {ivec_pic_id, ivec_pic_first, ivec_data} = ivec_file[src_index[IVEC]][66:0];
+  endfunction
+
+  // Output sinks
+  int sink_stall [2] = '{0, 0};
+
+  function automatic logic sink_ready(int sink);
+    int stream = (sink == 0) ? RANDOM_DEC : RANDOM_PRED;
+    if (sink_stall[sink] > 0) begin
+      sink_stall[sink]--;
+      return 1'b0;
+    end
+    if (random_below(stream, 100) < 2) begin
+      sink_stall[sink] = 10 + random_below(stream, 70);
+      return 1'b0;
+    end
+    return random_below(stream, 100) < 65;
+  endfunction
+
+  // Core reset sequencing
+  int core_reset_state = 0;
+  bit core_reset_request = 1'b0;
+  bit hold_after_reset = 1'b0;
+  int core_reset_assert = -100;
+  int core_reset_release = -100;
+  int core_restart = -100;
+  int core_resets_done = 0;
+  int resume_slot [3] = '{0, 0, 0};
+  int resume_min = 0;
+  int resume_max = 0;
+
+  function automatic void core_reset_step();
+    case (core_reset_state)
+      0: if (core_reset_request) begin
+        core_reset_request = 1'b0;
+        rst_n = 1'b0;
+        core_reset_assert = cycle;
+        for (int port = 0; port < 3; port++) begin
+          resume_slot[port] = (src_index[port] == beat_first[port][slot_picture(src_slot[port])])
+                            ? src_slot[port] : src_slot[port] + 1;
+          src_valid[port] = 1'b0;
+          hold_on[port] = 1'b0;
+        end
+        core_reset_state = 1;
+      end
+      1: if (cycle == core_reset_assert + CORE_RESET_CYCLES) begin
+        rst_n = 1'b1;
+        core_reset_release = cycle;
+        core_reset_state = 2;
+      end
+      2: if (cycle == core_reset_release + 2) begin
+        // The synchronized reset has just ended: offer the resumed pictures' first beats now.
+        resume_min = resume_slot[0];
+        resume_max = resume_slot[0];
+        for (int port = 0; port < 3; port++) begin
+          src_slot[port] = resume_slot[port];
+          src_index[port] = beat_first[port][slot_picture(resume_slot[port])];
+          src_gap[port] = 0;
+          src_valid[port] = resume_slot[port] < slot_count;
+          if (resume_slot[port] < resume_min) resume_min = resume_slot[port];
+          if (resume_slot[port] > resume_max) resume_max = resume_slot[port];
+        end
+        reset_floor = resume_min;
+        if (hold_after_reset) begin
+          hold_after_reset = 1'b0;
+          hold_slot[IVEC] = resume_max;
+          hold_index[IVEC] = beat_end[IVEC][slot_picture(resume_max)] - 1;
+          hold_on[IVEC] = 1'b1;
+        end
+        core_restart = cycle;
+        core_resets_done++;
+        core_reset_state = 0;
+      end
+      default: core_reset_state = 0;
+    endcase
+  endfunction
+
+  // Clock and drive phase. Inputs change a tenth of a period after each rising
+  // edge and outputs are sampled at the falling edge, where they already hold
+  // what the next rising edge will see. This keeps the bench free of races
+  // with the gated control clock in any simulator.
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    #(drive_delay);
+    ctl_clk_en = ~ctl_clk_en;
+    if (core_reset_state == 0)
+      for (int port = 0; port < 3; port++) source_step(port);
+    core_reset_step();
+    drive_sources();
+    if (random_gaps) begin
+      dec_ready = sink_ready(0);
+      pred_ready = sink_ready(1);
+    end else begin
+      dec_ready = 1'b1;
+      pred_ready = 1'b1;
+    end
+  end
+
+  // Output checker
+  function automatic string vector_text(logic [19:0] v);
+    return $sformatf("(%0d, %0d)", $signed(v[9:0]), $signed(v[19:10]));
+  endfunction
+
+  function automatic string mb_text(int line);
+    for (int p = 0; p < pictures; p++)
+      if (line >= mb_first[p] && line < mb_first[p] + mb_count[p])
+        return $sformatf("picture %0d macroblock %0d", p, line - mb_first[p]);
+    return $sformatf("macroblock line %0d", line);
+  endfunction
+
+  function automatic void compare_field(string where, string name, logic [127:0] got, logic [127:0] expected,
+                                        int low, int width, bit vector);
+    logic [127:0] mask = (128'd1 << width) - 1;
+    logic [127:0] g = (got >> low) & mask;
+    logic [127:0] e = (expected >> low) & mask;
+    if (g !== e) begin
+      if (vector)
+        report_error($sformatf("%s dec %s: expected %s, got %s", where, name, vector_text(e[19:0]), vector_text(g[19:0])));
+      else
+        report_error($sformatf("%s dec %s: expected %0d (0x%0h), got %0d (0x%0h)", where, name, e, e, g, g));
+    end
+  endfunction
+
+  function automatic void compare_decision(string where, logic [127:0] beat0, logic [127:0] beat1, int line);
+    logic [127:0] e0 = dec_file[2 * line];
+    logic [127:0] e1 = dec_file[2 * line + 1];
+    compare_field(where, "mode", beat0, e0, 0, 2, 0);
+    compare_field(where, "picture number", beat0, e0, 2, 2, 0);
+    compare_field(where, "macroblock index", beat0, e0, 4, 12, 0);
+    compare_field(where, "frame vector", beat0, e0, 16, 20, 1);
+    compare_field(where, "block 0 vector", beat0, e0, 36, 20, 1);
+    compare_field(where, "block 1 vector", beat0, e0, 56, 20, 1);
+    compare_field(where, "block 2 vector", beat0, e0, 76, 20, 1);
+    compare_field(where, "block 3 vector", beat0, e0, 96, 20, 1);
+    compare_field(where, "beat 0 bits 127:116", beat0, e0, 116, 12, 0);
+    compare_field(where, "top field vector", beat1, e1, 0, 20, 1);
+    compare_field(where, "bottom field vector", beat1, e1, 20, 20, 1);
+    compare_field(where, "averaged GMC vector", beat1, e1, 40, 20, 1);
+    compare_field(where, "frame cost", beat1, e1, 60, 17, 0);
+    compare_field(where, "four-vector cost", beat1, e1, 77, 17, 0);
+    compare_field(where, "field cost", beat1, e1, 94, 17, 0);
+    compare_field(where, "GMC cost", beat1, e1, 111, 17, 0);
+  endfunction
+
+  function automatic void compare_prediction(int line, int entry);
+    int wrong = 0;
+    for (int row = 0; row < 16; row++) begin
+      logic [127:0] got = pred_pending[entry][row];
+      logic [127:0] expected = pred_file[16 * line + row];
+      if (got !== expected) begin
+        wrong++;
+        if (wrong <= 2)
+          for (int i = 0; i < 16; i++)
+            if (got[8 * i +: 8] !== expected[8 * i +: 8]) begin
+              report_error($sformatf("%s pred row %0d sample %0d: expected %0d, got %0d (row expected %h, got %h)",
+                                     mb_text(line), row, i, expected[8 * i +: 8], got[8 * i +: 8], expected, got));
+              break;
+            end
+      end
+    end
+    if (wrong > 2) report_error($sformatf("%s pred: %0d rows differ in all", mb_text(line), wrong));
+  endfunction
+
+  function automatic void match_pairs();
+    while (pending_count > 0 && dec_queue.size() > 0) begin
+      int line = dec_queue.pop_front();
+      if (line >= 0) compare_prediction(line, pending_head);
+      pending_head = (pending_head + 1) % 4;
+      pending_count--;
+    end
+  endfunction
+
+  function automatic void take_decision(logic [127:0] beat0, logic [127:0] beat1, int first_cycle);
+    logic [1:0] id = beat0[3:2];
+    int mb = int'(beat0[15:4]);
+    int slot = -1;
+    int line;
+    int start;
+    string where;
+
+    if (out_slot >= 0 && !after_reset && id == picture_id[slot_picture(out_slot)]
+        && mb == out_mb + 1 && mb < slot_mbs(out_slot))
+      slot = out_slot;
+    else if (mb == 0) begin
+      start = out_slot + 1;
+      if (after_reset && reset_floor > start) start = reset_floor;
+      for (int s = start; s <= fed_max_slot && s < slot_count; s++)
+        if (picture_id[slot_picture(s)] == id) begin
+          slot = s;
+          break;
+        end
+    end
+    if (slot < 0) begin
+      report_error($sformatf("decision for picture number %0d macroblock %0d is out of order (last was slot %0d macroblock %0d)",
+                             id, mb, out_slot, out_mb));
+      dec_queue.push_back(-1);
+      match_pairs();
+      return;
+    end
+    if (forbidden[slot])
+      report_error($sformatf("picture %0d (slot %0d) gave macroblock %0d, but that picture should have been discarded",
+                             slot_picture(slot), slot, mb));
+
+    line = mb_first[slot_picture(slot)] + mb;
+    where = $sformatf("%s (slot %0d, dec_first at cycle %0d)", mb_text(line), slot, first_cycle);
+    compare_decision(where, beat0, beat1, line);
+    mode_count[beat0[1:0]]++;
+    mbs_checked++;
+    out_count[slot]++;
+    out_slot = slot;
+    out_mb = mb;
+    after_reset = 1'b0;
+    if (out_count[slot] == slot_mbs(slot))
+      $display("cycle %0d: picture %0d (slot %0d) decided, %0d macroblocks", cycle, slot_picture(slot), slot, out_count[slot]);
+
+    if (rate_slot == slot && rate_mb == mb - 1 && mb % row_mbs != 0) begin
+      rate_sum += longint'(first_cycle) - longint'(rate_cycle);
+      rate_count++;
+    end
+    rate_slot = slot;
+    rate_mb = mb;
+    rate_cycle = first_cycle;
+
+    dec_queue.push_back(line);
+    match_pairs();
+  endfunction
+
+  function automatic void take_prediction();
+    int entry;
+    if (pending_count == 4) begin
+      report_error("four predictions ahead of their decisions");
+      return;
+    end
+    entry = (pending_head + pending_count) % 4;
+    for (int row = 0; row < 16; row++) pred_pending[entry][row] = pred_rows[row];
+    pending_count++;
+    match_pairs();
+  endfunction
+
+  function automatic void take_dec_beat();
+    last_output_cycle = cycle;
+    if (dec_first === 1'b1) begin
+      if (dec_open) report_error("dec_first while a decision is open, with no reset in between");
+      if (dec_last === 1'b1) report_error("dec_first and dec_last on one beat");
+      dec_open = 1'b1;
+      dec_beat0 = dec_data;
+      dec_first_cycle = cycle;
+    end else if (!dec_open) begin
+      report_error("dec beat without dec_first");
+    end else begin
+      if (dec_last !== 1'b1) report_error("second dec beat without dec_last");
+      dec_open = 1'b0;
+      take_decision(dec_beat0, dec_data, dec_first_cycle);
+    end
+  endfunction
+
+  function automatic void take_pred_beat();
+    last_output_cycle = cycle;
+    if (pred_first === 1'b1) begin
+      if (pred_open) report_error("pred_first while a prediction is open, with no reset in between");
+      pred_open = 1'b1;
+      pred_beat = 0;
+    end else if (!pred_open) begin
+      report_error("pred beat without pred_first");
+      return;
+    end
+    pred_rows[pred_beat] = pred_data;
+    if (pred_last === 1'b1) begin
+      if (pred_beat != 15) report_error($sformatf("pred_last on beat %0d", pred_beat));
+      else take_prediction();
+      pred_open = 1'b0;
+    end else if (pred_beat == 15) begin
+      report_error("sixteenth pred beat without pred_last");
+      pred_open = 1'b0;
+    end else begin
+      pred_beat++;
+    end
+  endfunction
+
+  // A core reset cuts whatever is open; those macroblocks are dropped.
+  function automatic void cut_open_macroblocks();
+    dec_open = 1'b0;
+    pred_open = 1'b0;
+    dec_queue.delete();
+    pending_count = 0;
+    dec_first_offers = 0;
+    pred_first_offers = 0;
+    dec_waiting = 1'b0;
+    pred_waiting = 1'b0;
+    after_reset = 1'b1;
+    rate_slot = -1;
+  endfunction
+
+  // Sampling, half a cycle ahead of each rising edge
+  always @(negedge clk) if (!finished) sample_cycle();
+
+  function automatic void sample_cycle();
+    bit in_reset = core_reset_state != 0;
+
+    src_fire[WIN] = src_valid[WIN] && win_ready === 1'b1;
+    src_fire[CUR] = src_valid[CUR] && cur_ready === 1'b1;
+    src_fire[IVEC] = src_valid[IVEC] && ivec_ready === 1'b1;
+    for (int port = 0; port < 3; port++)
+      if (src_fire[port] && src_slot[port] > fed_max_slot) fed_max_slot = src_slot[port];
+
+    // core reset
+    if (cycle == core_reset_assert + 3) cut_open_macroblocks();
+    if (in_reset && cycle >= core_reset_assert + 3 && (core_reset_state == 1 || cycle <= core_reset_release + 1)
+        && {win_ready, cur_ready, ivec_ready, dec_valid, pred_valid} !== 5'b0)
+      report_error($sformatf("during the core reset: ready win %b cur %b ivec %b, valid dec %b pred %b, expected all 0",
+                             win_ready, cur_ready, ivec_ready, dec_valid, pred_valid));
+    if (cycle == core_restart && {win_ready, cur_ready, ivec_ready} !== 3'b111)
+      report_error($sformatf("first cycle after the core reset: ready win %b cur %b ivec %b, expected 111",
+                             win_ready, cur_ready, ivec_ready));
+
+    if (power_on_done) begin
+      if ($isunknown({win_ready, cur_ready, ivec_ready, dec_valid, pred_valid}))
+        report_error($sformatf("unknown ready or valid: win %b cur %b ivec %b dec %b pred %b",
+                               win_ready, cur_ready, ivec_ready, dec_valid, pred_valid));
+      if (dec_valid === 1'b1 && $isunknown({dec_first, dec_last})) report_error("dec_first or dec_last unknown");
+      if (pred_valid === 1'b1 && $isunknown({pred_first, pred_last})) report_error("pred_first or pred_last unknown");
+    end
+
+    // A beat offered and not taken stays as it is.
+    if (!in_reset) begin
+      if (dec_waiting && (dec_valid !== 1'b1 || {dec_first, dec_last, dec_data} !== dec_held))
+        report_error("dec beat withdrawn or changed while dec_ready was low");
+      if (pred_waiting && (pred_valid !== 1'b1 || {pred_first, pred_last, pred_data} !== pred_held))
+        report_error("pred beat withdrawn or changed while pred_ready was low");
+    end
+
+    // A macroblock's dec_first is offered in an earlier cycle than its pred_first.
+    if (pred_valid === 1'b1 && pred_first === 1'b1 && !pred_waiting) begin
+      pred_first_offers++;
+      if (pred_first_offers > dec_first_offers)
+        report_error($sformatf("pred_first of the %0d. macroblock since reset offered before its dec_first", pred_first_offers));
+    end
+    if (dec_valid === 1'b1 && dec_first === 1'b1 && !dec_waiting) dec_first_offers++;
+    dec_waiting = dec_valid === 1'b1 && !dec_ready;
+    pred_waiting = pred_valid === 1'b1 && !pred_ready;
+    dec_held = {dec_first, dec_last, dec_data};
+    pred_held = {pred_first, pred_last, pred_data};
+
+    if (dec_valid === 1'b1 && dec_ready) take_dec_beat();
+    if (pred_valid === 1'b1 && pred_ready) take_pred_beat();
+
+    // AXI responses only while a request is open
+    if (power_on_done && ctl_clk_en) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        report_error("unknown AXI ready or valid");
+      if (!axi_write_busy && s_axi_bvalid === 1'b1) report_error("s_axi_bvalid with no write open");
+      if (!axi_read_busy && s_axi_rvalid === 1'b1) report_error("s_axi_rvalid with no read open");
+    end
+
+    // watchdog
+    if (streams_on && cycle - last_output_cycle > STALL_LIMIT)
+      finish_run($sformatf("stalled: no output beat for %0d cycles", STALL_LIMIT));
+    else if (cycle > cycle_budget)
+      finish_run($sformatf("cycle budget of %0d exceeded", cycle_budget));
+    else if (errors >= ERRORS_MAX)
+      finish_run("too many errors");
+  endfunction
+
+  // AXI4-Lite master on the control clock's edges
+  real ctl_drive_time = -1.0;
+
+  task automatic ctl_sample();
+    @(negedge clk);
+    while (ctl_clk_en !== 1'b1) @(negedge clk);
+  endtask
+
+  task automatic ctl_drive();
+    @(posedge clk);
+    #(drive_delay);
+    ctl_drive_time = $realtime;
+  endtask
+
+  task automatic ctl_align();
+    if ($realtime != ctl_drive_time) begin
+      ctl_sample();
+      ctl_drive();
+    end
+  endtask
+
+  task automatic ctl_idle(int edges);
+    ctl_align();
+    repeat (edges) begin
+      ctl_sample();
+      ctl_drive();
+    end
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF, bit first_edge = 1'b0);
+    int  aw_wait = 0;
+    int  w_wait = 0;
+    int  b_wait = 0;
+    int  edges = 0;
+    bit  aw_done = 1'b0;
+    bit  w_done = 1'b0;
+    bit  b_done = 1'b0;
+    bit  b_held = 1'b0;
+    ctl_align();
+    if (random_axi && !first_edge) begin
+      aw_wait = random_below(RANDOM_AXI, 4);
+      w_wait = random_below(RANDOM_AXI, 4);
+      b_wait = random_below(RANDOM_AXI, 5);
+    end
+    axi_write_busy = 1'b1;
+    while (!b_done) begin
+      s_axi_awvalid = !aw_done && edges >= aw_wait;
+      s_axi_awaddr = address;
+      s_axi_wvalid = !w_done && edges >= w_wait;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_bready = edges >= b_wait;
+      ctl_sample();
+      if (first_edge && edges == 0 && {s_axi_awready, s_axi_wready} !== 2'b11)
+        report_error($sformatf("write to 0x%h not taken on the first control edge after the control reset (awready %b wready %b)",
+                               address, s_axi_awready, s_axi_wready));
+      if (s_axi_bvalid === 1'b1 && !(aw_done && w_done))
+        report_error($sformatf("s_axi_bvalid before the write to 0x%h was taken", address));
+      if (b_held && s_axi_bvalid !== 1'b1)
+        report_error($sformatf("s_axi_bvalid of the write to 0x%h withdrawn before s_axi_bready", address));
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1'b1;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        b_done = 1'b1;
+        if (s_axi_bresp !== 2'b00) report_error($sformatf("write to 0x%h answered with bresp %b", address, s_axi_bresp));
+      end
+      b_held = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      edges++;
+      if (edges > 400) finish_run($sformatf("write to 0x%h not answered in 400 control cycles", address));
+      ctl_drive();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, input bit first_edge = 1'b0);
+    int  ar_wait = 0;
+    int  r_wait = 0;
+    int  edges = 0;
+    bit  ar_done = 1'b0;
+    bit  r_done = 1'b0;
+    bit  r_held = 1'b0;
+    logic [31:0] held_data = '0;
+    ctl_align();
+    if (random_axi && !first_edge) begin
+      ar_wait = random_below(RANDOM_AXI, 4);
+      r_wait = random_below(RANDOM_AXI, 5);
+    end
+    axi_read_busy = 1'b1;
+    data = '0;
+    while (!r_done) begin
+      s_axi_arvalid = !ar_done && edges >= ar_wait;
+      s_axi_araddr = address;
+      s_axi_rready = ar_done && edges >= r_wait;
+      ctl_sample();
+      if (first_edge && edges == 0 && s_axi_arready !== 1'b1)
+        report_error($sformatf("read of 0x%h not taken on the first control edge after the control reset", address));
+      if (s_axi_rvalid === 1'b1 && !ar_done)
+        report_error($sformatf("s_axi_rvalid before the read of 0x%h was taken", address));
+      if (r_held && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== held_data))
+        report_error($sformatf("read data of 0x%h withdrawn or changed before s_axi_rready", address));
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        r_done = 1'b1;
+        data = s_axi_rdata;
+        if (s_axi_rresp !== 2'b00) report_error($sformatf("read of 0x%h answered with rresp %b", address, s_axi_rresp));
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) ar_done = 1'b1;
+      r_held = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      held_data = s_axi_rdata;
+      edges++;
+      if (edges > 400) finish_run($sformatf("read of 0x%h not answered in 400 control cycles", address));
+      ctl_drive();
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_read_busy = 1'b0;
+  endtask
+
+  // Software
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      report_error($sformatf("%s: register 0x%h reads 0x%h, expected 0x%h (mask 0x%h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic write_set(int slot, bit read_back = 1'b0);
+    int base = 8 * slot_picture(slot);
+    for (int i = 0; i < 8; i++) axi_write(set_address(i), set_file[base + i]);
+    if (read_back)
+      for (int i = 0; i < 8; i++)
+        expect_register(set_address(i), set_file[base + i] & set_mask(i), 32'hFFFF_FFFF, {set_name(i), " after its write"});
+  endtask
+
+  task automatic commit();
+    axi_write(REG_COMMIT, 32'h1);
+  endtask
+
+  task automatic wait_commit_clear();
+    logic [31:0] value;
+    int start = cycle;
+    forever begin
+      axi_read(REG_COMMIT, value);
+      if (value[31:1] !== '0) report_error($sformatf("COMMIT reads 0x%h", value));
+      if (value[0] === 1'b0) break;
+      if (cycle - start > 200000) finish_run("COMMIT still set after 200000 cycles");
+      ctl_idle(8);
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit decided(int slot, int mb);
+    return out_slot > slot || (out_slot == slot && out_mb >= mb);
+  endfunction
+
+  task automatic wait_decided(int slot, int mb, int limit);
+    int start = cycle;
+    while (!decided(slot, mb)) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        finish_run($sformatf("slot %0d macroblock %0d not decided within %0d cycles", slot, mb, limit));
+    end
+  endtask
+
+  task automatic expect_wait_commit(logic expected, string when);
+    logic [31:0] value;
+    axi_read(REG_STATUS, value);
+    if (value[0] !== expected)
+      report_error($sformatf("STATUS.WAIT_COMMIT reads %b %s, expected %b", value[0], when, expected));
+  endtask
+
+  // Control reset: ctl_rst_n low for some control cycles with no transfer open,
+  // then a read and a write of PICTURE on the first control edge after the
+  // synchronized reset ends. The read must return the reset value.
+  task automatic control_reset(logic [31:0] picture_value);
+    logic [31:0] value;
+    ctl_align();
+    ctl_rst_n = 1'b0;
+    for (int k = 1; k <= CTL_RESET_EDGES + 2; k++) begin
+      ctl_sample();
+      if (k >= 4 && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        report_error($sformatf("during the control reset: awready %b wready %b arready %b bvalid %b rvalid %b, expected all 0",
+                               s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      ctl_drive();
+      if (k == CTL_RESET_EDGES) ctl_rst_n = 1'b1;
+    end
+    fork
+      axi_write(REG_PICTURE, picture_value, 4'hF, 1'b1);
+      axi_read(REG_PICTURE, value, 1'b1);
+    join
+    if (value !== PICTURE_RESET)
+      report_error($sformatf("first read after the control reset: PICTURE reads 0x%h, expected the reset value 0x%h",
+                             value, PICTURE_RESET));
+    expect_register(REG_PICTURE, picture_value & set_mask(0), 32'hFFFF_FFFF, "PICTURE written on the first control edge");
+  endtask
+
+  task automatic expect_reset_values(string when);
+    expect_register(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, {"COMMIT ", when});
+    expect_register(REG_LAMBDA, 32'h0, 32'hFFFF_FFFF, {"LAMBDA ", when});
+    for (int i = 2; i < 8; i++) expect_register(set_address(i), 32'h0, 32'hFFFF_FFFF, {set_name(i), " ", when});
+  endtask
+
+  // Power-on and identity
+  task automatic power_on();
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+    #(drive_delay);
+    power_on_done = 1'b1;
+  endtask
+
+  task automatic identify();
+    logic [31:0] value;
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    axi_read(REG_CONFIG, value);
+    row_width = int'(value[3:0]);
+    if (value[31:4] !== '0 || (row_width != 4 && row_width != 8))
+      report_error($sformatf("CONFIG reads 0x%h, expected ROW_WIDTH 4 or 8 and no other bit", value));
+    $display("FIGURE row_width %0d", row_width);
+    expect_register(REG_PICTURE, PICTURE_RESET, 32'hFFFF_FFFF, "PICTURE after power-on");
+    expect_reset_values("after power-on");
+  endtask
+
+  // Case loading
+  function automatic bit file_exists(string name);
+    int fd = $fopen(name, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string dir = {"tests/cases/", case_name, "/"};
+    string names [8] = '{"win.hex", "cur.hex", "ivec.hex", "dec.hex", "pred.hex", "pictures.hex", "sets.hex", "counts.hex"};
+    int totals [3];
+    int mbs_total;
+    int row_beats;
+
+    foreach (names[i])
+      if (!file_exists({dir, names[i]})) begin
+        finish_run({"case file ", dir, names[i], " not found"});
+        return;
+      end
+    $readmemh({dir, "win.hex"}, win_file);
+    $readmemh({dir, "cur.hex"}, cur_file);
+    $readmemh({dir, "ivec.hex"}, ivec_file);
+    $readmemh({dir, "dec.hex"}, dec_file);
+    $readmemh({dir, "pred.hex"}, pred_file);
+    $readmemh({dir, "pictures.hex"}, picture_file);
+    $readmemh({dir, "sets.hex"}, set_file);
+    $readmemh({dir, "counts.hex"}, count_file);
+
+    pictures = int'(count_file[0]);
+    totals[WIN] = int'(count_file[1]);
+    totals[CUR] = int'(count_file[2]);
+    totals[IVEC] = int'(count_file[3]);
+    mbs_total = int'(count_file[4]);
+    row_mbs = int'(count_file[5]);
+    if (pictures < 1 || pictures > PICTURE_LINES || row_mbs < 1 || totals[WIN] > WIN_LINES
+        || totals[CUR] > CUR_LINES || totals[IVEC] > IVEC_LINES || mbs_total > MB_LINES)
+    begin
+      finish_run($sformatf("case %s does not fit the bench: %0d pictures, %0d/%0d/%0d beats, %0d macroblocks",
+                           case_name, pictures, totals[WIN], totals[CUR], totals[IVEC], mbs_total));
+      return;
+    end
+
+    for (int p = 0; p < pictures; p++) begin
+      beat_first[WIN][p] = int'(picture_file[p][127:96]);
+      beat_first[CUR][p] = int'(picture_file[p][95:64]);
+      beat_first[IVEC][p] = int'(picture_file[p][63:32]);
+      mb_first[p] = int'(picture_file[p][31:16]);
+      mb_count[p] = int'(picture_file[p][15:0]);
+    end
+    for (int p = 0; p < pictures; p++)
+      for (int port = 0; port < 3; port++)
+        beat_end[port][p] = (p + 1 < pictures) ? beat_first[port][p + 1] : totals[port];
+
+    // The bench leans on these properties of the streams, so they are checked once.
+    for (int p = 0; p < pictures; p++) begin
+      picture_id[p] = cur_file[beat_first[CUR][p]][130:129];
+      row_beats = 576 + (row_mbs - 1) * 128;
+      if (mb_count[p] < 1 || mb_count[p] % row_mbs != 0
+          || mb_first[p] != ((p == 0) ? 0 : mb_first[p - 1] + mb_count[p - 1])
+          || beat_end[CUR][p] - beat_first[CUR][p] != 16 * mb_count[p]
+          || beat_end[IVEC][p] - beat_first[IVEC][p] != 4 * mb_count[p]
+          || beat_end[WIN][p] - beat_first[WIN][p] != row_beats * mb_count[p] / row_mbs)
+        report_error($sformatf("case %s picture %0d: beat or macroblock counts do not fit the stream formats", case_name, p));
+      for (int i = beat_first[WIN][p]; i < beat_end[WIN][p]; i++) begin
+        int offset = (i - beat_first[WIN][p]) % row_beats;
+        int kind = (offset < 64) ? 1 : (offset < 576) ? 2 : ((offset - 576) % 128 < 64) ? 1 : 0;
+        if (win_file[i][260:259] !== picture_id[p] || win_file[i][258] !== (i == beat_first[WIN][p])
+            || win_file[i][257:256] !== 2'(kind)) begin
+          report_error($sformatf("case %s win line %0d: picture number, first flag or kind not as expected", case_name, i));
+          break;
+        end
+      end
+      for (int i = beat_first[CUR][p]; i < beat_end[CUR][p]; i++)
+        if (cur_file[i][130:129] !== picture_id[p] || cur_file[i][128] !== (i == beat_first[CUR][p])) begin
+          report_error($sformatf("case %s cur line %0d: picture number or first flag not as expected", case_name, i));
+          break;
+        end
+      for (int i = beat_first[IVEC][p]; i < beat_end[IVEC][p]; i++)
+        if (ivec_file[i][66:65] !== picture_id[p] || ivec_file[i][64] !== (i == beat_first[IVEC][p])) begin
+          report_error($sformatf("case %s ivec line %0d: picture number or first flag not as expected", case_name, i));
+          break;
+        end
+      for (int m = 0; m < mb_count[p]; m++)
+        if (dec_file[2 * (mb_first[p] + m)][15:2] !== {12'(m), picture_id[p]}) begin
+          report_error($sformatf("case %s picture %0d: dec line of macroblock %0d names another macroblock", case_name, p, m));
+          break;
+        end
+    end
+    $display("case %s: %0d pictures, %0d macroblocks, %0d a row", case_name, pictures, mbs_total, row_mbs);
+  endtask
+
+  // Slots whose picture numbers follow on modulo 4, as a wrapped feed needs
+  task automatic check_wrap();
+    for (int p = 0; p < pictures; p++)
+      if (picture_id[(p + 1) % pictures] !== 2'(picture_id[p] + 1))
+        finish_run($sformatf("case %s cannot be fed round again: picture numbers do not follow on", case_name));
+  endtask
+
+  task automatic start_streams();
+    last_output_cycle = cycle;
+    streams_on = 1'b1;
+  endtask
+
+  task automatic wait_for_end();
+    bit done = 1'b0;
+    while (!done) begin
+      @(negedge clk);
+      done = 1'b1;
+      for (int port = 0; port < 3; port++)
+        if (src_slot[port] < slot_count) done = 1'b0;
+      for (int slot = 0; slot < slot_count; slot++)
+        if (required[slot] && out_count[slot] < slot_mbs(slot)) done = 1'b0;
+    end
+    wait_cycles(400);
+  endtask
+
+  // Runs
+  task automatic run_plain();
+    slot_count = pictures;
+    for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
+    write_set(0, 1'b1);
+    commit();
+    start_streams();
+    for (int s = 1; s < slot_count; s++) begin
+      wait_commit_clear();
+      write_set(s);
+      commit();
+    end
+    wait_decided(0, 0, 200000);
+    expect_wait_commit(1'b0, "once the first picture runs");
+    wait_for_end();
+    expect_register(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT at the end");
+  endtask
+
+  task automatic run_sets();
+    int s1 = 8 * 1;
+    int s3 = 8 * 3;
+    bit same = 1'b1;
+    bit differs = 1'b0;
+    if (pictures != 4) finish_run("the sets run needs four pictures");
+    for (int i = 0; i < 8; i++) begin
+      if ((set_file[s1 + i] & set_mask(i)) !== (set_file[8 * 2 + i] & set_mask(i))) same = 1'b0;
+      if ((set_file[s1 + i] & set_mask(i)) !== (set_file[s3 + i] & set_mask(i))) differs = 1'b1;
+    end
+    if (!same) report_error("case sets: picture 2 must use the set of picture 1");
+    if (!differs) report_error("case sets: picture 3 must use a set other than picture 1's");
+    slot_count = 4;
+    for (int s = 0; s < 4; s++) required[s] = 1'b1;
+
+    // register map
+    expect_register(12'h018, 32'h0, 32'hFFFF_FFFF, "unmapped 0x018");
+    expect_register(12'h03C, 32'h0, 32'hFFFF_FFFF, "unmapped 0x03C");
+    expect_register(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped 0xFFC");
+    axi_write(12'h018, 32'hFFFF_FFFF);
+    expect_register(12'h018, 32'h0, 32'hFFFF_FFFF, "unmapped 0x018 after a write");
+    axi_write(REG_PICTURE, 32'hFFFF_FFFF, 4'b0001);
+    expect_register(REG_PICTURE, 32'h0000_11FF, 32'hFFFF_FFFF, "PICTURE after a write of byte 0");
+    axi_write(REG_PICTURE, 32'h0000_0000, 4'b0010);
+    expect_register(REG_PICTURE, 32'h0000_00FF, 32'hFFFF_FFFF, "PICTURE after a write of byte 1");
+    axi_write(12'h017, 32'h0000_00A5);
+    expect_register(12'h016, 32'h0000_00A5, 32'hFFFF_FFFF, "LAMBDA through address bits 1:0");
+
+    // a committed set cannot change before it is copied
+    write_set(0, 1'b1);
+    commit();
+    for (int i = 0; i < 8; i++) axi_write(set_address(i), ~set_file[i]);
+    for (int i = 0; i < 8; i++)
+      expect_register(set_address(i), set_file[i] & set_mask(i), 32'hFFFF_FFFF, {set_name(i), " written while COMMIT was 1"});
+    expect_register(REG_COMMIT, 32'h1, 32'hFFFF_FFFF, "COMMIT before the first picture");
+
+    start_streams();
+    wait_commit_clear();
+    write_set(1);
+    commit();
+    wait_commit_clear();
+
+    // Picture 1 runs. Write picture 3's set, lose it in a control reset, and
+    // write half of it again: picture 2 starts in between without COMMIT.
+    write_set(3);
+    expect_register(REG_LAMBDA, set_file[s3 + 1] & set_mask(1), 32'hFFFF_FFFF, "LAMBDA before the control reset");
+    control_reset(set_file[s3]);
+    expect_reset_values("after the control reset");
+    for (int i = 1; i < 4; i++) axi_write(set_address(i), set_file[s3 + i]);
+    if (out_count[1] >= slot_mbs(1))
+      report_error("picture 1 was fully decided before half of the next set was written, so the start of picture 2 did not fall between the writes");
+    wait_decided(2, 0, 100000);
+    expect_register(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT after picture 2 started");
+    for (int i = 4; i < 8; i++) axi_write(set_address(i), set_file[s3 + i]);
+    for (int i = 0; i < 8; i++)
+      expect_register(set_address(i), set_file[s3 + i] & set_mask(i), 32'hFFFF_FFFF, {set_name(i), " of picture 3"});
+    commit();
+    wait_commit_clear();
+    wait_for_end();
+  endtask
+
+  task automatic run_ctl_reset();
+    slot_count = pictures;
+    for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
+    if (pictures < 3) finish_run("the control reset run needs three pictures");
+    write_set(0, 1'b1);
+    commit();
+    start_streams();
+    wait_commit_clear();
+    write_set(1);
+    commit();
+    wait_commit_clear();
+    write_set(2);
+    commit();
+
+    // transfers up to the reset
+    wait_decided(1, 1, 100000);
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before the control reset");
+    expect_register(REG_COMMIT, 32'h1, 32'hFFFF_FFFF, "COMMIT before the control reset");
+    expect_register(REG_PICTURE, set_file[16] & set_mask(0), 32'hFFFF_FFFF, "PICTURE before the control reset");
+    expect_wait_commit(1'b0, "before the control reset");
+    if (out_count[1] >= slot_mbs(1) || out_slot != 1)
+      report_error("the control reset did not fall in the middle of picture 1");
+    control_reset(set_file[16]);
+    expect_reset_values("after the control reset");
+    expect_wait_commit(1'b0, "after the control reset");
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the control reset");
+
+    // software sets up again
+    write_set(2);
+    commit();
+    for (int s = 3; s < slot_count; s++) begin
+      wait_commit_clear();
+      write_set(s);
+      commit();
+    end
+    wait_for_end();
+  endtask
+
+  // Hold the vectors of one macroblock until the window fill of the next has
+  // waited 200 cycles at its strip or window load.
+  task automatic late_vectors(int slot, int mb);
+    int pic = slot_picture(slot);
+    int target = beat_first[WIN][pic] + win_offset(mb + 1) + 64;
+    int start;
+    int waited = 0;
+    hold_slot[IVEC] = slot;
+    hold_index[IVEC] = beat_first[IVEC][pic] + 4 * mb;
+    hold_on[IVEC] = 1'b1;
+    wait_decided(slot, mb - 1, 100000);
+    start = cycle;
+    while (waited < 200) begin
+      @(negedge clk);
+      if (src_slot[WIN] > slot || (src_slot[WIN] == slot && src_index[WIN] > target)) begin
+        report_error($sformatf("picture %0d: win took fill beat %0d of macroblock %0d (line %0d, kind %0d) while the vectors of macroblock %0d were held",
+                               pic, src_index[WIN] - 1 - target, mb + 1, src_index[WIN] - 1,
+                               win_file[src_index[WIN] - 1][257:256], mb));
+        break;
+      end
+      if (src_slot[WIN] == slot && src_index[WIN] == target && src_valid[WIN] && win_ready === 1'b0) waited++;
+      if (cycle - start > 5000) begin
+        report_error($sformatf("picture %0d: win did not reach the fill of macroblock %0d", pic, mb + 1));
+        break;
+      end
+    end
+    if (src_slot[IVEC] != slot || src_index[IVEC] != hold_index[IVEC] || src_valid[IVEC])
+      report_error("the vector stream was not held where it should be");
+    hold_on[IVEC] = 1'b0;
+    $display("cycle %0d: picture %0d macroblock %0d: vectors held %0d cycles after the previous decision, win waited %0d cycles",
+             cycle, pic, mb, cycle - start, waited);
+  endtask
+
+  task automatic run_late_vectors();
+    slot_count = pictures;
+    for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
+    if (pictures < 3 || mb_count[0] < row_mbs + 1 || row_mbs < 3)
+      finish_run("the late vectors run needs three pictures of two rows of at least three macroblocks");
+    fork
+      begin
+        write_set(0, 1'b1);
+        commit();
+        start_streams();
+        for (int s = 1; s < slot_count; s++) begin
+          wait_commit_clear();
+          write_set(s);
+          commit();
+        end
+      end
+      begin
+        late_vectors(1, 1);
+        late_vectors(2, row_mbs - 1);
+      end
+    join
+    wait_for_end();
+  endtask
+
+  // Core reset: one in mid-traffic, one where cur has taken the next
+  // picture's first beat and ivec has not. After each, the pictures realign,
+  // the first one is discarded for want of a commit, and the next one runs.
+  task automatic wait_resumed_picture(int slot);
+    int start = cycle;
+    int last = beat_end[IVEC][slot_picture(slot)] - 1;
+    while (!(src_slot[WIN] > slot && src_slot[CUR] > slot && src_slot[IVEC] == slot
+             && src_index[IVEC] == last && !src_valid[IVEC])) begin
+      @(negedge clk);
+      if (cycle - start > 20000)
+        finish_run($sformatf("the beats of slot %0d were not all taken after the core reset", slot));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int x;
+    int y;
+    int start;
+    logic [31:0] value;
+    check_wrap();
+    slot_count = SLOTS;
+    required[0] = 1'b1;
+    expect_wait_commit(1'b1, "after power-on");
+    write_set(0, 1'b1);
+    commit();
+    start_streams();
+    wait_commit_clear();
+    write_set(1);
+    commit();
+    wait_commit_clear();
+
+    // first reset, with every stream busy
+    wait_decided(1, 1, 100000);
+    start = cycle;
+    do @(negedge clk);
+    while (!(win_valid && cur_valid && ivec_valid && (dec_valid === 1'b1 || pred_valid === 1'b1)) && cycle - start < 2000);
+    hold_after_reset = 1'b1;
+    core_reset_request = 1'b1;
+    while (core_resets_done < 1) @(negedge clk);
+    x = resume_max;
+    for (int s = 2; s <= x; s++) forbidden[s] = 1'b1;
+    required[x + 1] = 1'b1;
+    $display("cycle %0d: core reset at cycle %0d; win resumes at slot %0d, cur at %0d, ivec at %0d",
+             cycle, core_reset_assert, resume_slot[WIN], resume_slot[CUR], resume_slot[IVEC]);
+    expect_wait_commit(1'b1, "after the first core reset");
+    wait_resumed_picture(x);
+    expect_wait_commit(1'b1, "while the first picture after the core reset is discarded");
+    if (out_slot > 1) report_error("a picture ran after the core reset before software committed");
+    write_set(x + 1);
+    commit();
+    hold_slot[IVEC] = x + 3;
+    hold_index[IVEC] = beat_first[IVEC][slot_picture(x + 3)];
+    wait_decided(x + 1, 0, 100000);
+    expect_wait_commit(1'b0, "once a picture runs after the commit");
+    wait_commit_clear();
+    write_set(x + 2);
+    commit();
+    wait_commit_clear();
+
+    // second reset, at the picture boundary
+    start = cycle;
+    while (!(src_slot[CUR] > x + 3 || (src_slot[CUR] == x + 3 && src_index[CUR] > beat_first[CUR][slot_picture(x + 3)]))) begin
+      @(negedge clk);
+      if (cycle - start > 50000) finish_run("cur never took the first beat of the picture after the second core reset's");
+    end
+    if (!(src_slot[IVEC] == x + 3 && src_index[IVEC] == hold_index[IVEC]))
+      report_error("ivec is not held at the first beat of the next picture");
+    hold_after_reset = 1'b1;
+    core_reset_request = 1'b1;
+    while (core_resets_done < 2) @(negedge clk);
+    y = resume_max;
+    $display("cycle %0d: core reset at cycle %0d; win resumes at slot %0d, cur at %0d, ivec at %0d",
+             cycle, core_reset_assert, resume_slot[WIN], resume_slot[CUR], resume_slot[IVEC]);
+    if (resume_slot[CUR] != x + 4 || resume_slot[IVEC] != x + 3)
+      report_error("the second core reset did not fall between the first beats of cur and ivec");
+    for (int s = x + 3; s <= y; s++) forbidden[s] = 1'b1;
+    required[y + 1] = 1'b1;
+    slot_count = y + 2;
+    expect_wait_commit(1'b1, "after the second core reset");
+    wait_resumed_picture(y);
+    expect_wait_commit(1'b1, "while the first picture after the second core reset is discarded");
+    write_set(y + 1);
+    commit();
+    hold_on[IVEC] = 1'b0;
+    wait_decided(y + 1, 0, 100000);
+    expect_wait_commit(1'b0, "once a picture runs after the second commit");
+    axi_read(REG_COMMIT, value);
+    if (value !== 32'h0) report_error($sformatf("COMMIT reads 0x%h once the picture runs", value));
+    wait_for_end();
+  endtask
+
+  // Main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 10.0;
+    case (test_name)
+      "workload": case_name = "workload";
+      "stalls": case_name = (seed % 2 == 1) ? "workload" : "modes";
+      "modes": case_name = "modes";
+      "edges": case_name = "edges";
+      "sets": case_name = "sets";
+      default: case_name = "resets";
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    random_gaps = test_name == "stalls";
+    random_axi = test_name == "stalls";
+    for (int i = 0; i < 6; i++) random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h85EB_CA6B * (i + 1);
+    for (int s = 0; s < SLOTS; s++) begin
+      required[s] = 1'b0;
+      forbidden[s] = 1'b0;
+      out_count[s] = 0;
+    end
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    load_case();
+    cycle_budget = 60000 + 3000 * int'(count_file[4]) * ((test_name == "core_reset") ? 3 : 1) * (random_gaps ? 2 : 1);
+    power_on();
+    identify();
+
+    case (test_name)
+      "workload", "stalls", "modes", "edges": run_plain();
+      "sets": run_sets();
+      "core_reset": run_core_reset();
+      "ctl_reset": run_ctl_reset();
+      "late_vectors": run_late_vectors();
+      default: finish_run({"unknown test ", test_name});
+    endcase
+
+    if (test_name == "workload") begin
+      if (rate_count == 0) report_error("no interval between macroblocks of one row was measured");
+      else $display("FIGURE cycles_per_mb %0d", int'((rate_sum + longint'(rate_count) - 1) / longint'(rate_count)));
+    end
+    if (test_name == "modes")
+      $display("modes decided: frame %0d, four-vector %0d, field %0d, GMC %0d",
+               mode_count[0], mode_count[1], mode_count[2], mode_count[3]);
+    finish_run("");
+  end
+
+endmodule
