@@ -1,0 +1,13 @@
+# Tools of the Steerage-ME flow and their command lines
+
+THREADS ?= 8
+
+# Synthesis: $(SYNTHESIZE) OUT_DIR ROW_WIDTH SDC RTL_FILES..
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: $(LAYOUT) SCRIPT, with PNR_DIR in the environment
+LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+
+# Simulation and equivalence
+SIMULATE = poppy sim
+PROVE = eqcheck --config
