@@ -1,0 +1,95 @@
+# Steerage-ME build: synthesis, floorplan and placement, checks
+
+include tools/tools.mk
+
+ROW_WIDTH ?= 4
+BUILD := build/w$(ROW_WIDTH)
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+REPORT_DIR := $(BUILD)/reports
+export PNR_DIR REPORT_DIR
+
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+FUNC_SDC := constraints/steerage_me_func.sdc
+SHIFT_SDC := constraints/steerage_me_shift.sdc
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+
+.PHONY: synth floorplan global-place place check-floorplan checks picture early ci-flow ci clean
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_DIR)/steerage_me.v.sum
+floorplan: $(PNR_DIR)/6_scan_swap.def.sum
+global-place: $(PNR_DIR)/8_scan_stitch.def.sum
+place: $(PNR_DIR)/9_place.def.sum
+
+# A stage reruns only when the content of what it reads changes: each output
+# gets a sum file that is rewritten only when the sum differs.
+%.sum: %
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(SYNTH_DIR)/steerage_me.v: $(RTL) tools/synth.tcl $(FUNC_SDC)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/steerage_me.v $(SYNTH_DIR)/summary.txt && mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(ROW_WIDTH) $(FUNC_SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/summary.txt
+
+# Layout stages, each from the database of the one before
+define stage
+$(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).odb &: flow/$(2).tcl flow/setup.tcl $(3)
+	@mkdir -p $(PNR_DIR)
+	$$(LAYOUT) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_DIR)/steerage_me.v.sum $(FUNC_SDC)))
+$(eval $(call stage,2_macros,macros,$(PNR_DIR)/1_floorplan.def.sum))
+$(eval $(call stage,3_pins,pins,$(PNR_DIR)/2_macros.def.sum flow/pin_order.txt))
+$(eval $(call stage,4_taps,taps,$(PNR_DIR)/3_pins.def.sum))
+$(eval $(call stage,5_pdn,pdn,$(PNR_DIR)/4_taps.def.sum))
+$(eval $(call stage,6_scan_swap,scan_swap,$(PNR_DIR)/5_pdn.def.sum))
+$(eval $(call stage,7_global_place,global_place,$(PNR_DIR)/6_scan_swap.def.sum $(FUNC_SDC)))
+$(eval $(call stage,8_scan_stitch,scan_stitch,$(PNR_DIR)/7_global_place.def.sum))
+$(eval $(call stage,9_place,place,$(PNR_DIR)/8_scan_stitch.def.sum flow/report.tcl $(FUNC_SDC)))
+
+$(PNR_DIR)/1_floorplan.def $(PNR_DIR)/1_floorplan.odb: export NETLIST = $(SYNTH_DIR)/steerage_me.v
+
+# Checks
+CHECK_DEF ?= $(PNR_DIR)/9_place.def
+check-floorplan: $(CHECK_DEF) $(PNR_DIR)/1_floorplan.def
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(PNR_DIR)/1_floorplan.def --lef $(LEFS)
+
+CHECK_STAGE ?= 9_place
+checks: $(PNR_DIR)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=func $(LAYOUT) flow/checks/constraints.tcl > $(PNR_DIR)/check_func.log 2>&1 \
+		|| { grep -E 'FAULT|Error' $(PNR_DIR)/check_func.log; exit 1; }
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=shift $(LAYOUT) flow/checks/constraints.tcl > $(PNR_DIR)/check_shift.log 2>&1 \
+		|| { grep -E 'FAULT|Error' $(PNR_DIR)/check_shift.log; exit 1; }
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) flow/checks/macros.tcl > $(PNR_DIR)/check_macros.log 2>&1 \
+		|| { grep -E 'FAULT|Error' $(PNR_DIR)/check_macros.log; exit 1; }
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) flow/checks/power.tcl > $(PNR_DIR)/check_power.log 2>&1 \
+		|| { grep -E 'FAULT|Error' $(PNR_DIR)/check_power.log; exit 1; }
+	@grep -h 'faults' $(PNR_DIR)/check_func.log $(PNR_DIR)/check_shift.log $(PNR_DIR)/check_macros.log $(PNR_DIR)/check_power.log
+
+# CI: the flow through global placement and its checks
+ci-flow: global-place
+	$(MAKE) checks CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
+	$(MAKE) check-floorplan CHECK_DEF=$(PNR_DIR)/8_scan_stitch.def
+
+ci: ci-flow
+
+# Picture of the placed layout
+picture: runs/placed.png
+runs/placed.png: $(PNR_DIR)/9_place.def
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+# Early sign-off of constraints and taps on the placed layout
+early: $(PNR_DIR)/9_place.def
+	signoff run signoff/steerage_me.toml --early $(PNR_DIR)/9_place.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)

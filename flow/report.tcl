@@ -1,0 +1,38 @@
+# Timing and area reports of a placed stage at the slow corner, ideal clocks
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1 > $report_dir/setup.txt
+report_tns -digits 1 >> $report_dir/setup.txt
+report_worst_slack -min -digits 1 > $report_dir/hold.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report_dir/paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+report_design_area > $report_dir/area.txt
+
+# Worst endpoints with their logic depth: cells that neither launch nor
+# capture
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+    set depth 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+        set cell [get_property [$pin instance] ref_name]
+        if {![regexp {^(DFF|SDF|fakeram|ICG)} $cell]} { incr depth }
+    }
+    lappend worst [list [get_property $path slack] $depth \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set channel [open $report_dir/worst_paths.txt w]
+puts $channel [format "%9s %6s  %s" slack_ps depth "start -> end"]
+foreach entry [lrange [lsort -real -index 0 $worst] 0 29] {
+    lassign $entry slack depth start end
+    puts $channel [format "%9.1f %6d  %s -> %s" $slack $depth $start $end]
+}
+close $channel
+
+# Congestion of a first global route; the saved placement keeps no routes
+global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
