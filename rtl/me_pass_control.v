@@ -1,11 +1,9 @@
 // Pass control: issue register, partition geometry and row-step sequence
 //
 // A pass waits in the issue register until the pass before it has issued its
-// last row step and then starts in the next cycle, so passes run back to
-// back. Every cycle of a pass reads one region row: a strip is H + 2 rows and
-// a pass W / ROW_WIDTH strips. Each row step carries a tag with everything the
-// later stages need, and the part, step and centre of each started pass wait
-// in a queue for its result.
+// last row step, so passes run back to back. Each cycle of a pass reads one
+// region row, H + 2 rows a strip and W / ROW_WIDTH strips a pass, and the
+// part, step and centre of each started pass wait in a queue for its result.
 module me_pass_control #(
     parameter ROW_WIDTH = 8
 ) (
@@ -136,18 +134,18 @@ module me_pass_control #(
     wire       row_end = (gen_row == height + 5'd1);
     wire       pass_end = row_end & (gen_strip == strip_last);
 
-    // A pass that reads the current macroblock waits two more cycles after a
-    // prediction pass into the same buffer, so its first read comes after the
-    // last spare-word write.
-    reg  predict_ended;
-    wire predict_busy = gen_predict & ((step_valid & pass_end) | predict_ended);
+    // A pass that reads the current macroblock waits three more cycles after
+    // a prediction pass into the same buffer, so its first read comes after
+    // the last spare-word write.
+    reg  [1:0] predict_ended;
+    wire predict_busy = gen_predict & ((step_valid & pass_end) | (|predict_ended));
     wire settle = predict_busy & (issue_step != 2'd0) & (issue_buf == gen_buf);
 
     always @(posedge clk) begin
         if (rst) begin
-            predict_ended <= 1'b0;
+            predict_ended <= 2'd0;
         end else begin
-            predict_ended <= step_valid & pass_end;
+            predict_ended <= {predict_ended[0], step_valid & pass_end};
         end
     end
 

@@ -1,11 +1,11 @@
-// Search engine: pass control, row select, half-sample filters, quarter stages, candidate engine
+// Search engine: pass control, row select, half-sample filters, quarter stages and candidate engine
 //
-// Every cycle of a pass reads one region row and pushes it through a fixed
-// pipeline: row select, horizontal eight-taps and phases into an eight-row
-// history, vertical eight-taps and phases for the nine candidates, and the
-// SAD lanes. Output row j of vertical origin p leaves when region row j + 4 + p
-// enters, so strips and passes follow each other without a drain. A tag
-// travels with each row step and tells every stage what to do with it.
+// Each cycle of a pass reads one region row and pushes it through a fixed
+// pipeline, and a tag that travels with the row step tells each stage what to
+// do. Output row j of vertical origin p leaves when region row j + 4 + p
+// enters, so strips and passes follow each other without a drain. A
+// prediction pass writes candidate 4 to the spare words and reads no current
+// rows, because the buffer has one port, so its SADs are 0.
 module me_search_engine #(
     parameter ROW_WIDTH = 8
 ) (
@@ -49,13 +49,13 @@ module me_search_engine #(
 
     localparam integer ROW_BITS = 8 * ROW_WIDTH;
     localparam integer LANES = 3 * ROW_WIDTH;
-    localparam integer TAPS = ROW_WIDTH + 7;
 
     // Pipeline position of a row step, in cycles after its window read:
-    // 3 read data, 4 span, 5 mirrored taps, 7 horizontal halves, 8 history
-    // slot 0, 12 slot 4 and the vertical selects, 14 vertical halves,
-    // 15 candidates, 16 pair sums, 17 sums complete.
-    localparam integer DEPTH = 17;
+    // 3 read data, 4 span, 5 horizontal tap pairs, 7 horizontal halves,
+    // 8 history slot 0, 12 slot 4 and the vertical selects, 13 vertical tap
+    // pairs, 15 vertical halves and current row data, 16 candidates,
+    // 17 difference pairs, 18 row sums, 19 totals complete, 20 result.
+    localparam integer DEPTH = 20;
 
     // tag fields
     localparam integer T_OFFSET = 0;
@@ -176,8 +176,9 @@ module me_search_engine #(
     );
 
     // row select, positions 3 to 5
-    wire [8*TAPS-1:0] taps0;
-    wire [8*TAPS-1:0] taps1;
+    wire [36*ROW_WIDTH-1:0]    pairs0;
+    wire [36*ROW_WIDTH-1:0]    pairs1;
+    wire [8*(ROW_WIDTH+2)-1:0] integers;
 
     me_row_select #(
         .ROW_WIDTH (ROW_WIDTH)
@@ -186,8 +187,9 @@ module me_search_engine #(
         .offset      (tag[2][T_OFFSET +: 3]),
         .config_code (tag[3][T_CONFIG +: 3]),
         .row         (win_rd_row0),
-        .taps0       (taps0),
-        .taps1       (taps1)
+        .pairs0      (pairs0),
+        .pairs1      (pairs1),
+        .integers    (integers)
     );
 
     // horizontal eight-taps, positions 5 to 7
@@ -202,21 +204,20 @@ module me_search_engine #(
             me_half_filter u_first (
                 .clk      (pipe_clk),
                 .rounding (tag[5][T_ROUNDING]),
-                .taps     (taps0[8*lane +: 64]),
+                .pairs    (pairs0[36*lane +: 36]),
                 .half     (across0[8*lane +: 8])
             );
 
             me_half_filter u_second (
                 .clk      (pipe_clk),
                 .rounding (tag[5][T_ROUNDING]),
-                .taps     (taps1[8*lane +: 64]),
+                .pairs    (pairs1[36*lane +: 36]),
                 .half     (across1[8*lane +: 8])
             );
         end
     endgenerate
 
     // integer samples of region columns k0 to k0 + ROW_WIDTH + 1, beside the filters
-    wire [8*(ROW_WIDTH+2)-1:0] integers = {taps1[8*(ROW_WIDTH+3) +: 8], taps0[24 +: 8*(ROW_WIDTH+1)]};
     reg  [8*(ROW_WIDTH+2)-1:0] integers_q1;
     reg  [8*(ROW_WIDTH+2)-1:0] integers_q2;
 
@@ -233,41 +234,41 @@ module me_search_engine #(
             me_quarter_stage #(
                 .LANES (ROW_WIDTH)
             ) u_phase (
-                .clk      (pipe_clk),
-                .rounding (tag[7][T_ROUNDING]),
-                .origin   (tag[7][T_HORIZONTAL + 3*index + 2]),
-                .phase    (tag[7][T_HORIZONTAL + 3*index +: 2]),
-                .near0    (integers_q2[0 +: ROW_BITS]),
-                .far0     (integers_q2[8 +: ROW_BITS]),
-                .half0    (across0),
-                .near1    (integers_q2[8 +: ROW_BITS]),
-                .far1     (integers_q2[16 +: ROW_BITS]),
-                .half1    (across1),
-                .value    (newest[ROW_BITS*index +: ROW_BITS])
+                .clk            (pipe_clk),
+                .early_rounding (tag[6][T_ROUNDING]),
+                .early_origin   (tag[6][T_HORIZONTAL + 3*index + 2]),
+                .early_phase    (tag[6][T_HORIZONTAL + 3*index +: 2]),
+                .near0          (integers_q2[0 +: ROW_BITS]),
+                .far0           (integers_q2[8 +: ROW_BITS]),
+                .half0          (across0),
+                .near1          (integers_q2[8 +: ROW_BITS]),
+                .far1           (integers_q2[16 +: ROW_BITS]),
+                .half1          (across1),
+                .value          (newest[ROW_BITS*index +: ROW_BITS])
             );
         end
     endgenerate
 
-    // vertical history and selects, position 12
-    wire [64*LANES-1:0] down_taps0;
-    wire [64*LANES-1:0] down_taps1;
+    // vertical history and selects, positions 12 to 13
+    wire [36*LANES-1:0] down_pairs0;
+    wire [36*LANES-1:0] down_pairs1;
     wire [8*LANES-1:0]  near;
     wire [8*LANES-1:0]  far;
 
     me_vertical_select #(
         .ROW_WIDTH (ROW_WIDTH)
     ) u_history (
-        .clk    (pipe_clk),
-        .newest (newest),
-        .code0  (tag[12][T_CODE0 +: 3]),
-        .code1  (tag[12][T_CODE1 +: 3]),
-        .taps0  (down_taps0),
-        .taps1  (down_taps1),
-        .near   (near),
-        .far    (far)
+        .clk         (pipe_clk),
+        .newest      (newest),
+        .early_code0 (tag[11][T_CODE0 +: 3]),
+        .early_code1 (tag[11][T_CODE1 +: 3]),
+        .pairs0      (down_pairs0),
+        .pairs1      (down_pairs1),
+        .near        (near),
+        .far         (far)
     );
 
-    // vertical eight-taps, positions 12 to 14
+    // vertical eight-taps, positions 13 to 15
     wire [8*LANES-1:0] down0;
     wire [8*LANES-1:0] down1;
 
@@ -275,21 +276,21 @@ module me_search_engine #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_down
             me_half_filter u_first (
                 .clk      (pipe_clk),
-                .rounding (tag[12][T_ROUNDING]),
-                .taps     (down_taps0[64*lane +: 64]),
+                .rounding (tag[13][T_ROUNDING]),
+                .pairs    (down_pairs0[36*lane +: 36]),
                 .half     (down0[8*lane +: 8])
             );
 
             me_half_filter u_second (
                 .clk      (pipe_clk),
-                .rounding (tag[12][T_ROUNDING]),
-                .taps     (down_taps1[64*lane +: 64]),
+                .rounding (tag[13][T_ROUNDING]),
+                .pairs    (down_pairs1[36*lane +: 36]),
                 .half     (down1[8*lane +: 8])
             );
         end
     endgenerate
 
-    // vertical phases, position 14; the history has moved two slots since the selects
+    // vertical phases, position 15
     wire [9*ROW_BITS-1:0] candidates;
 
     generate
@@ -300,22 +301,22 @@ module me_search_engine #(
             me_quarter_stage #(
                 .LANES (ROW_WIDTH)
             ) u_phase (
-                .clk      (pipe_clk),
-                .rounding (tag[14][T_ROUNDING]),
-                .origin   (tag[14][T_VERTICAL + 3*ROW + 2]),
-                .phase    (tag[14][T_VERTICAL + 3*ROW +: 2]),
-                .near0    (near[ROW_BITS*COLUMN +: ROW_BITS]),
-                .far0     (far[ROW_BITS*COLUMN +: ROW_BITS]),
-                .half0    (down0[ROW_BITS*COLUMN +: ROW_BITS]),
-                .near1    (near[ROW_BITS*COLUMN +: ROW_BITS]),
-                .far1     (far[ROW_BITS*COLUMN +: ROW_BITS]),
-                .half1    (down1[ROW_BITS*COLUMN +: ROW_BITS]),
-                .value    (candidates[ROW_BITS*index +: ROW_BITS])
+                .clk            (pipe_clk),
+                .early_rounding (tag[14][T_ROUNDING]),
+                .early_origin   (tag[14][T_VERTICAL + 3*ROW + 2]),
+                .early_phase    (tag[14][T_VERTICAL + 3*ROW +: 2]),
+                .near0          (near[ROW_BITS*COLUMN +: ROW_BITS]),
+                .far0           (far[ROW_BITS*COLUMN +: ROW_BITS]),
+                .half0          (down0[ROW_BITS*COLUMN +: ROW_BITS]),
+                .near1          (near[ROW_BITS*COLUMN +: ROW_BITS]),
+                .far1           (far[ROW_BITS*COLUMN +: ROW_BITS]),
+                .half1          (down1[ROW_BITS*COLUMN +: ROW_BITS]),
+                .value          (candidates[ROW_BITS*index +: ROW_BITS])
             );
         end
     endgenerate
 
-    // current row read, so that its data meets the candidates at position 15
+    // current row read; its data lands at position 15 and is registered beside the SAD lanes
     wire measure_row = ~tag[11][T_PREDICT] & (tag[11][T_CODE0 +: 3] != 3'd7);
 
     always @(posedge clk) begin
@@ -331,7 +332,7 @@ module me_search_engine #(
         cur_rd_word <= {tag[11][T_MB_ROW +: 4], tag[11][T_WORD]};
     end
 
-    // candidate engine, positions 15 to 17
+    // candidate engine, positions 16 to 20
     wire [8:0] origins = {
         {3{tag[15][T_VERTICAL + 8]}},
         {3{tag[15][T_VERTICAL + 5]}},
@@ -368,9 +369,9 @@ module me_search_engine #(
         end
     end
 
-    // prediction write of candidate 4, position 15
+    // prediction write of candidate 4, position 16
     wire [ROW_BITS-1:0] centre = candidates[4*ROW_BITS +: ROW_BITS];
-    wire predict_row = live[15] & tag[15][T_PREDICT] & (tag[15][T_CODE0 +: 3] != 3'd7);
+    wire predict_row = live[16] & tag[16][T_PREDICT] & (tag[16][T_CODE0 +: 3] != 3'd7);
 
     generate
         if (ROW_WIDTH == 8) begin : g_whole
@@ -389,8 +390,8 @@ module me_search_engine #(
             // An even strip's row is half a word, and the buffer has no byte
             // mask, so it waits here for the odd strip's matching row.
             reg [31:0] pending [0:15];
-            wire odd = tag[15][T_CONFIG];
-            wire [3:0] row = tag[15][T_ROW +: 4];
+            wire odd = tag[16][T_CONFIG];
+            wire [3:0] row = tag[16][T_ROW +: 4];
 
             always @(posedge pipe_clk) begin
                 if (predict_row & ~odd) begin
@@ -413,8 +414,8 @@ module me_search_engine #(
     endgenerate
 
     always @(posedge pipe_clk) begin
-        pred_wr_buf <= tag[15][T_BUF];
-        pred_wr_word <= {tag[15][T_MB_ROW +: 4], tag[15][T_WORD]};
+        pred_wr_buf <= tag[16][T_BUF];
+        pred_wr_word <= {tag[16][T_MB_ROW +: 4], tag[16][T_WORD]};
     end
 
 endmodule
