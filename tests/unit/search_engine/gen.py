@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Random passes for the search engine's unit bench, with results from the reference model.
-
-Usage: gen.py OUT_DIR [--seed N] [--scenes N] [--passes N]
-
-Each scene is one window, two current macroblocks and a run of passes. The
-bench reads the hex files in OUT_DIR; their layout is in pack_pass() and
-below.
-"""
+"""Random passes for the search engine's unit bench, with results from the reference model."""
 
 import argparse
 import math
@@ -92,7 +85,9 @@ def random_pass(rng):
     field = PARTS[part][4] is not None
     vx = pick_integer(rng, -48, 47)
     vy = pick_integer(rng, -24, 23) if field else pick_integer(rng, -48, 47)
-    if step == 2:
+    # Half steps start from integer vectors in the schedule; some here start
+    # off the grid, which reaches the horizontal and vertical phase 3 of origin 1.
+    if step == 2 and rng.random() < 0.8:
         cx, cy = 4 * vx, 4 * vy
     else:
         cx, cy = 4 * vx + rng.randint(-3, 3), 4 * vy + rng.randint(-3, 3)
@@ -186,6 +181,7 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.out_dir, exist_ok=True)
 
+    # each scene is one window, two current macroblocks and a run of passes
     window_lines, cur_lines, pass_lines, result_lines, pred_lines = [], [], [], [], []
     covered = dict(kinds=set(), phases=set(), rounding=set(), limits=0, back_to_back=0, drained=0)
     for scene in range(args.scenes):

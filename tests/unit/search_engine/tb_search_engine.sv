@@ -1,11 +1,4 @@
 // Unit testbench of the search engine against the reference model's results
-//
-// The window store and the current macroblock buffer are behavioural, with
-// the same three-cycle read latency. Outside the cycle that a read lands in,
-// their read registers hold noise, so a stage that samples early or late sees
-// wrong samples. Passes come from passes.hex with their gaps, and each result
-// is compared with results.hex, and each prediction pass's spare words with
-// pred.hex. Files are read from +dir=PATH.
 `timescale 1ns / 1ps
 
 module tb;
@@ -51,9 +44,14 @@ module tb;
     logic [3:0]   res_best;
     logic         busy;
 
+    // NETLIST: a synthesized engine, which has no parameters left
+`ifdef NETLIST
+    me_search_engine dut (
+`else
     me_search_engine #(
         .ROW_WIDTH (ROW_WIDTH)
     ) dut (
+`endif
         .clk           (clk),
         .rst           (rst),
         .scan_en       (1'b0),
@@ -97,6 +95,8 @@ module tb;
 
     integer scene_count;
     integer pass_count;
+    integer write_total;
+    integer write_owner [0:MAX_PASSES*32-1];
     string  dir;
 
     initial begin
@@ -114,6 +114,17 @@ module tb;
         $readmemh({dir, "/passes.hex"}, passes, 0, pass_count - 1);
         $readmemh({dir, "/results.hex"}, results, 0, pass_count - 1);
         $readmemh({dir, "/pred.hex"}, pred, 0, pass_count * 33 - 1);
+
+        // owner of each spare-word write, in pass order
+        write_total = 0;
+        for (int p = 0; p < pass_count; p++) begin
+            for (int w = 0; w < 32; w++) begin
+                if (pred[33 * p][w]) begin
+                    write_owner[write_total] = p;
+                    write_total++;
+                end
+            end
+        end
     end
 
     integer cycle = 0;
@@ -125,7 +136,9 @@ module tb;
         cycle <= cycle + 1;
     end
 
-    // window store, read lands three cycles after the request
+    // Window store: a read lands three cycles after the request, and the read
+    // registers hold noise in other cycles, so a stage that samples early or
+    // late sees wrong samples. The current buffer below does the same.
     function automatic logic [255:0] gather(integer row, integer group);
         logic [1023:0] line;
         logic [255:0] samples;
@@ -178,15 +191,16 @@ module tb;
     logic        cur_b_buf;
     logic [4:0]  cur_a_word;
     logic [4:0]  cur_b_word;
-    logic [63:0] spare [0:1][0:31];
-    integer      spare_pass [0:1][0:31];
+    // Spare-word writes are kept per pass, since a later prediction pass can
+    // write the same words before this pass's result comes out.
+    logic [63:0] owned [0:MAX_PASSES*32-1];
+    logic [31:0] owned_mask [0:MAX_PASSES-1];
     integer      conflicts = 0;
+    integer      writes = 0;
 
     initial begin
-        for (int b = 0; b < 2; b++) begin
-            for (int w = 0; w < 32; w++) begin
-                spare_pass[b][w] = -1;
-            end
+        for (int p = 0; p < MAX_PASSES; p++) begin
+            owned_mask[p] = 32'd0;
         end
     end
 
@@ -203,9 +217,21 @@ module tb;
             cur_rd_data <= {$urandom, $urandom};
         end
         if (pred_wr_en & ~rst) begin
-            spare[pred_wr_buf][pred_wr_word] <= pred_wr_data;
-            // a write in the cycle of a result belongs to a later pass
-            spare_pass[pred_wr_buf][pred_wr_word] <= results_seen + (res_valid ? 1 : 0);
+            if (writes >= write_total) begin
+                $display("ERROR: cycle %0d: spare-word write beyond the expected ones", cycle);
+                conflicts <= conflicts + 1;
+            end else begin
+                integer owner;
+                owner = write_owner[writes];
+                if (owned_mask[owner][pred_wr_word] || pred_wr_buf !== passes[owner][32]) begin
+                    $display("ERROR: cycle %0d: write of word %0d, buffer %0d, repeated or into the wrong buffer",
+                             cycle, pred_wr_word, pred_wr_buf);
+                    conflicts <= conflicts + 1;
+                end
+                owned[32 * owner + pred_wr_word] <= pred_wr_data;
+                owned_mask[owner][pred_wr_word] <= 1'b1;
+            end
+            writes <= writes + 1;
         end
         if (!rst && cur_rd_en && pred_wr_en && cur_rd_buf == pred_wr_buf) begin
             $display("ERROR: cycle %0d: read and write of buffer %0d in one cycle", cycle, cur_rd_buf);
@@ -362,20 +388,15 @@ module tb;
 
                 // spare words: exactly the partition's, written by this pass
                 mask = pred[33 * results_seen][31:0];
+                if (owned_mask[results_seen] !== mask) begin
+                    fail($sformatf("spare words %h written, expected %h", owned_mask[results_seen], mask));
+                end
                 for (int w = 0; w < 32; w++) begin
                     if (mask[w]) begin
                         words_checked++;
-                        if (spare_pass[word[32]][w] != results_seen) begin
-                            fail($sformatf("spare word %0d not written", w));
-                        end else if (spare[word[32]][w] !== pred[33 * results_seen + 1 + w]) begin
-                            fail($sformatf("spare word %0d is %h, expected %h", w, spare[word[32]][w],
+                        if (owned[32 * results_seen + w] !== pred[33 * results_seen + 1 + w]) begin
+                            fail($sformatf("spare word %0d is %h, expected %h", w, owned[32 * results_seen + w],
                                            pred[33 * results_seen + 1 + w]));
-                        end
-                    end else begin
-                        for (int b = 0; b < 2; b++) begin
-                            if (spare_pass[b][w] == results_seen) begin
-                                fail($sformatf("spare word %0d of buffer %0d written", w, b));
-                            end
                         end
                     end
                 end
@@ -411,8 +432,18 @@ module tb;
             $display("ERROR: %0d of %0d results after %0d cycles", results_seen, pass_count, cycle);
             errors++;
         end
-        if (busy !== 1'b0 || dut.pipe_enable !== 1'b0) begin
-            $display("ERROR: engine still busy or clocked when idle");
+        if (busy !== 1'b0) begin
+            $display("ERROR: engine still busy when idle");
+            errors++;
+        end
+`ifndef NETLIST
+        if (dut.pipe_enable !== 1'b0) begin
+            $display("ERROR: engine pipeline still clocked when idle");
+            errors++;
+        end
+`endif
+        if (writes != write_total) begin
+            $display("ERROR: %0d spare-word writes, expected %0d", writes, write_total);
             errors++;
         end
         if (window_reads != expected_reads) begin
