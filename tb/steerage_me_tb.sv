@@ -650,6 +650,9 @@ module steerage_me_tb;
     for (int port = 0; port < 3; port++)
       if (src_fire[port] && src_slot[port] > fed_max_slot) fed_max_slot = src_slot[port];
 
+    // Outputs mean nothing until the power-on reset has acted.
+    if (!power_on_done) return;
+
     // core reset
     if (cycle == core_reset_assert + 3) cut_open_macroblocks();
     if (in_reset && cycle >= core_reset_assert + 3 && (core_reset_state == 1 || cycle <= core_reset_release + 1)
@@ -660,13 +663,11 @@ module steerage_me_tb;
       report_error($sformatf("first cycle after the core reset: ready win %b cur %b ivec %b, expected 111",
                              win_ready, cur_ready, ivec_ready));
 
-    if (power_on_done) begin
-      if ($isunknown({win_ready, cur_ready, ivec_ready, dec_valid, pred_valid}))
-        report_error($sformatf("unknown ready or valid: win %b cur %b ivec %b dec %b pred %b",
-                               win_ready, cur_ready, ivec_ready, dec_valid, pred_valid));
-      if (dec_valid === 1'b1 && $isunknown({dec_first, dec_last})) report_error("dec_first or dec_last unknown");
-      if (pred_valid === 1'b1 && $isunknown({pred_first, pred_last})) report_error("pred_first or pred_last unknown");
-    end
+    if ($isunknown({win_ready, cur_ready, ivec_ready, dec_valid, pred_valid}))
+      report_error($sformatf("unknown ready or valid: win %b cur %b ivec %b dec %b pred %b",
+                             win_ready, cur_ready, ivec_ready, dec_valid, pred_valid));
+    if (dec_valid === 1'b1 && $isunknown({dec_first, dec_last})) report_error("dec_first or dec_last unknown");
+    if (pred_valid === 1'b1 && $isunknown({pred_first, pred_last})) report_error("pred_first or pred_last unknown");
 
     // A beat offered and not taken stays as it is.
     if (!in_reset) begin
@@ -692,7 +693,7 @@ module steerage_me_tb;
     if (pred_valid === 1'b1 && pred_ready) take_pred_beat();
 
     // AXI responses only while a request is open
-    if (power_on_done && ctl_clk_en) begin
+    if (ctl_clk_en) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         report_error("unknown AXI ready or valid");
       if (!axi_write_busy && s_axi_bvalid === 1'b1) report_error("s_axi_bvalid with no write open");
