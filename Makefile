@@ -1,23 +1,21 @@
 # Steerage-ME build: synthesis, floorplan and placement, checks
 
 include tools/tools.mk
+include flow/config.mk
 
-ROW_WIDTH ?= 4
 BUILD := build/w$(ROW_WIDTH)
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 REPORT_DIR := $(BUILD)/reports
 export PNR_DIR REPORT_DIR
 
-RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
-FUNC_SDC := constraints/steerage_me_func.sdc
-SHIFT_SDC := constraints/steerage_me_shift.sdc
+RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 
-.PHONY: synth floorplan global-place place check-floorplan checks picture early ci-flow ci clean
+.PHONY: synth floorplan global-place place check-floorplan checks check-faults picture early ci-flow ci clean
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/steerage_me.v.sum
@@ -74,12 +72,36 @@ checks: $(PNR_DIR)/$(CHECK_STAGE).odb
 		|| { grep -E 'FAULT|Error' $(PNR_DIR)/check_power.log; exit 1; }
 	@grep -h 'faults' $(PNR_DIR)/check_func.log $(PNR_DIR)/check_shift.log $(PNR_DIR)/check_macros.log $(PNR_DIR)/check_power.log
 
+# Each check must catch a fault: a name that matches nothing, resets without
+# their bound, a misplaced SRAM, a loose supply pin and a moved pin
+FAULT_DIR := $(PNR_DIR)/faults
+check-faults: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/$(CHECK_STAGE).def
+	@mkdir -p $(FAULT_DIR)
+	sed 's/ dec_\*$$/ dec_dta*/' $(FUNC_SDC) > $(FAULT_DIR)/unmatched.sdc
+	sed '/^set_max_delay/d' $(FUNC_SDC) > $(FAULT_DIR)/unbounded.sdc
+	CHECK_MODE=func CHECK_SDC=$(FAULT_DIR)/unmatched.sdc $(LAYOUT) flow/checks/constraints.tcl > $(FAULT_DIR)/unmatched.log 2>&1; \
+		test $$? = 1 && grep 'FAULT:.*names nothing' $(FAULT_DIR)/unmatched.log
+	CHECK_MODE=func CHECK_SDC=$(FAULT_DIR)/unbounded.sdc $(LAYOUT) flow/checks/constraints.tcl > $(FAULT_DIR)/unbounded.log 2>&1; \
+		test $$? = 1 && grep 'FAULT: unconstrained endpoint' $(FAULT_DIR)/unbounded.log
+	$(LAYOUT) flow/checks/faults.tcl > $(FAULT_DIR)/faults.log 2>&1
+	PNR_DIR=$(PNR_DIR) CHECK_STAGE=fault_macros $(LAYOUT) flow/checks/macros.tcl > $(FAULT_DIR)/macros.log 2>&1; \
+		test $$? = 1 && grep 'FAULT:.*overlaps' $(FAULT_DIR)/macros.log
+	CHECK_STAGE=fault_supply $(LAYOUT) flow/checks/power.tcl > $(FAULT_DIR)/supply.log 2>&1; \
+		test $$? = 1 && grep 'FAULT:.*is not on VDD' $(FAULT_DIR)/supply.log
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r'(- win_data\[5\] .*?FIXED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 2000), text, 1, re.S), end='')" \
+		$(PNR_DIR)/$(CHECK_STAGE).def > $(FAULT_DIR)/moved_pin.def
+	python3 scripts/check_floorplan.py --def $(FAULT_DIR)/moved_pin.def --floorplan $(PNR_DIR)/1_floorplan.def \
+		--lef $(LEFS) > $(FAULT_DIR)/moved_pin.log 2>&1; \
+		test $$? = 1 && grep 'FAULT: north pins are out of order' $(FAULT_DIR)/moved_pin.log
+
 # CI: the flow through global placement and its checks
 ci-flow: global-place
 	$(MAKE) checks CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 	$(MAKE) check-floorplan CHECK_DEF=$(PNR_DIR)/8_scan_stitch.def
+	$(MAKE) check-faults CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 
-ci: ci-flow
+ci: ci-flow early
 
 # Picture of the placed layout
 picture: runs/placed.png

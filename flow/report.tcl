@@ -12,6 +12,27 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_p
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
 report_design_area > $report_dir/area.txt
 
+# Cells without taps and end caps, flip-flops and SLVT share
+set cells 0
+set flops 0
+set slvt 0
+set cell_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(DFF|SDF)} [$master getName]]} { incr flops }
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set channel [open $report_dir/cells.txt w]
+puts $channel "cells $cells"
+puts $channel "cell_area_um2 [format %.1f $cell_area]"
+puts $channel "flops $flops"
+puts $channel "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
+close $channel
+
 # Worst endpoints with their logic depth: cells that neither launch nor
 # capture
 set worst {}

@@ -2,8 +2,8 @@ include = "signoff/steerage_me.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/w8/synth/steerage_me.v"
-def = "build/w8/pnr/9_place.def"
+synth = "build/w4/synth/steerage_me.v"
+def = "build/w4/pnr/9_place.def"
 
 [[mode]]
 name = "func"

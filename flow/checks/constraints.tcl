@@ -1,5 +1,6 @@
 # Constraints check: every SDC name matches something and every endpoint is
-# timed, for one mode (CHECK_MODE) on one stage (CHECK_STAGE)
+# timed, for one mode (CHECK_MODE) on one stage (CHECK_STAGE), from the mode's
+# SDC or from CHECK_SDC
 source flow/setup.tcl
 load_stage $::env(CHECK_STAGE)
 set mode $::env(CHECK_MODE)
@@ -20,6 +21,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells ge
 }
 
 set sdc constraints/steerage_me_$mode.sdc
+if {[info exists ::env(CHECK_SDC)]} { set sdc $::env(CHECK_SDC) }
 set reading_sdc 1
 read_sdc $sdc
 set reading_sdc 0
