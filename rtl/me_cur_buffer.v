@@ -88,6 +88,13 @@ module me_cur_buffer (
                 | ({64{eng_wr_sel}} & eng_wr_data)
                 | ({64{gmc_wr_sel}} & gmc_wr_data);
 
+            always @(posedge clk) begin
+                if (!rst) begin
+                    assert ($onehot0({fill_sel, eng_rd_sel, eng_wr_sel, gmc_rd_sel, gmc_wr_sel, out_rd_sel}))
+                    else $error("two clients in current buffer %0d at once", buffer);
+                end
+            end
+
             me_sram_128x64 u_sram (
                 .clk        (clk),
                 .scan_en    (scan_en),

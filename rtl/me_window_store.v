@@ -32,6 +32,11 @@ module me_window_store (
     wire fill_write = fill_valid & ~rd_en;
     assign fill_ready = ~rd_en;
 
+    always @(posedge clk) begin
+        assert (!(fill_valid && rd_en))
+        else $error("window fill and read in one cycle");
+    end
+
     // read rows per macro
     wire [5:0] even_pair = rd_row[6:1] + {5'b00000, rd_row[0]};
     wire [5:0] odd_pair = rd_row[6:1];
