@@ -237,9 +237,9 @@ module steerage_me_tb;
   bit finished = 1'b0;
   int cycle = 0;
 
-  function automatic void report_error(string text);
+  function automatic void report_error(string text, bit always_shown = 1'b0);
     errors++;
-    if (errors <= ERRORS_SHOWN) $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors <= ERRORS_SHOWN || always_shown) $display("ERROR cycle %0d: %s", cycle, text);
     if (errors == ERRORS_SHOWN) $display("further errors are counted but not shown");
   endfunction
 
@@ -284,17 +284,19 @@ module steerage_me_tb;
     for (int slot = 0; slot < slot_count && slot < SLOTS; slot++)
       if (required[slot] && out_count[slot] != slot_mbs(slot))
         report_error($sformatf("picture %0d (slot %0d) gave %0d of its %0d macroblocks",
-                               slot_picture(slot), slot, out_count[slot], slot_mbs(slot)));
-    if (dec_open) report_error("a decision is still open at the end");
-    if (pred_open) report_error("a prediction is still open at the end");
-    if (dec_queue.size() != 0) report_error($sformatf("%0d decisions never got their prediction", dec_queue.size()));
-    if (pending_count != 0) report_error($sformatf("%0d predictions never got their decision", pending_count));
+                               slot_picture(slot), slot, out_count[slot], slot_mbs(slot)), 1'b1);
+    if (dec_open) report_error("a decision is still open at the end", 1'b1);
+    if (pred_open) report_error("a prediction is still open at the end", 1'b1);
+    if (dec_queue.size() != 0)
+      report_error($sformatf("%0d decisions never got their prediction", dec_queue.size()), 1'b1);
+    if (pending_count != 0)
+      report_error($sformatf("%0d predictions never got their decision", pending_count), 1'b1);
   endfunction
 
   function automatic void finish_run(string reason);
     if (finished) return;
     finished = 1'b1;
-    if (reason != "") report_error(reason);
+    if (reason != "") report_error(reason, 1'b1);
     final_checks();
     $display("test %s, case %s, seed %0d: %0d macroblocks checked in %0d cycles, %0d errors",
              test_name, case_name, seed, mbs_checked, cycle, errors);
