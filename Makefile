@@ -61,6 +61,7 @@ check-floorplan: $(CHECK_DEF) $(PNR_DIR)/1_floorplan.def
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(PNR_DIR)/1_floorplan.def --lef $(LEFS)
 
 CHECK_STAGE ?= 9_place
+export CHECK_STAGE
 checks: $(PNR_DIR)/$(CHECK_STAGE).odb
 	CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=func $(LAYOUT) flow/checks/constraints.tcl > $(PNR_DIR)/check_func.log 2>&1 \
 		|| { grep -E 'FAULT|Error' $(PNR_DIR)/check_func.log; exit 1; }
@@ -105,9 +106,11 @@ ci: ci-flow early
 
 # Picture of the placed layout
 picture: runs/placed.png
-runs/placed.png: $(PNR_DIR)/9_place.def
+runs/placed.png: $(PNR_DIR)/9_place.def flow/picture.tcl
+	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	test -s $@
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(PNR_DIR)/9_place.def

@@ -8,7 +8,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(PNR_DIR)/9_place.def
 
-# Cells, macros and pins, without the power grid
-save_image -resolution 0.25 \
+# Cells, macros and pins, without the power grid. Coarser than 0.27 um a
+# pixel, the viewer leaves the standard cells out.
+save_image -resolution 0.27 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     runs/placed.png

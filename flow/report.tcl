@@ -33,25 +33,33 @@ puts $channel "flops $flops"
 puts $channel "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
 close $channel
 
-# Worst endpoints with their logic depth: cells that neither launch nor
-# capture
+# Worst endpoints with their logic depth (cells that neither launch nor
+# capture), overall and for each unit of the top
 set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack] {
     set depth 0
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
-        set cell [get_property [$pin instance] ref_name]
-        if {![regexp {^(DFF|SDF|fakeram|ICG)} $cell]} { incr depth }
+        if {![regexp {^(DFF|SDF|fakeram|ICG)} [get_property [$pin instance] ref_name]]} { incr depth }
     }
     lappend worst [list [get_property $path slack] $depth \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+set worst [lsort -real -index 0 $worst]
 set channel [open $report_dir/worst_paths.txt w]
 puts $channel [format "%9s %6s  %s" slack_ps depth "start -> end"]
-foreach entry [lrange [lsort -real -index 0 $worst] 0 29] {
-    lassign $entry slack depth start end
-    puts $channel [format "%9.1f %6d  %s -> %s" $slack $depth $start $end]
+foreach entry [lrange $worst 0 29] {
+    puts $channel [format "%9.1f %6d  %s -> %s" {*}$entry]
+}
+puts $channel "\nWorst endpoint of each unit"
+set units {}
+foreach entry $worst {
+    set unit [lindex [split [lindex $entry 3] /] 0]
+    if {![string match u_* $unit]} { set unit top }
+    if {[dict exists $units $unit]} continue
+    dict set units $unit 1
+    puts $channel [format "%9.1f %6d  %s -> %s" {*}$entry]
 }
 close $channel
 

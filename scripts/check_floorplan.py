@@ -223,10 +223,13 @@ def check_pins(check, layout, order_path):
 def check_scan(check, layout, lef_pins):
     components = layout["components"]
     net_of = {}
+    buffer_output = {}
     loads = defaultdict(list)
     for net, terminals in layout["nets"].items():
         for instance, pin in terminals:
             net_of[(instance, pin)] = net
+            if pin == "Y":
+                buffer_output[instance] = net
             if instance == "PIN":
                 if layout["pins"].get(pin, {}).get("direction") == "OUTPUT":
                     loads[net].append((instance, pin))
@@ -247,9 +250,8 @@ def check_scan(check, layout, lef_pins):
                 if instance == "PIN" or (instance in scan_flops and pin == "SI"):
                     found.append((instance, pin))
                 elif re.match(r"(BUF|INV|HB)", master):
-                    output = next((n for (i, p), n in net_of.items() if i == instance and p == "Y"), None)
-                    if output:
-                        nets.append(output)
+                    if instance in buffer_output:
+                        nets.append(buffer_output[instance])
         return found
 
     lengths = []

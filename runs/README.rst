@@ -1,0 +1,84 @@
+Runs
+====
+
+Each run takes the committed RTL through synthesis and placement with
+``make place ROW_WIDTH=N``. Timing is read at the slow corner (SS, 0.63 V,
+100 C) with the sign-off constraints of mode func: 5% derates on cells and
+nets, 27 ps of setup and 8 ps of hold uncertainty, and ideal clocks, since no
+clock tree is built yet. Scan flip-flops and clock gates are in the netlist,
+so the figures include the scan swap. Hold is an ideal-clock figure, and
+nothing is routed.
+
+Results
+-------
+
+Slack is in ps. The synthesis slack is the synthesis tool's own estimate of
+the layout. Overflow is the global placement's final density overflow and
+the overflow of a trial global route in tracks. DRC counts the faults of
+``check_placement``. Area is that of the standard cells after synthesis, and
+of cells and SRAMs after placement.
+
+===== ======= ========== ====== ====== ====== ============ ===== ==========
+Run   Commit  Stage      WNS    TNS    Hold   Overflow     DRC   Area (um2)
+===== ======= ========== ====== ====== ====== ============ ===== ==========
+w4    93db787 synthesis  -2     --     --     --           --    9,613
+w4    93db787 placement  +3.1   0      +0.1   0.100 / 1    0     18,939
+w8    93db787 synthesis  -3     --     --     --           --    13,216
+w8    93db787 placement  -12.0  -29.0  +0.1   0.100 / 1    0     22,922
+===== ======= ========== ====== ====== ====== ============ ===== ==========
+
+Width 4 is the build: its cell count is the nearest to the planned 50,000
+(see the row width record). Its placed design has 68,282 standard cells
+without taps, 14,945 scan flip-flops in 16 chains of 933 or 934, and 6.5% of
+its cells in SLVT. The core is 237.60 x 140.94 um inside a die of 241.92 x
+145.26 um, at 51.95% utilization after the floorplan and 57% after
+placement. Early sign-off (``make early``) passes its sdc, constrained,
+exceptions and tap checks on this placement.
+
+=================== ======== ======== =============================================
+Record              Width    Commit   Decision
+=================== ======== ======== =============================================
+``row_width.rst``   4 and 8  93db787  build width 4, worst paths for the RTL owners
+=================== ======== ======== =============================================
+
+Checks
+------
+
+``make ci-flow`` runs the flow through global placement and the scan stitch,
+then the checks of ``flow/checks/`` and ``scripts/check_floorplan.py``, and
+last ``make check-faults``, which hands each check a broken input and passes
+only if the check fails on it with its own message. The last such run on the
+width-4 placement printed:
+
+::
+
+    FAULT: build/w4/pnr/faults/unmatched.sdc names nothing with: get_ports dec_dta*
+    FAULT: unconstrained endpoint u_core_reset/stage1$_DFF_P_/D
+    FAULT: unconstrained endpoint u_ctl_reset/stage1$_DFF_P_/D
+    FAULT: u_tile_store\/g_buffer\[0\].u_even\/u_macro overlaps u_tile_store\/g_buffer\[0\].u_odd\/u_macro
+    FAULT: u_control_regs\/aw_held$_DFFE_PP_/VDD is not on VDD
+    FAULT: north pins are out of order
+
+The faults are a misspelt port pattern in the func constraints, the func
+constraints without the resets' bound, a tile SRAM turned R180 onto its
+neighbour and off the grid, a scan flip-flop whose VDD pin was disconnected,
+and a north pin moved 2 um east. By hand the floorplan check also failed on
+a DEF with an SRAM turned S and on one with a scan input cut out of its net
+(chain 8 broke after 546 flip-flops). The supply check first failed on a
+real fault: the swapped scan flip-flops had no supply until the swap was
+followed by ``global_connect``.
+
+Open points
+-----------
+
+* No clock tree, hold repair or routing: hold, clock skew, the SRAMs' hold
+  margins and the router's DRC are unchecked.
+* The power grid passes ``check_power_grid`` but its M6 to M9 vias get a cut
+  pitch that the grid generator widens (PDN-9520), and it reports remaining
+  M6 channels (PDN-0178). The via spacing is unchecked until a DRC run.
+* The window banks stand at the core's west edge, so the west pins from
+  58 um up to the banks' top at 92 um have only the 2.16 um margin before
+  the SRAMs. Global routing left one track of overflow in the whole design;
+  whether those pins route cleanly is unchecked until detailed routing.
+* The rows between the two rows of window banks are dropped, being under
+  2 um high.
