@@ -90,7 +90,8 @@ module me_cur_buffer (
 
             always @(posedge clk) begin
                 if (!rst) begin
-                    assert ($onehot0({fill_sel, eng_rd_sel, eng_wr_sel, gmc_rd_sel, gmc_wr_sel, out_rd_sel}))
+                    assert ({2'b00, fill_sel} + {2'b00, eng_rd_sel} + {2'b00, eng_wr_sel} + {2'b00, gmc_rd_sel}
+                            + {2'b00, gmc_wr_sel} + {2'b00, out_rd_sel} <= 3'd1)
                     else $error("two clients in current buffer %0d at once", buffer);
                 end
             end
