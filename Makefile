@@ -108,7 +108,7 @@ ci: ci-flow early
 picture: runs/placed.png
 runs/placed.png: $(PNR_DIR)/9_place.def flow/picture.tcl
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	test -s $@
 

@@ -4,4 +4,7 @@
 ROW_WIDTH ?= 4
 
 FUNC_SDC := constraints/steerage_me_func.sdc
-SHIFT_SDC := constraints/steerage_me_shift.sdc
+
+# The kit's platform, from the open flow's installation
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
