@@ -36,8 +36,8 @@ proc load_constraints {} {
     source $::platform/setRC.tcl
 }
 
-# Signals stay on M2 to M7: M1 carries the cells' pins and rails, and M8 and
-# M9 the power mesh.
+# Signals route on M2 to M7. M1 holds the cells' pins and rails, and M8 and
+# M9 hold the power mesh.
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -82,3 +82,9 @@ Open points
   whether those pins route cleanly is unchecked until detailed routing.
 * The rows between the two rows of window banks are dropped, being under
   2 um high.
+* Synthesis warns that reads of ``half_back`` and ``half_best`` in
+  ``me_sequencer`` can pass the end of their 7-entry arrays (SV-276), where
+  simulation gives x and the netlist any value, and that registers without a
+  reset in ``me_control_regs`` (``aw_held`` and others) leave x at
+  ``ivec_ready`` and 15 more outputs after power-up (FLOW-064). Both matter
+  to the equivalence proof and to gate-level simulation.
