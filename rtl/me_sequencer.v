@@ -305,7 +305,7 @@ module me_sequencer (
     );
 
     // admission at the pins
-
+    //
     // The pins take the first beat of a tile, fill or current macroblock only
     // when its buffer is free, because a beat in the port register counts as
     // accepted. We follow the pin order by counting, wait at each section
@@ -361,7 +361,7 @@ module me_sequencer (
         end
     end
 
-    // gMC pass
+    // GMC pass
 
     reg        gmc_buf;
     reg        gmc_busy;
