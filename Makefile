@@ -23,8 +23,8 @@ floorplan: $(PNR_DIR)/6_scan_swap.def.sum
 global-place: $(PNR_DIR)/8_scan_stitch.def.sum
 place: $(PNR_DIR)/9_place.def.sum
 
-# A stage reruns only when the content of what it reads changes: each output
-# gets a sum file that is rewritten only when the sum differs.
+# A stage reruns only when the content of what it reads changes. Each output
+# gets a sum file, which is rewritten only when the sum differs.
 %.sum: %
 	@sha256sum $< | cut -d ' ' -f 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
