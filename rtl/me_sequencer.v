@@ -411,7 +411,9 @@ module me_sequencer (
     localparam PREDICT = 2'd2;
 
     reg  [1:0]  search_state;
-    reg  [3:0]  issue_count;
+    reg  [2:0]  issue_part;
+    reg         quarter_issue;
+    reg         issue_done;
     reg  [6:0]  half_back;
     reg  [19:0] half_best [0:6];
     reg  [6:0]  window_column;
@@ -476,11 +478,27 @@ module me_sequencer (
     endfunction
 
     // Search passes: seven half steps, then seven quarter steps, each
-    // waiting for the half result of its partition.
-    wire        quarter_issue = issue_count[3] | (issue_count[2:0] == 3'd7);
-    wire [2:0]  search_part = quarter_issue ? (issue_count[2:0] + 3'd1) : issue_count[2:0];
-    wire        search_pending = (search_state == PASSES) & (issue_count != 4'd14)
-                                 & (~quarter_issue | half_back[search_part]);
+    // waiting for the half result of its partition. Reads of the seven-entry
+    // arrays are written out for all eight part codes, so none can fall past
+    // their end.
+    wire [2:0]  search_part = issue_part;
+    wire [7:0]  half_ready = {1'b0, half_back};
+    wire        search_pending = (search_state == PASSES) & ~issue_done
+                                 & (~quarter_issue | half_ready[search_part]);
+
+    reg  [19:0] quarter_center;
+
+    always @(*) begin
+        case (search_part)
+            3'd0: quarter_center = half_best[0];
+            3'd1: quarter_center = half_best[1];
+            3'd2: quarter_center = half_best[2];
+            3'd3: quarter_center = half_best[3];
+            3'd4: quarter_center = half_best[4];
+            3'd5: quarter_center = half_best[5];
+            default: quarter_center = half_best[6];
+        endcase
+    end
 
     // Prediction passes by mode: frame one, four-vector four, field two
     wire [1:0]  mode = decided[1:0];
@@ -493,7 +511,7 @@ module me_sequencer (
     assign pass_part = predict_pending ? predict_part : search_part;
     assign pass_step = predict_pending ? 2'd0 : quarter_issue ? 2'd1 : 2'd2;
     assign pass_center = predict_pending ? decided_center(decided, predict_part)
-                         : quarter_issue ? half_best[search_part]
+                         : quarter_issue ? quarter_center
                          : half_center(search_entry, search_part);
     assign pass_column = window_column;
     assign pass_buf = search_buf;
@@ -539,7 +557,9 @@ module me_sequencer (
         if (rst) begin
             search_state <= IDLE;
             search_buf <= 1'b0;
-            issue_count <= 4'd0;
+            issue_part <= 3'd0;
+            quarter_issue <= 1'b0;
+            issue_done <= 1'b0;
             half_back <= 7'd0;
             predict_issue <= 3'd0;
             predict_back <= 3'd0;
@@ -551,13 +571,19 @@ module me_sequencer (
                 IDLE: begin
                     if (mb_start) begin
                         search_state <= PASSES;
-                        issue_count <= 4'd0;
+                        issue_part <= 3'd0;
+                        quarter_issue <= 1'b0;
+                        issue_done <= 1'b0;
                         half_back <= 7'd0;
                     end
                 end
                 PASSES: begin
-                    if (pass_taken) begin
-                        issue_count <= issue_count + 4'd1;
+                    if (pass_taken & (issue_part == 3'd6)) begin
+                        issue_part <= 3'd0;
+                        quarter_issue <= 1'b1;
+                        issue_done <= quarter_issue;
+                    end else if (pass_taken) begin
+                        issue_part <= issue_part + 3'd1;
                     end
                     if (half_result) begin
                         half_back[res_part] <= 1'b1;
