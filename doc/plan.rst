@@ -246,25 +246,35 @@ quarter-step result. A window mode then runs the prediction pass, after which
 the strip of the next macroblock may fill. The GMC pass of the next macroblock
 runs in the warp unit beside all this, on the other tile and current buffer.
 
-=========================================== ========== ==========
-Step                                        Width 8    Width 4
-=========================================== ========== ==========
-half step: frame 2 x 18, blocks 4 x 10,     116        232
-fields 2 x 2 x 10 (width 4: 4 x 18,
-4 x 2 x 10, 2 x 4 x 10)
-quarter step                                116        232
-pipeline drain after the last pass          16         16
-decision, four-vector loop                  20         20
-prediction pass, 16x16 (worst of the three  52         88
-modes, with the pipeline)
-strip fill                                  64         64
-total                                       384        652
-limit (4,096 / width)                       512        1024
-=========================================== ========== ==========
+A pass of a ``W`` x ``H`` partition takes ``ceil(W / ROW_WIDTH)`` strips of
+``H + 2`` row steps. The table counts the cycles of one macroblock in steady
+state within a picture row, for every width from 4 to 8.
 
-The GMC pass (warp unit, ``ROW_WIDTH / 2`` samples a cycle) takes 64 cycles plus
-one for each group that needs a second tile word, and at the worst warp about
-139 cycles at width 8. It overlaps the search of the macroblock before, so it is
+=========================================== ====== ====== ====== ====== ======
+Step (cycles)                               4      5      6      7      8
+=========================================== ====== ====== ====== ====== ======
+strips of a 16-column / 8-column partition  4 / 2  4 / 2  3 / 2  3 / 2  2 / 1
+half step: frame, four blocks, two fields   232    232    194    194    116
+quarter step                                232    232    194    194    116
+pipeline drain after the last pass          21     21     21     21     21
+decision, four-vector loop                  20     20     20     20     20
+prediction pass, 16x16, with the pipeline   93     93     75     75     57
+strip fill                                  64     64     64     64     64
+total                                       662    662    568    568    394
+limit (4,096 / width)                       1024   819    683    585    512
+=========================================== ====== ====== ====== ====== ======
+
+Every width meets its limit by this count, but widths 5 to 7 leave lanes idle
+in the last strip of each partition, and their strip rows do not fill whole
+8-sample words of the current macroblock buffer. The RTL therefore offers
+only 4 and 8. The first synthesis gave 63,497 cells at width 4 and 88,430 at
+width 8 (run record Row width), so the block is built at width 4, and the
+workload run of the testbench measures 600 cycles a macroblock there, against
+the limit of 1,024.
+
+The GMC pass (warp unit, ``ROW_WIDTH / 2`` samples a cycle) takes 64 cycles at
+width 8 plus one for each group that needs another tile word, about 77 to 98
+cycles from start to done at the 4 degree rotation, and 141 to 156 at width 4. It overlaps the search of the macroblock before, so it is
 not on the critical path while it is shorter than that search. A row start also
 loads the whole window (512 beats), which counts separately.
 
@@ -286,7 +296,13 @@ Floorplan
 ---------
 
 The outline is a 5:3 rectangle with the north edge long, sized at 52%
-utilization with 2 um halos around the macros. The window banks stand in the
+utilization with 2 um halos around the macros. The macros take 7,785 um2
+(eight 16.72 x 42.0 um and six 16.72 x 21.6 um). With the 9,613 um2 of
+standard cells of the first synthesis at width 4, 52% gives a core of 33,460
+um2, or 236 x 142 um at 5:3. The floorplan snaps this to the rows and sites
+as a core of 237.60 x 140.94 um in a die of 241.92 x 145.26 um. The outline is
+provisional until the RTL freeze, when it is computed again from the frozen
+netlist. The window banks stand in the
 south-west as two rows of two facing pairs, the current macroblock pair at the
 south edge under the filters, and the four tile macros in a column on the east
 edge with the warp unit beside them. North pins alternate on M5 and M7, west
