@@ -461,10 +461,18 @@ module me_warp_unit #(
     // spare words
     reg [63:0] word;
     reg [63:0] word_next;
+    integer    slot;
 
+    // Each slot is chosen with a constant index, because the RTL reader of
+    // the mutation check drops the kept bits of a variable part-select write.
     always @(*) begin
-        word_next = word;
-        word_next[place*LANES*8 +: LANES*8] = samples;
+        for (slot = 0; slot < 8 / LANES; slot = slot + 1) begin
+            if (place == slot) begin
+                word_next[slot*LANES*8 +: LANES*8] = samples;
+            end else begin
+                word_next[slot*LANES*8 +: LANES*8] = word[slot*LANES*8 +: LANES*8];
+            end
+        end
     end
 
     reg        write_pending;

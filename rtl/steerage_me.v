@@ -1,6 +1,6 @@
 // Steerage-ME top level
 module steerage_me #(
-    parameter ROW_WIDTH = 8
+    parameter ROW_WIDTH = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -469,6 +469,7 @@ module steerage_me #(
 
     me_window_store u_window_store (
         .clk         (clk),
+        .rst         (rst),
         .scan_en     (scan_en),
         .fill_valid  (window_fill_valid),
         .fill_ready  (window_fill_ready),
