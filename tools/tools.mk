@@ -11,3 +11,6 @@ LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 # Simulation and equivalence
 SIMULATE = poppy sim
 PROVE = eqcheck --config
+
+# Equivalence of a netlist with the RTL: $(EQUIV) WORK_DIR NETLIST STAGES_DIR ROW_WIDTH RTL_FILES..
+EQUIV = tools/equiv.sh --threads $(THREADS)
