@@ -15,7 +15,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 
-.PHONY: synth floorplan global-place place check-floorplan checks check-faults picture early ci-flow ci clean
+.PHONY: synth floorplan global-place place check-floorplan checks check-faults picture early ci-flow ci clean equiv
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/steerage_me.v.sum
@@ -102,7 +102,14 @@ ci-flow: global-place
 	$(MAKE) check-floorplan CHECK_DEF=$(PNR_DIR)/8_scan_stitch.def
 	$(MAKE) check-faults CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 
-ci: ci-flow early
+ci: ci-flow equiv early
+
+# Equivalence of the placed netlist with the RTL
+$(PNR_DIR)/9_place.v: flow/write_netlist.tcl flow/setup.tcl $(PNR_DIR)/9_place.def.sum
+	$(LAYOUT) flow/write_netlist.tcl > $(PNR_DIR)/write_netlist.log 2>&1 || { tail -20 $(PNR_DIR)/write_netlist.log; exit 1; }
+
+equiv: $(PNR_DIR)/9_place.v
+	$(EQUIV) $(BUILD)/equiv $< $(SYNTH_DIR)/stages $(ROW_WIDTH) $(RTL)
 
 # Picture of the placed layout
 picture: runs/placed.png
