@@ -744,6 +744,17 @@ module me_decision (
     // ------------------------------------------------------------------
     // Rate loop and input checks
 
+    // Checks start after the first reset. The flag has a start value because
+    // from a random start nothing else shows that the reset has not yet
+    // reached this logic.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // The loop is timed from the later of the predecessor's decided vector
     // and the block's own result, so that a late result does not count.
     reg       loop_open;
@@ -763,9 +774,11 @@ module me_decision (
                 loop_cycles <= 4'd0;
             end else if (loop_open && l_valid && l_part == loop_part) begin
                 loop_open <= 1'b0;
-                assert (loop_cycles + 4'd1 <= 4'd5)
-                else $error("four-vector loop took %0d cycles to the rate terms of part %0d",
-                            loop_cycles + 4'd1, l_part);
+                if (reset_seen) begin
+                    assert (loop_cycles + 4'd1 <= 4'd5)
+                    else $error("four-vector loop took %0d cycles to the rate terms of part %0d",
+                                loop_cycles + 4'd1, l_part);
+                end
             end else if (loop_cycles != 4'd15) begin
                 loop_cycles <= loop_cycles + 4'd1;
             end
@@ -773,7 +786,7 @@ module me_decision (
     end
 
     always @(posedge clk) begin
-        if (!rst) begin
+        if (reset_seen && !rst) begin
             assert (!(mb_start && active))
             else $error("mb_start before the last macroblock was decided");
             assert (!(quarter_valid && (!active || quarter_part == 3'd7 || received[quarter_part])))

@@ -361,10 +361,20 @@ module me_search_engine #(
         .res_best    (res_best)
     );
 
+    // The decision decodes res_part into its slots in every cycle, valid or
+    // not, so part and step are reset and never unknown.
     always @(posedge clk) begin
-        if (result_load) begin
+        if (rst) begin
+            res_part <= 3'd0;
+            res_step <= 2'd0;
+        end else if (result_load) begin
             res_part <= result_part;
             res_step <= result_step;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (result_load) begin
             res_center <= result_center;
         end
     end

@@ -7,6 +7,7 @@
 // beat writes two rows of 16 columns into two banks at once.
 module me_window_store (
     input  wire         clk,
+    input  wire         rst,
     input  wire         scan_en,
 
     input  wire         fill_valid,
@@ -32,10 +33,25 @@ module me_window_store (
     wire fill_write = fill_valid & ~rd_en;
     assign fill_ready = ~rd_en;
 
+`ifndef SYNTHESIS
+    // Checks start after the first reset. The flag has a start value because
+    // from a random start nothing else shows that the reset has not yet
+    // reached this logic.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        assert (!(fill_valid && rd_en))
-        else $error("window fill and read in one cycle");
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
     end
+
+    always @(posedge clk) begin
+        if (reset_seen && !rst) begin
+            assert (!(fill_valid && rd_en))
+            else $error("window fill and read in one cycle");
+        end
+    end
+`endif
 
     // read rows per macro
     wire [5:0] even_pair = rd_row[6:1] + {5'b00000, rd_row[0]};
