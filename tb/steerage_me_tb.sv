@@ -278,7 +278,8 @@ module steerage_me_tb;
   int     rate_count = 0;
   int     mode_count [4] = '{0, 0, 0, 0};
   int     mbs_checked = 0;
-  bit     power_on_done = 1'b0;
+  int     core_reset_edges = 0;
+  int     ctl_reset_edges = 0;
 
   function automatic void final_checks();
     for (int slot = 0; slot < slot_count && slot < SLOTS; slot++)
@@ -430,6 +431,8 @@ module steerage_me_tb;
   // with the gated control clock in any simulator.
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (rst_n === 1'b0 && core_reset_edges < 2) core_reset_edges++;
+    if (ctl_rst_n === 1'b0 && ctl_clk_en === 1'b1 && ctl_reset_edges < 2) ctl_reset_edges++;
     #(drive_delay);
     ctl_clk_en = ~ctl_clk_en;
     if (core_reset_state == 0)
@@ -652,8 +655,9 @@ module steerage_me_tb;
     for (int port = 0; port < 3; port++)
       if (src_fire[port] && src_slot[port] > fed_max_slot) fed_max_slot = src_slot[port];
 
-    // Outputs mean nothing until the power-on reset has acted.
-    if (!power_on_done) return;
+    // Outputs mean nothing until the synchronized reset has reached the
+    // logic, on the second clock edge with the reset port low.
+    if (core_reset_edges < 2) return;
 
     // core reset
     if (cycle == core_reset_assert + 3) cut_open_macroblocks();
@@ -694,8 +698,9 @@ module steerage_me_tb;
     if (dec_valid === 1'b1 && dec_ready) take_dec_beat();
     if (pred_valid === 1'b1 && pred_ready) take_pred_beat();
 
-    // AXI responses only while a request is open
-    if (ctl_clk_en) begin
+    // AXI responses only while a request is open, once the control reset has
+    // reached the logic on its second control clock edge
+    if (ctl_clk_en && ctl_reset_edges >= 2) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         report_error("unknown AXI ready or valid");
       if (!axi_write_busy && s_axi_bvalid === 1'b1) report_error("s_axi_bvalid with no write open");
@@ -928,7 +933,6 @@ module steerage_me_tb;
     ctl_rst_n = 1'b1;
     repeat (16) @(posedge clk);
     #(drive_delay);
-    power_on_done = 1'b1;
   endtask
 
   task automatic identify();
