@@ -102,7 +102,18 @@ ci-flow: global-place
 	$(MAKE) check-floorplan CHECK_DEF=$(PNR_DIR)/8_scan_stitch.def
 	$(MAKE) check-faults CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 
-ci: ci-flow equiv early
+ci: model-check function ci-flow equiv early
+
+# Sign-off's function groups: lock, design, bench, coverage and mutants
+.PHONY: function model-check
+function:
+	signoff run signoff/steerage_me.toml --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/function -j $(THREADS)
+
+# The reference model's own checks, and the committed cases against fresh ones
+model-check:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
 
 # Equivalence of the placed netlist with the RTL
 $(PNR_DIR)/9_place.v: flow/write_netlist.tcl flow/setup.tcl $(PNR_DIR)/9_place.def.sum
