@@ -39,6 +39,7 @@ exceptions and tap checks on this placement.
 Record              Width    Commit   Decision
 =================== ======== ======== =============================================
 ``row_width.rst``   4 and 8  93db787  build width 4, worst paths for the RTL owners
+``equiv.rst``       4        3187d88  placed netlist proved equal to the RTL
 =================== ======== ======== =============================================
 
 Checks
@@ -67,6 +68,11 @@ a DEF with an SRAM turned S and on one with a scan input cut out of its net
 (chain 8 broke after 546 flip-flops). The supply check first failed on a
 real fault: the swapped scan flip-flops had no supply until the swap was
 followed by ``global_connect``.
+
+``make equiv`` proves the placed netlist equal to the RTL with scan held in
+functional mode, in about 20 s at width 4. It fails unless the proof
+completes, and it found an inverter removed before ``win_ready``
+(``equiv.rst``).
 
 Open points
 -----------
