@@ -61,19 +61,6 @@ module me_cur_buffer (
 
     wire [63:0] read_data [0:1];
 
-`ifndef SYNTHESIS
-    // Checks start after the first reset. The flag has a start value because
-    // from a random start nothing else shows that the reset has not yet
-    // reached this logic.
-    reg reset_seen = 1'b0;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            reset_seen <= 1'b1;
-        end
-    end
-`endif
-
     genvar buffer;
     generate
         for (buffer = 0; buffer < 2; buffer = buffer + 1) begin : g_buffer
@@ -102,6 +89,17 @@ module me_cur_buffer (
                 | ({64{gmc_wr_sel}} & gmc_wr_data);
 
 `ifndef SYNTHESIS
+            // Checks start after the first reset. The flag has a start value
+            // because from a random start nothing else shows that the reset
+            // has not yet reached this logic.
+            reg reset_seen = 1'b0;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    reset_seen <= 1'b1;
+                end
+            end
+
             always @(posedge clk) begin
                 if (reset_seen && !rst) begin
                     assert ({2'b00, fill_sel} + {2'b00, eng_rd_sel} + {2'b00, eng_wr_sel} + {2'b00, gmc_rd_sel}
