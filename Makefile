@@ -136,3 +136,5 @@ early: $(PNR_DIR)/9_place.def
 
 clean:
 	rm -rf $(BUILD)
+
+include checks.mk
