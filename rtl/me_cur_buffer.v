@@ -111,6 +111,7 @@ module me_cur_buffer (
 
             me_sram_128x64 u_sram (
                 .clk        (clk),
+                .rst        (rst),
                 .scan_en    (scan_en),
                 .enable     (enable),
                 .write      (write),

@@ -5,6 +5,7 @@
 // The macro's clock runs only in cycles with an access.
 module me_sram_128x64 (
     input  wire        clk,
+    input  wire        rst,
     input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
@@ -23,8 +24,13 @@ module me_sram_128x64 (
 
     // request registers
     always @(posedge clk) begin
-        access <= enable;
-        read_pending <= access & ~access_write;
+        if (rst) begin
+            access <= 1'b0;
+            read_pending <= 1'b0;
+        end else begin
+            access <= enable;
+            read_pending <= access & ~access_write;
+        end
     end
 
     always @(posedge clk) begin

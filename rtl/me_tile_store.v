@@ -56,6 +56,7 @@ module me_tile_store (
 
             me_sram_128x64 u_even (
                 .clk        (clk),
+                .rst        (rst),
                 .scan_en    (scan_en),
                 .enable     (reading | writing),
                 .write      (~reading),
@@ -66,6 +67,7 @@ module me_tile_store (
 
             me_sram_128x64 u_odd (
                 .clk        (clk),
+                .rst        (rst),
                 .scan_en    (scan_en),
                 .enable     (reading | writing),
                 .write      (~reading),

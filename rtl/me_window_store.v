@@ -75,6 +75,7 @@ module me_window_store (
 
             me_sram_256x64 u_even (
                 .clk        (clk),
+                .rst        (rst),
                 .scan_en    (scan_en),
                 .enable     (rd_en | selected),
                 .write      (~rd_en),
@@ -85,6 +86,7 @@ module me_window_store (
 
             me_sram_256x64 u_odd (
                 .clk        (clk),
+                .rst        (rst),
                 .scan_en    (scan_en),
                 .enable     (rd_en | selected),
                 .write      (~rd_en),
