@@ -74,6 +74,24 @@ functional mode, in about 20 s at width 4. It fails unless the proof
 completes, and it found an inverter removed before ``win_ready``
 (``equiv.rst``).
 
+``make own-checks`` runs the checks of ``checks.mk`` for figures that
+sign-off does not measure, and ``make own-faults`` shows each failing on its
+broken input (``own_checks.rst``). Both take about 25 s at width 4.
+
+=============== ==================================== =============================== ==============================
+Target          Holds                                Width 4, placed                 Fault it caught
+=============== ==================================== =============================== ==============================
+``scan-chains`` 16 chains within one flip-flop       933 to 934 flip-flops           a scan input cut from its net
+``outline``     52% utilization, 5:3, north long     51.96%, 241.87 x 145.26 um      die turned, window SRAMs
+                                                                                     left out
+``slvt-share``  at most 32% of the cells in SLVT     4.12%                           limit of 1%, RVT relabelled
+``scan-sim``    a random pattern through every       16 of 16 chains shift           a scan input tied to
+                chain in gate-level simulation                                       ``scan_en``
+``four-state``  no x at handshake and flag outputs   17 of 17 known                  ``b_pending`` without reset
+                after reset (RTL)
+``rate-loop``   four-vector loop at most 5 cycles    3 cycles                        predictor job 3 cycles late
+=============== ==================================== =============================== ==============================
+
 Open points
 -----------
 
