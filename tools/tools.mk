@@ -9,7 +9,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 
 # Simulation and equivalence
+# Simulation: $(call SIMULATE_LIST,FILE_LIST,TOP)
 SIMULATE = poppy sim
+SIMULATE_LIST = poppy sim -f $(1) --top $(2)
 PROVE = eqcheck --config
 
 # Equivalence of a netlist with the RTL: $(EQUIV) WORK_DIR NETLIST STAGES_DIR ROW_WIDTH RTL_FILES..
