@@ -80,7 +80,7 @@ $(STAGE_NETLIST): $(STAGE_DEF).sum flow/write_stage_netlist.tcl flow/setup.tcl
 define scan_shift
 	python3 scripts/scan_sim.py bench --netlist $(1) --kit $(KIT_MODELS) --model $(CELL_MODELS) --work $(2)
 	rm -f $(2)/shift.txt
-	cd $(2) && $(PIN) $(SIMULATE) -f files.f --top scan_sim_tb > simulation.log 2>&1 \
+	cd $(2) && $(PIN) $(call SIMULATE_LIST,files.f,scan_sim_tb) > simulation.log 2>&1 \
 		|| { tail -20 simulation.log; echo "FAIL scan-sim: the simulation ended in error"; exit 1; }
 endef
 
@@ -101,7 +101,7 @@ scan-sim-fault: $(STAGE_NETLIST)
 define four_state
 	@mkdir -p $(2)
 	printf '%s\n' $(CELL_MODELS) $(1) tests/four_state/four_state_tb.sv > $(2)/files.f
-	$(PIN) $(SIMULATE) -f $(2)/files.f --top four_state_tb > $(2)/simulation.log 2>&1; status=$$?; \
+	$(PIN) $(call SIMULATE_LIST,$(2)/files.f,four_state_tb) > $(2)/simulation.log 2>&1; status=$$?; \
 		grep '^FAULT' $(2)/simulation.log; grep -o -E '(PASS|FAIL) four-state.*' $(2)/simulation.log \
 		|| echo "FAIL four-state: the simulation ended with status $$status and no verdict"; \
 		test $$status = 0 && grep -q '^PASS four-state' $(2)/simulation.log
