@@ -15,13 +15,15 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 
-.PHONY: synth floorplan global-place place check-floorplan checks check-faults picture early ci-flow ci clean equiv
+.PHONY: synth floorplan global-place place cts route gds final clock-report check-floorplan checks check-faults picture route-pictures early ci-flow ci clean equiv
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/steerage_me.v.sum
 floorplan: $(PNR_DIR)/6_scan_swap.def.sum
 global-place: $(PNR_DIR)/8_scan_stitch.def.sum
 place: $(PNR_DIR)/9_place.def.sum
+cts: $(PNR_DIR)/10_cts.def.sum
+route: $(PNR_DIR)/11_route.def.sum
 
 # A stage reruns only when the content of what it reads changes. Each output
 # gets a sum file, which is rewritten only when the sum differs.
@@ -52,8 +54,39 @@ $(eval $(call stage,6_scan_swap,scan_swap,$(PNR_DIR)/5_pdn.def.sum))
 $(eval $(call stage,7_global_place,global_place,$(PNR_DIR)/6_scan_swap.def.sum $(FUNC_SDC)))
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(PNR_DIR)/7_global_place.def.sum))
 $(eval $(call stage,9_place,place,$(PNR_DIR)/8_scan_stitch.def.sum flow/report.tcl $(FUNC_SDC)))
+$(eval $(call stage,10_cts,cts,$(PNR_DIR)/9_place.def.sum flow/scenes.tcl $(FUNC_SDC)))
+$(eval $(call stage,11_route,route,$(PNR_DIR)/10_cts.def.sum flow/scenes.tcl $(FUNC_SDC)))
 
 $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/1_floorplan.odb: export NETLIST = $(SYNTH_DIR)/steerage_me.v
+
+# Final views for sign-off: the routed DEF and its GDS, the SRAMs left empty
+FINAL_DIR := $(BUILD)/final
+PYTHON_EXE ?= python3
+final: $(FINAL_DIR)/steerage_me.def $(FINAL_DIR)/steerage_me.gds
+gds: $(FINAL_DIR)/steerage_me.gds
+
+$(FINAL_DIR)/steerage_me.def: $(PNR_DIR)/11_route.def.sum flow/checks/scan_enable.tcl
+	@mkdir -p $(FINAL_DIR)
+	CHECK_STAGE=11_route $(LAYOUT) flow/checks/scan_enable.tcl > $(PNR_DIR)/check_scan_enable.log 2>&1 \
+		|| { grep FAULT $(PNR_DIR)/check_scan_enable.log; exit 1; }
+	cp $(PNR_DIR)/11_route.def $@
+
+$(FINAL_DIR)/steerage_me.gds: $(FINAL_DIR)/steerage_me.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
+		--gds $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+		--empty fakeram_256x64 fakeram7_128x64 --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { cat $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+# Clock arrivals of the routed layout at each corner
+CLOCK_STAGE ?= 11_route
+clock-report: runs/clock_tree.txt
+runs/clock_tree.txt: $(PNR_DIR)/$(CLOCK_STAGE).def.sum flow/clock_report.tcl flow/scenes.tcl
+	@rm -f $@.new
+	for corner in slow typical fast; do \
+		CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_OUT=$@.new $(LAYOUT) flow/clock_report.tcl \
+			> $(PNR_DIR)/clock_report_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
+	mv $@.new $@
 
 # Checks
 CHECK_DEF ?= $(PNR_DIR)/9_place.def
@@ -95,6 +128,8 @@ check-faults: $(PNR_DIR)/$(CHECK_STAGE).odb $(PNR_DIR)/$(CHECK_STAGE).def
 	python3 scripts/check_floorplan.py --def $(FAULT_DIR)/moved_pin.def --floorplan $(PNR_DIR)/1_floorplan.def \
 		--lef $(LEFS) > $(FAULT_DIR)/moved_pin.log 2>&1; \
 		test $$? = 1 && grep 'FAULT: north pins are out of order' $(FAULT_DIR)/moved_pin.log
+	CHECK_STAGE=8_scan_stitch $(LAYOUT) flow/checks/scan_enable.tcl > $(FAULT_DIR)/scan_enable.log 2>&1; \
+		test $$? = 1 && grep 'FAULT: scan_en net scan_en drives' $(FAULT_DIR)/scan_enable.log
 
 # CI: the flow through global placement and its checks
 ci-flow: global-place
@@ -129,6 +164,15 @@ runs/placed.png: $(PNR_DIR)/9_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	test -s $@
+
+# Pictures of the routed layout
+route-pictures: runs/routed.png runs/congestion_north.png
+runs/routed.png runs/congestion_north.png &: $(PNR_DIR)/11_route.def.sum flow/route_pictures.tcl
+	@mkdir -p $(BUILD)/pictures runs
+	PICTURE_DIR=$(BUILD)/pictures QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $(THREADS) \
+		flow/route_pictures.tcl > $(BUILD)/pictures/route.log 2>&1 || { tail -20 $(BUILD)/pictures/route.log; exit 1; }
+	pngquant --force --output runs/routed.png 16 $(BUILD)/pictures/routed.png
+	pngquant --force --output runs/congestion_north.png 32 $(BUILD)/pictures/congestion_north.png
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(PNR_DIR)/9_place.def
