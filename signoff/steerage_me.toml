@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/w4/synth/steerage_me.v"
-def = "build/w4/pnr/9_place.def"
+def = "build/w4/final/steerage_me.def"
+gds = "build/w4/final/steerage_me.gds"
 
 [[mode]]
 name = "func"
