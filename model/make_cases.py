@@ -42,6 +42,10 @@ class Reference:
         return self.rows[y - self.top][x - self.left]
 
     def block(self, left, top, width, height):
+        # A negative list index would wrap silently.
+        if not (self.left <= left and left + width <= self.left + len(self.rows[0])
+                and self.top <= top and top + height <= self.top + len(self.rows)):
+            raise ValueError(f"block at ({left}, {top}) leaves the reference")
         return [self.rows[y - self.top][left - self.left:left - self.left + width]
                 for y in range(top, top + height)]
 
@@ -103,7 +107,8 @@ def local_window(reference, mb_x, mb_y):
     return reference.block(16 * mb_x - 56, 16 * mb_y - 56, 128, 128)
 
 
-def tile_origin(setup, mb_x, mb_y):
+def tile_origin(setup, mb_x, mb_y, wrap=False):
+    """Tile origin that centres the warped macroblock, which with wrap need not fit."""
     taps_x, taps_y = [], []
     for y in range(16):
         for x in range(16):
@@ -112,8 +117,9 @@ def tile_origin(setup, mb_x, mb_y):
             taps_y.append(position[1] >> 4)
     tile_x = (min(taps_x) + max(taps_x) + 1 - 63) // 2
     tile_y = (min(taps_y) + max(taps_y) + 1 - 31) // 2
-    if not (tile_x <= min(taps_x) and max(taps_x) - tile_x <= 62
-            and tile_y <= min(taps_y) and max(taps_y) - tile_y <= 30):
+    fits = (tile_x <= min(taps_x) and max(taps_x) - tile_x <= 62
+            and tile_y <= min(taps_y) and max(taps_y) - tile_y <= 30)
+    if not fits and not wrap:
         raise ValueError(f"warped macroblock ({mb_x}, {mb_y}) does not fit a tile")
     return tile_x, tile_y
 
@@ -276,11 +282,13 @@ class Case:
         self.name, self.mb_rows, self.mb_columns = name, mb_rows, mb_columns
         self.win, self.cur, self.ivec = [], [], []
         self.pictures, self.register_sets, self.truths = [], [], []
+        self.wrapping = []
         self.results = []
         self.model = mm.StreamModel([])
 
-    def add_picture(self, reference, setup, plan, rng, noise, fixed_vectors=None):
+    def add_picture(self, reference, setup, plan, rng, noise, fixed_vectors=None, wrap=False):
         pic_id = len(self.pictures) % 4
+        self.wrapping.append(wrap)
         registers = mm.registers_from_setup(setup)
         self.register_sets.append(registers)
         self.model.register_sets.append(registers)
@@ -292,7 +300,7 @@ class Case:
                 pic_first = int(mb_x == 0 and mb_y == 0)
                 truth = plan[mb_y][mb_x]
                 self.truths.append(truth)
-                tile_x, tile_y = tile_origin(setup, mb_x, mb_y)
+                tile_x, tile_y = tile_origin(setup, mb_x, mb_y, wrap)
                 win, tile = tile_beats(reference, pic_id, pic_first, tile_x, tile_y)
                 if mb_x == 0:
                     win += window_load_beats(reference, pic_id, mb_y)
@@ -353,10 +361,20 @@ class Case:
             for win, cur, ivec, first, count in self.pictures]
         files["sets.hex"] = [f"{value:08x}" for registers in self.register_sets
                              for value in registers]
+        files["outside.hex"] = [f"{int(flag)}" for flag in self.outside_pictures()]
         counts = (len(self.pictures), len(self.win), len(self.cur), len(self.ivec),
                   len(results), self.mb_columns)
         files["counts.hex"] = [f"{value:08x}" for value in counts]
         return {name: "\n".join([HEADER] + lines) + "\n" for name, lines in files.items()}
+
+    def picture_results(self, picture):
+        first, count = self.pictures[picture][3:]
+        return self.results[first:first + count]
+
+    def outside_pictures(self):
+        """Pictures in which a warped position leaves its tile."""
+        return [any(result["warp"]["outside"] for result in self.picture_results(picture))
+                for picture in range(len(self.pictures))]
 
     def mode_counts(self):
         counts = {name: 0 for name in MODE_NAMES.values()}
@@ -403,6 +421,13 @@ def modes_case():
     setup = setup_with_warp(warp, lam=4, f_code=2)
     plan = plan_rows(rng, ["G 4 F D", "F D G 4"])
     case.add_picture(natural_reference(rng, 2, 4), setup, plan, rng, noise=2)
+
+    # At a zoom of 1.95 the four middle macroblocks need 33 tile rows, one more
+    # than a tile holds, so their last taps wrap and set TILE_OUTSIDE.
+    zoom = similarity_warp(1.95, 2.0, 6, 6, (32, 16), 3)
+    setup = setup_with_warp(zoom, lam=4, f_code=2)
+    plan = plan_rows(rng, ["G F G G", "G G 4 G"])
+    case.add_picture(natural_reference(rng, 2, 4), setup, plan, rng, noise=2, wrap=True)
     return case
 
 
@@ -524,8 +549,14 @@ def check_case(case):
                     decided_phases |= {(x & 3, y & 3) for x, y in vectors}
         if len(decided_phases) < 16:
             raise AssertionError("edges: the predictions miss quarter phases")
-    if any(result["warp"]["outside"] for result in case.results):
-        raise AssertionError(f"{case.name}: a warped position left its tile")
+    for picture, (wrap, outside) in enumerate(zip(case.wrapping, case.outside_pictures())):
+        if outside and not wrap:
+            raise AssertionError(f"{case.name}: a warped position of picture {picture} left its tile")
+        if wrap:
+            flags = [result["warp"]["outside"] for result in case.picture_results(picture)]
+            if all(flags) or not any(flags):
+                raise AssertionError(f"{case.name}: picture {picture} needs macroblocks both inside "
+                                     "and outside their tiles")
 
 
 def main():
