@@ -168,6 +168,7 @@ module steerage_me_tb;
   logic [127:0] picture_file [PICTURE_LINES];
   logic [31:0]  set_file [8 * PICTURE_LINES];
   logic [31:0]  count_file [8];
+  logic [3:0]   outside_file [PICTURE_LINES];
 
   // Case tables
   int         pictures = 0;
@@ -178,6 +179,7 @@ module steerage_me_tb;
   int         mb_first [PICTURE_LINES];
   int         mb_count [PICTURE_LINES];
   logic [1:0] picture_id [PICTURE_LINES];
+  bit         picture_outside [PICTURE_LINES];
 
   // Slots: the sequence of pictures fed in this run
   int slot_count = 0;
@@ -378,6 +380,8 @@ module steerage_me_tb;
   int resume_slot [3] = '{0, 0, 0};
   int resume_min = 0;
   int resume_max = 0;
+  bit resume_forced = 1'b0;
+  int forced_slot [3] = '{0, 0, 0};
 
   function automatic void core_reset_step();
     case (core_reset_state)
@@ -388,6 +392,7 @@ module steerage_me_tb;
         for (int port = 0; port < 3; port++) begin
           resume_slot[port] = (src_index[port] == beat_first[port][slot_picture(src_slot[port])])
                             ? src_slot[port] : src_slot[port] + 1;
+          if (resume_forced) resume_slot[port] = forced_slot[port];
           src_valid[port] = 1'b0;
           hold_on[port] = 1'b0;
         end
@@ -892,6 +897,24 @@ module steerage_me_tb;
       report_error($sformatf("STATUS.WAIT_COMMIT reads %b %s, expected %b", value[0], when, expected));
   endtask
 
+  task automatic expect_outside(logic expected, string when);
+    logic [31:0] value;
+    axi_read(REG_STATUS, value);
+    if (value[1] !== expected)
+      report_error($sformatf("STATUS.TILE_OUTSIDE reads %b %s, expected %b", value[1], when, expected));
+  endtask
+
+  // A write without byte 0 or with bit 1 low leaves TILE_OUTSIDE set, and
+  // only a 1 in bit 1 clears it.
+  task automatic clear_outside();
+    axi_write(REG_STATUS, 32'hFFFF_FFFF, 4'b1110);
+    expect_outside(1'b1, "after a write of STATUS without byte 0");
+    axi_write(REG_STATUS, 32'hFFFF_FFFD);
+    expect_outside(1'b1, "after a write of 0 to bit 1 of STATUS");
+    axi_write(REG_STATUS, 32'h0000_0002);
+    expect_register(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after TILE_OUTSIDE was cleared");
+  endtask
+
   // Control reset: ctl_rst_n low for some control cycles with no transfer open,
   // then a read and a write of PICTURE on the first control edge after the
   // synchronized reset ends. The read must return the reset value.
@@ -944,6 +967,7 @@ module steerage_me_tb;
       report_error($sformatf("CONFIG reads 0x%h, expected ROW_WIDTH 4 or 8 and no other bit", value));
     $display("FIGURE row_width %0d", row_width);
     expect_register(REG_PICTURE, PICTURE_RESET, 32'hFFFF_FFFF, "PICTURE after power-on");
+    expect_register(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after power-on");
     expect_reset_values("after power-on");
   endtask
 
@@ -957,7 +981,8 @@ module steerage_me_tb;
 
   task automatic load_case();
     string dir = {"tests/cases/", case_name, "/"};
-    string names [8] = '{"win.hex", "cur.hex", "ivec.hex", "dec.hex", "pred.hex", "pictures.hex", "sets.hex", "counts.hex"};
+    string names [9] = '{"win.hex", "cur.hex", "ivec.hex", "dec.hex", "pred.hex", "pictures.hex", "sets.hex", "counts.hex",
+                         "outside.hex"};
     int totals [3];
     int mbs_total;
     int row_beats;
@@ -975,6 +1000,7 @@ module steerage_me_tb;
     $readmemh({dir, "pictures.hex"}, picture_file);
     $readmemh({dir, "sets.hex"}, set_file);
     $readmemh({dir, "counts.hex"}, count_file);
+    $readmemh({dir, "outside.hex"}, outside_file);
 
     pictures = int'(count_file[0]);
     totals[WIN] = int'(count_file[1]);
@@ -996,6 +1022,9 @@ module steerage_me_tb;
       beat_first[IVEC][p] = int'(picture_file[p][63:32]);
       mb_first[p] = int'(picture_file[p][31:16]);
       mb_count[p] = int'(picture_file[p][15:0]);
+      picture_outside[p] = outside_file[p] == 4'd1;
+      if (outside_file[p] > 4'd1)
+        report_error($sformatf("case %s picture %0d: outside flag %0d is neither 0 nor 1", case_name, p, outside_file[p]));
     end
     for (int p = 0; p < pictures; p++)
       for (int port = 0; port < 3; port++)
@@ -1065,9 +1094,26 @@ module steerage_me_tb;
   endtask
 
   // Runs
+
+  // The first picture that leaves its tiles waits at win until the pictures
+  // before it are decided, so TILE_OUTSIDE reads 0 just before it and 1 after.
   task automatic run_plain();
+    int outside_first = -1;
+    bit outside_any = 1'b0;
     slot_count = pictures;
-    for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
+    for (int s = 0; s < slot_count; s++) begin
+      required[s] = 1'b1;
+      if (picture_outside[slot_picture(s)]) begin
+        outside_any = 1'b1;
+        if (outside_first < 0) outside_first = s;
+      end
+    end
+    if (outside_first > 0) begin
+      hold_slot[WIN] = outside_first;
+      hold_index[WIN] = beat_first[WIN][slot_picture(outside_first)];
+      hold_on[WIN] = 1'b1;
+    end
+
     write_set(0, 1'b1);
     commit();
     start_streams();
@@ -1075,11 +1121,18 @@ module steerage_me_tb;
       wait_commit_clear();
       write_set(s);
       commit();
+      if (s == outside_first) begin
+        wait_decided(s - 1, slot_mbs(s - 1) - 1, 200000);
+        expect_outside(1'b0, $sformatf("before picture %0d, the first that leaves its tiles", slot_picture(s)));
+        hold_on[WIN] = 1'b0;
+      end
     end
     wait_decided(0, 0, 200000);
     expect_wait_commit(1'b0, "once the first picture runs");
     wait_for_end();
     expect_register(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT at the end");
+    expect_outside(outside_any, "at the end");
+    if (outside_any) clear_outside();
   endtask
 
   task automatic run_sets();
@@ -1241,6 +1294,7 @@ module steerage_me_tb;
   // Core reset: one in mid-traffic, one where cur has taken the next
   // picture's first beat and ivec has not. After each, the pictures realign,
   // the first one is discarded for want of a commit, and the next one runs.
+  // Two more follow with win and then cur a picture behind (realign_reset).
   task automatic wait_resumed_picture(int slot);
     int start = cycle;
     int last = beat_end[IVEC][slot_picture(slot)] - 1;
@@ -1250,6 +1304,45 @@ module steerage_me_tb;
       if (cycle - start > 20000)
         finish_run($sformatf("the beats of slot %0d were not all taken after the core reset", slot));
     end
+  endtask
+
+  // Core reset with the streams idle, after which one port resumes at a
+  // picture numbered 3 and the other two at the next one, numbered 0. Only the
+  // late port may drop its picture, because 0 follows 3 modulo 4. The next
+  // picture then starts on the set committed before the reset.
+  task automatic realign_reset(int late_port);
+    string late = (late_port == WIN) ? "win" : (late_port == CUR) ? "cur" : "ivec";
+    int done = core_resets_done;
+    int late_slot = slot_count;
+    while (picture_id[slot_picture(late_slot)] != 2'd3) late_slot++;
+    if (late_slot + 3 > SLOTS) finish_run("no slots left for the realignment after a core reset");
+    wait_commit_clear();
+    write_set(late_slot + 1);
+    commit();
+
+    for (int port = 0; port < 3; port++) forced_slot[port] = (port == late_port) ? late_slot : late_slot + 1;
+    forbidden[late_slot] = 1'b1;
+    required[late_slot + 1] = 1'b1;
+    required[late_slot + 2] = 1'b1;
+    slot_count = late_slot + 3;
+    resume_forced = 1'b1;
+    core_reset_request = 1'b1;
+    while (core_resets_done == done) @(negedge clk);
+    resume_forced = 1'b0;
+    $display("cycle %0d: core reset at cycle %0d; %s resumes at slot %0d (picture number %0d), the others at slot %0d (%0d)",
+             cycle, core_reset_assert, late, late_slot, picture_id[slot_picture(late_slot)],
+             late_slot + 1, picture_id[slot_picture(late_slot + 1)]);
+    expect_wait_commit(1'b1, {"after the core reset with ", late, " a picture behind"});
+
+    wait_decided(late_slot + 1, 0, 100000);
+    if (out_count[late_slot + 1] == 0)
+      finish_run($sformatf("slot %0d (picture number %0d) was dropped after the core reset with %s a picture behind",
+                           late_slot + 1, picture_id[slot_picture(late_slot + 1)], late));
+    expect_wait_commit(1'b0, {"once the picture after ", late, "'s late one runs"});
+    wait_commit_clear();
+    write_set(late_slot + 2);
+    commit();
+    wait_for_end();
   endtask
 
   task automatic run_core_reset();
@@ -1327,6 +1420,10 @@ module steerage_me_tb;
     axi_read(REG_COMMIT, value);
     if (value !== 32'h0) report_error($sformatf("COMMIT reads 0x%h once the picture runs", value));
     wait_for_end();
+
+    // resets with one stream behind
+    realign_reset(WIN);
+    realign_reset(CUR);
   endtask
 
   // Main
