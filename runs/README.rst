@@ -9,6 +9,11 @@ clock tree is built yet. Scan flip-flops and clock gates are in the netlist,
 so the figures include the scan swap. Hold is an ideal-clock figure, and
 nothing is routed.
 
+From the clock tree on (``make cts route final``) the clocks are propagated,
+and both modes, func and shift, are timed at SS for setup and at FF for
+hold. The clock tree figures rest on placement estimates, the routed ones
+on extracted wires, and the sign-off row is the whole sign-off run.
+
 Results
 -------
 
@@ -16,7 +21,10 @@ Slack is in ps. The synthesis slack is the synthesis tool's own estimate of
 the layout. Overflow is the global placement's final density overflow and
 the overflow of a trial global route in tracks. DRC counts the faults of
 ``check_placement``. Area is that of the standard cells after synthesis, and
-of cells and SRAMs after placement.
+of cells and SRAMs after placement. For routing, Overflow is that of the
+global route and DRC counts the router checker's violations. For sign-off,
+DRC counts the deck's judged markers, and the area leaves out taps, fill and
+decaps.
 
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 Run   Commit  Stage      WNS    TNS    Hold   Overflow     DRC   Area (um2)
@@ -25,6 +33,9 @@ w4    93db787 synthesis  -2     --     --     --           --    9,613
 w4    93db787 placement  +3.1   0      +0.1   0.100 / 1    0     18,939
 w8    93db787 synthesis  -3     --     --     --           --    13,216
 w8    93db787 placement  -12.0  -29.0  +0.1   0.100 / 1    0     22,922
+w4    3560f7d clock tree +16.3  0      +10.0  --           0     19,405
+w4    3560f7d routing    +12.0  0      +4.2   0            0     19,530
+w4    3560f7d sign-off   +20.2  0      +6.1   --           630   19,408
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count is the nearest to the planned 50,000
@@ -35,12 +46,18 @@ its cells in SLVT. The core is 237.60 x 140.94 um inside a die of 241.92 x
 placement. Early sign-off (``make early``) passes its sdc, constrained,
 exceptions and tap checks on this placement.
 
-=================== ======== ======== =============================================
-Record              Width    Commit   Decision
-=================== ======== ======== =============================================
-``row_width.rst``   4 and 8  93db787  build width 4, worst paths for the RTL owners
-``equiv.rst``       4        3187d88  placed netlist proved equal to the RTL
-=================== ======== ======== =============================================
+===================== ======== ======== ===============================================
+Record                Width    Commit   Decision
+===================== ======== ======== ===============================================
+``row_width.rst``     4 and 8  93db787  build width 4, worst paths for the RTL owners
+``equiv.rst``         4        3187d88  placed netlist proved equal to the RTL
+``clock_tree.rst``    4        3560f7d  SRAM clocks hung near the root, about 50 ps
+                                        early; port buffers; both modes repaired
+``routing.rst``       4        3560f7d  no capacity adjustment or blockage needed;
+                                        fillers of every flavour before detailed route
+``first_signoff.rst`` 4        3560f7d  FAIL on drc (grid vias), structure and
+                                        record; each item in ``signoff/pending``
+===================== ======== ======== ===============================================
 
 Checks
 ------
@@ -95,15 +112,16 @@ Target          Holds                                Width 4, placed            
 Open points
 -----------
 
-* No clock tree, hold repair or routing: hold, clock skew, the SRAMs' hold
-  margins and the router's DRC are unchecked.
-* The power grid passes ``check_power_grid`` but its M6 to M9 vias get a cut
-  pitch that the grid generator widens (PDN-9520), and it reports remaining
-  M6 channels (PDN-0178). The via spacing is unchecked until a DRC run.
+* The whole sign-off run fails on the items of ``signoff/pending``: the
+  power grid's M6 to M9 via stacks break V6 spacing and the M7 width limit
+  (``first_signoff.rst``), and constant outputs, unread inputs and the
+  record file wait for their entries.
+* The SRAMs' lead on the registers is tuned on placement estimates, and
+  routing moved it by up to 16 ps, so the tightest SRAM input keeps 6 ps of
+  hold at FF (``clock_tree.rst``).
 * The window banks stand at the core's west edge, so the west pins from
   58 um up to the banks' top at 92 um have only the 2.16 um margin before
-  the SRAMs. Global routing left one track of overflow in the whole design;
-  whether those pins route cleanly is unchecked until detailed routing.
+  the SRAMs. They routed with no violation.
 * The rows between the two rows of window banks are dropped, being under
   2 um high.
 * Synthesis warns that reads of ``half_back`` and ``half_best`` in
