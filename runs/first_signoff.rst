@@ -86,10 +86,15 @@ Each failing item has a row in ``signoff/pending``.
 Next steps
 ----------
 
-* drc: in the grid, give the V6 bars at least 0.34 um of pitch, and keep
-  the stacks' M7 pads within 0.64 um, either by fewer columns of cuts or by
-  M7 straps of 0.544 um under the M8 and M9 mesh, with the M6 to M7 cuts at
-  a pitch of 0.078. Then judge DRC on all windows.
+* drc: in the grid, give the V6 bars at least 0.34 um of pitch and keep
+  the stacks' M7 pads within 0.64 um. A trial of ``flow/pdn.tcl`` with
+  ``add_pdn_connect -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2``
+  cleared both rules in a 50 x 30 um clip of the grid (60 to 110 um across,
+  30 to 60 um up) under the flow's KLayout deck, where the stock grid had 12
+  markers of each, and added no other rule. With one column the M7 pads
+  passed but the M8 pads broke M8.W.2. The trial was not routed, and the
+  grid then has fewer cuts, so IR drop must be judged again (1.32% of 3%
+  now). Then judge DRC on all windows.
 * structure: list the four response bits and the 22 input bits under
   ``[[allow]]`` with the reasons above.
 * record: once the rest passes, run with ``--record`` and commit
