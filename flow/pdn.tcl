@@ -21,8 +21,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run across, so the M6 straps meet the mesh at M9. Stock via
-# arrays above M6 break the deck's cut spacing, hence the wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# arrays above M6 break the deck's cut spacing, hence the wider cut pitch. The
+# stack from M6 also lands on M7, whose widest allowed shape is 0.64 um, so it
+# keeps two columns of V6 bars at 0.34 um.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps across their M4 supply pins, joined to the M6 straps above.
