@@ -45,7 +45,7 @@ $(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).odb &: flow/$(2).tcl flow/setup.tcl $(3)
 	$$(LAYOUT) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_DIR)/steerage_me.v.sum $(FUNC_SDC)))
+$(eval $(call stage,1_floorplan,floorplan,$(SYNTH_DIR)/steerage_me.v.sum $(FUNC_SDC) flow/config.mk))
 $(eval $(call stage,2_macros,macros,$(PNR_DIR)/1_floorplan.def.sum))
 $(eval $(call stage,3_pins,pins,$(PNR_DIR)/2_macros.def.sum flow/pin_order.txt))
 $(eval $(call stage,4_taps,taps,$(PNR_DIR)/3_pins.def.sum))

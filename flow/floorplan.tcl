@@ -24,6 +24,12 @@ foreach inst [$block getInsts] {
 set utilization 0.52
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
+# The outline was frozen with the RTL, so later netlists keep the same die
+if {[info exists ::env(FROZEN_SITES)] && $::env(FROZEN_SITES) ne ""} {
+    set sites $::env(FROZEN_SITES)
+    set rows $::env(FROZEN_ROWS)
+}
+
 # Outline of 5:3 with the north edge long
 # The die is 5s by 3s and the core lies a margin m inside it, so s solves
 # (5s - 2m)(3s - 2m) = core area. The margin leaves room for the pins' vias.
@@ -33,8 +39,10 @@ set scale [expr {(16 * $margin + sqrt(256 * $margin ** 2 - 60 * (4 * $margin ** 
 # Snap to whole sites and rows
 set site_width 0.054
 set row_height 0.270
-set sites [expr {round((5 * $scale - 2 * $margin) / $site_width)}]
-set rows [expr {round((3 * $scale - 2 * $margin) / $row_height)}]
+if {![info exists sites]} {
+    set sites [expr {round((5 * $scale - 2 * $margin) / $site_width)}]
+    set rows [expr {round((3 * $scale - 2 * $margin) / $row_height)}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
