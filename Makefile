@@ -163,6 +163,7 @@ runs/placed.png: $(PNR_DIR)/9_place.def flow/picture.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	pngquant --force --ext .png 16 $@
 	test -s $@
 
 # Pictures of the routed layout
@@ -177,6 +178,15 @@ runs/routed.png runs/congestion_north.png &: $(PNR_DIR)/11_route.def.sum flow/ro
 # Early sign-off of constraints and taps on the placed layout
 early: $(PNR_DIR)/9_place.def
 	signoff run signoff/steerage_me.toml --early $(PNR_DIR)/9_place.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+# Whole sign-off from the committed files to GDS, then our own checks on the
+# routed netlist; both run even when the first fails
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/steerage_me.toml -j $(THREADS) --out $(BUILD)/signoff/steerage_me || status=1; \
+	$(MAKE) --no-print-directory own-checks NETLIST_STAGE=11_route || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,17 @@
+name,figure,value
+steerage_me,bench_cycles_per_mb,600
+steerage_me,bench_row_width,4
+steerage_me,cell_area_um2,11647
+steerage_me,core_area_um2,33487.3
+steerage_me,die_area_um2,35141.3
+steerage_me,excepted_endpoints,8
+steerage_me,exceptions,6
+steerage_me,hold_slack_ns,0.007951
+steerage_me,max_delays_ns,0.9
+steerage_me,mb_rate_product,2400
+steerage_me,period_ns,0.9
+steerage_me,power_mw,72.8676
+steerage_me,setup_slack_ns,0.025356
+steerage_me,synth_cells,63238
+steerage_me,timed_endpoints,61896
+steerage_me,wire_length_um,515124
