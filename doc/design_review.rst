@@ -5,64 +5,122 @@ Before the RTL, the plan was reviewed against the requirements by reading only
 the two. The review worked concrete cases through the plan, recomputed its
 budgets, and kept only faults it could show. A second reading of the plan later
 added cases R2-1 to R2-5. Each finding below was fixed in the plan or the
-specification, and each has the test or run that covers it. The README's table
-gives the results of those runs and the commit they come from.
+specification, and each has the test or run that covers it. The result column
+gives what those runs showed on the routed width-4 layout of commit 7c8087b,
+with the testbench and cases of commit 10344ba.
 
-========= ========== ============================================================ ==================================================== =============================================
-Finding   Severity   Failing case                                                 Fix                                                  Test or run
-========= ========== ============================================================ ==================================================== =============================================
-DR-1      serious    The first plan took 0.53 um2 a cell, so 26,500 um2 for       Area from the ASAP7 cell mix (about 0.19 um2 a       First synthesis (cell count and area in
-                     50,000 cells, and drew a south row of macros 308 um long.     cell), a core near 240 x 145 um, window banks as     runs/), the floorplan run and the floorplan
-                     SDFHx1 is 0.365 um2 and NAND2xp5 0.058 um2, so the core is    two rows of two facing pairs in the south-west.     check script.
-                     near 235 x 141 um and the row does not fit.
-DR-2      serious    For a pan of (4.5, 0.5), half of the 64 warp groups           The warp unit keeps the previous word pair, GMC      Workload run with GMC-chosen macroblocks and
-                     straddle two tile words; with the prediction re-warping,     samples are kept in the current buffer's spare       the 4 degree rotation, FIGURE cycles_per_mb.
-                     a GMC macroblock took 520 to 552 cycles against 512.          words, and the next GMC pass runs beside the
-                                                                                  current macroblock.
-DR-3      serious    Tile (128 write cycles) and strip (64) did not fit the       Tile beats precede the strip and enter the idle      Stall runs with gaps and back-pressure on
-                     120 cycles that win_ready left open, and a tile sent after    tile at any time; win_ready holds only strip         every stream, tile and strip beats included.
-                     the strip deadlocked the GMC pass.                           beats that arrive before the last window read.
-DR-4      serious    Candidates at -1/2 and +1/2 have origins v-1 and v, each     Interior samples shared, the edge outputs            Edges run: steps at every block edge of every
-                     mirrored at its own block edge: with ref[v-1] = 0 and 100    computed once for each origin, Q+2 rows a strip.     partition, against the model.
-                     elsewhere the shared half sample is 109 for one and 100 for
-                     the other.
-DR-5      serious    Quarter samples averaged vertically filtered rows, giving    Separable order: horizontal eight-tap, horizontal    Edges run: all sixteen quarter phases with
-                     avg(V8(I), V8(H)) instead of V8(avg(I, H)) for a (1/4, 1/2)   bilinear, vertical eight-tap, vertical bilinear.     clipping data; model check of the order.
-                     candidate, off by up to 32 where clipping occurs.
-DR-6      serious    A cur beat offered as rst_n fell was taken and lost, and     Ready outputs gated by the synchronized reset;       Core reset and control reset runs, each
-                     beat 8 was then taken as beat 1; an AXI write accepted just  discard to a picture start after a core reset;      alone in mid-traffic, with an access in the
-                     before the control reset never got its response.             first and last flags on dec and pred.               first cycle after it.
-DR-7      serious    A picture start fell between the second and third warp       Commit bit: a picture start copies the set only      Sets run: a set written across a picture
-                     point writes, so the picture used a mixed warp; after a      when it is set, then clears it; writes to the set    start, and a control reset before a picture
-                     control reset the next picture copied the defaults.          are ignored while it is set.                         start.
-DR-8      serious    The clamp ECO fixed the address but kept the fraction:       The ECO clamps the full fixed-point position and     ECO test with positions just outside each
-                     x = -3.25 gave 160 instead of the edge value 40, and         zeroes the fraction where it clamps.                 edge (after first sign-off).
-                     x = 63.5 still wrapped its second tap.
-DR-9      serious    An RVT SDFHx1 takes 99 ps clock-to-output and 36 ps setup    LVT flip-flops and clock buffers, named first in     Placed timing at the slow corner with scan
-                     at the slow corner, so a 700 ps stage missed by 17 ps.       synthesis; 680 ps of logic a stage.                  flip-flops; SLVT share.
-DR-10     minor      SRAM power left out each macro's own 1.345 pJ a clock edge   SRAM clocks gated between accesses; grid sized       Sign-off power and static IR drop.
-                     and 0.13 mW of leakage.                                      for 180 mA.
-DR-11     minor      About 1,030 SRAM inputs with 50 ps of hold could take some   SRAMs clocked slightly early by useful skew.         Clock tree and hold repair records.
-                     5,000 hold buffers.
-DR-12     minor      When macroblock n picks GMC, the predictor of n+1 needs an   The warp unit accumulates the averaged GMC vector    Modes run: a GMC macroblock followed by a
-                     averaged GMC vector that no unit formed.                     and passes it to the decision and to dec.            four-vector one, against the model.
-R2-1      serious    Vectors held back let strip n+2 overwrite the 16 columns     A strip or window load waits for the last window     Late vectors run: integer vectors held back
-                     that macroblock n+1 still needs, because the ready rule      read of the macroblock before it in stream order,    by over 200 cycles.
-                     looked only at the current macroblock.                       whether or not that macroblock has started.
-R2-2      serious    At a picture boundary one shadow set served the last         Picture start is after the previous picture's last   Sets run with pictures back to back; modes
-                     prediction of one picture and the first GMC pass of the      prediction pass; the first GMC pass of a picture     run with a GMC macroblock first.
-                     next, so one of them used the wrong set.                     waits for it.
-R2-3      serious    A core reset lost the cur port's buffered first beat of the  Picture numbers on win, cur and ivec; after a core   Core reset run near a picture boundary.
-                     next picture, and the ports then realigned one picture       reset the ports discard on until all three hold
-                     apart.                                                       the first beat of the same picture.
-R2-4      serious    An asynchronous reset assertion reached registers on         Plain two-flip-flop synchronizers for assertion      Crossings check (the raw resets reach only
-                     different edges, so a picture could start with default       and release, so every register sees the reset on     the synchronizers) and timing of the
-                     lambda and the old warp points, and win_ready fell within    one edge.                                            synchronized reset as a path.
-                     a cycle.
-R2-5      serious    After a core reset the shadows were lost but COMMIT was      After a core reset, whole pictures are discarded     Core reset run: WAIT_COMMIT reads 1 until
-                     already clear, so the next picture ran with reset values.    until one starts with COMMIT set; STATUS shows       software commits, then the picture matches.
-                                                                                  WAIT_COMMIT.
-========= ========== ============================================================ ==================================================== =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - DR-1
+     - serious
+     - The first plan took 0.53 um2 a cell, so 26,500 um2 for 50,000 cells, and drew a south row of macros 308 um long. SDFHx1 is 0.365 um2 and NAND2xp5 0.058 um2, so the core is near 235 x 141 um and the row does not fit.
+     - Area from the ASAP7 cell mix (about 0.19 um2 a cell), a core near 240 x 145 um, window banks as two rows of two facing pairs in the south-west.
+     - First synthesis (cell count and area in runs/), the floorplan run and the floorplan check script.
+     - First synthesis 63,497 cells and 9,613 um2 of cells; the SRAMs fit as drawn in a core of 237.60 x 140.94 um at 51.95% (floorplan check and sign-off placement pass).
+   * - DR-2
+     - serious
+     - For a pan of (4.5, 0.5), half of the 64 warp groups straddle two tile words; with the prediction re-warping, a GMC macroblock took 520 to 552 cycles against 512.
+     - The warp unit keeps the previous word pair, GMC samples are kept in the current buffer's spare words, and the next GMC pass runs beside the current macroblock.
+     - Workload run with GMC-chosen macroblocks and the 4 degree rotation, FIGURE cycles_per_mb.
+     - Workload run (GMC chosen for 20 of 32 macroblocks, a 4 degree rotation): 600 cycles a macroblock at width 4 against 1,024; the GMC pass took 77 to 98 cycles at width 8 at that rotation.
+   * - DR-3
+     - serious
+     - Tile (128 write cycles) and strip (64) did not fit the 120 cycles that win_ready left open, and a tile sent after the strip deadlocked the GMC pass.
+     - Tile beats precede the strip and enter the idle tile at any time; win_ready holds only strip beats that arrive before the last window read.
+     - Stall runs with gaps and back-pressure on every stream, tile and strip beats included.
+     - Stall runs with gaps on every stream and back-pressure on dec and pred pass, with no deadlock.
+   * - DR-4
+     - serious
+     - Candidates at -1/2 and +1/2 have origins v-1 and v, each mirrored at its own block edge: with ref[v-1] = 0 and 100 elsewhere the shared half sample is 109 for one and 100 for the other.
+     - Interior samples shared, the edge outputs computed once for each origin, Q+2 rows a strip.
+     - Edges run: steps at every block edge of every partition, against the model.
+     - Edges run passes: steps at every block edge of every partition, against the model; the search engine's unit bench covers both origins at every edge.
+   * - DR-5
+     - serious
+     - Quarter samples averaged vertically filtered rows, giving avg(V8(I), V8(H)) instead of V8(avg(I, H)) for a (1/4, 1/2) candidate, off by up to 32 where clipping occurs.
+     - Separable order: horizontal eight-tap, horizontal bilinear, vertical eight-tap, vertical bilinear.
+     - Edges run: all sixteen quarter phases with clipping data; model check of the order.
+     - Edges run passes with all sixteen phases and clipping data; the model's check shows V8(avg(I, H)) = 213 against 193 for the wrong order.
+   * - DR-6
+     - serious
+     - A cur beat offered as rst_n fell was taken and lost, and beat 8 was then taken as beat 1; an AXI write accepted just before the control reset never got its response.
+     - Ready outputs gated by the synchronized reset; discard to a picture start after a core reset;      a first and last flags on dec and pred.               f
+     - Core reset and control reset runs, each lone in mid-traffic, with an access in the irst cycle after it.
+     - Core reset and control reset runs pass, with an access in the first cycle after each reset.
+   * - DR-7
+     - serious
+     - A picture start fell between the second and third warp point writes, so the picture used a mixed warp; after a control reset the next picture copied the defaults.
+     - Commit bit: a picture start copies the set only when it is set, then clears it; writes to the set are ignored while it is set.
+     - Sets run: a set written across a picture start, and a control reset before a picture start.
+     - Sets run passes: a set written across a picture start, and a control reset before a picture start.
+   * - DR-8
+     - serious
+     - The clamp ECO fixed the address but kept the fraction: x = -3.25 gave 160 instead of the edge value 40, and x = 63.5 still wrapped its second tap.
+     - The ECO clamps the full fixed-point position and zeroes the fraction where it clamps.
+     - ECO test with positions just outside each edge (after first sign-off).
+     - Not run yet: the clamp is the late change, after first sign-off.
+   * - DR-9
+     - serious
+     - An RVT SDFHx1 takes 99 ps clock-to-output and 36 ps setup at the slow corner, so a 700 ps stage missed by 17 ps.
+     - LVT flip-flops and clock buffers, named first in synthesis; 680 ps of logic a stage.
+     - Placed timing at the slow corner with scan flip-flops; SLVT share.
+     - Setup slack +25.4 ps at SS after routing (sign-off); SLVT 4.0% of cells.
+   * - DR-10
+     - minor
+     - SRAM power left out each macro's own 1.345 pJ a clock edge and 0.13 mW of leakage.
+     - SRAM clocks gated between accesses; grid sized for 180 mA.
+     - Sign-off power and static IR drop.
+     - Sign-off power 72.9 mW at TT (39.7 mW of it SRAMs) and IR drop 1.80% against 3%.
+   * - DR-11
+     - minor
+     - About 1,030 SRAM inputs with 50 ps of hold could take some 5,000 hold buffers.
+     - SRAMs clocked slightly early by useful skew.
+     - Clock tree and hold repair records.
+     - The SRAM clocks lead the registers by 35 to 85 ps over the corners, and 42 hold buffers stand on SRAM pins; hold slack +8.0 ps at FF.
+   * - DR-12
+     - minor
+     - When macroblock n picks GMC, the predictor of n+1 needs an averaged GMC vector that no unit formed.
+     - The warp unit accumulates the averaged GMC vector and passes it to the decision and to dec.
+     - Modes run: a GMC macroblock followed by a four-vector one, against the model.
+     - Modes run passes: a GMC macroblock followed by a four-vector one, against the model.
+   * - R2-1
+     - serious
+     - Vectors held back let strip n+2 overwrite the 16 columns that macroblock n+1 still needs, because the ready rule looked only at the current macroblock.
+     - A strip or window load waits for the last window read of the macroblock before it in stream order, whether or not that macroblock has started.
+     - Late vectors run: integer vectors held back by over 200 cycles.
+     - Late vectors run passes: vectors held back by 389 and 447 cycles, the next strip held at the port until the last window read.
+   * - R2-2
+     - serious
+     - At a picture boundary one shadow set served the last prediction of one picture and the first GMC pass of the next, so one of them used the wrong set.
+     - Picture start is after the previous picture's last prediction pass; the first GMC pass of a picture waits for it.
+     - Sets run with pictures back to back; modes run with a GMC macroblock first.
+     - Sets and modes runs pass with pictures back to back.
+   * - R2-3
+     - serious
+     - A core reset lost the cur port's buffered first beat of the next picture, and the ports then realigned one picture apart.
+     - Picture numbers on win, cur and ivec; after a core reset the ports discard on until all three hold the first beat of the same picture.
+     - Core reset run near a picture boundary.
+     - Core reset run passes, with resets near a picture boundary and with win and cur each a picture behind.
+   * - R2-4
+     - serious
+     - An asynchronous reset assertion reached registers on different edges, so a picture could start with default lambda and the old warp points, and win_ready fell within a cycle.
+     - Plain two-flip-flop synchronizers for assertion and release, so every register sees the reset on one edge.
+     - Crossings check (the raw resets reach only the synchronizers) and timing of the synchronized reset as a path.
+     - Sign-off crossings check passes: the raw resets reach only their synchronizers.
+   * - R2-5
+     - serious
+     - After a core reset the shadows were lost but COMMIT was already clear, so the next picture ran with reset values.
+     - After a core reset, whole pictures are discarded until one starts with COMMIT set; STATUS shows WAIT_COMMIT.
+     - Core reset run: WAIT_COMMIT reads 1 until software commits, then the picture matches.
+     - Core reset run passes: WAIT_COMMIT reads 1 after each core reset until software commits, and the picture then matches.
 
 The review did not take a reading in which a field strip needs 16 rows: with
 the standard's block-edge mirroring a field strip reads only its own rows, Q+2 in

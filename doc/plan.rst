@@ -52,14 +52,14 @@ Refinement
 
 Each of the seven partitions is refined in two steps of nine candidates:
 
-============== ========== ========== ======================================
-Partition      Size       Position   Rows of the macroblock
-============== ========== ========== ======================================
-frame          16 x 16    (0, 0)     0 to 15
-block 0 to 3   8 x 8      (0, 0), (8, 0), (0, 8), (8, 8)
-top field      16 x 8     (0, 0)     even rows, ``y`` in field rows
-bottom field   16 x 8     (0, 0)     odd rows, ``y`` in field rows
-============== ========== ========== ======================================
+============== ========== ================================ ==================================
+Partition      Size       Position                         Rows of the macroblock
+============== ========== ================================ ==================================
+frame          16 x 16    (0, 0)                           0 to 15
+block 0 to 3   8 x 8      (0, 0), (8, 0), (0, 8), (8, 8)   0 to 7, or 8 to 15
+top field      16 x 8     (0, 0)                           even rows, ``y`` in field rows
+bottom field   16 x 8     (0, 0)                           odd rows, ``y`` in field rows
+============== ========== ================================ ==================================
 
 The half step takes the centre ``c = 4 v`` from the integer vector ``v`` and the
 candidates ``c + 2 (dx, dy)``; the quarter step takes the half step's best ``b``

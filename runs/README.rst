@@ -36,6 +36,7 @@ w8    93db787 placement  -12.0  -29.0  +0.1   0.100 / 1    0     22,922
 w4    3560f7d clock tree +16.3  0      +10.0  --           0     19,405
 w4    3560f7d routing    +12.0  0      +4.2   0            0     19,530
 w4    3560f7d sign-off   +20.2  0      +6.1   --           630   19,408
+w4    7c8087b sign-off   +25.4  0      +8.0   --           0     19,432
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count is the nearest to the planned 50,000
@@ -46,18 +47,22 @@ its cells in SLVT. The core is 237.60 x 140.94 um inside a die of 241.92 x
 placement. Early sign-off (``make early``) passes its sdc, constrained,
 exceptions and tap checks on this placement.
 
-===================== ======== ======== ===============================================
-Record                Width    Commit   Decision
-===================== ======== ======== ===============================================
-``row_width.rst``     4 and 8  93db787  build width 4, worst paths for the RTL owners
-``equiv.rst``         4        3187d88  placed netlist proved equal to the RTL
-``clock_tree.rst``    4        3560f7d  SRAM clocks hung near the root, about 50 ps
-                                        early; port buffers; both modes repaired
-``routing.rst``       4        3560f7d  no capacity adjustment or blockage needed;
-                                        fillers of every flavour before detailed route
-``first_signoff.rst`` 4        3560f7d  FAIL on drc (grid vias), structure and
-                                        record; each item in ``signoff/pending``
-===================== ======== ======== ===============================================
+======================= ======== ======== ===============================================
+Record                  Width    Commit   Decision
+======================= ======== ======== ===============================================
+``row_width.rst``       4 and 8  93db787  build width 4, worst paths for the RTL owners
+``equiv.rst``           4        3187d88  placed netlist proved equal to the RTL
+``clock_tree.rst``      4        3560f7d  SRAM clocks hung near the root, about 50 ps
+                                          early; port buffers; both modes repaired
+``routing.rst``         4        3560f7d  no capacity adjustment or blockage needed;
+                                          fillers of every flavour before detailed route
+``first_signoff.rst``   4        3560f7d  FAIL on drc (grid vias), structure and
+                                          record; each item in ``signoff/pending``
+``second_signoff.rst``  4        7c8087b  grid stacks with two V6 columns clear drc;
+                                          every check passes, figures recorded
+``mutants.rst``         4        10344ba  three survivors left, each shown
+                                          unreachable or timing-only
+======================= ======== ======== ===============================================
 
 Checks
 ------
