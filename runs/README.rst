@@ -4,10 +4,10 @@ Runs
 Each run takes the committed RTL through synthesis and placement with
 ``make place ROW_WIDTH=N``. Timing is read at the slow corner (SS, 0.63 V,
 100 C) with the sign-off constraints of mode func: 5% derates on cells and
-nets, 27 ps of setup and 8 ps of hold uncertainty, and ideal clocks, since no
-clock tree is built yet. Scan flip-flops and clock gates are in the netlist,
-so the figures include the scan swap. Hold is an ideal-clock figure, and
-nothing is routed.
+nets, 27 ps of setup and 8 ps of hold uncertainty, and, up to placement,
+ideal clocks. Scan flip-flops and clock gates are in the netlist, so the
+figures include the scan swap. Up to placement hold is an ideal-clock
+figure.
 
 From the clock tree on (``make cts route final``) the clocks are propagated,
 and both modes, func and shift, are timed at SS for setup and at FF for
@@ -117,21 +117,19 @@ Target          Holds                                Width 4, placed            
 Open points
 -----------
 
-* The whole sign-off run fails on the items of ``signoff/pending``: the
-  power grid's M6 to M9 via stacks break V6 spacing and the M7 width limit
-  (``first_signoff.rst``), and constant outputs, unread inputs and the
-  record file wait for their entries.
 * The SRAMs' lead on the registers is tuned on placement estimates, and
-  routing moved it by up to 16 ps, so the tightest SRAM input keeps 6 ps of
-  hold at FF (``clock_tree.rst``).
+  routing moved it by up to 16 ps, so the tightest SRAM input keeps 8 ps of
+  hold at FF (``clock_tree.rst``, ``second_signoff.rst``).
 * The window banks stand at the core's west edge, so the west pins from
   58 um up to the banks' top at 92 um have only the 2.16 um margin before
   the SRAMs. They routed with no violation.
 * The rows between the two rows of window banks are dropped, being under
   2 um high.
-* Synthesis warns that reads of ``half_back`` and ``half_best`` in
-  ``me_sequencer`` can pass the end of their 7-entry arrays (SV-276), where
-  simulation gives x and the netlist any value, and that registers without a
-  reset in ``me_control_regs`` (``aw_held`` and others) leave x at
-  ``ivec_ready`` and 15 more outputs after power-up (FLOW-064). Both matter
-  to the equivalence proof and to gate-level simulation.
+* Synthesis still warns (FLOW-064) that in its own runs from power-up the
+  cells give x at ``ivec_ready`` and 15 more outputs, where the RTL has a
+  value, tracing it to ``u_control_regs/aw_held`` and others. Every control
+  register has a synchronous reset, and the four-state reset run of the RTL
+  (``make four-state``), the gate-level runs of sign-off from random starts
+  and all ones, and the netlist runs of ``start_states.rst`` from X all see
+  these outputs known once the synchronized reset has acted. We read the
+  warning as coming from power-up runs without a reset, and left it.
