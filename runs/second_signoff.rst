@@ -49,3 +49,17 @@ limit. The deck still runs on a fifth of the die's windows, which the tool
 draws; another seed would judge other windows. The SRAMs are black boxes in
 the GDS, since the kit has no layout for them, and their power and timing are
 estimates from typical-only views.
+
+``make signoff`` at commit b2e3f9e then rebuilt the same layout from the
+committed files, ran the whole sign-off without pending rows and the project's
+own checks on the routed netlist, in 21 min 48 s on 12 threads:
+
+::
+
+    SIGNOFF PASS steerage_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS scan-chains: 16 chains of 933 to 934 flip-flops, 0 faults
+    PASS outline: core 237.60 x 140.94 um, utilization 51.95%, die 241.92 x 145.26 um, aspect 1.665, 0 faults
+    PASS slvt-share: 4.39% (3,248 of 73,929 standard cells), limit 32%
+    PASS scan-sim: 16 of 16 chains shift, lengths 933 to 934
+    PASS four-state: 17 outputs known in all 210 cycles, 10 in reset and 200 after
+    PASS rate-loop: 3 to 3 cycles over 1428 blocks, limit 5
