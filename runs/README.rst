@@ -37,6 +37,7 @@ w4    3560f7d clock tree +16.3  0      +10.0  --           0     19,405
 w4    3560f7d routing    +12.0  0      +4.2   0            0     19,530
 w4    3560f7d sign-off   +20.2  0      +6.1   --           630   19,408
 w4    7c8087b sign-off   +25.4  0      +8.0   --           0     19,432
+w4    b2e3f9e sign-off   +25.4  0      +8.0   --           0     19,432
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count is the nearest to the planned 50,000
