@@ -109,3 +109,11 @@ load_ff = 4.0
 figure = "mb_rate_product"
 value = "bench_cycles_per_mb * bench_row_width"
 max = 4096
+
+# Outline frozen with the RTL: a 241.92 x 145.26 um die (5:3, north edge
+# long) from 52% utilization with 2 um macro halos
+
+[[goal]]
+figure = "die_area_um2"
+min = 35140
+max = 35143
