@@ -199,8 +199,10 @@ Integer vector ranges, which keep every candidate inside the window:
 ``x`` of every vector and ``y`` of the frame and block vectors lie in -48 to 47,
 and ``y`` of the field vectors in -24 to 23. The specification's warp keeps every
 warped position of the macroblock inside its tile (see the plan's `Global motion`
-section); a position outside it wraps at the tile's edges and sets
-``STATUS.TILE_OUTSIDE``.
+section); a position outside it sets ``STATUS.TILE_OUTSIDE``. The frozen
+version of the block wraps such a position at the tile's edges, and the ECO
+version clamps it to the nearest edge sample (the plan's `Global motion`
+section gives both rules and examples).
 
 Decision
 --------
@@ -212,7 +214,7 @@ Beat   Bits      Field
 ====== ========= =========================================================
 0      1:0       mode: 0 frame, 1 four-vector, 2 field, 3 GMC
 0      3:2       picture number
-0      15:4      macroblock index in the picture, raster order
+0      15:4      macroblock index in the picture, raster order, modulo 4096
 0      35:16     frame vector, quarter sample
 0      55:36     block 0 vector, quarter sample
 0      75:56     block 1 vector

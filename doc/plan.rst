@@ -7,7 +7,9 @@ vectors of the integer search, refines the frame vector, the four 8x8 block
 vectors and the two 16x8 field vectors to quarter sample, evaluates global motion
 compensation (GMC) on a warped reference tile, picks the coding mode by a
 Lagrangian cost and streams the chosen luma prediction. It is one flat block of
-about 50,000 cells and 14 SRAMs at 1.111 GHz. The ports, registers and resets
+about 63,000 cells and 14 SRAMs at 1.111 GHz, built at a row width of 4. The
+first estimate was about 50,000 cells; the first synthesis at width 4 gave
+63,497, which is now the planned size (see the run record `Row width`). The ports, registers and resets
 are specified in the interface document (Steerage-ME interface).
 
 Function
@@ -100,9 +102,32 @@ with integer part ``(u >> 4, w >> 4)`` and fraction ``(rx, ry) = (u & 15, w &
 >> 8``
 
 where ``t00`` is the tile sample at the integer position, ``t10`` the one to its
-right, ``t01`` the one below and ``t11`` below right. Tile coordinates wrap
-(column mod 64, row mod 32), and any position whose integer part, or the
-neighbour taps, leave the tile sets ``STATUS.TILE_OUTSIDE``. The rate holds for
+right, ``t01`` the one below and ``t11`` below right. Any position whose integer
+part, or the neighbour taps, leave the tile sets ``STATUS.TILE_OUTSIDE``.
+
+What happens at the tile's edges differs between the two versions of the
+block, and both are specified:
+
+* The frozen version (the RTL freeze) wraps tile coordinates, column mod 64
+  and row mod 32.
+* The ECO version (the tile-edge clamp of the late change) first clamps the
+  position to the tile, ``u' = min(max(u, 0), 1008)`` and ``w' = min(max(w,
+  0), 496)``, which are columns 0 to 63 and rows 0 to 31, and takes the
+  integer part and fraction from ``(u', w')``. Where a component clamps, its
+  fraction is zero, so the edge sample is replicated as a padded reference
+  would give it.
+
+Two examples of the ECO version, with the tile row ``r`` inside the tile and
+no vertical fraction: ``x = -3.25`` (``u = -52``) clamps to ``u' = 0`` and
+gives ``t(0, r)``, and ``x = 63.5`` (``u = 1016``) clamps to ``u' = 1008`` and
+gives ``t(63, r)``, where the frozen version gives ``(t(63, r) + t(0, r) + 1 -
+rc) >> 1``. A corner clamps both components. The clamp changes only the
+samples. ``STATUS.TILE_OUTSIDE`` and the averaged GMC vector use the unclamped
+positions in both versions, so a position on the last column (``x = 63``) still
+sets the flag, although its right tap has no weight. The ECO version's samples are specified only
+while no component of ``gx`` or ``gy`` reaches 8 samples per sample, far
+outside the specification's warp range, because the position lanes keep 36
+bits (see the ECO plan, `Tile-edge clamp ECO`). The rate holds for
 the specification's warp range, which the worst warp of the workload spans: a
 rotation of up to 4 degrees and a zoom of up to 3%.
 
@@ -110,7 +135,11 @@ The GMC cost is the SAD of the warped macroblock against the current
 macroblock. The averaged GMC vector, which the next macroblock's predictor uses
 where this one is coded in GMC, is ``floor((S + 512) / 1024)`` for each component,
 where ``S`` is the sum over the 256 samples of ``P - 16 (X, Y)``, the displacement
-in 1/16 sample.
+in 1/16 sample. It is kept as a 10-bit two's complement number of quarter
+samples for each component, both in the ``dec`` beat and as the next
+macroblock's predictor, so the specification takes warping-point
+displacements and warps whose averaged vector lies within -512 to 511 quarter
+samples (128 samples). Larger ones wrap and are not specified.
 
 Decision
 ~~~~~~~~
@@ -300,9 +329,9 @@ utilization with 2 um halos around the macros. The macros take 7,785 um2
 (eight 16.72 x 42.0 um and six 16.72 x 21.6 um). With the 9,613 um2 of
 standard cells of the first synthesis at width 4, 52% gives a core of 33,460
 um2, or 236 x 142 um at 5:3. The floorplan snaps this to the rows and sites
-as a core of 237.60 x 140.94 um in a die of 241.92 x 145.26 um. The outline is
-provisional until the RTL freeze, when it is computed again from the frozen
-netlist. The window banks stand in the
+as a core of 237.60 x 140.94 um in a die of 241.92 x 145.26 um (35,141 um2).
+This outline was frozen with the RTL and is one of the specification's
+limits. The window banks stand in the
 south-west as two rows of two facing pairs, the current macroblock pair at the
 south edge under the filters, and the four tile macros in a column on the east
 edge with the warp unit beside them. North pins alternate on M5 and M7, west

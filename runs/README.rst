@@ -40,7 +40,7 @@ w4    7c8087b sign-off   +25.4  0      +8.0   --           0     19,432
 w4    b2e3f9e sign-off   +25.4  0      +8.0   --           0     19,432
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
-Width 4 is the build: its cell count is the nearest to the planned 50,000
+Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
 (see the row width record). Its placed design has 68,282 standard cells
 without taps, 14,945 scan flip-flops in 16 chains of 933 or 934, and 6.5% of
 its cells in SLVT. The core is 237.60 x 140.94 um inside a die of 241.92 x
