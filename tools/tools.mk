@@ -5,6 +5,9 @@ THREADS ?= 8
 # Synthesis: $(SYNTHESIZE) OUT_DIR ROW_WIDTH SDC RTL_FILES..
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# Synthesis of the clamp alone: $(SYNTHESIZE_CLAMP) NETLIST BITS SDC RTL_FILES..
+SYNTHESIZE_CLAMP = gatesyn tools/synth_clamp.tcl
+
 # Layout: $(LAYOUT) SCRIPT, with PNR_DIR in the environment
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 
