@@ -49,3 +49,20 @@ reason = "every AXI response is OKAY, as the interface's register section states
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "accesses are to whole words, so the byte offset is ignored, and no register has a bit above 15, so the upper data half and its strobes are never stored"
+
+# Hand-off views, committed and built again by make views
+[[rebuilt]]
+committed = "views/steerage_me.lef"
+built = "build/w4/views/steerage_me/steerage_me.lef"
+
+[[rebuilt]]
+committed = "views/steerage_me_??.lib"
+built = "build/w4/views/steerage_me/steerage_me_??.lib"
+
+[[rebuilt]]
+committed = "views/steerage_me_func.sdc"
+built = "build/w4/views/steerage_me/steerage_me_func.sdc"
+
+[[rebuilt]]
+committed = "views/steerage_me_shift.sdc"
+built = "build/w4/views/steerage_me/steerage_me_shift.sdc"

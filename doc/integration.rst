@@ -1,0 +1,265 @@
+Steerage-ME integration
+=======================
+
+Steerage-ME is one flat, hardened ASAP7 block of 241.92 x 145.26 um with 14
+SRAMs inside. It runs on one clock, ``clk`` at 900 ps, and its AXI4-Lite
+slave runs on ``ctl_clk``, which the block makes from ``clk`` with its own
+clock gate. The five streams of the encoder pipeline enter on the north
+edge, and the clock, resets, AXI slave and test ports on the west edge. The
+block is signed off as it stands, and this page gives what the chip team
+needs to place it, clock it, feed it and time it. The ports themselves are
+described in Steerage-ME interface, section Ports.
+
+Unless a figure names another run, it comes from ``make signoff`` at commit
+b2e3f9e, the sign-off row of that commit in the run table (Runs, section
+Results, and Steerage-ME, section Targets and results).
+
+Outline and pins
+----------------
+
+The block's outline is its die, 241.92 x 145.26 um, with the core 2.16 um
+inside it on every side. Every signal pin lies on the die edge, north pins
+on M5 and M7 in turn and west pins on M4 and M6 in turn. North pins run from
+west to east in the order of the encoder pipeline, about 0.32 um apart, and
+west pins run from north to south at 0.384 um, with ``clk`` at the middle of
+the edge. Positions are pin centres.
+
+=========================== ====== ===== ========== ======================
+Ports                       Pins   Edge  Layers     Position (um)
+=========================== ====== ===== ========== ======================
+``win_*``                   263    north M5, M7     x 4.14 to 88.24
+``cur_*``                   133    north M5, M7     x 88.53 to 130.90
+``ivec_*``                  69     north M5, M7     x 131.24 to 153.04
+``dec_*``                   132    north M5, M7     x 153.36 to 195.42
+``pred_*``                  132    north M5, M7     x 195.73 to 237.76
+``s_axi_*``                 106    west  M4, M6     y 113.36 to 73.02
+``clk``                     1      west  M6         y 72.656
+``rst_n`` to ``test_mode``  5      west  M4, M6     y 72.25 to 70.72
+``scan_in``                 16     west  M4, M6     y 70.35 to 64.57
+``scan_out``                16     west  M4, M6     y 64.21 to 58.43
+=========================== ====== ===== ========== ======================
+
+The west group from ``rst_n`` holds ``rst_n``, ``ctl_rst_n``, ``ctl_clk_en``,
+``scan_en`` and ``test_mode`` in that order. The order of every bit is the
+committed pin order, ``flow/pin_order.txt``, and ``make views`` writes each
+pin's edge, layer and position from the routed database into
+``steerage_me_pins.txt``. It also checks that the order is the committed one.
+
+A pin is 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7, 0.084 x 0.024 um on
+M4 and 0.070 x 0.032 um on M6, with its long side into the die.
+
+Placement and routing over the block
+------------------------------------
+
+Give the block a halo of 2 um on every side, as it gives its own SRAMs.
+Nothing of the top may route over the block. The block's signals use M2 to
+M7 (M1 to M7 are allowed), and M8 and M9 carry its power mesh, so the
+abstract blocks M1 to M9 over the whole die. Top wires reach the north pins
+on M5 and M7 and the west pins on M4 and M6.
+
+Clocks
+------
+
+``clk`` enters on M6 at the middle of the west edge. Every register of the
+core runs on it, and so do the SRAMs.
+
+``ctl_clk_en`` must be high in every other cycle of ``clk``. It goes to the
+enable of the control clock gate, a latch that is open while ``clk`` is low,
+so ``ctl_clk_en`` is sampled at the rising edge of ``clk`` like any other
+input, with the budget given below. ``ctl_clk`` then passes the high phase
+of ``clk`` in each cycle that follows an edge where ``ctl_clk_en`` was high.
+The constraints define it as a clock generated from edges 1, 2 and 5 of
+``clk``, which is 1,800 ps with 450 ps high. Paths between the two clocks
+are timed as synchronous, with 900 ps either way.
+
+======================================== ===== ===== ===== ===== =====
+``clk`` rising edge                      0     1     2     3     4
+======================================== ===== ===== ===== ===== =====
+``ctl_clk_en`` in the cycle before       1     0     1     0     1
+``ctl_clk`` rises                        yes   no    yes   no    yes
+======================================== ===== ===== ===== ===== =====
+
+The AXI fabric must be clocked with the same phase, that is, its clock must
+rise on exactly the ``clk`` edges where ``ctl_clk`` rises. The simplest way
+is to drive ``ctl_clk_en`` from a register on ``clk`` that toggles every
+cycle, and to gate the fabric's clock with the same signal. During scan shift ``scan_en`` holds
+the gate open, so the control registers shift on every edge of ``clk``.
+
+The timing models give the block's clock insertion from the ``clk`` pin,
+rising edge at zero input slew:
+
+====== ======= ======= =====================
+Corner Min     Max     Libraries
+====== ======= ======= =====================
+SS     156 ps  289 ps  0.63 V, 100 C
+TT     117 ps  217 ps  0.70 V, 25 C
+FF     95 ps   178 ps  0.77 V, 0 C
+====== ======= ======= =====================
+
+The spread includes the 5% derates of the constraints and the SRAM clocks,
+which the block hangs near the root, about 50 ps ahead of the registers.
+These figures come from ``make views`` on the signed-off layout.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each passes through a
+two-flip-flop synchronizer in its own clock domain, so its assertion and its
+release reach the logic on a clock edge.
+
+=============== ============ =========================== =====================
+Reset           Clock        Resets                      Synchronizer
+=============== ============ =========================== =====================
+``rst_n``       ``clk``      core, buffers, shadows      ``u_core_reset``
+``ctl_rst_n``   ``ctl_clk``  control registers           ``u_ctl_reset``
+=============== ============ =========================== =====================
+
+At power-up, assert both with ``clk`` running and ``ctl_clk_en`` toggling,
+and hold each for at least three edges of its own clock, which is three
+cycles of ``clk`` for ``rst_n`` and six for ``ctl_rst_n``. The reset check
+of the RTL holds them for 16 cycles. They can be released in either order,
+but ``ctl_rst_n`` is asserted and released together with the AXI fabric's
+reset, whose masters keep their valid signals low meanwhile. After that,
+software must write a register set and set COMMIT before the first picture,
+because the block discards pictures until one starts with COMMIT set
+(Steerage-ME interface, sections Picture start and commit, and Resets).
+Either reset can later be asserted alone.
+
+In ``test_mode`` the synchronizers are bypassed and the reset ports act
+directly.
+
+Port budgets
+------------
+
+A budget is the time that the top may take outside the block, counted from
+the block's clock. An input budget of 330 ps means that the input may
+change up to 330 ps after the clock edge, and an output budget of 330 ps
+means that the top needs the output 330 ps before the next edge. Budgets
+count from the mean clock arrival at the block's registers, not from the
+``clk`` pin. Every minimum is 0 ps, so the top must hold each input until
+that mean arrival.
+
+================================ ========== ========= =======================
+Ports                            Clock      Budget    Note
+================================ ========== ========= =======================
+``win_*``                        ``clk``    330 ps    both directions
+``cur_*``                        ``clk``    330 ps    both directions
+``ivec_*``                       ``clk``    400 ps    both directions
+``dec_*``                        ``clk``    450 ps    both directions
+``pred_*``                       ``clk``    360 ps    both directions
+``s_axi_*``                      ctl_clk    990 ps    both directions
+``ctl_clk_en``                   ``clk``    400 ps
+``scan_*``, ``test_mode``        ``clk``    360 ps    ``scan_en`` and
+                                                      ``test_mode`` at 0
+``rst_n``, ``ctl_rst_n``         none       900 ps    to the first stage,
+                                                      no hold check
+================================ ========== ========= =======================
+
+These are the budgets of mode ``func``, with 27 ps of setup and 8 ps of
+hold uncertainty, 5% derates on cells and wires and 10% on the SRAMs.
+Inputs are driven by a BUFx4_ASAP7_75t_R, and each output carries 4 fF. In
+mode ``shift`` every port has 4,000 ps of a 10 ns period.
+
+Supply and IR drop
+------------------
+
+The supply pins are ``VDD`` and ``VSS``, each eleven straps on M9 of 1.6 um
+width at a pitch of 21.6 um, running from y = 2.151 to 143.109 um. ``VSS``
+straps start at x = 3.36 um and ``VDD`` straps at x = 5.96 um. Below them
+lie an M8 mesh at the same pitch, M5 and M6 straps at 5.4 um and the M1 and
+M2 rails. The top connects its grid to the M9 straps.
+
+The block's own static IR drop is 1.80% against the limit of 3%, computed
+at TT (0.70 V) on the testbench's workload with ideal supplies on the M9
+straps. In the second sign-off run (commit 7c8087b, same layout) the worst
+rail was ``VSS`` with 1.80% (12.6 mV), and ``VDD`` had 1.76%. The drop of
+the top's grid and bumps down to the M9 straps comes on top of this, so if
+the chip keeps to 3% at the cells, the top has 1.2% (about 8 mV) left for
+its share. The block draws 72.9 mW at TT on that workload, 39.7 mW of it in
+the SRAMs, which is an estimate.
+
+Scan
+----
+
+The block holds 16 scan chains, each from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 and 8 hold 933 flip-flops and the others 934
+(``make scan-sim``, 16 of 16 chains shift). A chain of odd length inverts,
+because each scan flip-flop drives its next one from QN, so chains 0 and 8
+give out the complement of what went in.
+
+================= ========================================================
+Mode              Settings
+================= ========================================================
+func              ``scan_en`` = 0, ``test_mode`` = 0
+shift             ``scan_en`` = 1, ``test_mode`` = 1, ``clk`` at most
+                  100 MHz
+================= ========================================================
+
+In shift, ``test_mode`` takes the resets straight from their ports and
+``scan_en`` opens the control clock gate, so every scan flip-flop shifts
+on ``clk``. A load of 934 cycles takes 9.34 us at 100 MHz.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the signed-off routed database
+into ``build/w4/views/steerage_me/``, and the ECO variant's views, once its
+database exists, into ``build/w4/views/steerage_me_eco/`` by the same rules.
+The abstract, the timing models and the constraints are also committed in
+``views/``, where ``make views-copy`` puts them. Each committed file begins
+with a line that names its generator, and a second build gives the same
+files.
+
+========================== ==================================================
+File                       Content
+========================== ==================================================
+``steerage_me.gds``        the layout, with the SRAMs as empty cells
+``steerage_me.v``          routed netlist without taps, fill and decaps
+``steerage_me_physical.v`` routed netlist with every cell
+``steerage_me.lef``        abstract: pins as placed, M1 to M9 blocked
+``steerage_me_ss.lib``     timing model at SS, also ``_tt`` and ``_ff``
+``steerage_me_ss.spef``    parasitics at SS, also ``_tt`` and ``_ff``
+``steerage_me_func.sdc``   stand-alone constraints of mode func, also
+                           ``_shift``
+``steerage_me_pins.txt``   edge, layer and position of every signal pin
+========================== ==================================================
+
+Each timing model is written in a session of its own, with only that
+corner's libraries loaded, so that no corner takes another's delays. The
+models are written from the functional constraints without their input
+driver, because a driver on ``clk`` would add its delay to every arc. They
+keep the constraints' derates and the block's clock tree. The layout tool
+extracts each corner with the kit's RC rules, which hold one set for every
+corner, so the three parasitics files describe the same wires and the
+corners differ in their libraries only. Sign-off extracts on its own. At SS
+the views' session reads +18.0 ps of setup slack where sign-off read
++25.4 ps, and both read +8.0 ps of hold at FF.
+
+The stand-alone constraints are written from the committed SDC on the
+routed block, at all three corners at once. Every port budget is a plain
+number against the clock pin of the register nearest the mean clock
+arrival at every corner (``u_decision/g_slot[1].sad[18]$_DFF_P_/CLK``), so
+the file needs neither the sign-off helper nor any variable. Before a file
+is kept, a fresh session reads it back with every name found and must get
+the same slack as the committed SDC.
+
+Figures that rest on the SRAMs are estimates. The kit has one typical view
+of each SRAM, which serves every corner with a 10% derate, so the SRAM arcs
+of the SS and FF models and the SRAM power are estimates. The kit has no
+layout for the SRAMs, so they are empty cells in the GDS.
+
+What sign-off did not judge
+---------------------------
+
+* The design-rule deck runs on a sample of 75 of the die's 375 windows,
+  which the sign-off command draws. Further draws are being run, and each
+  draw is recorded in the runs records.
+* Markers of 13 rules that stock blocks break too are not judged (35,234
+  markers in the second sign-off run, commit 7c8087b).
+* The SRAMs have no layout, so design rules and connectivity inside them
+  are not checked, and LVS takes them by their LEF pins.
+* The kit has no LVS deck. Sign-off traced the metal and vias to the cells'
+  pins and extracted no devices.
+* The kit has no antenna rules, so antennas are not checked.
+* Capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not a timed mode.
+* Power comes from a run without cell delays, so it leaves out glitches.
