@@ -137,7 +137,7 @@ ci-flow: global-place
 	$(MAKE) check-floorplan CHECK_DEF=$(PNR_DIR)/8_scan_stitch.def
 	$(MAKE) check-faults CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 
-ci: model-check function ci-flow equiv early
+ci: model-check function ci-flow equiv early eco-function
 
 # Sign-off's function groups: lock, design, bench, coverage and mutants
 .PHONY: function model-check
@@ -179,16 +179,25 @@ runs/routed.png runs/congestion_north.png &: $(PNR_DIR)/11_route.def.sum flow/ro
 early: $(PNR_DIR)/9_place.def
 	signoff run signoff/steerage_me.toml --early $(PNR_DIR)/9_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-# Whole sign-off from the committed files to GDS, then our own checks on the
-# routed netlist; both run even when the first fails
+# Whole sign-off of the frozen block and then of the ECO, from the committed
+# files to GDS and views, each followed by our own checks on its routed
+# netlist, and the ECO's pins and outline against the block's. Every step
+# runs even when one before has failed.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: gds
+signoff: views
 	@status=0; \
-	signoff run signoff/steerage_me.toml -j $(THREADS) --out $(BUILD)/signoff/steerage_me || status=1; \
+	signoff run signoff/steerage_me.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/steerage_me || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST_STAGE=11_route || status=1; \
+	signoff run signoff/steerage_me_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/steerage_me_eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 include checks.mk
+include eco.mk
+include eco_tests.mk
+include views.mk

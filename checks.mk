@@ -39,10 +39,12 @@ scan-chains-fault: $(STAGE_DEF)
 		> $(OWN_DIR)/faults/cut_scan.log; \
 		test $$? = 1 && grep -E 'FAULT: chain .* breaks|FAIL' $(OWN_DIR)/faults/cut_scan.log
 
-outline: $(PNR_DIR)/1_floorplan.def
+OUTLINE_DEF ?= $(PNR_DIR)/1_floorplan.def
+
+outline: $(OUTLINE_DEF)
 	python3 scripts/floorplan_parts.py outline --def $< --lef $(LEFS)
 
-outline-fault: $(PNR_DIR)/1_floorplan.def
+outline-fault: $(OUTLINE_DEF)
 	@mkdir -p $(OWN_DIR)/faults
 	python3 scripts/make_faults.py turn-die $< $(OWN_DIR)/faults/turned.def
 	python3 scripts/floorplan_parts.py outline --def $(OWN_DIR)/faults/turned.def --lef $(LEFS) \

@@ -1,0 +1,633 @@
+# Tile-edge clamp on the signed-off routed database
+source flow/scenes.tcl
+
+set eco_dir $::env(ECO_PNR_DIR)
+set report_dir $::env(ECO_REPORT_DIR)
+file mkdir $eco_dir $report_dir
+
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc microns {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc fail {message} {
+    puts "ECO FAULT: $message"
+    exit 1
+}
+
+# Start state, for the report
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set start_insts [plain [$inst getName]] \
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set by_name [dict create]
+foreach inst [$block getInsts] {
+    dict set by_name [plain [$inst getName]] $inst
+}
+
+# Position-to-address stage before the change, on the start's extraction
+read_spef $::env(ECO_START_SPEF)
+report_checks -from [get_cells u_warp_unit/u_position/lane_*] -to [get_cells {u_warp_unit/u_fetch/*}] \
+    -path_delay max -scenes func_slow -digits 1 > $report_dir/start_position_to_fetch.txt
+report_checks -from [get_cells u_warp_unit/u_position/lane_*] -path_delay max -scenes func_slow \
+    -group_path_count 5 -format end -digits 1 > $report_dir/start_lanes.txt
+report_worst_slack -max -digits 1 > $report_dir/start_setup.txt
+report_worst_slack -min -digits 1 > $report_dir/start_hold.txt
+
+# Global routes of the whole block, so that only touched nets route anew
+global_route -start_incremental
+
+# Clamp netlists from synthesis
+proc read_netlist {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all {/\*.*?\*/} $text {} text
+    if {[regexp {\massign\M} $text]} {
+        fail "$file has assign statements, which the stage does not take"
+    }
+    set cells {}
+    foreach {all master name body} [regexp -all -inline {\m(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+        set pins {}
+        foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+            lappend pins $pin [string trim $net]
+        }
+        lappend cells [list $master $name $pins]
+    }
+    if {[llength $cells] == 0} {
+        fail "$file holds no cells"
+    }
+    return $cells
+}
+
+set clamp_netlist(u) [read_netlist $::env(ECO_CLAMP_COLUMN)]
+set clamp_netlist(v) [read_netlist $::env(ECO_CLAMP_ROW)]
+set clamp_bits(u) 6
+set clamp_bits(v) 5
+
+# Lane registers and the nets of their inverted outputs
+proc lane_register {axis lane bit} {
+    set name "u_warp_unit/u_position/lane_${axis}\[$lane\]\[$bit\]\$_DFFE_PP_"
+    if {![dict exists $::by_name $name]} {
+        return NULL
+    }
+    return [dict get $::by_name $name]
+}
+
+proc inverted_output {inst} {
+    set master [$inst getMaster]
+    if {[$master findMTerm QN] == "NULL" || [$master findMTerm Q] != "NULL"} {
+        fail "[plain [$inst getName]] ([$master getName]) has no lone QN output"
+    }
+    return [[$inst findITerm QN] getNet]
+}
+
+set lanes 0
+while {[lane_register u $lanes 12] != "NULL"} {
+    incr lanes
+}
+if {$lanes == 0} {
+    fail "no lane register found"
+}
+puts "eco: $lanes lanes"
+
+# Loads that keep the unclamped bits: the position unit's own registers and
+# the outside flag. Any other register, macro or port takes the clamped one.
+proc keeps_unclamped {inst} {
+    set name [plain [$inst getName]]
+    return [expr {[string match u_warp_unit/u_position/* $name] || [string match u_warp_unit/outside_seen* $name]}]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^(BUFx|INVx|HB[0-9])} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+    return [regexp {^INVx} [[$inst getMaster] getName]]
+}
+
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] != "NULL"}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Kinds of endpoints in the forward cone of a gate: keep, clamp or both
+array set cone_kind {}
+proc cone_kind {start} {
+    set key [$start getId]
+    if {[info exists ::cone_kind($key)]} {
+        return $::cone_kind($key)
+    }
+    set kinds {}
+    set seen [dict create [$start getId] 1]
+    set queue [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        set net [output_net $inst]
+        if {$net == "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend kinds clamp
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set next [$iterm getInst]
+            if {[dict exists $seen [$next getId]]} {
+                continue
+            }
+            dict set seen [$next getId] 1
+            if {[is_sequential $next]} {
+                lappend kinds [expr {[keeps_unclamped $next] ? "keep" : "clamp"}]
+            } else {
+                lappend queue $next
+            }
+        }
+    }
+    set ::cone_kind($key) [lsort -unique $kinds]
+    return $::cone_kind($key)
+}
+
+# Loads of a net through buffers and inverters: {iterm inverted} pairs
+proc loads_of {net} {
+    set loads {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inverted
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match eco_* [$inst getName]]} {
+                continue
+            }
+            if {[is_repeater $inst]} {
+                lappend queue [list [output_net $inst] [expr {$inverted ^ [is_inverter $inst]}]]
+            } else {
+                lappend loads [list $iterm $inverted]
+            }
+        }
+    }
+    return $loads
+}
+
+proc load_kind {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_sequential $inst]} {
+        if {$pin eq "SI" || [keeps_unclamped $inst]} {
+            return keep
+        }
+        return clamp
+    }
+    set kinds [cone_kind $inst]
+    if {$kinds eq "keep"} {
+        return keep
+    }
+    if {$kinds eq "clamp"} {
+        return clamp
+    }
+    fail "[plain [$inst getName]] reaches both clamped and unclamped registers ($kinds)"
+}
+
+# Build the clamps and move the loads
+set added {}
+set moved_loads 0
+set moved_gates [dict create]
+set inverters 0
+set touched_nets [dict create]
+set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
+
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    if {$net == "NULL"} {
+        fail "net $name exists"
+    }
+    dict set ::touched_nets $name $net
+    return $net
+}
+
+proc new_inst {master_name name} {
+    set master [$::db findMaster $master_name]
+    if {$master == "NULL"} {
+        fail "no cell $master_name"
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    if {$inst == "NULL"} {
+        fail "instance $name exists"
+    }
+    lappend ::added $inst
+    return $inst
+}
+
+foreach axis {u v} {
+    set bits $clamp_bits($axis)
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set prefix eco_clamp_${axis}$lane
+
+        # port nets of the clamp
+        set port_nets [dict create]
+        for {set index 0} {$index < 24} {incr index} {
+            set register [lane_register $axis $lane [expr {12 + $index}]]
+            if {$register == "NULL"} {
+                fail "lane_$axis\[$lane\] bit [expr {12 + $index}] is missing"
+            }
+            set net [inverted_output $register]
+            dict set port_nets "position_n\[$index\]" $net
+            dict set touched_nets [$net getName] $net
+        }
+        for {set index 0} {$index < $bits} {incr index} {
+            dict set port_nets "whole\[$index\]" [new_net "$prefix/whole\[$index\]"]
+        }
+        for {set index 0} {$index < 4} {incr index} {
+            dict set port_nets "fraction\[$index\]" [new_net "$prefix/fraction\[$index\]"]
+        }
+
+        # clamp cells
+        foreach cell $clamp_netlist($axis) {
+            lassign $cell master name pins
+            set inst [new_inst $master "$prefix/[string trim $name {\\ }]"]
+            foreach {pin net_name} $pins {
+                if {[dict exists $port_nets $net_name]} {
+                    set net [dict get $port_nets $net_name]
+                } elseif {[regexp {^_\w+_$} $net_name]} {
+                    set full "$prefix/$net_name"
+                    if {[dict exists $port_nets $full]} {
+                        set net [dict get $port_nets $full]
+                    } else {
+                        set net [new_net $full]
+                        dict set port_nets $full $net
+                    }
+                } else {
+                    fail "clamp pin $name/$pin names $net_name"
+                }
+                set iterm [$inst findITerm $pin]
+                if {$iterm == "NULL"} {
+                    fail "$master has no pin $pin"
+                }
+                $iterm connect $net
+            }
+        }
+
+        # loads of the clamped bits, moved to the clamp's outputs
+        for {set bit 12} {$bit < 16 + $bits} {incr bit} {
+            if {$bit < 16} {
+                set output "fraction\[[expr {$bit - 12}]\]"
+            } else {
+                set output "whole\[[expr {$bit - 16}]\]"
+            }
+            set source [dict get $port_nets "position_n\[[expr {$bit - 12}]\]"]
+            set clamped [dict get $port_nets $output]
+            set inverted_net NULL
+            foreach load [loads_of $source] {
+                lassign $load iterm seen_true
+                if {[load_kind $iterm] eq "keep"} {
+                    continue
+                }
+
+                # The register drives QN, so a load behind an odd number of
+                # inverters reads the true bit, the clamp's output
+                if {$seen_true} {
+                    set target $clamped
+                } else {
+                    if {$inverted_net == "NULL"} {
+                        set inverted_net [new_net "$prefix/${output}_n"]
+                        set inverter [new_inst INVx1_ASAP7_75t_L "$prefix/invert_$output"]
+                        [$inverter findITerm A] connect $clamped
+                        [$inverter findITerm Y] connect $inverted_net
+                        incr inverters
+                    }
+                    set target $inverted_net
+                }
+                set old_net [$iterm getNet]
+                dict set touched_nets [$old_net getName] $old_net
+                $iterm disconnect
+                $iterm connect $target
+                incr moved_loads
+                dict set moved_gates [plain [[$iterm getInst] getName]] 1
+            }
+        }
+    }
+}
+puts "eco: [llength $added] cells added, $moved_loads loads on [dict size $moved_gates] gates moved, $inverters inverters"
+
+# Buffers and inverters left without a load
+set removed {}
+set removed_gaps {}
+set dropped 1
+while {$dropped} {
+    set dropped 0
+    foreach name [dict keys $touched_nets] {
+        set net [dict get $touched_nets $name]
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            dict unset touched_nets $name
+            odb::dbNet_destroy $net
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL" || ![is_repeater [$driver getInst]]} {
+            continue
+        }
+        set inst [$driver getInst]
+        foreach iterm [$inst getITerms] {
+            set input_net [$iterm getNet]
+            if {$input_net != "NULL" && ![$iterm isOutputSignal] && [$input_net getSigType] eq "SIGNAL"} {
+                dict set touched_nets [$input_net getName] $input_net
+            }
+        }
+        lappend removed [plain [$inst getName]]
+        set box [$inst getBBox]
+        regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] all flavour
+        lappend removed_gaps [list [$box xMin] [$box xMax] [$box yMin] [$inst getOrient] $flavour]
+        odb::dbInst_destroy $inst
+        dict unset touched_nets $name
+        odb::dbNet_destroy $net
+        set dropped 1
+    }
+}
+puts "eco: [llength $removed] repeaters removed"
+
+# Placement of the new cells. Each goes to the nearest filler or decap gap
+# wide enough for it, near the mean place of the pins on its nets, and the
+# rest of a used gap is filled again. No other cell moves.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc target_of {inst} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {[$peer getId] == [$inst getId] || ![$peer isPlaced]} {
+                continue
+            }
+            lassign [center $peer] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set gaps [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)\w*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] all kind flavour]} {
+        set box [$inst getBBox]
+        dict set gaps [$inst getId] [list $inst [$box xMin] [$box xMax] [$box yMin] [$inst getOrient] $flavour 0]
+    }
+}
+puts "eco: [dict size $gaps] filler and decap cells"
+
+# Places of removed repeaters are gaps that new cells may use, and that are
+# filled again like the others
+set count 0
+foreach gap $removed_gaps {
+    lassign $gap x_min x_max y orient flavour
+    dict set gaps removed_$count [list NULL $x_min $x_max $y $orient $flavour 1]
+    incr count
+}
+
+# A trial places the clamp beside the tile macros instead, in the rows just
+# west of their halo, at the height of the nearest macro
+set near_macros [expr {[info exists ::env(ECO_BESIDE_TILES)] && $::env(ECO_BESIDE_TILES)}]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+    if {[string match {u_tile_store*u_macro} [plain [$inst getName]]]} {
+        lappend tile_boxes [$inst getBBox]
+    }
+}
+
+proc beside_tiles {target} {
+    lassign $target tx ty
+    set best {}
+    foreach box $::tile_boxes {
+        set y [expr {max([$box yMin], min([$box yMax], $ty))}]
+        set x [expr {[$box xMin] - 4 * $::dbu}]
+        set distance [expr {abs($y - $ty)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# Unplaced cells wait until a neighbour stands, so that a cell between two
+# new ones follows them. The first of each clamp takes its lane registers.
+# A gap already opened is preferred to a new one up to 2 um further away,
+# so that fewer fill cells are taken out
+set unused_penalty [expr {2 * $dbu}]
+set fill_removed {}
+set pending $added
+while {[llength $pending]} {
+    set waiting {}
+    set progress 0
+    foreach inst $pending {
+        set target [target_of $inst]
+        if {$target eq {}} {
+            lappend waiting $inst
+            continue
+        }
+        if {$near_macros} {
+            set target [beside_tiles $target]
+        }
+        lassign $target tx ty
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        set best_distance 1e30
+        dict for {id gap} $gaps {
+            lassign $gap filler x_free x_end y orient flavour used
+            if {$x_end - $x_free < $width} {
+                continue
+            }
+            set distance [expr {abs($x_free + $width / 2 - $tx) + abs($y - $ty) + ($used ? 0 : $unused_penalty)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $id
+            }
+        }
+        if {$best eq {}} {
+            fail "no gap for [plain [$inst getName]]"
+        }
+        lassign [dict get $gaps $best] filler x_free x_end y orient flavour used
+        if {!$used} {
+            lappend fill_removed [plain [$filler getName]]
+            odb::dbInst_destroy $filler
+        }
+        $inst setOrient $orient
+        $inst setLocation $x_free $y
+        $inst setPlacementStatus PLACED
+        dict set gaps $best [list NULL [expr {$x_free + $width}] $x_end $y $orient $flavour 1]
+        set progress 1
+    }
+    if {!$progress} {
+        fail "[llength $waiting] new cells have no placed neighbour"
+    }
+    set pending $waiting
+}
+
+# Close the used gaps: the widest fill cell that fits, then narrower ones
+set fill_masters {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters $name
+}
+set fill_added {}
+set fill_count 0
+dict for {id gap} $gaps {
+    lassign $gap filler x_free x_end y orient flavour used
+    if {!$used} {
+        continue
+    }
+    while {$x_free < $x_end} {
+        set placed 0
+        foreach name $fill_masters {
+            set master [$db findMaster ${name}_ASAP7_75t_$flavour]
+            if {[$master getWidth] <= $x_end - $x_free} {
+                set fill [odb::dbInst_create $block $master eco_fill_$fill_count]
+                incr fill_count
+                $fill setOrient $orient
+                $fill setLocation $x_free $y
+                $fill setPlacementStatus PLACED
+                lappend fill_added $fill
+                set x_free [expr {$x_free + [$master getWidth]}]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            fail "a gap of [expr {$x_end - $x_free}] units at $y is narrower than every fill cell"
+        }
+    }
+}
+puts "eco: [llength $fill_removed] fill cells taken out, [llength $fill_added] put in"
+global_connect
+check_placement -verbose
+
+# Route the touched nets again
+foreach name [dict keys $touched_nets] {
+    set net [dict get $touched_nets $name]
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+proc router_violations {file} {
+    detailed_route -check_only -output_drc $file
+    set channel [open $file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/eco_drc.rpt
+set violations [router_violations $report_dir/eco_drc.rpt]
+for {set round 1} {$violations > 0 && $round < 3} {incr round} {
+    puts "eco: $violations violations after round $round"
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/eco_drc.rpt
+    set violations [router_violations $report_dir/eco_drc.rpt]
+}
+puts "eco: $violations violations at the end"
+check_antennas -report_file $report_dir/eco_antennas.rpt
+global_connect
+
+write_db $eco_dir/12_eco.odb
+write_def $eco_dir/12_eco.def
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/12_eco.spef
+read_spef $eco_dir/12_eco.spef
+report_worst_slack -max -digits 1 > $report_dir/eco_setup.txt
+report_worst_slack -min -digits 1 > $report_dir/eco_hold.txt
+foreach scene $scenes {
+    report_checks -path_delay min_max -scenes $scene -format end -digits 1 > $report_dir/eco_$scene.txt
+}
+report_checks -from [get_cells u_warp_unit/u_position/lane_*] -to [get_cells {u_warp_unit/u_fetch/*}] \
+    -path_delay max -scenes func_slow -digits 1 > $report_dir/eco_position_to_fetch.txt
+report_checks -from [get_cells u_warp_unit/u_position/lane_*] -path_delay max -scenes func_slow \
+    -group_path_count 5 -format end -digits 1 > $report_dir/eco_lanes.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+
+# Instances added, removed, resized and moved against the start
+set report [open $report_dir/eco_instances.txt w]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set end_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    dict set end_insts $name 1
+    if {![dict exists $start_insts $name]} {
+        puts $report "added $name $master [microns $x] [microns $y] $orient"
+        dict incr counts added
+        continue
+    }
+    lassign [dict get $start_insts $name] old_master old_x old_y old_orient
+    if {$master ne $old_master} {
+        puts $report "resized $name $old_master $master [microns $x] [microns $y] $orient"
+        dict incr counts resized
+    }
+    if {$x != $old_x || $y != $old_y || $orient ne $old_orient} {
+        puts $report "moved $name $master [microns $old_x] [microns $old_y] to [microns $x] [microns $y]"
+        dict incr counts moved
+    }
+}
+dict for {name state} $start_insts {
+    if {![dict exists $end_insts $name]} {
+        lassign $state master x y orient
+        puts $report "removed $name $master [microns $x] [microns $y] $orient"
+        dict incr counts removed
+    }
+}
+puts $report "counts added [dict get $counts added] removed [dict get $counts removed] resized [dict get $counts resized] moved [dict get $counts moved]"
+close $report
+puts "eco: [dict get $counts added] added, [dict get $counts removed] removed, [dict get $counts resized] resized, [dict get $counts moved] moved"
