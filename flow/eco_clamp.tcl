@@ -461,104 +461,96 @@ proc beside_tiles {target} {
 # Unplaced cells wait until a neighbour stands, so that a cell between two
 # new ones follows them. The first of each clamp takes its lane registers.
 # A gap already opened is preferred to a new one up to 2 um further away,
-# so that fewer fill cells are taken out
+# so that fewer fill cells are taken out.
 set unused_penalty [expr {2 * $dbu}]
 set fill_removed {}
-set pending $added
-while {[llength $pending]} {
-    set waiting {}
-    set progress 0
-    foreach inst $pending {
-        set target [target_of $inst]
-        if {$target eq {}} {
-            lappend waiting $inst
-            continue
-        }
-        if {$near_macros} {
-            set target [beside_tiles $target]
-        }
-        lassign $target tx ty
-        set width [[$inst getMaster] getWidth]
-        set best {}
-        set best_distance 1e30
-        dict for {id gap} $gaps {
-            lassign $gap filler x_free x_end y orient flavour used
-            if {$x_end - $x_free < $width} {
+
+proc place_cells {insts} {
+    global gaps near_macros unused_penalty fill_removed
+    set pending $insts
+    while {[llength $pending]} {
+        set waiting {}
+        set progress 0
+        foreach inst $pending {
+            set target [target_of $inst]
+            if {$target eq {}} {
+                lappend waiting $inst
                 continue
             }
-            set distance [expr {abs($x_free + $width / 2 - $tx) + abs($y - $ty) + ($used ? 0 : $unused_penalty)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $id
+            if {$near_macros} {
+                set target [beside_tiles $target]
             }
+            lassign $target tx ty
+            set width [[$inst getMaster] getWidth]
+            set best {}
+            set best_distance 1e30
+            dict for {id gap} $gaps {
+                lassign $gap filler x_free x_end y orient flavour used
+                if {$x_end - $x_free < $width} {
+                    continue
+                }
+                set distance [expr {abs($x_free + $width / 2 - $tx) + abs($y - $ty) + ($used ? 0 : $unused_penalty)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $id
+                }
+            }
+            if {$best eq {}} {
+                fail "no gap for [plain [$inst getName]]"
+            }
+            lassign [dict get $gaps $best] filler x_free x_end y orient flavour used
+            if {!$used} {
+                lappend fill_removed [plain [$filler getName]]
+                odb::dbInst_destroy $filler
+            }
+            $inst setOrient $orient
+            $inst setLocation $x_free $y
+            $inst setPlacementStatus PLACED
+            dict set gaps $best [list NULL [expr {$x_free + $width}] $x_end $y $orient $flavour 1]
+            set progress 1
         }
-        if {$best eq {}} {
-            fail "no gap for [plain [$inst getName]]"
+        if {!$progress} {
+            fail "[llength $waiting] new cells have no placed neighbour"
         }
-        lassign [dict get $gaps $best] filler x_free x_end y orient flavour used
-        if {!$used} {
-            lappend fill_removed [plain [$filler getName]]
-            odb::dbInst_destroy $filler
-        }
-        $inst setOrient $orient
-        $inst setLocation $x_free $y
-        $inst setPlacementStatus PLACED
-        dict set gaps $best [list NULL [expr {$x_free + $width}] $x_end $y $orient $flavour 1]
-        set progress 1
+        set pending $waiting
     }
-    if {!$progress} {
-        fail "[llength $waiting] new cells have no placed neighbour"
-    }
-    set pending $waiting
 }
 
-# Close the used gaps: the widest fill cell that fits, then narrower ones
-set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters $name
-}
+# Close the opened gaps: the widest fill cell that fits, then narrower ones
 set fill_added {}
-set fill_count 0
-dict for {id gap} $gaps {
-    lassign $gap filler x_free x_end y orient flavour used
-    if {!$used} {
-        continue
-    }
-    while {$x_free < $x_end} {
-        set placed 0
-        foreach name $fill_masters {
-            set master [$db findMaster ${name}_ASAP7_75t_$flavour]
-            if {[$master getWidth] <= $x_end - $x_free} {
-                set fill [odb::dbInst_create $block $master eco_fill_$fill_count]
-                incr fill_count
-                $fill setOrient $orient
-                $fill setLocation $x_free $y
-                $fill setPlacementStatus PLACED
-                lappend fill_added $fill
-                set x_free [expr {$x_free + [$master getWidth]}]
-                set placed 1
-                break
+
+proc fill_gaps {} {
+    global gaps db block fill_added
+    dict for {id gap} $gaps {
+        lassign $gap filler x_free x_end y orient flavour used
+        if {!$used} {
+            continue
+        }
+        while {$x_free < $x_end} {
+            set placed 0
+            foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+                set master [$db findMaster ${name}_ASAP7_75t_$flavour]
+                if {[$master getWidth] <= $x_end - $x_free} {
+                    set fill [odb::dbInst_create $block $master eco_fill_[llength $fill_added]]
+                    $fill setOrient $orient
+                    $fill setLocation $x_free $y
+                    $fill setPlacementStatus PLACED
+                    lappend fill_added $fill
+                    set x_free [expr {$x_free + [$master getWidth]}]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                fail "a gap of [expr {$x_end - $x_free}] units at $y is narrower than every fill cell"
             }
         }
-        if {!$placed} {
-            fail "a gap of [expr {$x_end - $x_free}] units at $y is narrower than every fill cell"
-        }
+        dict set gaps $id [list NULL $x_free $x_end $y $orient $flavour 1]
     }
+    global_connect
 }
-puts "eco: [llength $fill_removed] fill cells taken out, [llength $fill_added] put in"
-global_connect
-check_placement -verbose
 
-# Route the touched nets again
-foreach name [dict keys $touched_nets] {
-    set net [dict get $touched_nets $name]
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
+# Route the touched nets again. The router's other nets keep their wires.
 proc router_violations {file} {
     detailed_route -check_only -output_drc $file
     set channel [open $file]
@@ -567,24 +559,118 @@ proc router_violations {file} {
     return $count
 }
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/eco_drc.rpt
-set violations [router_violations $report_dir/eco_drc.rpt]
-for {set round 1} {$violations > 0 && $round < 3} {incr round} {
-    puts "eco: $violations violations after round $round"
+proc route_nets {nets round} {
+    global report_dir
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire != "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$round.rpt
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/eco_drc.rpt
     set violations [router_violations $report_dir/eco_drc.rpt]
+    for {set pass 1} {$violations > 0 && $pass < 3} {incr pass} {
+        puts "eco: $violations violations after pass $pass"
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report_dir/eco_drc.rpt
+        set violations [router_violations $report_dir/eco_drc.rpt]
+    }
+    puts "eco: round $round, $violations violations at the end"
+    if {$violations > 0} {
+        fail "$violations routing violations remain"
+    }
+    global_connect
 }
-puts "eco: $violations violations at the end"
+
+proc extract {} {
+    global eco_dir platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco_dir/12_eco.spef
+    read_spef $eco_dir/12_eco.spef
+}
+
+place_cells $added
+fill_gaps
+puts "eco: [llength $fill_removed] fill cells taken out, [llength $fill_added] put in"
+check_placement -verbose
+route_nets [dict values $touched_nets] 1
+extract
+
+# Repair by sizing and buffering, of the ECO's own cells and nets alone, so
+# that no signed-off cell changes. A resized cell leaves its place as a gap
+# and is placed again like a new one.
+set_dont_use $repair_dont_use
+set eco_masters [dict create]
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+        dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+    } elseif {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![string match eco_* [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -sequence size,buffer -skip_cell_moves
+
+set repaired {}
+set repaired_nets [dict create]
+set count 0
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_insts [plain $name]]} {
+        continue
+    }
+    set changed 0
+    if {![dict exists $eco_masters $name]} {
+        set changed 1
+    } elseif {[dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
+        set box [$inst getBBox]
+        regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] all flavour
+        dict set gaps resized_$count [list NULL [$box xMin] [expr {[$box xMin] + [[$db findMaster [dict get $eco_masters $name]] getWidth]}] \
+            [$box yMin] [$inst getOrient] $flavour 1]
+        incr count
+        set changed 1
+    }
+    if {$changed} {
+        $inst setPlacementStatus NONE
+        lappend repaired $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set repaired_nets [$net getName] $net
+            }
+        }
+    }
+}
+puts "eco: repair changed [llength $repaired] cells"
+if {[llength $repaired]} {
+    place_cells $repaired
+    fill_gaps
+    check_placement -verbose
+    route_nets [dict values $repaired_nets] 2
+    extract
+}
 check_antennas -report_file $report_dir/eco_antennas.rpt
-global_connect
 
 write_db $eco_dir/12_eco.odb
 write_def $eco_dir/12_eco.def
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/12_eco.spef
-read_spef $eco_dir/12_eco.spef
 report_worst_slack -max -digits 1 > $report_dir/eco_setup.txt
 report_worst_slack -min -digits 1 > $report_dir/eco_hold.txt
 foreach scene $scenes {
