@@ -201,3 +201,4 @@ include checks.mk
 include eco.mk
 include eco_tests.mk
 include views.mk
+include paths.mk

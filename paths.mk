@@ -1,0 +1,32 @@
+# Worst paths of each unit on the routed layout
+
+PATHS_DIR := $(BUILD)/paths
+PATHS_PARASITICS := $(BUILD)/signoff/steerage_me/parasitics
+
+.PHONY: unit-paths unit-paths-slow unit-paths-fast
+
+# The routed database and the parasitics are read, never made here, so they
+# are checked for rather than listed as prerequisites, which would let make
+# rerun the route stage.
+define unit_paths
+unit-paths-$(1):
+	@test -f $(PNR_DIR)/11_route.odb || { echo "FAIL unit-paths: no $(PNR_DIR)/11_route.odb"; exit 1; }
+	@test -f $(PATHS_PARASITICS)/$(2).spef || { echo "FAIL unit-paths: no $(PATHS_PARASITICS)/$(2).spef"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	PATHS_CORNER=$(1) PATHS_SPEF=$(PATHS_PARASITICS)/$(2).spef PATHS_DIR=$(PATHS_DIR) \
+		$$(LAYOUT) flow/unit_paths.tcl > $(PATHS_DIR)/$(1).log 2>&1 || { tail -20 $(PATHS_DIR)/$(1).log; exit 1; }
+	@grep 'unit_paths: worst' $(PATHS_DIR)/$(1).log
+endef
+
+# Setup at SS, hold at FF, one corner a session
+$(eval $(call unit_paths,slow,SS))
+$(eval $(call unit_paths,fast,FF))
+
+unit-paths: unit-paths-slow unit-paths-fast
+	@awk -F '\t' 'FNR == NR { hold[$$1] = $$2; near[$$1] = $$5; hold_end[$$1] = $$7; next } \
+		FNR == 1 { printf "%-22s %7s %5s %5s %7s %5s  %s\n", "row", "setup", "depth", "<50", "hold", "<20", \
+			"setup end | hold end" } \
+		{ printf "%-22s %7s %5s %5s %7s %5s  %s | %s\n", $$1, $$2, $$3, $$4, \
+			($$1 in hold) ? hold[$$1] : "--", ($$1 in near) ? near[$$1] : "--", $$7, \
+			($$1 in hold_end) ? hold_end[$$1] : "--" }' \
+		$(PATHS_DIR)/fast.tsv $(PATHS_DIR)/slow.tsv
