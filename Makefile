@@ -202,3 +202,14 @@ include eco.mk
 include eco_tests.mk
 include views.mk
 include paths.mk
+
+# Further draws of the design-rule windows on the signed-off GDS, and the
+# windows that each draw and the whole run judged
+DRC_SEEDS := 1 2 3 4
+.PHONY: drc-draws
+drc-draws: gds
+	for seed in $(DRC_SEEDS); do \
+		signoff run signoff/steerage_me.toml --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed -j $(THREADS) || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py --windows 375 0=$(BUILD)/signoff/steerage_me/drc \
+		$(foreach seed,$(DRC_SEEDS),$(seed)=$(BUILD)/signoff/drc_seed$(seed)/drc)
