@@ -60,13 +60,14 @@ $(ECO_PNR)/12_eco.def $(ECO_PNR)/12_eco.odb &: $(PNR_DIR)/11_route.def.sum flow/
 	@grep '^eco:' $(ECO_PNR)/12_eco.log
 
 # Sign-off views of the ECO: its routed DEF and GDS, and its database
-eco-final: $(ECO_FINAL)/steerage_me.def $(ECO_FINAL)/steerage_me.odb
+eco-final: $(ECO_FINAL)/steerage_me.def $(ECO_FINAL)/steerage_me.odb $(ECO_FINAL)/steerage_me.v
 eco-gds: $(ECO_FINAL)/steerage_me.gds
 
-$(ECO_FINAL)/steerage_me.def $(ECO_FINAL)/steerage_me.odb &: $(ECO_PNR)/12_eco.def.sum
+$(ECO_FINAL)/steerage_me.def $(ECO_FINAL)/steerage_me.odb $(ECO_FINAL)/steerage_me.v &: $(ECO_PNR)/12_eco.def.sum
 	@mkdir -p $(ECO_FINAL)
 	cp $(ECO_PNR)/12_eco.def $(ECO_FINAL)/steerage_me.def
 	cp $(ECO_PNR)/12_eco.odb $(ECO_FINAL)/steerage_me.odb
+	cp $(ECO_PNR)/12_eco.v $(ECO_FINAL)/steerage_me.v
 
 $(ECO_FINAL)/steerage_me.gds: $(ECO_FINAL)/steerage_me.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \

@@ -262,11 +262,13 @@ foreach axis {u v} {
             dict set port_nets "position_n\[$index\]" $net
             dict set touched_nets [$net getName] $net
         }
+        # New names carry no brackets, which the parasitics' name map would
+        # take for bus bits
         for {set index 0} {$index < $bits} {incr index} {
-            dict set port_nets "whole\[$index\]" [new_net "$prefix/whole\[$index\]"]
+            dict set port_nets "whole\[$index\]" [new_net "$prefix/whole_$index"]
         }
         for {set index 0} {$index < 4} {incr index} {
-            dict set port_nets "fraction\[$index\]" [new_net "$prefix/fraction\[$index\]"]
+            dict set port_nets "fraction\[$index\]" [new_net "$prefix/fraction_$index"]
         }
 
         # clamp cells
@@ -299,8 +301,10 @@ foreach axis {u v} {
         for {set bit 12} {$bit < 16 + $bits} {incr bit} {
             if {$bit < 16} {
                 set output "fraction\[[expr {$bit - 12}]\]"
+                set label fraction_[expr {$bit - 12}]
             } else {
                 set output "whole\[[expr {$bit - 16}]\]"
+                set label whole_[expr {$bit - 16}]
             }
             set source [dict get $port_nets "position_n\[[expr {$bit - 12}]\]"]
             set clamped [dict get $port_nets $output]
@@ -317,8 +321,8 @@ foreach axis {u v} {
                     set target $clamped
                 } else {
                     if {$inverted_net == "NULL"} {
-                        set inverted_net [new_net "$prefix/${output}_n"]
-                        set inverter [new_inst INVx1_ASAP7_75t_L "$prefix/invert_$output"]
+                        set inverted_net [new_net "$prefix/${label}_n"]
+                        set inverter [new_inst INVx1_ASAP7_75t_L "$prefix/invert_$label"]
                         [$inverter findITerm A] connect $clamped
                         [$inverter findITerm Y] connect $inverted_net
                         incr inverters
@@ -669,6 +673,7 @@ check_antennas -report_file $report_dir/eco_antennas.rpt
 
 write_db $eco_dir/12_eco.odb
 write_def $eco_dir/12_eco.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $eco_dir/12_eco.v
 
 # Timing on extracted wires
 report_worst_slack -max -digits 1 > $report_dir/eco_setup.txt
@@ -684,6 +689,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 # Instances added, removed, resized and moved against the start
 set report [open $report_dir/eco_instances.txt w]
+puts $report "# Instances of the tile-edge clamp ECO against the signed-off routed block (flow/eco_clamp.tcl)"
+puts $report "# change, name, cell, x and y in um, orientation"
 set counts [dict create added 0 removed 0 resized 0 moved 0]
 set end_insts [dict create]
 foreach inst [$block getInsts] {
