@@ -65,8 +65,8 @@ with the testbench and cases of commit 10344ba.
      - serious
      - The clamp ECO fixed the address but kept the fraction: x = -3.25 gave 160 instead of the edge value 40, and x = 63.5 still wrapped its second tap.
      - The ECO clamps the full fixed-point position and zeroes the fraction where it clamps.
-     - ECO test with positions just outside each edge (after first sign-off).
-     - Not run yet: the clamp is the late change, after first sign-off.
+     - ECO bench's clamp run: positions 1/16 sample and far outside each edge and corner, and x = -3.25 and 63.5.
+     - The clamp run passes on the patched RTL and fails on the frozen RTL with 143 errors (see E-4).
    * - DR-9
      - serious
      - An RVT SDFHx1 takes 99 ps clock-to-output and 36 ps setup at the slow corner, so a 700 ps stage missed by 17 ps.
@@ -125,3 +125,94 @@ with the testbench and cases of commit 10344ba.
 The review did not take a reading in which a field strip needs 16 rows: with
 the standard's block-edge mirroring a field strip reads only its own rows, Q+2 in
 all, so the field passes stay at 10 row steps a strip.
+
+Tile-edge clamp ECO
+-------------------
+
+The ECO plan (`Tile-edge clamp ECO`) changes the architecture, so it had the
+same review, by reading only the requirements, the specification and the
+plan. Findings E-11 and E-12 concern the frozen interface. The result column
+gives what the ECO's runs showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - E-1
+     - serious
+     - The requirements place the change beside the tile macros, but the plan puts the clamp beside the lane registers, 134 to 175 um west of them. With two crossings of that distance the stage misses setup.
+     - None to the placement: every input and output of the clamp is at the lane registers and the fetch queue. Kept as a deviation, with the trial's figure.
+     - Trial stage with the clamp beside the tile macros (``make eco-trial-beside-tiles``).
+     - The trial missed setup by 375.0 ps before repair; the ECO as built meets it at +13.5 ps (stage extraction).
+   * - E-2
+     - moderate
+     - "Every changed path gets longer" is false: a lane register's scan path to the next SI keeps its net but loses loads, and bits 22 to 35 get new paths into the fetch queue. A repair limited to new cells cannot mend an old net.
+     - Timing of every scene after the change, not only the stage; the repair holds signed-off cells and stops on a miss it cannot mend.
+     - ECO stage's timing at SS and FF in both modes; ECO sign-off slack.
+     - Hold +8.4 ps before and after (stage extraction); no repair needed. Sign-off figures in the ECO record.
+   * - E-3
+     - moderate
+     - The plan did not say that the displacement sum's registers are in the keep set. Moved to the clamp, x = 64.0 would add 1008 to the sum instead of 1024.
+     - The plan names the sum's registers (``group_sum_*``, ``total_*`` in ``u_position``); a load that reaches both kinds, or none, stops the stage.
+     - Equivalence of the ECO netlist with the patched RTL; clamp run checks every averaged vector.
+     - Sign-off equiv and rtl on the ECO netlist (ECO record); clamp run passes.
+   * - E-4
+     - moderate
+     - No test for the clamp: the workload keeps every position inside its tile, so a clamp of wires passes the bench.
+     - Directed clamp case: every edge and corner, 1/16 sample and far outside, x = -3.25 and 63.5, both rounding values, outside flag unchanged.
+     - ECO bench clamp run; the ECO bench on the frozen RTL must fail.
+     - Clamp run passes on the patched RTL; on the frozen RTL the clamp, modes and stalls seed 2 runs fail (143, 7 and 7 errors).
+   * - E-5
+     - minor
+     - The timing estimate of +85 ps took 50 ps for the clamp, which its own synthesis budget of 100 ps does not support.
+     - The plan gives the measured stage slack before and after.
+     - ECO stage timing report.
+     - +137.3 ps before, +13.5 ps after: the clamp costs 124 ps.
+   * - E-6
+     - minor
+     - The fill bound: an INVx1 in a DECAPx10 leaves 19 sites, which "widest decap, then fillers of 2 and 1" closes only with four cells. Gaps of removed or resized cells were not counted.
+     - Fill with the widest of 22, 14, 10, 6, 4, 2 and 1 sites (at most three cells for any rest); count gaps of removed repeaters and resized cells.
+     - ECO sign-off goal on cells added.
+     - 74 fill cells for 67 opened gaps and one removed repeater, within the bound.
+   * - E-7
+     - minor
+     - The repair bound of 24 buffers follows from no stated rule.
+     - One buffer for each net a new cell drives toward old loads: 38 + 8 = 46.
+     - ECO sign-off goal on cells added.
+     - No repair buffer was needed.
+   * - E-8
+     - minor
+     - TILE_OUTSIDE is set at x = 63.0, which the clamp treats as inside.
+     - None: the flag keeps its frozen meaning in both versions, as the late change asks. The specification now says so, with the example.
+     - Clamp run reads TILE_OUTSIDE; frozen runs unchanged.
+     - Clamp run and all frozen runs pass.
+   * - E-9
+     - minor
+     - The frozen example at x = 63.5 left out rounding: (8 t63 + 8 t0) / 16 is 100.5 for 100 and 101.
+     - The example now reads (t63 + t0 + 1 - rc) >> 1.
+     - Clamp case, picture 1 (both rounding values across pictures).
+     - Clamp run passes.
+   * - E-10
+     - minor
+     - The plan named no sign-off configuration for the ECO, so a moved pin would pass every check it named.
+     - The ECO's own configuration with the same limits, a frozen table on pins, pin order, outline and placement, and the pin and outline comparison.
+     - ECO sign-off frozen check; ``make check-pins`` and its fault run.
+     - Frozen check passes with 0 changes of pins, order, outline and placement; check-pins passes and fails on a moved pin.
+   * - E-11
+     - moderate
+     - The averaged GMC vector has 10 bits a component, so a pan of 200 samples (800 quarter samples) cannot be represented, and the documents gave no rule.
+     - The specification keeps the averaged vector within -512 to 511 quarter samples and leaves larger warps unspecified, since the frozen RTL wraps.
+     - Case generator's range of every averaged vector.
+     - Every case's averaged vectors lie within the field (generator check).
+   * - E-12
+     - moderate
+     - A 1080p picture has 8,160 macroblocks, but the dec beat's index has 12 bits.
+     - The interface gives the index modulo 4096, as the frozen counter and the model both keep it.
+     - None run: a picture of more than 4,096 macroblocks takes about 2.5 million cycles and cases of 160 MB, beyond the bench's budget.
+     - Not tested. The counter is a 12-bit register that wraps, and the model masks the index to 12 bits.

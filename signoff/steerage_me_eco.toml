@@ -67,7 +67,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 680
+max = 768
 
 # Hand-off views, committed and built again by make views
 [[rebuilt]]
