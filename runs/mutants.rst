@@ -189,12 +189,150 @@ copy of the case, the run fails as it should::
 
     ERROR cycle 12402: STATUS.TILE_OUTSIDE reads 1 at the end, expected 0
 
+Seed 1 draw
+-----------
+
+A second draw tries the bench on other mutants. It takes the groups of the
+default run without coverage::
+
+    signoff run signoff/steerage_me.toml --only lock,design,bench,mutants --seed 1 -j 4 --out build/signoff/mutants_seed1
+
+The first run of this draw had the tile store check of the SRAM model (see
+below) but not the two bench checks that its survivors led to. The second had
+both. The default draw was run again with the same bench.
+
+=============================== ===================== =================
+Figure                          First run             Second run
+=============================== ===================== =================
+Seed 1, all modules, caught     27 of 30              28 of 30
+Seed 1, control logic, caught   17 of 20              18 of 20
+Seed 1, proved equivalent       1                     1
+Seed 1, survivors               23, 24, 31, 90, 98,   23, 24, 98, 104
+                                104
+Default draw, all modules                             27 of 30
+Default draw, control logic                           20 of 20
+Line coverage                                         99.80%
+Branch coverage                                       98.78%
+Bench, nine runs                                      1.33 s
+=============================== ===================== =================
+
+The default draw keeps survivors 1, 3 and 15, for the reasons above. The
+survivors of the seed 1 draw as its report names them::
+
+    survivor 23 (all): rtl/me_search_engine.v:428: bit 2 of a constant inverted in 'tag[16]', in the logic of u_search_engine.pred_wr_word (Yosys's $memrd_v2, pin ADDR, bit 2 of 5)
+    survivor 24 (all): rtl/me_clock_gate.v:9: u_cur_buffer.g_buffer[0].u_sram.u_gate.test_enable inverted at pin SE of u_warp_unit.u_gate.u_icg
+    survivor 31 (all): rtl/me_reset_sync.v:21: '~reset_n_in' stuck at 1, in the logic of u_core_reset.reset
+    survivor 90 (control): rtl/me_sequencer.v:351: '~cur_take_first' inverted, in the logic of u_sequencer.cur_section_end
+    survivor 98 (control): rtl/me_decision.v:663: u_decision.head_load stuck at 1 as the condition of 'if (head_load) begin', in the logic of u_decision.gmc_head_average
+    survivor 104 (control): rtl/me_warp_position.v:224: u_warp_unit.u_position.first_of_picture stuck at 0 in 'first_of_picture | first_of_row', in the logic of u_warp_unit.u_position.mb_column
+
+For the four that stay, we ran the mutated netlist of the draw under a copy
+of the bench that hashes every output in every cycle, valid or not. The
+hashes equal those of the unmutated netlist in all nine runs, for each of
+the four.
+
+Survivor 31, reset in test mode
+-------------------------------
+
+In test mode the core reset comes straight from ``rst_n``. The mutant holds
+the core in reset whenever ``test_mode`` is high, and no run raised it. Every
+run now ends its power-on with a reset in test mode. Two edges after both
+reset ports fall, the north readies and ``s_axi_arready`` must be low, which
+the synchronizers alone would not yet give. In the first cycle after
+``rst_n`` rises the north readies must be high. Test mode then ends, once the
+synchronizers have seen the release. The mutant fails all nine runs::
+
+    ERROR cycle 34: test mode, first cycle after the core reset: ready win 0 cur 0 ivec 0, expected 111
+
+Survivor 90, early first beat on cur
+------------------------------------
+
+The pins hold the first beat of a macroblock until its buffer is free, and
+``cur_section_end`` starts that hold at the last beat of the macroblock
+before. The inverted term never starts it there, so a first beat can be
+taken while its buffer still holds the macroblock two places earlier. The
+beat then waits in the port register, so no data is lost. The bench now checks the interface's rule for
+the current macroblock in every run without a core reset: the first beat of
+macroblock n must not be taken before ``pred_first`` of macroblock n - 2 has
+been offered. The read-out queue holds two beats, so the design frees a
+buffer well after that. The runs with prompt streams still pass, and both
+``stalls`` runs fail::
+
+    ERROR cycle 507: cur took the first beat of macroblock 2 before pred_first of macroblock 0
+
+Survivor 23, word bit of a prediction write
+-------------------------------------------
+
+At row width 4 a prediction row of 16 samples takes four steps of 4 samples,
+and a spare word of 8 samples is written after the odd step of each pair.
+The mutant takes the word bit of that write from tag stage 20 instead of 16,
+that is from the step four cycles older. A pass issues one step every cycle
+from its start to its end, with no gap, and each strip has at least 10
+steps. Four steps before an odd strip's row lies the same strip or the even
+strip before it, and both have the same word bit, because the strip column
+starts at a multiple of 8. So the two bits are always equal where the write
+uses them. A counter in a copy of the search engine saw no gap in the four
+steps behind a write and no write whose two bits differed, in the 3,808
+writes of the nine runs.
+
+Survivor 24, warp clock gate in test
+------------------------------------
+
+The mutant raises the test enable of the warp unit's clock gate, so its data
+clock runs in every cycle rather than only through a pass. Every register on
+that clock is loaded under a condition that is false between passes, or is
+read only under control bits of the ungated clock that are low between
+passes (the order pipeline, the bilinear stages and the fetch queue's head).
+The running totals of the average only add zero between passes, and the
+sequencer takes the results on the edge of ``done``. The change is one of
+power alone.
+
+Survivor 98, GMC average at the decision
+----------------------------------------
+
+With the mutant the head of the GMC queue in the decision unit reloads its
+average in every cycle. It reloads it from the sequencer's held average of
+the buffer being searched. That value is written only when a GMC pass into
+the same buffer ends, and such a pass waits for the read-out of the
+macroblock now being decided. The buffer being searched changes only after
+the decision. So between a macroblock's start and its decision the reloaded
+value equals the one loaded at the start. A second macroblock never starts
+before the first is decided, so the queue's second entry is never used.
+
+Survivor 104, column count at a picture start
+---------------------------------------------
+
+``mb_column`` counts the macroblocks of a row for the averaged GMC vector.
+The mutant restarts it at a picture's first macroblock only if that
+macroblock also starts a row. Bit 48 of vector beat 1 marks the first
+macroblock of each picture row, and a picture's first macroblock is the
+first of row 0, so the flag is always set there. The model rejects a
+picture that starts without it, and such a stream breaks the interface. No
+stream that keeps to the interface reaches the mutant.
+
+Tile store check
+----------------
+
+The SRAM model of ``fakeram7_128x64`` now checks the claim behind survivor
+1 in every run, also in gate-level simulation, where the macro instances
+keep their names. Each macro under ``u_tile_store`` follows the writes of a
+tile load, words 0 to 127 in order, and reports an error when it is read
+while a load is in progress. It counts from the second load into each
+macro, because before the first reset a netlist's random state can start
+one. All nine runs pass at RTL and on both netlists. A copy whose GMC launch
+no longer waits for its tile fails seven of the nine runs with the check's
+message, and the other two on the GMC cost::
+
+    %Error: fakeram7_128x64.v:51: Assertion failed in steerage_me_tb.dut.u_tile_store.g_buffer[0].u_even.u_macro: tile buffer read while a tile loads, 24 of 128 words written
+
 Open points
 -----------
 
 * The reasons for survivors 1 and 3 rest on the RTL's structure and on the
   counters of nine runs, not on a proof. Sign-off's own proof left both
-  undecided.
+  undecided. The tile store check now watches the condition of survivor 1
+  in every run. The same holds for survivors 23, 24, 98 and 104 of the seed
+  1 draw, whose reasons rest on structure and on output hashes.
 * No run offers a tile beat while the warp unit reads a tile, so the
   arbitration in ``me_tile_store`` is never exercised, for either buffer.
   That would take a tile arriving during the GMC pass of the macroblock

@@ -66,3 +66,9 @@ built = "build/w4/views/steerage_me/steerage_me_func.sdc"
 [[rebuilt]]
 committed = "views/steerage_me_shift.sdc"
 built = "build/w4/views/steerage_me/steerage_me_shift.sdc"
+
+# The tile store's assertion must catch a GMC pass that starts before its
+# tile is whole
+[[fault]]
+patch = "tests/faults/gmc_before_tile.patch"
+fails = "bench"

@@ -269,6 +269,7 @@ module steerage_me_tb;
   int     pending_count = 0;
   int     dec_first_offers = 0;
   int     pred_first_offers = 0;
+  int     cur_mbs_taken = 0;
   bit     dec_waiting = 1'b0;
   bit     pred_waiting = 1'b0;
   logic [129:0] dec_held = '0;
@@ -660,6 +661,16 @@ module steerage_me_tb;
     for (int port = 0; port < 3; port++)
       if (src_fire[port] && src_slot[port] > fed_max_slot) fed_max_slot = src_slot[port];
 
+    // A macroblock's first cur beat waits until its buffer has streamed out
+    // the macroblock two places earlier, so that one's pred_first came first.
+    if (src_fire[CUR] && core_reset_assert < 0
+        && (src_index[CUR] - beat_first[CUR][slot_picture(src_slot[CUR])]) % 16 == 0) begin
+      if (pred_first_offers < cur_mbs_taken - 1)
+        report_error($sformatf("cur took the first beat of macroblock %0d before pred_first of macroblock %0d",
+                               cur_mbs_taken, cur_mbs_taken - 2));
+      cur_mbs_taken++;
+    end
+
     // Outputs mean nothing until the synchronized reset has reached the
     // logic, on the second clock edge with the reset port low.
     if (core_reset_edges < 2) return;
@@ -955,6 +966,34 @@ module steerage_me_tb;
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
     repeat (16) @(posedge clk);
+    #(drive_delay);
+    test_mode_reset();
+  endtask
+
+  // In test mode the reset ports act on the next edge. Test mode ends only
+  // after the synchronizers have seen the release, or the core resets again.
+  task automatic test_mode_reset();
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    if ({win_ready, cur_ready, ivec_ready, s_axi_arready} !== 4'b0)
+      report_error($sformatf("test mode, two edges into the resets: ready win %b cur %b ivec %b arready %b, expected all 0",
+                             win_ready, cur_ready, ivec_ready, s_axi_arready));
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    @(negedge clk);
+    if ({win_ready, cur_ready, ivec_ready} !== 3'b111)
+      report_error($sformatf("test mode, first cycle after the core reset: ready win %b cur %b ivec %b, expected 111",
+                             win_ready, cur_ready, ivec_ready));
+    @(negedge clk);
+    if (s_axi_arready !== 1'b1) report_error("test mode: s_axi_arready low two cycles after the control reset");
+    repeat (2) @(posedge clk);
+    #(drive_delay);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
     #(drive_delay);
   endtask
 
