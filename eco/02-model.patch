@@ -54,7 +54,7 @@
              row.append(((16 - fraction_y) * upper + fraction_y * lower + 128 - rounding) >> 8)
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -243,23 +243,24 @@
+@@ -244,23 +244,24 @@
      assert result["samples"][8][3] == 223
  
  
@@ -84,7 +84,7 @@
  
      # Row 31 sets the flag even at fraction 0, which leaves the sample exact
      result = mm.warp_pass(tile, cur, warp_setup(0), 0, 0, 0, -16)
-@@ -268,6 +269,96 @@
+@@ -269,6 +270,96 @@
      assert not mm.warp_pass(tile, cur, warp_setup(0), 0, 0, 0, -15)["outside"]
  
  
@@ -407,7 +407,7 @@
  
  
  def phase_coverage(case):
-@@ -549,16 +675,83 @@
+@@ -558,16 +684,83 @@
                      decided_phases |= {(x & 3, y & 3) for x, y in vectors}
          if len(decided_phases) < 16:
              raise AssertionError("edges: the predictions miss quarter phases")

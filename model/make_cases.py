@@ -522,8 +522,17 @@ def phase_coverage(case):
     return coverage
 
 
+def check_averages(name, results):
+    """Averaged GMC vectors must fit the 10-bit fields of the dec beat."""
+    for result in results:
+        average = result["warp"]["average"]
+        if any(not -512 <= value <= 511 for value in average):
+            raise AssertionError(f"{name}: averaged GMC vector {average} leaves its 10-bit field")
+
+
 def check_case(case):
     counts = case.mode_counts()
+    check_averages(case.name, case.results)
     if case.name == "modes":
         if any(count == 0 for count in counts.values()):
             raise AssertionError(f"modes: a mode never wins: {counts}")

@@ -2,6 +2,7 @@
 
 import sys
 
+import make_cases
 import me_model as mm
 
 
@@ -568,6 +569,16 @@ def test_stream_tile_to_gmc_prediction():
     # Row 1 holds 9 + 5i: 0x09, 0x0E, .. 0x54 from the low byte up
     assert result["pred"][1] == 0x544F4A45403B36312C27221D18130E09
     assert result["pred"][0] & 0xFFFF == 0x0500
+
+
+def test_average_range_check():
+    # 800 quarter samples (a pan of 200 samples) does not fit -512 to 511
+    make_cases.check_averages("inside", [{"warp": {"average": (511, -512)}}])
+    try:
+        make_cases.check_averages("pan", [{"warp": {"average": (800, 0)}}])
+    except AssertionError:
+        return
+    raise AssertionError("an averaged vector of 800 quarter samples was accepted")
 
 
 def main():
