@@ -203,8 +203,11 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the signed-off routed database
-into ``build/w4/views/steerage_me/``, and the ECO variant's views, once its
-database exists, into ``build/w4/views/steerage_me_eco/`` by the same rules.
+into ``build/w4/views/steerage_me/``, and those of the ECO database (the
+tile-edge clamp) into ``build/w4/views/steerage_me_eco/`` by the same rules.
+The ECO keeps the block's outline, pins and every signed-off cell's place,
+which ``make check-pins`` and the ECO's sign-off confirm, so its abstract
+equals the block's and the chip team can take either.
 The abstract, the timing models and the constraints are also committed in
 ``views/``, where ``make views-copy`` puts them. Each committed file begins
 with a line that names its generator, and a second build gives the same
@@ -252,8 +255,9 @@ What sign-off did not judge
 ---------------------------
 
 * The design-rule deck runs on a sample of 75 of the die's 375 windows,
-  which the sign-off command draws. Further draws are being run, and each
-  draw is recorded in the runs records.
+  which the sign-off command draws. Five draws on the signed-off GDS (the
+  whole run and seeds 1 to 4) judged 211 different windows and found no
+  marker, so 164 windows were never judged (Runs, closure record).
 * Markers of 13 rules that stock blocks break too are not judged (35,234
   markers in the second sign-off run, commit 7c8087b).
 * The SRAMs have no layout, so design rules and connectivity inside them

@@ -38,6 +38,9 @@ w4    3560f7d routing    +12.0  0      +4.2   0            0     19,530
 w4    3560f7d sign-off   +20.2  0      +6.1   --           630   19,408
 w4    7c8087b sign-off   +25.4  0      +8.0   --           0     19,432
 w4    b2e3f9e sign-off   +25.4  0      +8.0   --           0     19,432
+w4    257c6f1 sign-off   +25.4  0      +8.0   --           0     19,432
+eco   13597e9 ECO stage  +13.5  0      +8.4   --           0     --
+eco   13597e9 sign-off   +25.4  0      +8.0   --           0     19,441
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -62,7 +65,16 @@ Record                  Width    Commit   Decision
 ``second_signoff.rst``  4        7c8087b  grid stacks with two V6 columns clear drc;
                                           every check passes, figures recorded
 ``mutants.rst``         4        10344ba  three survivors left, each shown
-                                          unreachable or timing-only
+                                          unreachable or timing-only; seed-1
+                                          draw 28 of 30 and 18 of 20 (b8860f4)
+``closure.rst``         4        257c6f1  whole run with the frozen outline;
+                                          four more DRC draws, 211 of 375
+                                          windows judged, no marker
+``worst_paths.rst``     4        257c6f1  worst paths per unit; what limits
+                                          each class
+``eco.rst``             4        13597e9  tile-edge clamp ECO: 116 cells
+                                          added, 1 removed, none moved;
+                                          sign-off passes but for its record
 ======================= ======== ======== ===============================================
 
 Checks
