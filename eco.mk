@@ -97,3 +97,12 @@ own-checks-eco: eco-final
 eco-function: eco-src
 	signoff run signoff/steerage_me_eco.toml --only lock,design,bench \
 		--out $(BUILD)/signoff/eco_function -j $(THREADS)
+
+# Picture of the clamp cells among the lane registers and the fetch queue
+.PHONY: eco-picture
+eco-picture: runs/eco_clamp.png
+runs/eco_clamp.png: $(ECO_FINAL)/steerage_me.def flow/eco_picture.tcl
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_DIR=$(BUILD)/pictures ECO_DEF=$< QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $(THREADS) \
+		flow/eco_picture.tcl > $(BUILD)/pictures/eco.log 2>&1 || { tail -20 $(BUILD)/pictures/eco.log; exit 1; }
+	pngquant --force --output $@ 16 $(BUILD)/pictures/eco_clamp.png

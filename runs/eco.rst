@@ -23,6 +23,13 @@ The stage's log on the signed-off database of commit b2e3f9e:
     eco: repair changed 0 cells
     eco: 190 added, 68 removed, 0 resized, 0 moved
 
+.. image:: eco_clamp.png
+   :width: 480
+
+The picture (``make eco-picture``) shows x = 44 to 92 um and y = 104 to
+142 um of the ECO database: the lane registers in yellow, the fetch queue in
+cyan and the clamp's small cells in green between and among them.
+
 Every instance of the report, with its cell and place, is in
 ``eco_instances.txt``. The counts beside sign-off's frozen figures:
 

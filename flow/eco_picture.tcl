@@ -1,0 +1,28 @@
+# Picture of the ECO's clamp cells among the lane registers and fetch queue
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_def $::env(ECO_DEF)
+
+# Cells only: the clamp, the lane registers and the fetch queue each in a
+# highlight group of its own
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match eco_clamp_* $name]} {
+        gui::highlight_inst [$inst getName] 0
+    } elseif {[string match u_warp_unit/u_position/lane_* $name]} {
+        gui::highlight_inst [$inst getName] 1
+    } elseif {[string match u_warp_unit/u_fetch/* $name]} {
+        gui::highlight_inst [$inst getName] 2
+    }
+}
+save_image -area {44 104 92 142} -resolution 0.05 $::env(PICTURE_DIR)/eco_clamp.png
+exit
