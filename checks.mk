@@ -2,7 +2,7 @@
 
 OWN_DIR := $(BUILD)/own
 NETLIST_STAGE ?= 9_place
-STAGE_DEF := $(PNR_DIR)/$(NETLIST_STAGE).def
+STAGE_DEF ?= $(PNR_DIR)/$(NETLIST_STAGE).def
 STAGE_NETLIST := $(OWN_DIR)/$(NETLIST_STAGE).v
 
 # Our runs keep to three pinned cores
@@ -75,7 +75,8 @@ CELL_MODELS := sim/ICGx2_ASAP7_75t_L.v sim/fakeram_256x64.v sim/fakeram7_128x64.
 $(STAGE_NETLIST): THREADS = 3
 $(STAGE_NETLIST): $(STAGE_DEF).sum flow/write_stage_netlist.tcl flow/setup.tcl
 	@mkdir -p $(OWN_DIR)
-	NETLIST_STAGE=$(NETLIST_STAGE) NETLIST_OUT=$@ $(PIN) $(LAYOUT) flow/write_stage_netlist.tcl \
+	PNR_DIR=$(patsubst %/,%,$(dir $(STAGE_DEF))) NETLIST_STAGE=$(NETLIST_STAGE) NETLIST_OUT=$@ \
+		$(PIN) $(LAYOUT) flow/write_stage_netlist.tcl \
 		> $(OWN_DIR)/write_$(NETLIST_STAGE).log 2>&1 || { tail -20 $(OWN_DIR)/write_$(NETLIST_STAGE).log; exit 1; }
 
 # $(call scan_shift,NETLIST,WORK_DIR): bench and simulation, judged after
@@ -109,8 +110,11 @@ define four_state
 		test $$status = 0 && grep -q '^PASS four-state' $(2)/simulation.log
 endef
 
+# The RTL of the level under check; the ECO's own checks give the patched copy
+CHECK_RTL ?= $(RTL)
+
 four-state:
-	$(call four_state,$(RTL),$(OWN_DIR)/four_state)
+	$(call four_state,$(CHECK_RTL),$(OWN_DIR)/four_state)
 
 four-state-fault:
 	@mkdir -p $(OWN_DIR)/faults/four_state

@@ -87,11 +87,12 @@ eco-trial-beside-tiles: $(ECO_CLAMP_DIR)/clamp_6.v $(ECO_CLAMP_DIR)/clamp_5.v $(
 	@grep -h 'slack' $(ECO_DIR)/trial/reports/eco_position_to_fetch.txt $(ECO_DIR)/trial/reports/eco_setup.txt
 
 # Our own checks on the ECO's routed netlist. The outline is the frozen
-# floorplan's, which check-pins holds the ECO to.
+# floorplan's, which check-pins holds the ECO to. PNR_DIR stays the frozen
+# block's, whose routed database the ECO stage starts from.
 .PHONY: own-checks-eco eco-function
 own-checks-eco: eco-final
-	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_PNR) NETLIST_STAGE=12_eco OWN_DIR=$(ECO_DIR)/own \
-		OUTLINE_DEF=$(PNR_DIR)/1_floorplan.def RTL="$(ECO_RTL)"
+	$(MAKE) --no-print-directory own-checks STAGE_DEF=$(ECO_PNR)/12_eco.def NETLIST_STAGE=12_eco \
+		OWN_DIR=$(ECO_DIR)/own OUTLINE_DEF=$(PNR_DIR)/1_floorplan.def CHECK_RTL="$(ECO_RTL)"
 
 # CI: the ECO configuration's lock, design and bench on the patched copy
 eco-function: eco-src
