@@ -185,7 +185,7 @@ early: $(PNR_DIR)/9_place.def
 # runs even when one before has failed.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: views
+signoff: views eco-synth
 	@status=0; \
 	signoff run signoff/steerage_me.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/steerage_me || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST_STAGE=11_route || status=1; \
