@@ -334,6 +334,8 @@ This outline was frozen with the RTL and is one of the specification's
 limits. The window banks stand in the
 south-west as two rows of two facing pairs, the current macroblock pair at the
 south edge under the filters, and the four tile macros in a column on the east
-edge with the warp unit beside them. North pins alternate on M5 and M7, west
+edge with the warp unit's data path beside them. The placer pulled the warp
+unit's position lanes and fetch queue toward the control registers on the
+west edge, about 140 um from the tile macros (see the ECO plan). North pins alternate on M5 and M7, west
 pins on M4 and M6. Signals route on M1 to M7, and M8 and M9 carry the power
 mesh.
