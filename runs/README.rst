@@ -41,6 +41,8 @@ w4    b2e3f9e sign-off   +25.4  0      +8.0   --           0     19,432
 w4    257c6f1 sign-off   +25.4  0      +8.0   --           0     19,432
 eco   13597e9 ECO stage  +13.5  0      +8.4   --           0     --
 eco   13597e9 sign-off   +25.4  0      +8.0   --           0     19,441
+w4    2a02060 release    +25.4  0      +8.0   --           0     19,432
+eco   2a02060 release    +25.4  0      +8.0   --           0     19,441
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -75,6 +77,9 @@ Record                  Width    Commit   Decision
 ``eco.rst``             4        13597e9  tile-edge clamp ECO: 116 cells
                                           added, 1 removed, none moved;
                                           sign-off passes but for its record
+``release.rst``         4        2a02060  Release 1.0: both levels from a
+                                          fresh clone, SIGNOFF PASS, release
+                                          bars passed
 ======================= ======== ======== ===============================================
 
 Checks

@@ -1,0 +1,69 @@
+Release 1.0
+===========
+
+Release 1.0 hands over the frozen block and its tile-edge clamp ECO. Both
+were built from a fresh clone and signed off at the same limits, and then
+judged again with sign-off's release bars.
+
+Fresh build
+-----------
+
+A fresh clone of commit 77efee8, with ``build/`` an empty folder, ran
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` in 53 minutes. It rebuilt
+both levels from the committed files (synthesis, the flow to GDS, the
+patched copy and its synthesis, the ECO stage and the views of both levels),
+then ran the whole sign-off of each, our own checks on both routed
+netlists, and the comparison of the ECO's pins and outline with the block's.
+It exited with 0:
+
+::
+
+    SIGNOFF PASS steerage_me: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS own-checks: 6 of 6 checks
+    SIGNOFF PASS steerage_me_eco: 30 passed; not applicable: antenna, levels, faults, record
+    PASS own-checks: 6 of 6 checks
+    PASS check-pins: 875 pins and the outline are identical
+
+The recorded figures went into ``runs/signoff.csv`` at commit 2a02060. The
+frozen block's figures equalled those of the earlier runs but for the
+power on the workload (72.85 mW against 72.87 mW), which moved with the
+testbench's new reset in test mode at power-on.
+
+Our own checks on both routed netlists:
+
+=============== =============================== ===============================
+Check           Frozen block                    ECO
+=============== =============================== ===============================
+scan-chains     16 chains of 933 to 934         16 chains of 933 to 934
+outline         237.60 x 140.94 um core, 51.95% the frozen floorplan's
+slvt-share      4.39% (3,248 of 73,929)         4.48% (3,319 of 74,044)
+scan-sim        16 of 16 chains shift           16 of 16 chains shift
+four-state      17 outputs known                17 outputs known
+rate-loop       3 cycles, limit 5               3 cycles, limit 5
+check-pins      --                              875 pins and the outline
+                                                identical
+=============== =============================== ===============================
+
+Release runs
+------------
+
+``signoff run --release`` on both configurations, from a clone of commit
+2a02060 whose ``build/`` was that fresh build:
+
+::
+
+    SIGNOFF PASS steerage_me: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS steerage_me_eco: 31 passed; not applicable: antenna, levels, faults
+
+Both runs compared their figures with the record and found them within
+its 2% (record passed). The frozen block's one project fault, a GMC pass
+that starts before its tile is whole, failed the bench as it must. The ECO
+has no fault of its own, and the kit has no antenna rules.
+
+Not checked
+-----------
+
+The design-rule deck judged 211 of the die's 375 windows over the draws of
+the closure record, and the release runs each drew their own 75. The SRAMs
+have no layout, and their timing and power rest on typical-only views, so
+those figures are estimates.
