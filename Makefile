@@ -202,6 +202,7 @@ include eco.mk
 include eco_tests.mk
 include views.mk
 include paths.mk
+include wrap.mk
 
 # Further draws of the design-rule windows on the signed-off GDS, and the
 # windows that each draw and the whole run judged

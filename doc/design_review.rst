@@ -214,5 +214,5 @@ gives what the ECO's runs showed.
      - moderate
      - A 1080p picture has 8,160 macroblocks, but the dec beat's index has 12 bits.
      - The interface gives the index modulo 4096, as the frozen counter and the model both keep it.
-     - None run: a picture of more than 4,096 macroblocks takes about 2.5 million cycles and cases of 160 MB, beyond the bench's budget.
-     - Not tested. The counter is a 12-bit register that wraps, and the model masks the index to 12 bits.
+     - ``make index-wrap``, a long run outside CI with one picture of 4,160 macroblocks, whose index wraps at macroblock 4,096, and every dec and pred beat against the model (``make index-wrap-fault`` shows it failing).
+     - Passes on the frozen RTL: 4,160 macroblocks in 2,688,970 cycles, index 4095 and then 0 at macroblocks 4,095 and 4,096, last index 63, no error.

@@ -510,6 +510,33 @@ def resets_case():
     return case
 
 
+# Long cases, written at run time and never committed
+
+INDEX_RANGE = 4096
+
+
+def index_wrap_case():
+    """One picture of 80 x 52 macroblocks, whose dec index wraps at macroblock 4,096.
+
+    The wrap falls in the middle of the last row (column 16), so 64
+    macroblocks are compared after it. LAMBDA is 6 and the other registers
+    keep their reset values, so the GMC pass is a plain copy of the tile.
+    """
+    mb_rows, mb_columns = 52, 80
+    case = Case("index_wrap", mb_rows, mb_columns)
+    rng = random.Random("index_wrap")
+    setup = make_setup(lam=6)
+    plan = [[make_truth(rng, rng.choice("FF4DG")) for _ in range(mb_columns)] for _ in range(mb_rows)]
+    case.add_picture(natural_reference(rng, mb_rows, mb_columns), setup, plan, rng, noise=2)
+
+    indices = [result["dec"][0] >> 4 & 0xFFF for result in case.results]
+    if indices != [mb % INDEX_RANGE for mb in range(len(case.results))]:
+        raise AssertionError("index_wrap: the dec index does not count the macroblocks modulo 4096")
+    if len(case.results) <= INDEX_RANGE:
+        raise AssertionError(f"index_wrap: {len(case.results)} macroblocks never reach the wrap")
+    return case
+
+
 CASES = (workload_case, modes_case, edges_case, sets_case, resets_case)
 
 
@@ -573,10 +600,14 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare the committed files with fresh output")
     parser.add_argument("--out", default=CASES_DIR, help="folder of the cases")
+    long_cases = {"index_wrap": index_wrap_case}
+    parser.add_argument("--long", choices=sorted(long_cases),
+                        help="write this long case alone, which is never committed")
     arguments = parser.parse_args()
+    makers = [long_cases[arguments.long]] if arguments.long else CASES
 
     differences = []
-    for make in CASES:
+    for make in makers:
         case = make()
         check_case(case)
         print(case.summary())

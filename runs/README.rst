@@ -80,6 +80,9 @@ Record                  Width    Commit   Decision
 ``release.rst``         4        2a02060  Release 1.0: both levels from a
                                           fresh clone, SIGNOFF PASS, release
                                           bars passed
+``index_wrap.rst``      4        6073da1  one picture of 4,160 macroblocks
+                                          takes the dec index across 4,096;
+                                          every beat matches the model
 ======================= ======== ======== ===============================================
 
 Checks

@@ -1,18 +1,20 @@
 // Self-checking testbench of the Steerage-ME top level
-module steerage_me_tb;
+module steerage_me_tb #(
+  // Case array sizes
+  parameter int WIN_LINES = 20000,
+  parameter int CUR_LINES = 4096,
+  parameter int IVEC_LINES = 1024,
+  parameter int MB_LINES = 512
+);
   timeunit 1ns;
   timeprecision 1ps;
 
   // The clock period comes from a plusarg, so every delay below is a variable.
   /* verilator lint_off ZERODLY */
 
-  // Case array sizes
-  localparam int WIN_LINES = 20000;
-  localparam int CUR_LINES = 4096;
-  localparam int IVEC_LINES = 1024;
-  localparam int MB_LINES = 512;
   localparam int PICTURE_LINES = 16;
   localparam int SLOTS = 32;
+  localparam int INDEX_RANGE = 4096;
 
   // Input ports
   localparam int WIN = 0;
@@ -281,6 +283,8 @@ module steerage_me_tb;
   int     rate_count = 0;
   int     mode_count [4] = '{0, 0, 0, 0};
   int     mbs_checked = 0;
+  int     last_index = -1;
+  int     index_wraps = 0;
   int     core_reset_edges = 0;
   int     ctl_reset_edges = 0;
 
@@ -530,16 +534,20 @@ module steerage_me_tb;
 
   function automatic void take_decision(logic [127:0] beat0, logic [127:0] beat1, int first_cycle);
     logic [1:0] id = beat0[3:2];
-    int mb = int'(beat0[15:4]);
+    int index = int'(beat0[15:4]);
+    int mb = index;
     int slot = -1;
     int line;
     int start;
     string where;
 
+    // The index counts modulo 4096, so a picture of more macroblocks goes on
+    // from index 0 before a new picture can start.
     if (out_slot >= 0 && !after_reset && id == picture_id[slot_picture(out_slot)]
-        && mb == out_mb + 1 && mb < slot_mbs(out_slot))
+        && out_mb + 1 < slot_mbs(out_slot) && index == (out_mb + 1) % INDEX_RANGE) begin
       slot = out_slot;
-    else if (mb == 0) begin
+      mb = out_mb + 1;
+    end else if (index == 0) begin
       start = out_slot + 1;
       if (after_reset && reset_floor > start) start = reset_floor;
       for (int s = start; s <= fed_max_slot && s < slot_count; s++)
@@ -550,7 +558,7 @@ module steerage_me_tb;
     end
     if (slot < 0) begin
       report_error($sformatf("decision for picture number %0d macroblock %0d is out of order (last was slot %0d macroblock %0d)",
-                             id, mb, out_slot, out_mb));
+                             id, index, out_slot, out_mb));
       dec_queue.push_back(-1);
       match_pairs();
       return;
@@ -564,6 +572,10 @@ module steerage_me_tb;
     compare_decision(where, beat0, beat1, line);
     mode_count[beat0[1:0]]++;
     mbs_checked++;
+    last_index = index;
+    if (mb > 0 && index == 0) index_wraps++;
+    if (mb >= INDEX_RANGE - 2 && (mb + 2) % INDEX_RANGE < 4)
+      $display("cycle %0d: picture %0d macroblock %0d compared, index %0d", cycle, slot_picture(slot), mb, index);
     out_count[slot]++;
     out_slot = slot;
     out_mb = mb;
@@ -1474,6 +1486,7 @@ module steerage_me_tb;
     case (test_name)
       "workload": case_name = "workload";
       "stalls": case_name = (seed % 2 == 1) ? "workload" : "modes";
+      "index_wrap": case_name = "index_wrap";
       "modes": case_name = "modes";
       "edges": case_name = "edges";
       "sets": case_name = "sets";
@@ -1504,6 +1517,7 @@ module steerage_me_tb;
       "core_reset": run_core_reset();
       "ctl_reset": run_ctl_reset();
       "late_vectors": run_late_vectors();
+      "index_wrap": run_plain();
       default: finish_run({"unknown test ", test_name});
     endcase
 
@@ -1514,6 +1528,11 @@ module steerage_me_tb;
     if (test_name == "modes")
       $display("modes decided: frame %0d, four-vector %0d, field %0d, GMC %0d",
                mode_count[0], mode_count[1], mode_count[2], mode_count[3]);
+    if (test_name == "index_wrap") begin
+      if (index_wraps == 0) report_error("no compared macroblock index wrapped from 4095 to 0");
+      $display("index wrap: %0d macroblocks compared, the last with index %0d, %0d wraps",
+               mbs_checked, last_index, index_wraps);
+    end
     finish_run("");
   end
 
