@@ -19,3 +19,6 @@ PROVE = eqcheck --config
 
 # Equivalence of a netlist with the RTL: $(EQUIV) WORK_DIR NETLIST STAGES_DIR ROW_WIDTH RTL_FILES..
 EQUIV = tools/equiv.sh --threads $(THREADS)
+
+# Settings of the layout tool's repair in the ECO stage
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
