@@ -137,7 +137,7 @@ ci-flow: global-place
 	$(MAKE) check-floorplan CHECK_DEF=$(PNR_DIR)/8_scan_stitch.def
 	$(MAKE) check-faults CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 
-ci: model-check function ci-flow equiv early eco-function
+ci: model-check function ci-flow equiv early warp-unit eco-function eco-warp-unit eco-lookahead-fault
 
 # Sign-off's function groups: lock, design, bench, coverage and mutants
 .PHONY: function model-check

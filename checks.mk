@@ -148,3 +148,10 @@ rate-loop-fault:
 	grep -v '^rate loop' $(RATE_FAULT_DIR)/bench.log > $(RATE_FAULT_DIR)/unmeasured.log
 	python3 scripts/rate_loop.py --log $(RATE_FAULT_DIR)/unmeasured.log --status 0 > $(RATE_FAULT_DIR)/unmeasured_verdict.log; \
 		test $$? = 1 && grep 'FAIL rate-loop: 0 loop measurements' $(RATE_FAULT_DIR)/unmeasured_verdict.log
+
+# Warp unit bench of the frozen RTL, with its check of every released lane
+.PHONY: warp-unit
+warp-unit:
+	bash tests/unit/warp_unit/run.sh $(abspath $(BUILD))/warp_unit > $(BUILD)/warp_unit.log 2>&1 \
+		|| { grep -E 'ERROR|failed' $(BUILD)/warp_unit.log | head -20; exit 1; }
+	@grep -E 'releases checked|passed' $(BUILD)/warp_unit.log

@@ -106,6 +106,8 @@ puts "eco: $lanes lanes"
 
 # Loads that keep the unclamped bits: the position unit's own registers and
 # the outside flag. Any other register, macro or port takes the clamped one.
+set lookahead_raw [expr {[info exists ::env(ECO_LOOKAHEAD_RAW)] && $::env(ECO_LOOKAHEAD_RAW)}]
+
 proc keeps_unclamped {inst} {
     set name [plain [$inst getName]]
     return [expr {[string match u_warp_unit/u_position/* $name] || [string match u_warp_unit/outside_seen* $name]}]
@@ -216,13 +218,86 @@ proc load_kind {iterm} {
     fail "[plain [$inst getName]] reaches both clamped and unclamped registers ($kinds)"
 }
 
+# With the look-ahead on the unclamped lanes, a lane bit's clamped value goes
+# only to the entry bit that holds it. A gate whose cone reaches just that
+# bit of entry0 and entry1 is on its data path. A gate whose cone reaches no
+# entry, or the entries only through the queue's enables, keeps the bit. A
+# gate between the two, such as the select of the look-ahead's pair from
+# entry1 or the lanes, is split once: the copy takes the clamped bit and
+# drives the loads on the data path.
+array set cone_registers {}
+proc cone_registers {start} {
+    set key [$start getId]
+    if {[info exists ::cone_registers($key)]} {
+        return $::cone_registers($key)
+    }
+    set found [dict create]
+    set seen [dict create $key 1]
+    set queue [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        set net [output_net $inst]
+        if {$net == "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            dict set found port 1
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set next [$iterm getInst]
+            if {[is_sequential $next]} {
+                dict set found "[plain [$next getName]]/[[$iterm getMTerm] getName]" 1
+                continue
+            }
+            if {[dict exists $seen [$next getId]]} {
+                continue
+            }
+            dict set seen [$next getId] 1
+            lappend queue $next
+        }
+    }
+    set ::cone_registers($key) [dict keys $found]
+    return $::cone_registers($key)
+}
+
+# data, keep or entries (reaches the entries and more) for entry bit index
+proc lookahead_kind {inst index} {
+    if {[is_sequential $inst]} {
+        return keep
+    }
+    set registers [cone_registers $inst]
+    set entries 0
+    set others 0
+    foreach register $registers {
+        if {[regexp "^u_warp_unit/u_fetch/entry\[01\]\\\[$index\\\]\\\$.*/D\$" $register]} {
+            incr entries
+        } elseif {[string match u_warp_unit/u_fetch/entry* $register]} {
+            incr others
+            incr entries
+        } else {
+            incr others
+        }
+    }
+    if {$entries == 0} {
+        return keep
+    }
+    if {$others == 0} {
+        return data
+    }
+    return entries
+}
+
 # Build the clamps and move the loads
+set feed_clamp [expr {[info exists ::env(ECO_FEED_CLAMP)] && $::env(ECO_FEED_CLAMP)}]
+set feed_targets [dict create]
 set added {}
 set moved_loads 0
 set moved_gates [dict create]
 set inverters 0
 set touched_nets [dict create]
-set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
 
 proc new_net {name} {
     set net [odb::dbNet_create $::block $name]
@@ -246,21 +321,105 @@ proc new_inst {master_name name} {
     return $inst
 }
 
+# A net's complement, from one new inverter per net
+set complements [dict create]
+proc complement {net name} {
+    set key [$net getName]
+    if {![dict exists $::complements $key]} {
+        set inverted [new_net "${name}_n"]
+        set inverter [new_inst INVx1_ASAP7_75t_L "[file dirname $name]/invert_[file tail $name]"]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverted
+        incr ::inverters
+        dict set ::complements $key $inverted
+    }
+    return [dict get $::complements $key]
+}
+
+proc move_load {iterm target} {
+    set old_net [$iterm getNet]
+    dict set ::touched_nets [$old_net getName] $old_net
+    $iterm disconnect
+    $iterm connect $target
+    incr ::moved_loads
+    dict set ::moved_gates [plain [[$iterm getInst] getName]] 1
+}
+
+set clones 0
+
+# Split a gate of the look-ahead whose own loads include the data path of
+# entry bit index: a copy takes the clamped bit and drives those loads.
+proc split_lookahead {iterm source prefix index} {
+    set gate [$iterm getInst]
+    set loads [loads_of [output_net $gate]]
+    set data {}
+    foreach load $loads {
+        if {[lookahead_kind [[lindex $load 0] getInst] $index] eq "data"} {
+            lappend data $load
+        }
+    }
+    if {[llength $data] == 0} {
+        return
+    }
+    if {[llength $data] == [llength $loads]} {
+        move_load $iterm $source
+        return
+    }
+    set pin [[$iterm getMTerm] getName]
+    set name "$prefix/clone_[incr ::clones]"
+    set clone [new_inst [[$gate getMaster] getName] $name]
+    set clone_out [new_net "${name}_out"]
+    foreach other [$gate getITerms] {
+        set net [$other getNet]
+        if {$net == "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set copy [$clone findITerm [[$other getMTerm] getName]]
+        if {[$other isOutputSignal]} {
+            $copy connect $clone_out
+        } elseif {[[$other getMTerm] getName] eq $pin} {
+            $copy connect $source
+        } else {
+            $copy connect $net
+            dict set ::touched_nets [$net getName] $net
+        }
+    }
+    foreach load $data {
+        lassign $load load_iterm inverted
+        move_load $load_iterm [expr {$inverted ? [complement $clone_out $name] : $clone_out}]
+    }
+}
+
+
 foreach axis {u v} {
     set bits $clamp_bits($axis)
     for {set lane 0} {$lane < $lanes} {incr lane} {
         set prefix eco_clamp_${axis}$lane
 
-        # port nets of the clamp
+        # port nets of the clamp. A trial may feed the clamp through a buffer
+        # beside each lane register, so that the long wire to the clamp is a
+        # net of its own.
         set port_nets [dict create]
+        set feeds [dict create]
         for {set index 0} {$index < 24} {incr index} {
             set register [lane_register $axis $lane [expr {12 + $index}]]
             if {$register == "NULL"} {
                 fail "lane_$axis\[$lane\] bit [expr {12 + $index}] is missing"
             }
             set net [inverted_output $register]
-            dict set port_nets "position_n\[$index\]" $net
             dict set touched_nets [$net getName] $net
+            if {$feed_clamp} {
+                set feed [new_inst BUFx4f_ASAP7_75t_SL "$prefix/feed_$index"]
+                set feed_net [new_net "$prefix/position_n_$index"]
+                [$feed findITerm A] connect $net
+                [$feed findITerm Y] connect $feed_net
+                set box [$register getBBox]
+                dict set feed_targets [$feed getId] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+                dict set feeds "position_n\[$index\]" $feed_net
+            } else {
+                dict set feeds "position_n\[$index\]" $net
+            }
+            dict set port_nets "position_n\[$index\]" $net
         }
         # New names carry no brackets, which the parasitics' name map would
         # take for bus bits
@@ -276,7 +435,9 @@ foreach axis {u v} {
             lassign $cell master name pins
             set inst [new_inst $master "$prefix/[string trim $name {\\ }]"]
             foreach {pin net_name} $pins {
-                if {[dict exists $port_nets $net_name]} {
+                if {[dict exists $feeds $net_name]} {
+                    set net [dict get $feeds $net_name]
+                } elseif {[dict exists $port_nets $net_name]} {
                     set net [dict get $port_nets $net_name]
                 } elseif {[regexp {^_\w+_$} $net_name]} {
                     set full "$prefix/$net_name"
@@ -308,38 +469,35 @@ foreach axis {u v} {
             }
             set source [dict get $port_nets "position_n\[[expr {$bit - 12}]\]"]
             set clamped [dict get $port_nets $output]
-            set inverted_net NULL
+            # entry bit of this lane bit: column, row, then the two fractions
+            set index [expr {19 * $lane + ($bit < 16 ? ($axis eq "u" ? 11 : 15) + $bit - 12 : ($axis eq "u" ? 0 : 6) + $bit - 16)}]
             foreach load [loads_of $source] {
                 lassign $load iterm seen_true
+                if {$lookahead_raw} {
+                    set kind [lookahead_kind [$iterm getInst] $index]
+                    if {$kind eq "keep"} {
+                        continue
+                    }
+                    set target [expr {$seen_true ? $clamped : [complement $clamped "$prefix/$label"]}]
+                    if {$kind eq "data"} {
+                        move_load $iterm $target
+                    } else {
+                        split_lookahead $iterm $target $prefix $index
+                    }
+                    continue
+                }
                 if {[load_kind $iterm] eq "keep"} {
                     continue
                 }
 
                 # The register drives QN, so a load behind an odd number of
                 # inverters reads the true bit, the clamp's output
-                if {$seen_true} {
-                    set target $clamped
-                } else {
-                    if {$inverted_net == "NULL"} {
-                        set inverted_net [new_net "$prefix/${label}_n"]
-                        set inverter [new_inst INVx1_ASAP7_75t_L "$prefix/invert_$label"]
-                        [$inverter findITerm A] connect $clamped
-                        [$inverter findITerm Y] connect $inverted_net
-                        incr inverters
-                    }
-                    set target $inverted_net
-                }
-                set old_net [$iterm getNet]
-                dict set touched_nets [$old_net getName] $old_net
-                $iterm disconnect
-                $iterm connect $target
-                incr moved_loads
-                dict set moved_gates [plain [[$iterm getInst] getName]] 1
+                move_load $iterm [expr {$seen_true ? $clamped : [complement $clamped "$prefix/$label"]}]
             }
         }
     }
 }
-puts "eco: [llength $added] cells added, $moved_loads loads on [dict size $moved_gates] gates moved, $inverters inverters"
+puts "eco: [llength $added] cells added, $moved_loads loads on [dict size $moved_gates] gates moved, $inverters inverters, $clones gates split"
 
 # Buffers and inverters left without a load
 set removed {}
@@ -467,6 +625,7 @@ proc beside_tiles {target} {
 # A gap already opened is preferred to a new one up to 2 um further away,
 # so that fewer fill cells are taken out.
 set unused_penalty [expr {2 * $dbu}]
+set repair_targets [dict create]
 set fill_removed {}
 
 proc place_cells {insts} {
@@ -476,13 +635,20 @@ proc place_cells {insts} {
         set waiting {}
         set progress 0
         foreach inst $pending {
-            set target [target_of $inst]
-            if {$target eq {}} {
-                lappend waiting $inst
-                continue
-            }
-            if {$near_macros} {
-                set target [beside_tiles $target]
+            # Repeaters from the repair go where the repair put them
+            if {[dict exists $::repair_targets [$inst getId]]} {
+                set target [dict get $::repair_targets [$inst getId]]
+            } elseif {[dict exists $::feed_targets [$inst getId]]} {
+                set target [dict get $::feed_targets [$inst getId]]
+            } else {
+                set target [target_of $inst]
+                if {$target eq {}} {
+                    lappend waiting $inst
+                    continue
+                }
+                if {$near_macros && ![string match */clone_* [$inst getName]]} {
+                    set target [beside_tiles $target]
+                }
             }
             lassign $target tx ty
             set width [[$inst getMaster] getWidth]
@@ -609,19 +775,37 @@ set held_insts {}
 set held_nets {}
 foreach inst [$block getInsts] {
     if {[string match eco_* [$inst getName]]} {
-        dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+        dict set eco_masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     } elseif {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held_insts $inst
     }
 }
+# A trial may also let the repair buffer the rerouted nets of signed-off
+# cells, so that long crossings to the clamp get repeaters.
+set repair_touched [expr {[info exists ::env(ECO_REPAIR_TOUCHED)] && $::env(ECO_REPAIR_TOUCHED)}]
 foreach net [$block getNets] {
+    if {$repair_touched && [dict exists $touched_nets [$net getName]]} {
+        continue
+    }
     if {![string match eco_* [$net getName]] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
 }
+# The repair legalizes the cells that it changes, and would shift signed-off
+# neighbours to make room, so those stand locked while it runs.
+set locked_insts {}
+foreach inst [$block getInsts] {
+    if {![string match eco_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_insts $inst
+    }
+}
 global_route -start_incremental
+if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+    source $::env(ECO_REPAIR_HOOK)
+}
 repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -sequence size,buffer -skip_cell_moves
 
@@ -630,6 +814,9 @@ set repaired_nets [dict create]
 set count 0
 foreach inst $held_insts {
     $inst setDoNotTouch 0
+}
+foreach inst $locked_insts {
+    $inst setPlacementStatus PLACED
 }
 foreach net $held_nets {
     $net setDoNotTouch 0
@@ -640,17 +827,24 @@ foreach inst [$block getInsts] {
         continue
     }
     set changed 0
+    # A resized or moved cell leaves its first place as a gap
     if {![dict exists $eco_masters $name]} {
         set changed 1
-    } elseif {[dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
-        set box [$inst getBBox]
-        regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] all flavour
-        dict set gaps resized_$count [list NULL [$box xMin] [expr {[$box xMin] + [[$db findMaster [dict get $eco_masters $name]] getWidth]}] \
-            [$box yMin] [$inst getOrient] $flavour 1]
-        incr count
-        set changed 1
+    } else {
+        lassign [dict get $eco_masters $name] old_master old_x old_y old_orient
+        if {$old_master ne [[$inst getMaster] getName] || [list $old_x $old_y] ne [$inst getLocation]} {
+            regexp {_ASAP7_75t_(\w+)$} $old_master all flavour
+            set old_width [[$db findMaster $old_master] getWidth]
+            dict set gaps resized_$count [list NULL $old_x [expr {$old_x + $old_width}] $old_y $old_orient $flavour 1]
+            dict set repair_targets [$inst getId] [list [expr {$old_x + $old_width / 2}] $old_y]
+            incr count
+            set changed 1
+        }
     }
     if {$changed} {
+        if {![dict exists $eco_masters $name]} {
+            dict set repair_targets [$inst getId] [center $inst]
+        }
         $inst setPlacementStatus NONE
         lappend repaired $inst
         foreach iterm [$inst getITerms] {
@@ -685,6 +879,10 @@ report_checks -from [get_cells u_warp_unit/u_position/lane_*] -to [get_cells {u_
     -path_delay max -scenes func_slow -digits 1 > $report_dir/eco_position_to_fetch.txt
 report_checks -from [get_cells u_warp_unit/u_position/lane_*] -path_delay max -scenes func_slow \
     -group_path_count 5 -format end -digits 1 > $report_dir/eco_lanes.txt
+if {$feed_clamp} {
+    report_checks -through [get_pins -hierarchical eco_clamp_*/feed_*/Y] -path_delay max -scenes func_slow \
+        -digits 1 -fields {cap fanout} > $report_dir/eco_clamp_path.txt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
 
 # Instances added, removed, resized and moved against the start

@@ -1,4 +1,5 @@
-# Picture of the ECO's clamp cells among the lane registers and fetch queue
+# Picture of the ECO: the clamp beside the tile macros, its feed buffers beside
+# the lane registers, and the fetch queue
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -8,15 +9,17 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(ECO_DEF)
 
-# Cells only: the clamp, the lane registers and the fetch queue each in a
-# highlight group of its own
+# Cells only: the clamp, the lane registers, the fetch queue and the feed
+# buffers each in a highlight group of its own
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match eco_clamp_* $name]} {
+    if {[string match eco_clamp_*/feed_* $name]} {
+        gui::highlight_inst [$inst getName] 3
+    } elseif {[string match eco_clamp_* $name]} {
         gui::highlight_inst [$inst getName] 0
     } elseif {[string match u_warp_unit/u_position/lane_* $name]} {
         gui::highlight_inst [$inst getName] 1
@@ -24,5 +27,5 @@ foreach inst [[ord::get_db_block] getInsts] {
         gui::highlight_inst [$inst getName] 2
     }
 }
-save_image -area {44 104 92 142} -resolution 0.05 $::env(PICTURE_DIR)/eco_clamp.png
+save_image -area {40 96 242 145} -resolution 0.2 $::env(PICTURE_DIR)/eco_clamp.png
 exit

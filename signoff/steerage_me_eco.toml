@@ -52,13 +52,10 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "accesses are to whole words, so the byte offset is ignored, and no register has a bit above 15, so the upper data half and its strobes are never stored"
 
 # The ECO against the signed-off routed block, whose pins, outline and cell
-# places stay. The one repeater that the clamp left without a load is removed.
-# Fill cells that new cells stand in are not judged as placement.
+# places stay. Fill cells that new cells stand in are not judged as placement.
 [frozen]
 start = "build/w4/final/steerage_me.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["rebuffer4996"]
-reason = "rebuffer4996 fed only loads that now read the clamp, and the ECO removes it"
 
 # The ECO plan's bounds
 [[goal]]

@@ -106,7 +106,14 @@ def main():
                 tile = [[rng.randrange(256) for _ in range(64)] for _ in range(32)]
                 cur = [[rng.randrange(256) for _ in range(16)] for _ in range(16)]
                 tile_x, tile_y = tile_origin(warp, mb_x, mb_y, placement, rng)
-                result = me_model.warp_pass(tile, cur, warp, mb_x, mb_y, tile_x, tile_y)
+
+                # A model may leave a macroblock's samples unspecified (the
+                # tile-edge clamp's model does so for steep pictures)
+                try:
+                    result = me_model.warp_pass(tile, cur, warp, mb_x, mb_y, tile_x, tile_y)
+                except ValueError as error:
+                    print(f"case {name}: macroblock ({mb_x}, {mb_y}) left out, {error}")
+                    continue
                 expect_outside = placement not in ("centre", "last_inside") or name in ("wild", "steep")
                 if result["outside"] != expect_outside:
                     raise SystemExit(f"{name}: macroblock ({mb_x}, {mb_y}) has outside {result['outside']}")

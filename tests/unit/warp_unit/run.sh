@@ -21,6 +21,11 @@ sources=(
     "$root/sim/fakeram7_128x64.v"
 )
 
+# The ECO's patched copy adds the tile-edge clamp
+if [[ -f "$root/rtl/me_tile_clamp.v" ]]; then
+    sources+=("$root/rtl/me_tile_clamp.v")
+fi
+
 for width in 8 4; do
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module tb -GROW_WIDTH="$width" \

@@ -131,6 +131,53 @@ module tb;
         .outside           (outside)
     );
 
+    // Released lanes against the pairs that the read port fetched into their
+    // slots. The fetch logic keeps its own record of each slot's pair, and a
+    // lane may be released only where that record and the read agree.
+    localparam LANES = ROW_WIDTH / 2;
+
+    wire       fetch_read = u_warp.u_fetch.read_en;
+    wire       fetch_slot = u_warp.u_fetch.read_slot;
+    wire [7:0] fetch_pair = {u_warp.u_fetch.read_odd_word[6:3], u_warp.u_fetch.read_parity,
+                             u_warp.u_fetch.read_odd_word[2:0]};
+    reg  [7:0] slot_read [0:1];
+    integer    releases = 0;
+
+    always @(posedge u_warp.data_clk) begin
+        if (fetch_read) begin
+            slot_read[fetch_slot] <= fetch_pair;
+        end
+    end
+
+    function automatic [7:0] slot_content(input reg slot);
+        slot_content = (fetch_read && fetch_slot == slot) ? fetch_pair : slot_read[slot];
+    endfunction
+
+    always @(posedge clk) begin : release_check
+        integer    k;
+        reg [18:0] lane;
+        reg [7:0]  left;
+        reg [7:0]  right;
+        if (!rst) begin
+            for (k = 0; k < LANES; k = k + 1) begin
+                if (u_warp.u_fetch.lane_done[k]) begin
+                    releases = releases + 1;
+                    lane = u_warp.u_fetch.entry0[19*k +: 19];
+                    left = {lane[10:6], lane[5:3]};
+                    right = {lane[10:6], lane[5:3] + {2'b0, lane[2:0] == 3'd7}};
+                    if (slot_content(u_warp.u_fetch.lane_left_slot[k]) !== left) begin
+                        fail($sformatf("lane %0d released with left pair %h, its slot was read at %h",
+                                       k, left, slot_content(u_warp.u_fetch.lane_left_slot[k])));
+                    end
+                    if (slot_content(u_warp.u_fetch.lane_right_slot[k]) !== right) begin
+                        fail($sformatf("lane %0d released with right pair %h, its slot was read at %h",
+                                       k, right, slot_content(u_warp.u_fetch.lane_right_slot[k])));
+                    end
+                end
+            end
+        end
+    end
+
     // cases
     reg [199:0] passes [0:MAX_MB-1];
     reg [255:0] tiles [0:MAX_MB*64-1];
@@ -514,6 +561,7 @@ module tb;
             fail($sformatf("%0d done pulses for %0d passes", done_count, macroblocks));
         end
 
+        $display("%0d lane releases checked against the pairs read", releases);
         $display("%0d macroblocks, width %0d: %0d errors", macroblocks, ROW_WIDTH, errors);
         if (errors != 0) begin
             $display("0 passed, 1 failed");
