@@ -349,8 +349,13 @@ set clones 0
 
 # Split a gate of the look-ahead whose own loads include the data path of
 # entry bit index: a copy takes the clamped bit and drives those loads.
+set split_gates [dict create]
 proc split_lookahead {iterm source prefix index} {
     set gate [$iterm getInst]
+    if {[dict exists $::split_gates [$gate getId]]} {
+        return
+    }
+    dict set ::split_gates [$gate getId] 1
     set loads [loads_of [output_net $gate]]
     set data {}
     foreach load $loads {
@@ -361,11 +366,16 @@ proc split_lookahead {iterm source prefix index} {
     if {[llength $data] == 0} {
         return
     }
+    # The bit may reach the gate on more than one pin, and each moves
+    set bit_net [$iterm getNet]
     if {[llength $data] == [llength $loads]} {
-        move_load $iterm $source
+        foreach other [$gate getITerms] {
+            if {![$other isOutputSignal] && [$other getNet] == $bit_net} {
+                move_load $other $source
+            }
+        }
         return
     }
-    set pin [[$iterm getMTerm] getName]
     set name "$prefix/clone_[incr ::clones]"
     set clone [new_inst [[$gate getMaster] getName] $name]
     set clone_out [new_net "${name}_out"]
@@ -377,7 +387,7 @@ proc split_lookahead {iterm source prefix index} {
         set copy [$clone findITerm [[$other getMTerm] getName]]
         if {[$other isOutputSignal]} {
             $copy connect $clone_out
-        } elseif {[[$other getMTerm] getName] eq $pin} {
+        } elseif {$net == $bit_net} {
             $copy connect $source
         } else {
             $copy connect $net
@@ -806,7 +816,7 @@ global_route -start_incremental
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
     source $::env(ECO_REPAIR_HOOK)
 }
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -sequence size,buffer -skip_cell_moves
 
 set repaired {}
