@@ -81,3 +81,74 @@ print(f"PASS eco-bench-on-frozen: on the frozen RTL {len(failed)} of {len(runs)}
       f"({', '.join(failed)}) and the others pass")
 endef
 export ECO_FROZEN_JUDGE
+
+# Faults of the clamp that the clamp run must catch: lane 1's row clamp
+# decided on lane 0's row, and "beyond" detectors that look only at the two
+# lane bits above the integer field. Each runs the clamp run alone on a copy
+# of the patched source with the fault, and passes only on the bench's own
+# verdict of failure.
+ECO_CLAMP_FAULTS := clamp_row_from_lane0 clamp_near_bits
+ECO_CLAMP_FAULT_DIR := $(BUILD)/ecotest/clamp_faults
+ECO_CLAMP_FAULT_RUNS := $(addprefix eco-clamp-fault-,$(ECO_CLAMP_FAULTS))
+
+.PHONY: eco-clamp-faults $(ECO_CLAMP_FAULT_RUNS)
+eco-clamp-faults: $(ECO_CLAMP_FAULT_RUNS)
+
+$(ECO_CLAMP_FAULT_RUNS): eco-clamp-fault-%: eco-src eco/faults/%.patch
+	rm -rf $(ECO_CLAMP_FAULT_DIR)/$* && mkdir -p $(ECO_CLAMP_FAULT_DIR)/$*
+	cp -r $(ECO_SRC) $(ECO_CLAMP_FAULT_DIR)/$*/src
+	patch -s -p1 -d $(ECO_CLAMP_FAULT_DIR)/$*/src < eco/faults/$*.patch
+	python3 eco/design_paths.py $(ECO_CLAMP_FAULT_DIR)/$*/src | python3 -c "$$ECO_CLAMP_RUN_ONLY" \
+		> $(ECO_CLAMP_FAULT_DIR)/$*/design.json
+	{ printf 'include = "signoff/steerage_me.limits.toml"\ndesign = "%s"\n' $(ECO_CLAMP_FAULT_DIR)/$*/design.json; \
+		awk '/^\[/ { macro = ($$0 == "[[macro]]") } macro' signoff/steerage_me.toml; } > $(ECO_CLAMP_FAULT_DIR)/$*/bench.toml
+	signoff run $(ECO_CLAMP_FAULT_DIR)/$*/bench.toml --only design,bench --out $(BUILD)/signoff/eco_fault_$* -j 4 \
+		> $(ECO_CLAMP_FAULT_DIR)/$*/signoff.log 2>&1; echo "sign-off exit status $$?"
+	python3 -c "$$ECO_CLAMP_FAULT_JUDGE" $(BUILD)/signoff/eco_fault_$* $*
+
+define ECO_CLAMP_RUN_ONLY
+import json
+import sys
+
+design = json.load(sys.stdin)
+bench = design["bench"]
+bench["plusargs"] = [args for args in bench["plusargs"] if args.split()[0] == "+test=clamp"]
+json.dump(design, sys.stdout, indent=2)
+print()
+endef
+export ECO_CLAMP_RUN_ONLY
+
+define ECO_CLAMP_FAULT_JUDGE
+import json
+import os
+import re
+import sys
+
+out, fault = sys.argv[1], sys.argv[2]
+try:
+    with open(os.path.join(out, "report.json")) as handle:
+        checks = json.load(handle)["checks"]
+except (OSError, ValueError, KeyError) as error:
+    sys.exit(f"FAIL {fault}: no sign-off report ({error})")
+
+if checks.get("design", {}).get("status") != "pass":
+    sys.exit(f"FAIL {fault}: the design check did not pass")
+runs = [item for item in checks.get("bench", {}).get("items", []) if item["name"].startswith("run/test=clamp,")]
+if len(runs) != 1:
+    sys.exit(f"FAIL {fault}: sign-off reported {len(runs)} clamp runs, not one")
+run = runs[0]
+if run["status"] == "pass":
+    sys.exit(f"FAIL {fault}: the clamp run passed with the fault")
+
+# Only the bench's own verdict counts, never a crash or time-out
+log = os.path.join(out, "bench", f"run.{run['name'][4:]}.log")
+lines = open(log).read().splitlines() if os.path.exists(log) else []
+verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
+errors = [line for line in lines if line.startswith("ERROR")]
+counts = [match for line in lines if (match := re.fullmatch(r"test clamp, .*, (\d+) errors", line))]
+if verdicts[-1:] != ["BENCH FAIL"] or not errors or not counts:
+    sys.exit(f"FAIL {fault}: the clamp run failed without the bench's verdict: {run['text']}")
+print(f"  first: {errors[0]}")
+print(f"PASS {fault}: the clamp run fails with {counts[-1].group(1)} errors")
+endef
+export ECO_CLAMP_FAULT_JUDGE

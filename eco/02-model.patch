@@ -183,7 +183,21 @@
      tile = numbered_tile()
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -50,15 +50,15 @@
+@@ -41,24 +41,27 @@
+     def __call__(self, x, y):
+         return self.rows[y - self.top][x - self.left]
+ 
++    def holds(self, left, top, width, height):
++        return (self.left <= left and left + width <= self.left + len(self.rows[0])
++                and self.top <= top and top + height <= self.top + len(self.rows))
++
+     def block(self, left, top, width, height):
+         # A negative list index would wrap silently.
+-        if not (self.left <= left and left + width <= self.left + len(self.rows[0])
+-                and self.top <= top and top + height <= self.top + len(self.rows)):
++        if not self.holds(left, top, width, height):
+             raise ValueError(f"block at ({left}, {top}) leaves the reference")
+         return [self.rows[y - self.top][left - self.left:left - self.left + width]
                  for y in range(top, top + height)]
  
  
@@ -205,7 +219,7 @@
      waves = []
      for _ in range(10):
          frequency = rng.uniform(0.01, 0.22) * 2 * math.pi
-@@ -107,8 +107,8 @@
+@@ -107,8 +110,8 @@
      return reference.block(16 * mb_x - 56, 16 * mb_y - 56, 128, 128)
  
  
@@ -216,7 +230,7 @@
      taps_x, taps_y = [], []
      for y in range(16):
          for x in range(16):
-@@ -119,7 +119,7 @@
+@@ -119,7 +122,7 @@
      tile_y = (min(taps_y) + max(taps_y) + 1 - 31) // 2
      fits = (tile_x <= min(taps_x) and max(taps_x) - tile_x <= 62
              and tile_y <= min(taps_y) and max(taps_y) - tile_y <= 30)
@@ -225,7 +239,7 @@
          raise ValueError(f"warped macroblock ({mb_x}, {mb_y}) does not fit a tile")
      return tile_x, tile_y
  
-@@ -282,13 +282,16 @@
+@@ -282,13 +285,16 @@
          self.name, self.mb_rows, self.mb_columns = name, mb_rows, mb_columns
          self.win, self.cur, self.ivec = [], [], []
          self.pictures, self.register_sets, self.truths = [], [], []
@@ -238,24 +252,27 @@
  
 -    def add_picture(self, reference, setup, plan, rng, noise, fixed_vectors=None, wrap=False):
 +    def add_picture(self, reference, setup, plan, rng, noise, fixed_vectors=None, leave=False,
-+                    tiles=None):
++                    tiles=None, cuts=None):
          pic_id = len(self.pictures) % 4
 -        self.wrapping.append(wrap)
 +        self.leaving.append(leave)
          registers = mm.registers_from_setup(setup)
          self.register_sets.append(registers)
          self.model.register_sets.append(registers)
-@@ -300,7 +303,8 @@
+@@ -300,8 +306,10 @@
                  pic_first = int(mb_x == 0 and mb_y == 0)
                  truth = plan[mb_y][mb_x]
                  self.truths.append(truth)
 -                tile_x, tile_y = tile_origin(setup, mb_x, mb_y, wrap)
+-                win, tile = tile_beats(reference, pic_id, pic_first, tile_x, tile_y)
 +                tile_x, tile_y = ((tiles or {}).get((mb_x, mb_y))
 +                                  or tile_origin(setup, mb_x, mb_y, leave))
-                 win, tile = tile_beats(reference, pic_id, pic_first, tile_x, tile_y)
++                cut = (cuts or {}).get((mb_x, mb_y), (tile_x, tile_y))
++                win, tile = tile_beats(reference, pic_id, pic_first, *cut)
                  if mb_x == 0:
                      win += window_load_beats(reference, pic_id, mb_y)
-@@ -327,6 +331,7 @@
+                 else:
+@@ -327,6 +335,7 @@
                  self.check_window(self.model, reference, mb_x, mb_y)
                  decided[(mb_x, mb_y)] = result["decision"]["neighbour"]
                  self.results.append(result)
@@ -263,7 +280,7 @@
                  self.win += win
                  self.cur += cur
                  self.ivec += ivec
-@@ -423,11 +428,11 @@
+@@ -423,11 +432,11 @@
      case.add_picture(natural_reference(rng, 2, 4), setup, plan, rng, noise=2)
  
      # At a zoom of 1.95 the four middle macroblocks need 33 tile rows, one more
@@ -277,7 +294,7 @@
      return case
  
  
-@@ -510,7 +515,128 @@
+@@ -537,7 +546,165 @@
      return case
  
  
@@ -290,13 +307,19 @@
 +# edges, the fraction of a component that stays inside, the zoom in 1/16 along
 +# x and y, the warp's first point and the rounding control. Zoom and first
 +# point are chosen so that the outermost column and row of a macroblock have
-+# the targets' fractions.
++# the targets' fractions. The last picture moves the targets of the one before
++# to integer parts of 7 plus or minus 2^11 (x) and 2^10 (y), whose low bits
++# read 7 as if inside, so that only a far bit of the lane tells them apart.
 +CLAMP_PICTURES = (
 +    ("1/16 outside", (-1, 1009, -1, 497), 7, (14, 14), (-1, 15), 0),
 +    ("the plan's examples", (-52, 1016, -52, 504), 0, (20, 20), (-4, 12), 1),
 +    ("several samples outside", (-103, 1097, -103, 585), 9, (16, 16), (25, -7), 0),
 +    ("beyond a tile's width or height", (-1126, 2163, -646, 1139), 3, (23, 7), (-6, 10), 1),
++    ("far beyond the tile", (-32646, 32883, -16262, 16499), 3, (23, 7), (-6, 10), 1),
 +)
++
++# Rotation of the picture that follows them, about its middle sample
++CLAMP_TURN_DEGREES = 45.0
 +
 +
 +def zoom_setup(zoom, first, rounding):
@@ -347,6 +370,29 @@
 +    return tuple(origin), sample
 +
 +
++def tile_cut(reference, setup, key, origin):
++    """Where the tile's samples come from: its origin, or for a tile beyond the
++    reference, the tile that tile_origin would centre on the macroblock."""
++    if reference.holds(*origin, 64, 32):
++        return origin
++    return tile_origin(setup, *key, leave=True)
++
++
++def crossing_tile(setup, mb_x, mb_y):
++    """Tile origin whose left or right edge and top or bottom edge run through
++    the middle sample of an outer macroblock.
++
++    The middle column and row of macroblocks are centred like tile_origin does.
++    """
++    middle = mm.warp_position(setup, 16 * mb_x + 8, 16 * mb_y + 8)
++    centred = tile_origin(setup, mb_x, mb_y)
++    origin = []
++    for axis, place, last in ((0, mb_x, 63), (1, mb_y, 31)):
++        whole = middle[axis] >> 4
++        origin.append((whole, centred[axis], whole - last)[place])
++    return tuple(origin)
++
++
 +def wrapped_sample(tile, position, rounding):
 +    """Warped sample of the frozen version, whose taps wrap at the tile's edges."""
 +    u, w = position
@@ -373,6 +419,7 @@
 +
 +    We draw each picture's reference until the clamped sample differs from the
 +    wrapped one at every target, so that the frozen version fails at each.
++    A last picture is rotated, and the tile edges cross its outer macroblocks.
 +    """
 +    case = Case("clamp", 3, 3)
 +    rng = random.Random("clamp")
@@ -382,21 +429,28 @@
 +        placed = {key: clamp_tile(setup, *key, target, fraction) for key, target in targets.items()}
 +        for _ in range(16):
 +            reference = natural_reference(rng, 3, 3, CLAMP_MARGIN)
-+            if all(differs_from_wrap(reference, setup, key, *placed[key]) for key in placed):
++            cuts = {key: tile_cut(reference, setup, key, origin) for key, (origin, _) in placed.items()}
++            if all(differs_from_wrap(reference, setup, key, *placed[key], cuts[key]) for key in placed):
 +                break
 +        else:
 +            raise AssertionError(f"clamp: no reference tells the clamp from the wrap for {kind}")
 +        first_result = len(case.results)
 +        case.add_picture(reference, setup, plan_rows(rng, ["G G G"] * 3), rng, noise=2, leave=True,
-+                         tiles={key: origin for key, (origin, _) in placed.items()})
++                         tiles={key: origin for key, (origin, _) in placed.items()}, cuts=cuts)
 +        for (mb_x, mb_y), target in targets.items():
 +            case.targets.append(dict(result=first_result + 3 * mb_y + mb_x, kind=kind,
 +                                     target=target, fraction=fraction))
++
++    turn = similarity_warp(1.0, CLAMP_TURN_DEGREES, 4, 4, (24, 24), 3)
++    setup = setup_with_warp(turn, lam=4, rounding=0, f_code=2)
++    tiles = {(mb_x, mb_y): crossing_tile(setup, mb_x, mb_y) for mb_y in range(3) for mb_x in range(3)}
++    case.add_picture(natural_reference(rng, 3, 3, CLAMP_MARGIN), setup, plan_rows(rng, ["G G G"] * 3),
++                     rng, noise=2, leave=True, tiles=tiles)
 +    return case
 +
 +
-+def differs_from_wrap(reference, setup, key, origin, sample):
-+    tile = reference.block(origin[0], origin[1], 64, 32)
++def differs_from_wrap(reference, setup, key, origin, sample, cut):
++    tile = reference.block(*cut, 64, 32)
 +    blank = [[0] * 16 for _ in range(16)]
 +    clamped = mm.warp_pass(tile, blank, setup, *key, *origin)["samples"][sample[1]][sample[0]]
 +    position = tile_relative(setup, *key, *origin)[sample]
@@ -407,7 +461,7 @@
  
  
  def phase_coverage(case):
-@@ -558,16 +684,83 @@
+@@ -585,16 +752,128 @@
                      decided_phases |= {(x & 3, y & 3) for x, y in vectors}
          if len(decided_phases) < 16:
              raise AssertionError("edges: the predictions miss quarter phases")
@@ -430,12 +484,33 @@
                                       "and outside their tiles")
  
  
++def written_positions(case, index):
++    """Tile, warp and tile-relative positions of a macroblock, read back from its beats."""
++    result = case.results[index]
++    win_at, ivec_at = case.beats_at[index]
++    tile = mm.StreamModel.read_tile(case.win[win_at:win_at + 64])
++    context = mm.read_ivec([mm.split_narrow(beat, 64)[2] for beat in case.ivec[ivec_at:ivec_at + 4]])
++    setup = mm.setup_from_registers(case.register_sets[result["picture"]])
++    positions = tile_relative(setup, result["mb_x"], result["mb_y"], context["tile_x"], context["tile_y"])
++    return tile, setup, positions
++
++
++def far_only(value, bits):
++    """A position beyond the tile whose integer part reads a sample inside in
++    its low bits, with every bit from there up to bit 9 clear."""
++    whole = value >> 4
++    field = whole & ((1 << bits) - 1)
++    return not 0 <= whole < 1 << bits and whole & 0x3FF == field and field < (1 << bits) - 1
++
++
 +def check_clamp(case):
 +    """Each target is met by a warped sample of the beats as written.
 +
 +    A component without a target must stay inside the clamp's bounds across
 +    the whole macroblock, so that a target beyond one edge is not a corner.
 +    Every macroblock must be decided GMC, so that pred carries its samples.
++    Far targets, and lanes of a group that clamp alone, are found on the
++    beats as well.
 +    """
 +    modes = [result["decision"]["mode"] for result in case.results]
 +    if any(mode != mm.GMC for mode in modes):
@@ -445,11 +520,7 @@
 +        result = case.results[entry["result"]]
 +        picture, mb_x, mb_y = result["picture"], result["mb_x"], result["mb_y"]
 +        where = f"clamp: picture {picture} macroblock ({mb_x}, {mb_y})"
-+        win_at, ivec_at = case.beats_at[entry["result"]]
-+        tile = mm.StreamModel.read_tile(case.win[win_at:win_at + 64])
-+        context = mm.read_ivec([mm.split_narrow(beat, 64)[2] for beat in case.ivec[ivec_at:ivec_at + 4]])
-+        setup = mm.setup_from_registers(case.register_sets[picture])
-+        positions = tile_relative(setup, mb_x, mb_y, context["tile_x"], context["tile_y"])
++        tile, setup, positions = written_positions(case, entry["result"])
 +        target, fraction = entry["target"], entry["fraction"]
 +        hits = [sample for sample, position in positions.items() if meets(position, target, fraction)]
 +        if not hits:
@@ -489,6 +560,34 @@
 +        if (result["mb_x"], result["mb_y"]) == (1, 1) and result["warp"]["outside"]:
 +            raise AssertionError(f"clamp: the middle macroblock of picture {result['picture']} "
 +                                 "leaves its tile")
++
++    # A far target on every side
++    far = {(axis, want < 0) for entry in case.targets
++           for axis, (want, bits) in enumerate(zip(entry["target"], (6, 5)))
++           if want is not None and far_only(want, bits)}
++    missing = [f"{side} {name}" for axis, name in enumerate(("column", "row"))
++               for side, below in (("before the first", True), ("beyond the last", False))
++               if (axis, below) not in far]
++    if missing:
++        raise AssertionError(f"clamp: no far target {', '.join(missing)}")
++
++    # The two lanes of a group at row width 4 take samples 2g and 2g + 1 of a
++    # row. Each lane must clamp alone somewhere, in columns and in rows, so
++    # that neither takes the other's decision unseen.
++    alone = set()
++    for index in range(len(case.results)):
++        _, _, positions = written_positions(case, index)
++        for x, y in positions:
++            if x % 2:
++                continue
++            for axis, last in enumerate((1008, 496)):
++                clamped = [not 0 <= positions[(x + lane, y)][axis] <= last for lane in (0, 1)]
++                if clamped[0] != clamped[1]:
++                    alone.add((axis, clamped.index(True)))
++    missing = [f"lane {lane} in {name}" for axis, name in enumerate(("columns", "rows"))
++               for lane in (0, 1) if (axis, lane) not in alone]
++    if missing:
++        raise AssertionError(f"clamp: no group in which only {', '.join(missing)} clamps")
 +
 +
  def main():
