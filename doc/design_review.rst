@@ -66,7 +66,7 @@ with the testbench and cases of commit 10344ba.
      - The clamp ECO fixed the address but kept the fraction: x = -3.25 gave 160 instead of the edge value 40, and x = 63.5 still wrapped its second tap.
      - The ECO clamps the full fixed-point position and zeroes the fraction where it clamps.
      - ECO bench's clamp run: positions 1/16 sample and far outside each edge and corner, and x = -3.25 and 63.5.
-     - The clamp run passes on the patched RTL and fails on the frozen RTL with 143 errors (see E-4).
+     - The clamp run passes on the patched RTL and fails on the frozen RTL with 231 errors (see E-4).
    * - DR-9
      - serious
      - An RVT SDFHx1 takes 99 ps clock-to-output and 36 ps setup at the slow corner, so a 700 ps stage missed by 17 ps.
@@ -132,7 +132,12 @@ Tile-edge clamp ECO
 The ECO plan (`Tile-edge clamp ECO`) changes the architecture, so it had the
 same review, by reading only the requirements, the specification and the
 plan. Findings E-11 and E-12 concern the frozen interface. The result column
-gives what the ECO's runs showed.
+gives what the ECO's runs showed. E-1 to E-12 are the review of the first
+plan, which placed the clamp beside the lane registers (Release 1.0).
+E-13 to E-18 are the review of the second plan, which places it beside the
+tile macros, on the data path into the fetch queue's entries, and lets the
+look-ahead read the lanes before the clamp. Where the second plan changed a
+figure of an earlier row, the row gives the new one.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +153,8 @@ gives what the ECO's runs showed.
      - serious
      - The requirements place the change beside the tile macros, but the plan puts the clamp beside the lane registers, 134 to 175 um west of them. With two crossings of that distance the stage misses setup.
      - None to the placement: every input and output of the clamp is at the lane registers and the fetch queue. Kept as a deviation, with the trial's figure.
-     - Trial stage with the clamp beside the tile macros (``make eco-trial-beside-tiles``).
-     - The trial missed setup by 375.0 ps before repair; the ECO as built meets it at +13.5 ps (stage extraction).
+     - Three trials beside the tile macros (``make eco-trial-beside-tiles``, ``eco-trial-fast`` and the second plan's stage), each a stage on the signed-off database.
+     - The first two missed setup (-375.0 ps before repair, -158.3 ps after it). The second plan keeps the clamp off the look-ahead path and meets setup beside the macros (+17.5 ps at the stage's extraction, sign-off in the ECO record), so the deviation of Release 1.0 is closed.
    * - E-2
      - moderate
      - "Every changed path gets longer" is false: a lane register's scan path to the next SI keeps its net but loses loads, and bits 22 to 35 get new paths into the fetch queue. A repair limited to new cells cannot mend an old net.
@@ -167,7 +172,7 @@ gives what the ECO's runs showed.
      - No test for the clamp: the workload keeps every position inside its tile, so a clamp of wires passes the bench.
      - Directed clamp case: every edge and corner, 1/16 sample and far outside, x = -3.25 and 63.5, both rounding values, outside flag unchanged.
      - ECO bench clamp run; the ECO bench on the frozen RTL must fail.
-     - Clamp run passes on the patched RTL; on the frozen RTL the clamp, modes and stalls seed 2 runs fail (143, 7 and 7 errors).
+     - Clamp run passes on the patched RTL; on the frozen RTL the clamp, modes and stalls seed 2 runs fail (231, 7 and 7 errors, with the six pictures of E-14).
    * - E-5
      - minor
      - The timing estimate of +85 ps took 50 ps for the clamp, which its own synthesis budget of 100 ps does not support.
@@ -216,3 +221,39 @@ gives what the ECO's runs showed.
      - The interface gives the index modulo 4096, as the frozen counter and the model both keep it.
      - ``make index-wrap``, a long run outside CI with one picture of 4,160 macroblocks, whose index wraps at macroblock 4,096, and every dec and pred beat against the model (``make index-wrap-fault`` shows it failing).
      - Passes on the frozen RTL: 4,160 macroblocks in 2,688,970 cycles, index 4095 and then 0 at macroblocks 4,095 and 4,096, last index 63, no error.
+   * - E-13
+     - moderate
+     - The load sorting did not say what happens to a register pin that a lane bit reaches directly. A lane bit that also feeds the scan input of the matching entry bit would move to the clamp, and scan shift would then capture a function of 24 other lane bits, which equivalence (scan off) and the bench (no shift) never see.
+     - A register pin that a lane bit reaches directly, a scan input included, always keeps the unclamped bit. Scan mode is covered by the scan shift and four-state simulations of the ECO's netlist.
+     - ``make own-checks-eco`` (scan shift through every chain, four-state simulation) on the ECO's routed netlist; sign-off equiv.
+     - See the ECO record.
+   * - E-14
+     - moderate
+     - Every clamp picture was a pure zoom or pan, so both lanes of a group always held the same row, and a row clamp of lane 1 that took its decision from lane 0 passed. The farthest targets set only lane bits 22 and 23, so a detector of positions beyond the tile that looked at those bits alone passed too.
+     - Two more pictures: a 45 degree rotation whose lanes of one group split on every edge, in both directions, and far targets (2055.1875, -2040.375 in x, 1031.1875, -1016.375 in y) that set only bit 27 or 26 above the field. The generator checks both properties on the beats it writes.
+     - ``make eco-clamp-faults``: both faults as RTL patches must fail the clamp run.
+     - Both faults pass the old four pictures (0 errors) and fail the new case (20 and 24 errors).
+   * - E-15
+     - minor
+     - The repair bound counted the nets of the feed buffers, inverters and split selects but not those of the 108 clamp cells, which include the 38 crossings back. The fill bound assumed one rest a gap and left out the gaps of resized and moved cells.
+     - One repair buffer for each of the 250 nets that new cells drive, 500 functional cells in all. Each new cell stands at one end of its gap, so a gap keeps one rest, and every opened gap is counted.
+     - ECO sign-off goal on cells added.
+     - 234 functional cells added (the goal is 768); 140 fill cells for the opened gaps.
+   * - E-16
+     - minor
+     - The repair may not buffer the kept branches of rerouted lane nets, so a hold miss there could not be mended, and the plan gave hold at the slow corner only.
+     - The plan says so, and sign-off times hold at the fast corner in both modes.
+     - ECO sign-off slack at FF, both modes.
+     - See the ECO record.
+   * - E-17
+     - minor
+     - The plan said that the slot shadow works on clamped pairs, but a look-ahead read writes an unclamped pair into it.
+     - The plan says that each slot's record is written from the read pair, clamped for a lane of the head and unclamped for a look-ahead read, and that a miss of the head always wins the read port.
+     - Warp unit bench check of every released lane against the pairs read (``make eco-warp-unit``), and its fault run (``make eco-lookahead-fault``).
+     - 39,424 releases checked at both row widths with no error; the fault run fails (lane released with pair 08, its slot read at 0f).
+   * - E-18
+     - minor
+     - The testbench section claimed a constant inside fraction for every picture, which a zoom cannot keep, and that every target of picture 1 gives a tile sample exactly. The example of the look-ahead put lanes at 66.5 and 2 in one group, which needs a gradient far beyond 8.
+     - The text now says where the fraction holds (at the samples that meet a target) and which samples are exact, and the example puts the lane at column 2 in a later group.
+     - Review of the text.
+     - Fixed in the plan.
