@@ -137,7 +137,7 @@ ci-flow: global-place
 	$(MAKE) check-floorplan CHECK_DEF=$(PNR_DIR)/8_scan_stitch.def
 	$(MAKE) check-faults CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 
-ci: model-check function ci-flow equiv early warp-unit eco-function eco-warp-unit eco-lookahead-fault
+ci: model-check function ci-flow equiv early warp-unit eco-function eco-warp-unit eco-lookahead-fault eco-clamp-faults
 
 # Sign-off's function groups: lock, design, bench, coverage and mutants
 .PHONY: function model-check
@@ -206,11 +206,38 @@ include wrap.mk
 
 # Further draws of the design-rule windows on the signed-off GDS, and the
 # windows that each draw and the whole run judged
-DRC_SEEDS := 1 2 3 4
+DRC_SEEDS := 1 2 3 4 5
 .PHONY: drc-draws
 drc-draws: gds
 	for seed in $(DRC_SEEDS); do \
 		signoff run signoff/steerage_me.toml --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed -j $(THREADS) || exit 1; \
 	done
-	$(PYTHON_EXE) scripts/drc_windows.py --windows 375 0=$(BUILD)/signoff/steerage_me/drc \
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(FINAL_DIR)/steerage_me.gds 0=$(BUILD)/signoff/steerage_me/drc \
 		$(foreach seed,$(DRC_SEEDS),$(seed)=$(BUILD)/signoff/drc_seed$(seed)/drc)
+
+# The draws never pick a window wholly over a black-box SRAM, and pick windows
+# with few cells seldom, so the flow's deck runs on every window that no draw
+# judged (the closure record gives the cause). A marker fails when its rule
+# is none of those that the passing draws show.
+DRC_DECK := $(PLATFORM)/drc/asap7.lydrc
+DRC_OWN := $(PYTHON_EXE) scripts/drc_own_windows.py --deck $(DRC_DECK) --jobs $(THREADS) \
+	--stock $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
+.PHONY: drc-own drc-own-eco drc-own-fault
+
+drc-own:
+	$(DRC_OWN) --gds $(FINAL_DIR)/steerage_me.gds --out $(BUILD)/drc_own/frozen \
+		--judged $(BUILD)/signoff/steerage_me/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed)/drc)
+
+# On the ECO's GDS, the windows that hold a changed cell or net and that the
+# ECO's whole sign-off run did not judge
+drc-own-eco:
+	python3 scripts/eco_windows.py $(FINAL_DIR)/steerage_me.def $(BUILD)/eco/final/steerage_me.def > $(BUILD)/eco/windows.txt
+	$(DRC_OWN) --gds $(BUILD)/eco/final/steerage_me.gds --out $(BUILD)/drc_own/eco \
+		--judged $(BUILD)/signoff/steerage_me_eco/drc --windows $$(tail -1 $(BUILD)/eco/windows.txt)
+
+# The check must fail on a 9 nm wide M2 wire drawn into a window over an SRAM
+drc-own-fault:
+	! $(DRC_OWN) --gds $(FINAL_DIR)/steerage_me.gds --out $(BUILD)/drc_own/fault --windows 4,5 --inject 4,5 \
+		> $(BUILD)/drc_own_fault.log 2>&1
+	grep 'M2.W.1' $(BUILD)/drc_own_fault.log
+	grep '^FAIL drc-own' $(BUILD)/drc_own_fault.log
