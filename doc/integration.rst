@@ -207,7 +207,9 @@ into ``build/w4/views/steerage_me/``, and those of the ECO database (the
 tile-edge clamp) into ``build/w4/views/steerage_me_eco/`` by the same rules.
 The ECO keeps the block's outline, pins and every signed-off cell's place,
 which ``make check-pins`` and the ECO's sign-off confirm, so its abstract
-equals the block's and the chip team can take either.
+equals the block's and the chip team can take either. The ECO's clamp
+stands in the rows west of the tile macros, fed from the warp unit's lane
+registers about 140 um further west (ECO plan, Placement).
 The abstract, the timing models and the constraints are also committed in
 ``views/``, where ``make views-copy`` puts them. Each committed file begins
 with a line that names its generator, and a second build gives the same
@@ -236,7 +238,8 @@ extracts each corner with the kit's RC rules, which hold one set for every
 corner, so the three parasitics files describe the same wires and the
 corners differ in their libraries only. Sign-off extracts on its own. At SS
 the views' session reads +18.0 ps of setup slack where sign-off read
-+25.4 ps, and both read +8.0 ps of hold at FF.
++25.4 ps, and both read +8.0 ps of hold at FF. On the ECO database the
+views' session reads +17.5 ps of setup at SS and +7.8 ps of hold at FF.
 
 The stand-alone constraints are written from the committed SDC on the
 routed block, at all three corners at once. Every port budget is a plain
