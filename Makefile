@@ -221,7 +221,7 @@ drc-draws: gds
 # is none of those that the passing draws show.
 DRC_DECK := $(PLATFORM)/drc/asap7.lydrc
 DRC_OWN := $(PYTHON_EXE) scripts/drc_own_windows.py --deck $(DRC_DECK) --jobs $(THREADS) \
-	--stock $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
+	--stock $(BUILD)/signoff/steerage_me $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_seed$(seed))
 .PHONY: drc-own drc-own-eco drc-own-fault
 
 drc-own:

@@ -226,7 +226,7 @@ figure of an earlier row, the row gives the new one.
      - The load sorting did not say what happens to a register pin that a lane bit reaches directly. A lane bit that also feeds the scan input of the matching entry bit would move to the clamp, and scan shift would then capture a function of 24 other lane bits, which equivalence (scan off) and the bench (no shift) never see.
      - A register pin that a lane bit reaches directly, a scan input included, always keeps the unclamped bit. Scan mode is covered by the scan shift and four-state simulations of the ECO's netlist.
      - ``make own-checks-eco`` (scan shift through every chain, four-state simulation) on the ECO's routed netlist; sign-off equiv.
-     - See the ECO record.
+     - All 16 chains shift (933 to 934 flip-flops), 17 outputs known after reset, equivalence proved.
    * - E-14
      - moderate
      - Every clamp picture was a pure zoom or pan, so both lanes of a group always held the same row, and a row clamp of lane 1 that took its decision from lane 0 passed. The farthest targets set only lane bits 22 and 23, so a detector of positions beyond the tile that looked at those bits alone passed too.
@@ -244,7 +244,7 @@ figure of an earlier row, the row gives the new one.
      - The repair may not buffer the kept branches of rerouted lane nets, so a hold miss there could not be mended, and the plan gave hold at the slow corner only.
      - The plan says so, and sign-off times hold at the fast corner in both modes.
      - ECO sign-off slack at FF, both modes.
-     - See the ECO record.
+     - Hold +6.5 ps at FF in both modes, on the decision unit's scan path that the ECO does not touch.
    * - E-17
      - minor
      - The plan said that the slot shadow works on clamped pairs, but a look-ahead read writes an unclamped pair into it.

@@ -120,7 +120,9 @@ def main():
     parser.add_argument("--stock", nargs="+", required=True, metavar="RUN",
                         help="sign-off run folders whose drc passed, for the rules that stock blocks break")
     parser.add_argument("--windows", nargs="*", metavar="COLUMN,ROW",
-                        help="only these windows (default: all that no judged folder holds)")
+                        help="only these windows, less the judged ones (default: every window that no judged folder holds)")
+    parser.add_argument("--keep-reports", action="store_true",
+                        help="judge a window's report from an earlier run in --out instead of running the deck again")
     parser.add_argument("--inject", metavar="COLUMN,ROW",
                         help="draw a 9 nm wide M2 wire into this window, to see the check fail")
     args = parser.parse_args()
@@ -138,7 +140,8 @@ def main():
             return 1
         judged |= {drawn_cell(die, path) for path in paths}
     if args.windows:
-        todo = sorted(tuple(int(part) for part in text.split(",")) for text in args.windows)
+        listed = {tuple(int(part) for part in text.split(",")) for text in args.windows}
+        todo = sorted(listed - judged)
     else:
         todo = [(column, row) for row in range(ROWS) for column in range(COLUMNS) if (column, row) not in judged]
     try:
@@ -168,8 +171,14 @@ def main():
 
     found = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_deck, args.deck, name + ".gds", name + ".lyrdb"): (window, core)
-                   for window, name, core in jobs}
+        futures = {}
+        for window, name, core in jobs:
+            if args.keep_reports and os.path.exists(name + ".lyrdb"):
+                future = concurrent.futures.Future()
+                future.set_result(name + ".lyrdb")
+            else:
+                future = pool.submit(run_deck, args.deck, name + ".gds", name + ".lyrdb")
+            futures[future] = (window, core)
         for future in concurrent.futures.as_completed(futures):
             window, core = futures[future]
             try:
