@@ -43,6 +43,10 @@ eco   13597e9 ECO stage  +13.5  0      +8.4   --           0     --
 eco   13597e9 sign-off   +25.4  0      +8.0   --           0     19,441
 w4    2a02060 release    +25.4  0      +8.0   --           0     19,432
 eco   2a02060 release    +25.4  0      +8.0   --           0     19,441
+eco   ad582d4 trial fast -160.5 --     +7.5   --           0     --
+eco   ad582d4 trial fast -154.2 --     +6.5   --           --    --
+eco   ee7c8a7 ECO stage  +17.5  0      +7.8   --           0     --
+eco   ebf0d30 sign-off   +25.0  0      +6.5   --           0     19,454
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -69,13 +73,15 @@ Record                  Width    Commit   Decision
 ``mutants.rst``         4        10344ba  three survivors left, each shown
                                           unreachable or timing-only; seed-1
                                           draw 28 of 30 and 18 of 20 (b8860f4)
-``closure.rst``         4        257c6f1  whole run with the frozen outline;
-                                          four more DRC draws, 211 of 375
-                                          windows judged, no marker
+``closure.rst``         4        bc7d134  whole run with the frozen outline;
+                                          DRC draws reach 223 windows, the
+                                          flow's deck the other 152, no
+                                          judged marker
 ``worst_paths.rst``     4        257c6f1  worst paths per unit; what limits
                                           each class
-``eco.rst``             4        13597e9  tile-edge clamp ECO: 116 cells
-                                          added, 1 removed, none moved;
+``eco.rst``             4        ebf0d30  tile-edge clamp ECO beside the
+                                          tile macros after three trials: 234
+                                          cells added, none removed or moved;
                                           sign-off passes but for its record
 ``release.rst``         4        2a02060  Release 1.0: both levels from a
                                           fresh clone, SIGNOFF PASS, release

@@ -2,125 +2,203 @@ Tile-edge clamp ECO
 ===================
 
 The late change clamps warped positions to the tile's edges. The ECO plan
-(`Tile-edge clamp ECO`) gives the method. This record gives what the stage
-did on the signed-off routed database and what the ECO's own sign-off
-found. The stage runs with ``make eco-layout`` and writes
+(`Tile-edge clamp ECO`) gives the method. This record gives the trials that
+led to the clamp's place beside the tile macros, what the stage did on the
+signed-off routed database and what the ECO's own sign-off found. The stage
+runs with ``make eco-layout`` and writes
 ``build/w4/eco/reports/eco_instances.txt``, of which ``eco_instances.txt``
 here is a copy.
+
+Trials
+------
+
+Each trial is the ECO stage (``flow/eco_clamp.tcl``) with other settings, on
+the routed database of the signed-off block, judged first at the stage's
+own extraction and then by sign-off's ``slack`` group on a copy of the ECO's
+configuration that names the trial's DEF (``make eco-trial-NAME-slack``).
+Slack is the worst setup slack in ps at SS in functional mode, of the block
+and of the look-ahead stage (lane register to the fetch queue's count).
+
+================ =========================== =========== =========== ===========
+Trial            Clamp and change            Stage,      Stage,      Sign-off,
+                                             block       look-ahead  block
+================ =========================== =========== =========== ===========
+beside lanes     beside the lane registers,  +13.5       +13.5       +25.4
+(Release 1.0)    on the look-ahead path
+beside tiles     beside the tile macros, on  -377.0      -375.0      not run
+(first trial)    the look-ahead path, before
+                 any repair
+fast (second)    beside the tile macros,     -160.5      -158.3      -154.2
+                 rebuilt for speed, fed
+                 through buffers, repaired
+look-ahead on    beside the tile macros, on  +17.5       +128.9      see below
+lanes (third,    the entries' data path,
+the ECO)         fed through buffers
+================ =========================== =========== =========== ===========
+
+The first two trials keep the clamp between the lane registers and the
+look-ahead compare, the block's longest path into the fetch logic, which
+had +137.3 ps at the stage's extraction before the change. Beside the tile
+macros every input and output of the clamp crosses about 140 um.
+
+The first trial (Release 1.0, ``make eco-trial-beside-tiles``) placed the
+clamp there with both crossings unbuffered and was judged before any
+repair, at -375.0 ps.
+
+The second trial (``make eco-trial-fast``, on the stage of commit ad582d4)
+rebuilt the clamp for speed: the detector of positions beyond the tile
+reads the bits above the integer part apart from the integer select, and
+the last-sample test moves to the fraction alone (``eco/trials``), with a
+delay budget of 30 ps. Synthesis estimated 133 ps for it against 156 ps
+before. Each clamp input was fed by a buffer beside its lane register, and
+the repair was free to size and buffer every new net. It found 19 slew
+misses, inserted 10 buffers and resized 17 cells, and then stopped with 356
+endpoints still missing. Its worst path at sign-off::
+
+    fail setup/func/SS: -0.15417 ns (at least 0), u_warp_unit/u_position/lane_u[0][32]$_DFFE_PP_/QN
+         to u_warp_unit/u_fetch/count[1]$_DFF_P_/D; 356 of 30631 endpoints miss, by 34.13 ns in all
+
+At the stage's extraction that path spends 34 ps in the feed buffer, 99 ps
+in the first clamp gate with the crossing before it, 134 ps in the rest of
+the clamp, and 114 ps in the first gate after the crossing back, where the
+frozen path had one inverter of 39 ps. Even with ideal repeaters on both
+crossings (about 60 ps each) and the faster clamp, the path needs some 250
+ps more than the frozen one, against 137 ps of slack, so this placement
+cannot close. An earlier run of the same trial without the feed buffers
+let the repair buffer the lane registers' own nets. That slowed every path
+from the lanes, and it ended at -576.5 ps.
+
+The third trial takes the clamp off the look-ahead path. The look-ahead
+compares the coming group's first pair before the clamp, and the clamp then
+feeds only the data inputs of the fetch queue's entries, which have far
+more time. Two positions that clamp to different samples are still never
+taken as one pair, because a slot's record is always the pair that was read
+into it (the plan's `Correct pairs` section). The hazard of a look-ahead on
+unclamped pairs is whether a slot can hold data other than what its record
+names, and the warp unit bench now checks that at every release. The clamp
+of the suggested direction, moved to the tile read and tap registers beside
+the macros, would have needed the clamp's decision carried through the
+queue in new registers and a rebuilt read decision, where this one adds no
+register. The trial met setup, so it became the ECO.
 
 Stage
 -----
 
-The stage's log on the signed-off database of commit b2e3f9e:
+The stage's log on the signed-off database, with the settings of the ECO
+(``make eco-layout``, commit ee7c8a7):
 
 ::
 
     eco: 2 lanes
-    eco: 116 cells added, 115 loads on 76 gates moved, 8 inverters
-    eco: 1 repeaters removed
-    eco: 67 fill cells taken out, 74 put in
+    eco: 220 cells added, 115 loads on 76 gates moved, 8 inverters, 8 gates split
+    eco: 0 repeaters removed
+    eco: 119 fill cells taken out, 110 put in
     eco: round 1, 0 violations at the end
-    eco: repair changed 0 cells
-    eco: 190 added, 68 removed, 0 resized, 0 moved
+    eco: repair changed 30 cells
+    eco: round 2, 0 violations at the end
+    eco: 374 added, 128 removed, 0 resized, 0 moved
 
 .. image:: eco_clamp.png
-   :width: 480
+   :width: 640
 
-The picture (``make eco-picture``) shows x = 44 to 92 um and y = 104 to
-142 um of the ECO database: the lane registers in yellow, the fetch queue in
-cyan and the clamp's small cells in green between and among them.
+The picture (``make eco-picture``) shows x = 40 to 242 um and y = 96 to
+145 um of the ECO database: the lane registers and the fetch queue at the
+west, the feed buffers among the lane registers, and the clamp's cells in
+the rows beside the tile macros at the east.
 
-Every instance of the report, with its cell and place, is in
-``eco_instances.txt``. The counts beside sign-off's frozen figures:
+The repair found 21 slew misses on the crossings, inserted 14 buffers and
+resized 13 of the new cells. The stage placed each repaired cell again in a
+gap, routed its nets again, and the router ended with no violation. This is
+the first change on which the repair's second round ran. Every instance of
+the report, with its cell and place, is in ``eco_instances.txt``.
 
 =================== ============ ====================================
 Instances           ECO report   Sign-off frozen figure
 =================== ============ ====================================
-added               190          116 (``cells_added``, fill left out)
-removed             68           1 (``cells_removed``)
+added               374          234 (``cells_added``, fill left out)
+removed             128          0 (``cells_removed``)
 resized             0            0 (``cells_resized``)
 moved               0            0 (``cells_moved``)
-nets rerouted       253          253 (``nets_rerouted``)
 =================== ============ ====================================
 
-The 116 functional cells are the two lanes' clamps (108) and the 8
-inverters for loads that read a lane bit inverted. The one removed cell is
-``rebuffer4996``, an inverter whose loads all moved to the clamp. The other
-67 removed and 74 added cells are fill and decaps in the gaps that the new
-cells took.
+The 234 functional cells are the two lanes' clamps (108), their 96 feed
+buffers, 8 inverters for loads that read a lane bit inverted, 8 split
+look-ahead selects and 14 repair buffers. The 128 removed and 140 added
+cells besides them are fill and decaps in the gaps that the new cells took.
 
-First runs
-----------
+First build
+-----------
 
-The first sign-off of the ECO failed on parasitics (16 of 79,265 nets with
-no or partial parasitics), power and IR drop::
+The first build of this ECO gave the split selects the clamped bit on one
+pin only, where the synthesized select reads the lane bit on two (an
+``AO32x1`` with the bit on ``A2`` and ``A3``). Sign-off's equivalence
+failed on seven of the eight look-ahead entry bits, and the gate-level
+clamp run failed::
 
-    FAIL  parasitics   0 of 3 items passed, 733 s
-            fail SS: 16 of 79265 loaded nets have no or partial parasitics (unrouted or open?):
-            eco_clamp_u0/fraction[2], eco_clamp_u0/fraction[2]_n, ...
-    ERROR power        0 of 1 items passed, 1099 s
-            error run: the parasitics do not fit the layout (net eco_clamp_v1/invert_whole\[2\] not found)
+    fail registers: 7 of 14960 registers' next states differ from the synthesised netlist:
+         u_warp_unit.u_fetch.entry0[10], u_warp_unit.u_fetch.entry0[3], ...
+    fail final/test=clamp,cases=: ... dec GMC cost: expected 307 (0x133), got 1841 (0x731)
 
-The 16 nets were those of the 8 inverters, routed in the DEF, but named
-``invert_fraction[2]`` and the like. Sign-off's parasitics took the
-bracketed index of the instance name for a bus bit. The stage now names
-every new cell and net without brackets (``invert_fraction_2``), and the
-next run passed these checks.
-
-The plan's first delay budget for the clamp was 100 ps. With the stage's
-own extraction the position-to-address stage then kept +10.8 ps at SS. A
-budget of 60 ps gave the same cell count and +13.5 ps, and preferring gaps
-already opened cut the fill cells taken out from 99 to 67.
-
-A trial with the clamp beside the tile macros (``make
-eco-trial-beside-tiles``) placed the same cells in the rows west of the
-tile macros' halo. It missed setup by 375.0 ps before any repair, since the
-clamp's inputs and loads are 140 um away, so the ECO keeps its cells beside
-the lane registers (design review, E-1).
+Two crossing pins also ended 2 ps over the slew limit of 320 ps. The stage
+now moves every pin of a split gate that reads the bit, and the repair
+keeps a margin of 10% on slew and load. A run of the fixed stage passed
+sign-off's ``equiv``, ``electrical`` and ``slack`` groups before the whole
+sign-off below.
 
 Sign-off
 --------
 
-The ECO's whole sign-off on the ECO database of commit 13597e9 (its bench
-copy already held the testbench edits committed later in b8860f4) passed
-every check but one::
+The ECO's whole sign-off on the database of commit ee7c8a7, with the clamp
+case of six pictures (commit ebf0d30), passed every check but its record::
 
-    PASS  frozen       5 of 5 items passed, 327 s
-    PASS  equiv        6 of 6 items passed, 328 s
-    PASS  slack        36 of 36 items passed, 303 s
+    PASS  frozen       4 of 4 items passed, 399 s
+    PASS  equiv        6 of 6 items passed, 427 s
+    PASS  slack        36 of 36 items passed, 350 s
+    PASS  gatesim      20 of 20 items passed, 1130 s
+    PASS  drc          3 of 3 items passed, 1382 s
     PASS  goals        5 of 5 items passed, 0 s
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for steerage_me_eco: run once with --record, and commit it
-    SIGNOFF FAIL steerage_me_eco (not signed off): 30 passed; failed: record
+    FAIL  record       17 of 18 items passed, 0 s
+            fail wire_length_um: 5.3888e+05, recorded as 5.1632e+05 (within 1.03e+04)
+    SIGNOFF FAIL steerage_me_eco (not signed off): 30 passed; failed: record;
+            not applicable: antenna, levels, faults
 
-The record fails until the ECO's figures are recorded, which the release
-run does. Figures beside the frozen block's (sign-off at commit 257c6f1):
+The crossings to the clamp and back add 22,560 um of wire, more than the
+record allows for Release 1.0's figure, so the release run records the
+ECO's figures again. Figures beside the frozen block's (sign-off at commit
+257c6f1) and Release 1.0's ECO:
 
-=============================== ============ ============
-Figure                          Frozen       ECO
-=============================== ============ ============
-setup slack, SS (ps)            +25.4        +25.4
-position-to-address stage, SS   +97.6        +25.6
-hold slack, FF (ps)             +8.0         +8.0
-synthesized cells               63,238       63,797
-cell area (um2)                 11,647       11,656
-wire length (um)                515,120      516,320
-power at TT (mW, estimate)      72.87        72.86
-static IR drop                  1.80%        1.80%
-mutants caught                  90% / 100%   90% / 100%
-line and branch coverage        99.8% /      99.8% /
-                                98.8%        99.0%
-=============================== ============ ============
+=============================== ============ ============ ============
+Figure                          Frozen       ECO 1.0      ECO
+                                             (beside      (beside
+                                             lanes)       tiles)
+=============================== ============ ============ ============
+setup slack, SS (ps)            +25.4        +25.4        +25.0
+hold slack, FF (ps)             +8.0         +8.0         +6.5
+synthesized cells               63,238       63,797       63,311
+placed cells                    73,929       74,044       74,163
+cells added, removed (frozen)   --           116, 1       234, 0
+nets rerouted                   --           253          393
+cell area (um2)                 11,647       11,656       11,669
+wire length (um)                515,120      516,320      538,880
+power at TT (mW, estimate)      72.87        72.86        72.90
+static IR drop                  1.80%        1.80%        1.80%
+mutants caught                  90% / 100%   90% / 100%   90% / 100%
+line and branch coverage        99.8% /      99.8% /      99.8% /
+                                98.8%        99.0%        99.0%
+=============================== ============ ============ ============
 
-The worst setup path of the block stays in the decision unit. The ECO's
-stage, from ``lane_u[0][28]`` through the clamp to the fetch queue's count,
-is now the next at +25.6 ps, where the worst path into that count in the
-frozen block started at the fetch queue (+97.6 ps). Sign-off reads it 12 ps
-better than the stage's own extraction (+13.5 ps).
+The worst setup path of the block stays in the decision unit, and so does
+the worst hold path, the scan path from ``g_slot[1].center[9]`` to
+``g_slot[3].center[9]``, which the ECO does not touch. It reads 1.5 ps less
+than in the frozen block's sign-off. The patched RTL now synthesizes to 486
+cells fewer than Release 1.0's, which we did not trace further, since the
+ECO takes only the clamp from synthesis. The gate-level runs include the
+clamp run, which passes on the routed netlist.
 
 Not checked
 -----------
 
 The clamp's synthesis sees no wires, so its budget is a guess that the
-stage's timing then judges. No repair was needed, so the stage's repair
-round (placing and routing repaired cells) has not run on a change.
+stage's timing then judges. The crossings are judged at one placement of
+the clamp, the rows west of the tile macros' halo at the height of the
+nearest macro.
