@@ -195,6 +195,18 @@ cells fewer than Release 1.0's, which we did not trace further, since the
 ECO takes only the clamp from synthesis. The gate-level runs include the
 clamp run, which passes on the routed netlist.
 
+Design-rule windows
+-------------------
+
+``scripts/eco_windows.py`` compares the ECO's DEF with the signed-off one:
+502 cells (fill included) and 393 nets differ, in 99 windows of the die's
+375. The ECO's whole sign-off run judged 28 of them in its draw of 75, with
+no judged marker. ``make drc-own-eco`` ran the flow's deck on the other 71
+(the closure record gives the method)::
+
+    drc-own: 75 windows judged by sign-off's draws, 71 to run, 14 rules that stock blocks break: ...
+    PASS drc-own: 71 windows, 37753 markers, all in rules that stock blocks break
+
 Not checked
 -----------
 
