@@ -17,17 +17,17 @@ steerage_me,timed_endpoints,61896
 steerage_me,wire_length_um,515124
 steerage_me_eco,bench_cycles_per_mb,600
 steerage_me_eco,bench_row_width,4
-steerage_me_eco,cell_area_um2,11655.9
+steerage_me_eco,cell_area_um2,11669.4
 steerage_me_eco,core_area_um2,33487.3
 steerage_me_eco,die_area_um2,35141.3
 steerage_me_eco,excepted_endpoints,8
 steerage_me_eco,exceptions,6
-steerage_me_eco,hold_slack_ns,0.007951
+steerage_me_eco,hold_slack_ns,0.006501
 steerage_me_eco,max_delays_ns,0.9
 steerage_me_eco,mb_rate_product,2400
 steerage_me_eco,period_ns,0.9
-steerage_me_eco,power_mw,72.8559
-steerage_me_eco,setup_slack_ns,0.025356
-steerage_me_eco,synth_cells,63797
+steerage_me_eco,power_mw,72.8959
+steerage_me_eco,setup_slack_ns,0.024977
+steerage_me_eco,synth_cells,63311
 steerage_me_eco,timed_endpoints,61896
-steerage_me_eco,wire_length_um,516319
+steerage_me_eco,wire_length_um,538876
