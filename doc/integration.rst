@@ -258,9 +258,11 @@ What sign-off did not judge
 ---------------------------
 
 * The design-rule deck runs on a sample of 75 of the die's 375 windows,
-  which the sign-off command draws. Five draws on the signed-off GDS (the
-  whole run and seeds 1 to 4) judged 211 different windows and found no
-  marker, so 164 windows were never judged (Runs, closure record).
+  which the sign-off command draws, and its draws never reach the windows
+  over the SRAMs. Six draws on the signed-off GDS judged 223 windows with
+  no judged marker. The flow's own deck judged the other 152, and the 71 of
+  the ECO's 99 changed windows that its draw missed, with no marker outside
+  the rules that stock blocks break (Runs, closure record).
 * Markers of 13 rules that stock blocks break too are not judged (35,234
   markers in the second sign-off run, commit 7c8087b).
 * The SRAMs have no layout, so design rules and connectivity inside them

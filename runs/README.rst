@@ -86,6 +86,9 @@ Record                  Width    Commit   Decision
 ``release.rst``         4        2a02060  Release 1.0: both levels from a
                                           fresh clone, SIGNOFF PASS, release
                                           bars passed
+``release_1_1.rst``     4        212743b  Release 1.1: both levels from a
+                                          fresh clone of 9a93428, SIGNOFF
+                                          PASS, release bars passed
 ``index_wrap.rst``      4        6073da1  one picture of 4,160 macroblocks
                                           takes the dec index across 4,096;
                                           every beat matches the model
