@@ -154,7 +154,7 @@ figure of an earlier row, the row gives the new one.
      - The requirements place the change beside the tile macros, but the plan puts the clamp beside the lane registers, 134 to 175 um west of them. With two crossings of that distance the stage misses setup.
      - None to the placement: every input and output of the clamp is at the lane registers and the fetch queue. Kept as a deviation, with the trial's figure.
      - Three trials beside the tile macros (``make eco-trial-beside-tiles``, ``eco-trial-fast`` and the second plan's stage), each a stage on the signed-off database.
-     - The first two missed setup (-375.0 ps before repair, -158.3 ps after it). The second plan keeps the clamp off the look-ahead path and meets setup beside the macros (+17.5 ps at the stage's extraction, sign-off in the ECO record), so the deviation of Release 1.0 is closed.
+     - The first two missed setup at the stage's extraction after repair (-310.4 and -160.9 ps; -152.5 ps at sign-off for the second). The second plan keeps the clamp off the look-ahead path and meets setup beside the macros (+17.5 ps at the stage's extraction, +25.0 ps at sign-off), so the deviation of Release 1.0 is closed.
    * - E-2
      - moderate
      - "Every changed path gets longer" is false: a lane register's scan path to the next SI keeps its net but loses loads, and bits 22 to 35 get new paths into the fetch queue. A repair limited to new cells cannot mend an old net.

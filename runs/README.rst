@@ -43,8 +43,8 @@ eco   13597e9 ECO stage  +13.5  0      +8.4   --           0     --
 eco   13597e9 sign-off   +25.4  0      +8.0   --           0     19,441
 w4    2a02060 release    +25.4  0      +8.0   --           0     19,432
 eco   2a02060 release    +25.4  0      +8.0   --           0     19,441
-eco   ad582d4 trial fast -160.5 --     +7.5   --           0     --
-eco   ad582d4 trial fast -154.2 --     +6.5   --           --    --
+eco   ee7c8a7 fast stage -163.0 --     +7.5   --           0     --
+eco   ee7c8a7 fast slack -152.5 --     +6.5   --           --    --
 eco   ee7c8a7 ECO stage  +17.5  0      +7.8   --           0     --
 eco   ebf0d30 sign-off   +25.0  0      +6.5   --           0     19,454
 ===== ======= ========== ====== ====== ====== ============ ===== ==========

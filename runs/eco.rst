@@ -25,10 +25,11 @@ Trial            Clamp and change            Stage,      Stage,      Sign-off,
 ================ =========================== =========== =========== ===========
 beside lanes     beside the lane registers,  +13.5       +13.5       +25.4
 (Release 1.0)    on the look-ahead path
-beside tiles     beside the tile macros, on  -377.0      -375.0      not run
-(first trial)    the look-ahead path, before
-                 any repair
-fast (second)    beside the tile macros,     -160.5      -158.3      -154.2
+beside tiles     beside the tile macros, on  -310.4      -310.4      not run
+(first trial)    the look-ahead path,
+                 repaired (-375.0 before
+                 any repair)
+fast (second)    beside the tile macros,     -163.0      -160.9      -152.5
                  rebuilt for speed, fed
                  through buffers, repaired
 look-ahead on    beside the tile macros, on  +17.5       +128.9      see below
@@ -43,25 +44,25 @@ macros every input and output of the clamp crosses about 140 um.
 
 The first trial (Release 1.0, ``make eco-trial-beside-tiles``) placed the
 clamp there with both crossings unbuffered and was judged before any
-repair, at -375.0 ps.
+repair, at -375.0 ps. With the stage's repair of Release 1.1 it ends at
+-310.4 ps, after 118 changed cells.
 
-The second trial (``make eco-trial-fast``, on the stage of commit ad582d4)
-rebuilt the clamp for speed: the detector of positions beyond the tile
+The second trial (``make eco-trial-fast``) rebuilt the clamp for speed: the detector of positions beyond the tile
 reads the bits above the integer part apart from the integer select, and
 the last-sample test moves to the fraction alone (``eco/trials``), with a
 delay budget of 30 ps. Synthesis estimated 133 ps for it against 156 ps
 before. Each clamp input was fed by a buffer beside its lane register, and
-the repair was free to size and buffer every new net. It found 19 slew
-misses, inserted 10 buffers and resized 17 cells, and then stopped with 356
+the repair was free to size and buffer every new net. It found 27 slew
+misses, inserted 18 buffers and resized 27 cells, and then stopped with 355
 endpoints still missing. Its worst path at sign-off::
 
-    fail setup/func/SS: -0.15417 ns (at least 0), u_warp_unit/u_position/lane_u[0][32]$_DFFE_PP_/QN
-         to u_warp_unit/u_fetch/count[1]$_DFF_P_/D; 356 of 30631 endpoints miss, by 34.13 ns in all
+    fail setup/func/SS: -0.15247 ns (at least 0), u_warp_unit/u_position/lane_u[0][32]$_DFFE_PP_/QN
+         to u_warp_unit/u_fetch/count[1]$_DFF_P_/D; 355 of 30631 endpoints miss, by 32.79 ns in all
 
-At the stage's extraction that path spends 34 ps in the feed buffer, 99 ps
-in the first clamp gate with the crossing before it, 134 ps in the rest of
-the clamp, and 114 ps in the first gate after the crossing back, where the
-frozen path had one inverter of 39 ps. Even with ideal repeaters on both
+At the stage's extraction the worst path spends 35 ps in the feed buffer,
+88 ps in the first clamp gate with the crossing before it, 135 ps in the
+rest of the clamp, and 114 ps in the first gate after the crossing back,
+where the frozen path had one inverter of 39 ps. Even with ideal repeaters on both
 crossings (about 60 ps each) and the faster clamp, the path needs some 250
 ps more than the frozen one, against 137 ps of slack, so this placement
 cannot close. An earlier run of the same trial without the feed buffers
