@@ -47,6 +47,8 @@ eco   ee7c8a7 fast stage -163.0 --     +7.5   --           0     --
 eco   ee7c8a7 fast slack -152.5 --     +6.5   --           --    --
 eco   ee7c8a7 ECO stage  +17.5  0      +7.8   --           0     --
 eco   ebf0d30 sign-off   +25.0  0      +6.5   --           0     19,454
+w4    212743b release    +25.4  0      +8.0   --           0     19,432
+eco   212743b release    +25.0  0      +6.5   --           0     19,454
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
