@@ -114,3 +114,11 @@ max = 8
 [[goal]]
 figure = "bench_cycles_per_mb"
 max = 512
+
+# Outline frozen with the row width 8 grade's RTL: a 265.30 x 159.30 um die
+# (5:3, north edge long) from 52% utilization with 2 um macro halos
+
+[[goal]]
+figure = "die_area_um2"
+min = 42262
+max = 42264

@@ -55,14 +55,6 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "accesses are to whole words, so the byte offset is ignored, and no register has a bit above 15, so the upper data half and its strobes are never stored"
 
-
-# Outline frozen with the derivative's RTL: a 265.30 x 159.30 um die (5:3,
-# north edge long) from 52% utilization with 2 um macro halos
-[[goal]]
-figure = "die_area_um2"
-min = 42262
-max = 42264
-
 # Hand-off views, committed and built again by make views
 [[rebuilt]]
 committed = "views/steerage_me_w8.lef"
