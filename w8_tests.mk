@@ -2,7 +2,7 @@
 
 W8_RTL = $(shell python3 -c 'import json; print(*json.load(open("$(W8_DIR)/design.json"))["files"])' 2>/dev/null)
 
-.PHONY: w8-warp-unit w8-index-wrap-run w8-index-wrap w8-index-wrap-fault
+.PHONY: w8-warp-unit w8-index-wrap-run w8-index-wrap w8-index-wrap-fault w8-index-wrap-plain-fault
 
 # The bench takes the clamp from the tree that it runs from, so it runs from
 # the derivative's copy
@@ -30,9 +30,42 @@ w8-index-wrap-run: $(W8_WRAP_DIR)/case.log
 	@cat $<
 	$(call index_wrap_run,$(W8_WRAP_RUN_DIR),index_wrap)
 
-w8-index-wrap: w8-index-wrap-run
+w8-index-wrap: w8-index-wrap-run w8-index-wrap-stalls w8-index-wrap-reset
+
+w8-index-wrap-fault: w8-index-wrap-plain-fault w8-index-wrap-stalls-fault w8-index-wrap-reset-fault
 
 # The same two bad inputs as the block's fault run, on the derivative. The
 # inner make must not write the case again with the released model.
-w8-index-wrap-fault: $(W8_WRAP_DIR)/case.log
-	$(MAKE) --no-print-directory -o $< index-wrap-fault WRAP_DIR=$(W8_WRAP_DIR) WRAP_BENCH="$(W8_WRAP_BENCH)" RTL="$(W8_RTL)"
+w8-index-wrap-plain-fault: $(W8_WRAP_DIR)/case.log
+	$(MAKE) --no-print-directory -o $< index-wrap-plain-fault WRAP_DIR=$(W8_WRAP_DIR) WRAP_BENCH="$(W8_WRAP_BENCH)" RTL="$(W8_RTL)"
+
+# Back-pressure and core reset runs on the derivative's RTL. Their cases come
+# from the derivative's case and model. No patch touches the stress bench, so
+# it runs from the tree.
+W8_WRAP_STRESS_DIR := $(W8_WRAP_DIR)/stress
+W8_STRESS_TARGETS := w8-index-wrap-stalls w8-index-wrap-reset w8-index-wrap-stalls-fault w8-index-wrap-reset-fault
+
+.PHONY: $(W8_STRESS_TARGETS)
+
+$(W8_WRAP_STRESS_DIR)/cases.log: $(W8_WRAP_DIR)/case.log model/make_wrap_cases.py | w8-src
+	@mkdir -p $(W8_WRAP_STRESS_DIR)
+	$(PIN) python3 model/make_wrap_cases.py --model-dir $(W8_SRC)/model --case $(W8_WRAP_RUN_DIR)/tests/cases/index_wrap \
+		--out $(W8_WRAP_STRESS_DIR)/cases > $@.new
+	mv $@.new $@
+
+$(W8_STRESS_TARGETS): RTL = $(W8_RTL)
+$(W8_STRESS_TARGETS): $(W8_WRAP_STRESS_DIR)/cases.log
+
+w8-index-wrap-stalls:
+	@cat $<
+	$(call wrap_stress_run,$(W8_WRAP_STRESS_DIR)/stalls,$(W8_WRAP_STRESS_DIR)/cases/good,stalls,8,$(WRAP_STALLS_MINIMUM))
+
+w8-index-wrap-reset:
+	@cat $<
+	$(call wrap_stress_run,$(W8_WRAP_STRESS_DIR)/reset,$(W8_WRAP_STRESS_DIR)/cases/good,reset,8,$(WRAP_RESET_MINIMUM))
+
+w8-index-wrap-stalls-fault:
+	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),stalls,8,$(WRAP_STALLS_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
+
+w8-index-wrap-reset-fault:
+	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),reset,8,$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)

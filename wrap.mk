@@ -9,7 +9,7 @@ WRAP_BENCH := tb/steerage_me_tb.sv tb/index_wrap_tb.sv
 # Macroblock whose expected dec beat the fault run corrupts, 4 after the wrap
 WRAP_FAULT_MB ?= 4100
 
-.PHONY: index-wrap index-wrap-fault index-wrap-case
+.PHONY: index-wrap index-wrap-fault index-wrap-case index-wrap-plain index-wrap-plain-fault
 
 # The case is about 40 MB and takes the model some ten minutes, so it is
 # written again only when the model changes.
@@ -38,13 +38,18 @@ define index_wrap_run
 		exit $$failed
 endef
 
-index-wrap: $(WRAP_DIR)/case.log
+# The plain run first, then the back-pressure and core reset runs below
+index-wrap: index-wrap-plain index-wrap-stalls index-wrap-reset
+
+index-wrap-fault: index-wrap-plain-fault index-wrap-stalls-fault index-wrap-reset-fault
+
+index-wrap-plain: $(WRAP_DIR)/case.log
 	@cat $<
 	$(call index_wrap_run,$(WRAP_RUN_DIR),index_wrap)
 
 # The run must fail on one expected dec beat with a flipped bit in its frame
 # vector, and on the workload case, whose index never wraps.
-index-wrap-fault: $(WRAP_DIR)/case.log
+index-wrap-plain-fault: $(WRAP_DIR)/case.log
 	rm -rf $(WRAP_FAULT_DIR) && mkdir -p $(WRAP_FAULT_DIR)/corrupt/tests/cases/index_wrap $(WRAP_FAULT_DIR)/short/tests/cases
 	ln -s $(abspath $(WRAP_RUN_DIR)/tests/cases/index_wrap)/*.hex $(WRAP_FAULT_DIR)/corrupt/tests/cases/index_wrap/
 	rm $(WRAP_FAULT_DIR)/corrupt/tests/cases/index_wrap/dec.hex
@@ -64,3 +69,91 @@ index-wrap-fault: $(WRAP_DIR)/case.log
 # One run of the bench on the case WRAP_CASE below WRAP_CASE_DIR
 index-wrap-case:
 	$(call index_wrap_run,$(WRAP_CASE_DIR),$(WRAP_CASE))
+
+# Back-pressure and core reset runs
+# The same picture with a testbench of its own: once with gaps and stalls on
+# every port, denser around the wrap, and once with a core reset during the
+# refinement of macroblock 4,095, after which the picture is fed again as the
+# next picture and wraps a second time.
+
+WRAP_STRESS_DIR := $(WRAP_DIR)/stress
+WRAP_STRESS_BENCH := tb/wrap_stress_tb.sv
+
+# Macroblocks that a passing run has compared: the whole picture, and with the
+# reset at least 4,090 before the cut and the whole picture after it
+WRAP_STALLS_MINIMUM := 4160
+WRAP_RESET_MINIMUM := 8250
+
+# Bad inputs: the sink drops beat 7 of a pred or beat 1 of a dec near the wrap
+WRAP_STALLS_DROP := +drop=pred +drop_picture=0 +drop_mb=4096 +drop_beat=7
+WRAP_RESET_DROP := +drop=dec +drop_picture=1 +drop_mb=4096 +drop_beat=1
+
+.PHONY: index-wrap-stalls index-wrap-reset index-wrap-stalls-fault index-wrap-reset-fault wrap-stress-case
+
+# Expected beats of both pictures and of the model whose index wraps at 4095,
+# derived from the case above
+$(WRAP_STRESS_DIR)/cases.log: $(WRAP_DIR)/case.log model/make_wrap_cases.py
+	@mkdir -p $(WRAP_STRESS_DIR)
+	$(PIN) python3 model/make_wrap_cases.py --case $(WRAP_RUN_DIR)/tests/cases/index_wrap \
+		--out $(WRAP_STRESS_DIR)/cases > $@.new
+	mv $@.new $@
+
+# $(call wrap_stress_run,WORK_DIR,CASE_DIR,TEST,ROW_WIDTH,MINIMUM,PLUSARGS):
+# the run passes only with exit status 0, the bench's WRAP STRESS PASS and at
+# least MINIMUM macroblocks compared.
+define wrap_stress_run
+	rm -rf $(1) && mkdir -p $(1)
+	printf '%s\n' $(abspath $(CELL_MODELS) $(RTL) $(WRAP_STRESS_BENCH)) > $(1)/files.f
+	cd $(1) || exit 1; start=$$(date +%s); \
+		$(PIN) $(call SIMULATE_LIST,files.f,wrap_stress_tb) +test=$(3) +cases=$(abspath $(2)) +row_width=$(4) $(6) \
+			> simulation.log 2>&1; \
+		status=$$?; echo "simulation ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+		grep -m 5 '^ERROR' simulation.log; \
+		grep -E '^(cycle [0-9]+: (reset|core|first|stale|STATUS|COMMIT|picture fed|picture . macroblock 409[3-7] )|stalls|reset run|index wraps|wrap stress|test |WRAP STRESS )' \
+			simulation.log; \
+		compared=$$(sed -n 's/^wrap stress: \([0-9]*\) macroblocks compared.*/\1/p' simulation.log); \
+		failed=0; \
+		if [ $$status != 0 ]; then echo "FAIL index-wrap-$(3): the simulation ended with status $$status"; failed=1; fi; \
+		if ! grep -qx 'WRAP STRESS PASS' simulation.log; then echo "FAIL index-wrap-$(3): no WRAP STRESS PASS"; failed=1; fi; \
+		if [ "$${compared:-0}" -lt $(5) ]; then \
+			echo "FAIL index-wrap-$(3): $${compared:-no} macroblocks compared, fewer than $(5)"; failed=1; fi; \
+		if [ $$failed = 0 ]; then echo "PASS index-wrap-$(3): $$compared macroblocks compared at row width $(4)"; fi; \
+		exit $$failed
+endef
+
+# $(call wrap_stress_fault,STRESS_DIR,TEST,ROW_WIDTH,MINIMUM,DROP,PICTURE,SINK):
+# passes only if the run fails on the index that wraps at 4095 with a
+# mismatch at macroblock 4,095 of PICTURE, and on the dropped beat with a
+# missing beat of SINK.
+define wrap_stress_fault
+	rm -rf $(1)/fault/$(2) && mkdir -p $(1)/fault/$(2)
+	! $(MAKE) --no-print-directory wrap-stress-case RTL="$(RTL)" WRAP_STRESS_BENCH="$(WRAP_STRESS_BENCH)" \
+		STRESS_WORK=$(1)/fault/$(2)/wrap4095 STRESS_CASE=$(1)/cases/wrap4095 STRESS_TEST=$(2) \
+		STRESS_WIDTH=$(3) STRESS_MINIMUM=$(4) > $(1)/fault/$(2)/wrap4095.log 2>&1
+	grep -m 1 -E '^ERROR cycle [0-9]+: picture $(6) macroblock 4095 dec macroblock index: expected 0, got 4095' \
+		$(1)/fault/$(2)/wrap4095.log
+	grep 'FAIL index-wrap-$(2): no WRAP STRESS PASS' $(1)/fault/$(2)/wrap4095.log
+	! $(MAKE) --no-print-directory wrap-stress-case RTL="$(RTL)" WRAP_STRESS_BENCH="$(WRAP_STRESS_BENCH)" \
+		STRESS_WORK=$(1)/fault/$(2)/drop STRESS_CASE=$(1)/cases/good STRESS_TEST=$(2) \
+		STRESS_WIDTH=$(3) STRESS_MINIMUM=$(4) STRESS_ARGS="$(5)" > $(1)/fault/$(2)/drop.log 2>&1
+	grep -E '^ERROR cycle [0-9]+: missing beat: $(7) of picture $(6) macroblock 4096 ' $(1)/fault/$(2)/drop.log
+	grep 'FAIL index-wrap-$(2): no WRAP STRESS PASS' $(1)/fault/$(2)/drop.log
+endef
+
+index-wrap-stalls: $(WRAP_STRESS_DIR)/cases.log
+	@cat $<
+	$(call wrap_stress_run,$(WRAP_STRESS_DIR)/stalls,$(WRAP_STRESS_DIR)/cases/good,stalls,$(ROW_WIDTH),$(WRAP_STALLS_MINIMUM))
+
+index-wrap-reset: $(WRAP_STRESS_DIR)/cases.log
+	@cat $<
+	$(call wrap_stress_run,$(WRAP_STRESS_DIR)/reset,$(WRAP_STRESS_DIR)/cases/good,reset,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM))
+
+index-wrap-stalls-fault: $(WRAP_STRESS_DIR)/cases.log
+	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),stalls,$(ROW_WIDTH),$(WRAP_STALLS_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
+
+index-wrap-reset-fault: $(WRAP_STRESS_DIR)/cases.log
+	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),reset,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
+
+# One run of the stress bench, for the fault runs
+wrap-stress-case:
+	$(call wrap_stress_run,$(STRESS_WORK),$(STRESS_CASE),$(STRESS_TEST),$(STRESS_WIDTH),$(STRESS_MINIMUM),$(STRESS_ARGS))

@@ -103,9 +103,11 @@ Record                  Width    Commit   Decision
 ``release_1_1.rst``     4        212743b  Release 1.1: both levels from a
                                           fresh clone of 9a93428, SIGNOFF
                                           PASS, release bars passed
-``index_wrap.rst``      4        6073da1  one picture of 4,160 macroblocks
-                                          takes the dec index across 4,096;
-                                          every beat matches the model
+``index_wrap.rst``      4 and 8  6073da1, one picture of 4,160 macroblocks
+                                 38b6146  takes the dec index across 4,096;
+                                          every beat matches the model, also
+                                          under back-pressure and across a
+                                          core reset at macroblock 4,095
 ``clamp_cells.rst``     4 and 8  f51ce9f  the 486 cells between the clamps
                                           come from synthesizing other text,
                                           not from logic; the clamp's own

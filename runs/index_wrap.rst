@@ -89,8 +89,9 @@ simulation itself took only seconds.
 Faults
 ------
 
-``make index-wrap-fault`` runs the same check twice on bad input and passes
-only if each run fails with the expected message. In the first, the expected
+``make index-wrap-plain-fault``, which ``make index-wrap-fault`` includes,
+runs the same check twice on bad input and passes only if each run fails
+with the expected message. In the first, the expected
 dec beat 0 of macroblock 4,100, four after the wrap, has bit 16 flipped (the
 frame vector's ``x``). The second runs ``+test=index_wrap`` on the workload
 case, whose 32 macroblocks never reach the wrap.
@@ -117,11 +118,212 @@ With the bench changes the nine runs of the sign-off bench gave the same
 logs as before, line for line, in the project's simulator. In Verilator the
 changed bench built and passed the workload, sets and core reset runs.
 
+Back-pressure and core reset runs
+---------------------------------
+
+Two more runs take the same picture through a testbench of its own,
+``wrap_stress_tb``, which instantiates the block directly and reads the case
+from a folder given on the command line. It compares every ``dec`` beat and
+every ``pred`` beat with the model's. A macroblock is identified by its
+place in the output order, not by its index, so the index field is compared
+like any other field. A macroblock counts as compared once both its ``dec``
+beats and all 16 ``pred`` beats have arrived. The run fails on a mismatch,
+on a macroblock that ends with a beat missing, on a beat after the last
+macroblock, on a macroblock never seen, on an output beat withdrawn or
+changed while its ready was low, and on a time-out (no output beat for
+100,000 cycles, or a cycle budget of 4,000 cycles a macroblock spent). The
+bench ends with ``WRAP STRESS PASS`` or ``WRAP STRESS FAIL``, and make
+passes a run only with exit status 0, ``WRAP STRESS PASS`` and at least
+4,160 macroblocks compared (8,250 in the reset run).
+
+``make index-wrap`` now runs the plain run and then both new runs at row
+width 4 (``index-wrap-stalls`` and ``index-wrap-reset``). ``make
+w8-index-wrap`` does the same on the row width 8 RTL of the derivative's
+copy, with the case that the derivative's model wrote. The runs below used
+the RTL of commit 38b6146 with the working tree's new bench files.
+
+In the back-pressure run every input stream leaves gaps and every sink
+stalls, from seed 1. Before a beat of macroblocks 4,090 to 4,100 a source is
+eight times as likely to wait 16 to 63 cycles and about four times as likely
+to wait 1 to 6 cycles (1 to 3 elsewhere). The sinks start a stall of 8 to 63
+cycles six times as often there, and are ready in about 36% of the other
+cycles instead of 80%.
+
+In the reset run the streams are prompt and the sinks always ready. The
+bench waits until ``win``, ``cur`` and ``ivec`` have taken every beat of
+macroblock 4,095 and the ``dec`` beats of macroblock 4,094 have left, and
+asserts ``rst_n`` 100 cycles later for 8 cycles. When the synchronized reset
+reaches the logic it checks from the ports that no ``dec`` beat of
+macroblock 4,095 has left. It also reads the sequencer's count and state
+through the hierarchy, and fails unless the sequencer is in the search
+passes with a count of 0. The count steps on when a macroblock's search
+starts, so it has already wrapped during macroblock 4,095. After the release
+we follow the interface document (Steerage-ME interface, Resets and Picture
+start and commit). The bench checks that readies and valids stay low while
+the synchronized reset is asserted and that all three inputs are ready in
+the first cycle after it. Each port then offers a few beats of the cut
+picture (40 on ``win``, 10 on ``cur``, 3 on ``ivec``), which the block must
+take and discard. STATUS.WAIT_COMMIT must read 1 and COMMIT 0. The bench
+writes the register set, sets COMMIT and only then feeds the picture again
+from its first beats, with picture number 1. Once the first decision is out,
+STATUS.WAIT_COMMIT and COMMIT must read 0.
+
+The cases
+~~~~~~~~~
+
+``model/make_wrap_cases.py`` derives the expected beats from the plain run's
+case, which is not written again. The picture fed again carries picture
+number 1 on every input beat, so its ``dec`` beats are the model's with bits
+3:2 set to 1 and its ``pred`` beats are the model's. This holds because the
+model starts over at a first-of-picture macroblock. It sets the macroblock
+index and position back to 0 and takes the picture's register set. The
+window load of the row start rewrites the whole window, the left neighbour
+is used only away from a row start, and the tile is read for each
+macroblock. We checked it by reading ``me_model.py`` and by running the
+model. The generator runs the model on the first 96 macroblocks (row 0 and
+16 macroblocks of row 1), then on the first 96 of the picture fed again in
+the same model instance, and requires exactly the derived beats. The same 96
+macroblocks of the first picture must match the case, which shows that the
+case still matches the current model. The check failed as it should when the
+picture numbers were left unchanged (at macroblock 0 of the picture fed
+again) and with one ``pred`` row of macroblock 10 changed in a copy of the
+case. It takes about 17 s.
+
+The generator also writes the fault case ``wrap4095``, whose index field is
+the macroblock number modulo 4095 in both pictures. It differs from the good
+case in 130 ``dec`` lines, from macroblock 4,095 of each picture on.
+
+Results
+~~~~~~~
+
+The index wraps are counted at ``dec`` (an index 0 after 4095 in one
+picture) and in the sequencer's count, read through the hierarchy. In the
+reset run macroblock 4,095 of the first picture, the first with index 4095,
+is cut before its ``dec`` beats, so ``dec`` shows the wrap only in the
+picture fed again. The count wrapped in both pictures, 2 in all. The bench
+requires exactly these numbers.
+
+Row width 4:
+
+============== ========= ============================ ========== ====== ======
+Run            Cycles    Macroblocks compared         Wraps,     Errors Result
+                                                      dec/count
+============== ========= ============================ ========== ====== ======
+plain          2,688,970 4,160                        1 / --     0      pass
+back-pressure  2,833,004 4,160                        1 / 1      0      pass
+core reset     5,340,809 4,095 before, 4,095 cut,     1 / 2      0      pass
+                         4,160 after (8,255)
+============== ========= ============================ ========== ====== ======
+
+Row width 8:
+
+============== ========= ============================ ========== ====== ======
+Run            Cycles    Macroblocks compared         Wraps,     Errors Result
+                                                      dec/count
+============== ========= ============================ ========== ====== ======
+plain          1,595,422 4,160                        1 / --     0      pass
+back-pressure  1,739,734 4,160                        1 / 1      0      pass
+core reset     3,170,697 4,095 before, 4,095 cut,     1 / 2      0      pass
+                         4,160 after (8,255)
+============== ========= ============================ ========== ====== ======
+
+Each simulation took 6 to 21 s on three pinned cores, and the largest target
+used 476 MB. The stalls near the wrap were real back-pressure. At row width
+4 the sources waited 5,428 (``win``), 566 (``cur``) and 199 (``ivec``)
+cycles before the beats of macroblocks 4,090 to 4,100, and the sinks held
+198 ``dec`` and 2,012 ``pred`` cycles there. The ``dec`` beats of
+macroblocks 4,093 to 4,097 came 696 to 1,022 cycles after the ones before,
+against 681 on average over the run.
+
+Back-pressure run at row width 4, around the wrap:
+
+::
+
+    cycle 2782833: picture 0 macroblock 4094 dec index 4094
+    cycle 2783699: picture 0 macroblock 4095 dec index 4095
+    cycle 2784395: picture 0 macroblock 4096 dec index 0
+    cycle 2785385: picture 0 macroblock 4097 dec index 1
+    index wraps: 1 at dec, 1 in the sequencer's counter
+    wrap stress: 4160 macroblocks compared, 8320 dec and 66560 pred beats taken, in 2833004 cycles
+    WRAP STRESS PASS
+
+Reset run at row width 4, at the reset and at the second wrap:
+
+::
+
+    cycle 2646903: picture 0 macroblock 4094 dec index 4094
+    cycle 2647161: reset: taken through beats win 547633, cur 65551, ivec 16389 (macroblock 4095's last: 547583, 65535, 16383)
+    cycle 2647161: reset: ports: dec_valid 0, pred_valid 0, dec beats of macroblock 4095 taken 0
+    cycle 2647164: reset: 4095 macroblocks compared before the reset; cut: 4095 (dec 0 of 2 beats, pred 0 of 16)
+    cycle 2647164: reset: sequencer macroblock index 0, search state 1 (1 is the search passes)
+    cycle 2647172: core reset asserted at cycle 2647162 and released at cycle 2647170
+    cycle 2647172: first cycle after the core reset: ready win 1 cur 1 ivec 1
+    cycle 2647176: STATUS after the core reset reads 0x00000001
+    cycle 2647212: stale beats taken after the core reset: win 40, cur 10, ivec 3
+    cycle 2647270: COMMIT before the picture is fed again reads 0x00000001
+    cycle 2647274: picture fed again with picture number 1
+    cycle 2648420: STATUS once the picture runs reads 0x00000000
+    cycle 5294742: picture 1 macroblock 4095 dec index 4095
+    cycle 5295303: picture 1 macroblock 4096 dec index 0
+    reset run: 4095 macroblocks compared before the reset, 1 cut from macroblock 4095, 4160 compared after it
+    index wraps: 1 at dec, 2 in the sequencer's counter
+    WRAP STRESS PASS
+
+At row width 8 the reset was asserted at cycle 1,570,638, 223 cycles after
+the first ``dec`` beat of macroblock 4,094, with the sequencer again in the
+search passes of macroblock 4,095.
+
+Faults of the new runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make index-wrap-fault`` and ``make w8-index-wrap-fault`` run the plain
+run's two faults and four more. Each new run is given the ``wrap4095`` case
+and, on the good case, a sink that drops one beat that it has taken: the
+back-pressure run's ``pred`` sink drops beat 7 of macroblock 4,096 and the
+reset run's ``dec`` sink drops beat 1 of macroblock 4,096 of the picture fed
+again. A fault passes only if the run fails with the expected error line and
+the ``no WRAP STRESS PASS`` line.
+
+============== ================== ======= ========== ======== ==============
+Run            Bad input          Width   Compared   Errors   Result
+============== ================== ======= ========== ======== ==============
+back-pressure  index wraps at     4 and 8 4,160      65       fails
+               4,095
+back-pressure  ``pred`` beat      4 and 8 4,159      3        fails
+               dropped
+core reset     index wraps at     4 and 8 8,255      65       fails
+               4,095
+core reset     ``dec`` beat       4 and 8 8,254      3        fails
+               dropped
+============== ================== ======= ========== ======== ==============
+
+The first error lines at row width 4 (row width 8 gives the same lines at
+other cycles):
+
+::
+
+    ERROR cycle 2783699: picture 0 macroblock 4095 dec macroblock index: expected 0, got 4095
+    ERROR cycle 2784596: missing beat: pred of picture 0 macroblock 4096 ended after 15 of 16 beats (pred_last came)
+    ERROR cycle 5294742: picture 1 macroblock 4095 dec macroblock index: expected 0, got 4095
+    ERROR cycle 5295864: missing beat: dec of picture 1 macroblock 4096 ended after 1 of 2 beats
+
+Two more checks were seen to fail by hand at row width 4. With the reset
+1,000 cycles after the trigger, once macroblock 4,095's ``dec`` beats had
+left, the run failed with ``macroblock 4095's dec beats were already offered
+at the reset``. With a cycle budget of 200,000 it failed with ``time-out:
+cycle budget of 200000 cycles spent``.
+
 Not checked
 -----------
 
-The run covers one wrap in one picture of the RTL. It has no stalls or
-back-pressure at the wrap, no core reset near it, no picture after a
-wrapped one, and no second wrap. Neither the netlist, the ECO's patched
-RTL nor row width 8 ran the case, and the ``index_wrap_tb`` top ran only in
-the project's simulator.
+The runs cover the RTL only, with one seed, in the project's simulator. The
+stress bench passes Verilator's lint at the default warning level with no
+warning of its own, but it did not run in Verilator, and it reads the
+sequencer through the hierarchy, so it can't run on a netlist as it stands.
+The reset run has no gaps or stalls, and it resets at one point only. No
+picture follows one that went all the way across the wrap, and the second
+wrap at ``dec`` is in a picture after a cut one. Row width 8 ran the ECO's
+clamp as part of the derivative, but the ECO at row width 4 did not run the
+case. The checks for a beat after the last macroblock, for a beat changed
+while stalled, for the readies and valids during and after the core reset
+and for the time-out without output beats were never seen to fail.
