@@ -69,3 +69,23 @@ w8-index-wrap-stalls-fault:
 
 w8-index-wrap-reset-fault:
 	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),reset,8,$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
+
+# Proof of sign-off mutant 105 against the design at the search engine's
+# outputs, after mutant 5, which the same set-up must find different
+W8_MUTANT_DIR := $(W8_DIR)/mutant_105
+W8_ENGINE_RTL = $(addprefix $(W8_SRC)/rtl/,me_search_engine.v me_pass_control.v me_row_select.v \
+	me_half_filter.v me_quarter_stage.v me_vertical_select.v me_candidate_engine.v me_sad_row.v me_clock_gate.v)
+W8_MUTANT_ARGS = tests/mutants/me_search_engine_read.v $(W8_ENGINE_RTL)
+
+.PHONY: w8-mutant-105-proof
+w8-mutant-105-proof: w8-src
+	bash tools/mutant_proof.sh --threads 4 --wall 1200 --expect different $(W8_MUTANT_DIR)/fault tests/mutants/w8_pass_control_5.patch $(W8_MUTANT_ARGS)
+	bash tools/mutant_proof.sh --threads 4 --wall 2700 $(W8_MUTANT_DIR)/proof tests/mutants/w8_pass_control_105.patch $(W8_MUTANT_ARGS)
+
+# The same two mutants in a miter of the open tools, by pdr. The
+# k-induction runs take --engine "smtbmc yices" and --depth 64, above the
+# longest pass of 56 cycles from start to result.
+.PHONY: w8-mutant-105-miter
+w8-mutant-105-miter: w8-src
+	bash scripts/mutant_miter.sh --engine "abc pdr" --timeout 900 --expect fail $(W8_MUTANT_DIR)/miter_pdr_fault tests/mutants/w8_pass_control_5.patch $(W8_MUTANT_ARGS)
+	bash scripts/mutant_miter.sh --engine "abc pdr" --timeout 2700 $(W8_MUTANT_DIR)/miter_pdr tests/mutants/w8_pass_control_105.patch $(W8_MUTANT_ARGS)

@@ -196,6 +196,137 @@ clamp run, 11 in ``core_reset``), and the changed value would stand for
 10,707 idle cycles in all. So the mutant is reached, and the hashes show
 that no output sees it. It stays a survivor, unreachable at the outputs.
 
+We then tried to prove the mutant equal to the design with the
+equivalence checker, outside sign-off, with ``make w8-mutant-105-proof``.
+The mutant is kept as a patch on the derivative's copy
+(``tests/mutants/w8_pass_control_105.patch``). The proof compares the search
+engine alone (``me_search_engine``, which contains the pass control and no
+SRAM), with the unmutated RTL as the golden and the synthesized mutant as
+the candidate. Both designs start from the synchronous reset, held for one
+cycle, and the outputs are compared in every cycle after it, so the claim
+is about the behaviour reachable from reset. Registers that the reset
+leaves unset may power up in the golden as they do in the candidate.
+
+The checker takes no induction depth. It looks for a relation between the
+registers of the two designs that the reset sets up and every cycle keeps,
+which would cover passes of any length. The longest pass at width 8 is the
+16 by 16 frame pass: two strips of H + 2 = 18 row steps, so 36 window
+reads, with the result loaded 20 cycles after the last read, 56 cycles
+after the start. A pass can wait up to 36 cycles in the issue register
+behind the pass before it, and 3 more after a prediction pass, so about 95
+cycles can lie between taking a pass and its result. The open-tool miter
+below was unrolled 64 cycles deep, above the 56 cycles of a pass.
+
+With every output compared as it is, the checker found a real difference
+in bit 0 of ``cur_rd_word``. This is the word bit of an idle entry, and it
+shows while ``cur_rd_en`` is low. We replayed the case in the simulator
+with both RTL copies side by side in a scratch testbench: after one block
+pass (part 1) from reset the engine idles, and from cycle 26
+``cur_rd_word`` reads 10010 in the design and 10011 in the mutant, with
+``cur_rd_en`` low in both. The current buffer takes that address only
+together with its enable, so the proof's top
+(``tests/mutants/me_search_engine_read.v``) shows ``cur_rd_buf``,
+``cur_rd_word``, ``pred_wr_buf``, ``pred_wr_word`` and ``pred_wr_data``
+only while their enable is high, and every other output as it is. We call
+these the outputs as read. In the same replay, with 40 more passes of
+random parts and steps and random pauses, 236 cycles differed in the raw
+addresses and data and none in the outputs as read. Mutant 5 of the default
+draw, which the ``modes`` run catches, differed in 376 cycles of the
+outputs as read.
+
+=================================== ============================ =========== ========
+Equivalence checker, four threads   Result                       Wall time   Memory
+=================================== ============================ =========== ========
+Mutant 105, every output            difference in                1 min 49 s  1.4 GB
+                                    ``cur_rd_word[0]``
+Mutant 105, outputs as read         no answer                    30 min 21 s 3.6 GB
+Mutant 105, outputs as read, unset  no answer                    30 min 29 s 3.7 GB
+registers chosen after reset
+Mutant 5, outputs as read, as the   difference in                1 min 39 s  1.4 GB
+line above                          ``cur_rd_word[1]``
+=================================== ============================ =========== ========
+
+The first run of the outputs as read ended with the checker's advice to
+let unset registers be chosen after the reset, so the second run and the
+make target name that setting. Both runs spent their search share of about
+1,820 s, of a budget of 2,700 s, and found neither a relation between the
+registers nor a run from reset in which the designs part. The checker
+pairs most registers, but 1,283 of the golden's have no partner. These are
+mostly data registers of the pipeline, which do differ in reachable states
+while they hold idle entries. A relation that holds has to say that a
+difference sits only in entries whose ``live`` bit is clear and never
+reaches a live entry, and the checker did not find one. Mutant 5 under the
+same set-up was found different in frame 30, so the set-up does see a
+change in the outputs as read. The deciding lines are kept in
+``tools/mutant_105_log.txt``.
+
+As a stand-in we built a miter of the open tools (``make
+w8-mutant-105-miter``): both copies flattened in Yosys, the clock gate
+replaced by an enable on the free clock, which is what the gated flip-flops
+do, every register starting at 0 in both copies, ``rst`` assumed in the
+first cycle and every output as read asserted equal after it. The miter has
+18,517 register bits.
+
+========================================= ======================================== ===========
+Open-tool miter, 18,517 register bits     Result                                   Wall time
+========================================= ======================================== ===========
+Mutant 105, k-induction 64 deep           stopped: base case held through cycle    24 min 26 s
+(SymbiYosys, Yices)                       19, cycle 20 undecided; induction
+                                          failed for windows of up to 9 cycles,
+                                          10 undecided
+Mutant 105, pdr (SymbiYosys, ABC)         time-out at 45 min: 12 of the 18         45 min 2 s
+                                          outputs proved, 6 undecided
+Mutant 105, signal correspondence, then   stopped: 2,557 of 17,004 register bits   38 min 23 s
+pdr (ABC, by hand)                        merged in 24 min, then pdr held at
+                                          frame 19 for 14 min
+Mutant 5, k-induction 24 deep             base case fails at cycle 15              58 s
+Mutant 5, pdr                             ``cur_rd_word`` fails at cycle 22        1 min 55 s
+========================================= ======================================== ===========
+
+The k-induction's base case stalled at cycle 20, about when the first
+rows of a pass reach the candidate engine. Its induction step failed for
+windows of up to 9 cycles, from start states that we could not look at,
+because the run writes no trace before it ends. Such a state may well be
+one that no run from reset reaches, since the two copies' pipelines can
+hold any data there, but we did not add strengthening invariants. The pdr run proved, from reset
+and for any number of cycles, that these outputs agree: ``pass_ready``,
+``win_rd_en``, ``win_rd_group``, ``win_rd_row``, ``cur_rd_en``,
+``cur_rd_buf``, ``cur_rd_word``, ``pred_wr_en``, ``pred_wr_buf``,
+``pred_wr_word``, ``res_valid`` and ``busy``, with the buffer addresses as
+read. These include the current-row read address, where the mutant's word
+bit would show first. ``pred_wr_data``, ``res_part``,
+``res_step``, ``res_center``, ``res_sad`` and ``res_best`` stayed open
+after 45 minutes. Note that ABC proved each output alone, that the miter
+takes one power-up, with every register at 0 in both copies, and that these
+per-output results come from ABC's own lines in the log, since SymbiYosys
+reports only the whole run, which timed out. In the same miter mutant 5
+fails the base case 15 cycles after reset, during a pass of part 4, with
+``cur_rd_en`` high and ``cur_rd_word`` reading 10001 in the design and
+10011 in the mutant, and pdr finds ``cur_rd_word`` failing too.
+
+The make targets were not run as such. Their steps ran as the script
+calls that ``make -n w8-mutant-105-proof w8-mutant-105-miter`` prints,
+with the same arguments, and these commands ran besides, with at most four
+threads busy at any time::
+
+    bash tools/mutant_proof.sh --threads 4 --wall 1800 --outputs all build/w8/mutant_105/all \
+        tests/mutants/w8_pass_control_105.patch tests/mutants/me_search_engine_read.v $(W8_ENGINE_RTL)
+    bash scripts/mutant_miter.sh --depth 64 --timeout 2700 build/w8/mutant_105/miter_induction \
+        tests/mutants/w8_pass_control_105.patch tests/mutants/me_search_engine_read.v $(W8_ENGINE_RTL)
+    bash scripts/mutant_miter.sh --depth 24 --expect fail build/w8/mutant_105/miter_fault \
+        tests/mutants/w8_pass_control_5.patch tests/mutants/me_search_engine_read.v $(W8_ENGINE_RTL)
+    yosys-abc -c 'read_aiger design_aiger.aig; fold; strash; print_stats; scorr -v; print_stats; pdr -v -T 2400; print_status'
+
+The first run of the outputs as read used the proof step's command in the
+work folder ``build/w8/mutant_105/read``, before the script named the
+setting for unset registers. The k-induction was stopped by hand after 24
+minutes, and the by-hand ABC run after 38. The last line ran in
+``build/w8/mutant_105/abc_scorr`` on the AIGER file of the pdr run.
+
+So the mutant stays undecided by proof. It stays listed as a survivor,
+unreachable at the outputs, on the argument above, the hashes of the ten
+runs and the replay.
+
 Width 4 survivor 23
 ~~~~~~~~~~~~~~~~~~~
 
@@ -211,9 +342,11 @@ Weaknesses
 
 No survivor is a gap that a bench run could close. The reasons for 1, 4,
 98, 104 and 105 rest on the RTL's structure and on the hashes of ten runs,
-not on a proof. The bench compares with the untimed model and checks no
-cycle count, so a change like survivor 16 that only moves the timing
-passes it. Only the goal of 512 cycles a macroblock bounds the timing.
+not on a proof. For 105 the equivalence checker and the open tools gave
+no answer for the whole search engine, and the open tools proved only 12
+of its 18 outputs equal. The bench compares with the untimed model and
+checks no cycle count, so a change like survivor 16 that only moves the
+timing passes it. Only the goal of 512 cycles a macroblock bounds the timing.
 
 Warp unit bench
 ---------------
@@ -291,4 +424,7 @@ Not run
 * The index wrap ran once, on the RTL only, with prompt streams, and the
   ``index_wrap_tb`` top ran only in the project's simulator.
 * Survivors 1, 4, 98, 104 and 105 have no proof, and survivor 105's
-  argument follows the tag bits by hand.
+  argument follows the tag bits by hand. Its proof attempts left
+  ``pred_wr_data``, ``res_part``, ``res_step``, ``res_center``,
+  ``res_sad`` and ``res_best`` undecided, and no strengthening invariant
+  was tried.
