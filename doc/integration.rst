@@ -12,7 +12,53 @@ described in Steerage-ME interface, section Ports.
 
 Unless a figure names another run, it comes from ``make signoff`` at commit
 b2e3f9e, the sign-off row of that commit in the run table (Runs, section
-Results, and Steerage-ME, section Targets and results).
+Results, and Steerage-ME, section Targets and results). The Release 2.0 run,
+a fresh build of commit 38b6146, gave the same figures for the block and its
+ECO, and the row width 8 grade's figures below come from it too.
+
+Levels and views
+----------------
+
+Release 2.0 holds three hardened levels. The block and its ECO are two
+versions of one macro, at row width 4, with the same outline, pins and
+name, and the chip takes one of them. The ECO adds the tile-edge clamp and
+is the version to take. The row width 8 grade is a larger block of its own
+for the four-stream encoder.
+
+=================== ============== =========================== =========================================================
+Level               Macro name     Built from                  Committed views
+=================== ============== =========================== =========================================================
+``steerage_me``     steerage_me    the frozen RTL and flow     ``views/steerage_me.lef``,
+                                                               ``views/steerage_me_ss.lib`` (also ``_tt``, ``_ff``),
+                                                               ``views/steerage_me_func.sdc`` (also ``_shift``)
+``steerage_me_eco`` steerage_me    the block's routed database ``views/steerage_me_eco.lef``,
+                                   and the ECO stage           ``views/steerage_me_eco_ss.lib`` (also ``_tt``, ``_ff``),
+                                                               ``views/steerage_me_eco_func.sdc`` (also ``_shift``)
+``steerage_me_w8``  steerage_me_w8 the released RTL with the   ``views/steerage_me_w8.lef``,
+                                   clamp at row width 8, and   ``views/steerage_me_w8_ss.lib`` (also ``_tt``, ``_ff``),
+                                   its own layout              ``views/steerage_me_w8_func.sdc`` (also ``_shift``)
+=================== ============== =========================== =========================================================
+
+The GDS, both netlists, the parasitics and the pin list are built, not
+committed: ``make views`` writes them into ``build/w4/views/steerage_me/``,
+``build/w4/views/steerage_me_eco/`` and ``build/w8/views/steerage_me_w8/``.
+A view of one level never serves another. The ECO's Liberty and
+constraints differ from the block's in their timing and in the reference
+pin of the constraints, although its abstract equals the block's.
+
+The two grades can be told apart in four ways:
+
+* The macro, Liberty cell, netlist module and GDS top cell are
+  ``steerage_me`` at row width 4 and ``steerage_me_w8`` at row width 8.
+* The die is 241.92 x 145.26 um at row width 4 and 265.30 x 159.30 um at
+  row width 8.
+* Software reads CONFIG.ROW_WIDTH, which is 4 or 8. ID reads 0x534D4501 on
+  both.
+* On the testbench's workload the block takes 600 cycles a macroblock and
+  the row width 8 grade 353.
+
+Software can't tell the block from its ECO. The two differ only for a warped
+position outside its tile, which the ECO clamps to the tile's edge.
 
 Outline and pins
 ----------------
@@ -243,11 +289,47 @@ views' session reads +17.5 ps of setup at SS and +7.8 ps of hold at FF.
 
 The stand-alone constraints are written from the committed SDC on the
 routed block, at all three corners at once. Every port budget is a plain
-number against the clock pin of the register nearest the mean clock
-arrival at every corner (``u_decision/g_slot[1].sad[18]$_DFF_P_/CLK``), so
-the file needs neither the sign-off helper nor any variable. Before a file
-is kept, a fresh session reads it back with every name found and must get
-the same slack as the committed SDC.
+number against the clock pin of one register, so the file needs neither
+the sign-off helper nor any variable. Before a file is kept, a fresh
+session reads it back with every name found and must get the same slack as
+the committed SDC.
+
+Reference pins
+~~~~~~~~~~~~~~
+
+The committed SDC finds, on each layout, the register of each clock whose
+arrival lies nearest the mean arrival at every corner, and the stand-alone
+constraints name that register's clock pin with ``-reference_pin``. The
+name is the flat netlist's, which synthesis forms from the RTL register:
+the instance path with ``/`` between the levels, a generate block's name
+and index before a dot, the bit in brackets, and a suffix from ``$`` that
+names the kind of flip-flop that synthesis first inferred. ``$_DFF_P_`` is
+a flip-flop on the rising edge, and ``$_DFFE_PP_`` one with an enable that
+is active high. The scan swap keeps the name. The whole path is one
+instance name in the flat netlist, so the SDC escapes each ``/`` inside it
+as ``\/``, and the pin follows the last plain ``/``.
+
+=================== =========== ======================================================= ===========================================
+Level               Clock       Reference pin in the SDC                                RTL register
+=================== =========== ======================================================= ===========================================
+``steerage_me``     ``clk``     ``u_decision\/g_slot[1].sad[18]$_DFF_P_/CLK``           ``sad[18]`` of generate block ``g_slot[1]``
+                                                                                        in ``me_decision`` (``u_decision``)
+``steerage_me``     ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              ``warp[94]`` in ``me_control_regs``
+                                                                                        (``u_control_regs``)
+``steerage_me_eco`` ``clk``     ``u_search_engine\/u_history\/history[50]$_DFF_P_/CLK`` ``history[50]`` in ``me_vertical_select``
+                                                                                        (``u_search_engine.u_history``)
+``steerage_me_eco`` ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              as the block's
+``steerage_me_w8``  ``clk``     ``u_search_engine\/u_history\/pairs0[327]$_DFF_P_/CLK`` ``pairs0[327]`` in ``me_vertical_select``
+                                                                                        (``u_search_engine.u_history``)
+``steerage_me_w8``  ``ctl_clk`` ``u_control_regs\/w_data[1]$_DFFE_PP_/CLK``             ``w_data[1]`` in ``me_control_regs``
+                                                                                        (``u_control_regs``)
+=================== =========== ======================================================= ===========================================
+
+Both modes of a level name the same pins. The ``clk`` pin serves every port
+of that clock and the ``ctl_clk`` pin the ``s_axi_*`` ports. The ECO's new
+wiring moved the arrivals slightly, so its ``clk`` reference differs from
+the block's. A chip team that renames the netlist must rename these pins in
+the constraints too.
 
 Figures that rest on the SRAMs are estimates. The kit has one typical view
 of each SRAM, which serves every corner with a 10% derate, so the SRAM arcs
@@ -291,16 +373,15 @@ the SRAMs (an estimate), and its own static drop is 1.91% (13.4 mV on VSS),
 which leaves the top 1.09 points of the 3%. The clock tree has 19.5 ps of
 skew and 36.9 ps of slew at TT, and the port registers lie within 11.6 ps
 of the mean arrival. The 16 scan chains hold 1,146 or 1,147 flip-flops, so
-a load takes 11.47 us at 100 MHz. These figures come from the derivative's
-sign-off run recorded at commit 4196c79.
+a load takes 11.47 us at 100 MHz. These figures come from the Release 2.0
+run at commit 38b6146, and equal those of the derivative's first sign-off
+at commit 4196c79.
 
 ``make views`` writes its views into ``build/w8/views/steerage_me_w8/``,
 from a copy of the routed database whose block is renamed, and ``make
 views-copy`` commits the abstract, the timing models and the constraints
-as ``views/steerage_me_w8*``. The stand-alone constraints count the port
-budgets from ``u_search_engine/u_history/pairs0[327]$_DFF_P_/CLK``, the
-register nearest the mean clock arrival of this layout, a name that
-synthesis gives from the RTL's register. At SS the views' session reads
+as ``views/steerage_me_w8*``. Its stand-alone constraints name their own
+reference pins, given in section Reference pins. At SS the views' session reads
 +30.9 ps of setup slack where sign-off read +42.1 ps, and at FF +6.4 ps of
 hold where sign-off read +7.6 ps.
 
