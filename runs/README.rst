@@ -61,6 +61,12 @@ w8    0905e91 sign-off   +42.1  0      +7.6   --           0     23,445
 w4    4196c79 sign-off   +25.4  0      +8.0   --           0     19,432
 eco   4196c79 sign-off   +25.0  0      +6.5   --           0     19,454
 w8    4196c79 sign-off   +42.1  0      +7.6   --           0     23,445
+w4    38b6146 sign-off   +25.4  0      +8.0   --           0     19,432
+eco   38b6146 sign-off   +25.0  0      +6.5   --           0     19,454
+w8    38b6146 sign-off   +42.1  0      +7.6   --           0     23,445
+w4    38b6146 release    +25.4  0      +8.0   --           0     19,432
+eco   38b6146 release    +25.0  0      +6.5   --           0     19,454
+w8    38b6146 release    +42.1  0      +7.6   --           0     23,445
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -103,6 +109,10 @@ Record                  Width    Commit   Decision
 ``release_1_1.rst``     4        212743b  Release 1.1: both levels from a
                                           fresh clone of 9a93428, SIGNOFF
                                           PASS, release bars passed
+``release_2_0.rst``     4 and 8  38b6146  Release 2.0: three levels from one
+                                          fresh clone, SIGNOFF PASS in make
+                                          signoff and under the release bars;
+                                          DEF sums unchanged
 ``index_wrap.rst``      4 and 8  6073da1, one picture of 4,160 macroblocks
                                  38b6146  takes the dec index across 4,096;
                                           every beat matches the model, also
