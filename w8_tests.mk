@@ -70,6 +70,16 @@ w8-index-wrap-stalls-fault:
 w8-index-wrap-reset-fault:
 	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),reset,8,$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
 
+# The fault runs of the stress bench's other checks, on the derivative
+W8_CHECK_TARGETS := $(addprefix w8-index-wrap-check-fault-,$(WRAP_CHECK_FAULTS))
+
+.PHONY: w8-index-wrap-check-faults $(W8_CHECK_TARGETS)
+w8-index-wrap-check-faults: $(W8_CHECK_TARGETS)
+
+$(W8_CHECK_TARGETS): RTL = $(W8_RTL)
+$(W8_CHECK_TARGETS): w8-index-wrap-check-fault-%: $(W8_WRAP_STRESS_DIR)/cases.log
+	$(call wrap_check_fault,$(W8_WRAP_STRESS_DIR),8,$*)
+
 # Proof of sign-off mutant 105 against the design at the search engine's
 # outputs, after mutant 5, which the same set-up must find different
 W8_MUTANT_DIR := $(W8_DIR)/mutant_105

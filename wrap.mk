@@ -157,3 +157,82 @@ index-wrap-reset-fault: $(WRAP_STRESS_DIR)/cases.log
 # One run of the stress bench, for the fault runs
 wrap-stress-case:
 	$(call wrap_stress_run,$(STRESS_WORK),$(STRESS_CASE),$(STRESS_TEST),$(STRESS_WIDTH),$(STRESS_MINIMUM),$(STRESS_ARGS))
+
+# Fault runs of the checks that neither the model whose index wraps at 4,095
+# nor a dropped beat reaches. Each run upsets, in one cycle, what the checks
+# see of the block's pins or of a register read (+upset), or holds the sinks,
+# spends a small cycle budget, resets late, names no case or expects another
+# row width, and must fail with that check's message as its first error.
+WRAP_CHECK_FAULTS := changed extra unknown reset_valid reset_ready quiet budget first_last no_last no_first \
+	pred_first pred_row status rresp reset_late nocase width
+# Runs whose fault is not an upset, so they print no fault line
+WRAP_CHECK_PLAIN := budget reset_late nocase width
+WRAP_CHECK_TEST_changed := stalls
+WRAP_CHECK_ARGS_changed := +upset=changed +upset_mb=100
+WRAP_CHECK_ERROR_changed := dec beat withdrawn or changed while its ready was low
+WRAP_CHECK_TEST_extra := stalls
+WRAP_CHECK_ARGS_extra := +upset=extra
+WRAP_CHECK_ERROR_extra := extra dec beat after the last macroblock
+WRAP_CHECK_TEST_unknown := stalls
+WRAP_CHECK_ARGS_unknown := +upset=unknown +upset_mb=100
+WRAP_CHECK_ERROR_unknown := X or Z on the readies of win, cur, ivec or the valids of dec, pred:
+WRAP_CHECK_TEST_reset_valid := reset
+WRAP_CHECK_ARGS_reset_valid := +upset=reset_valid
+WRAP_CHECK_ERROR_reset_valid := synchronized core reset asserted, but the readies of win, cur, ivec and valids of dec, pred are 00001
+WRAP_CHECK_TEST_reset_ready := reset
+WRAP_CHECK_ARGS_reset_ready := +upset=reset_ready
+WRAP_CHECK_ERROR_reset_ready := an input port is not ready in the first cycle after the core reset
+WRAP_CHECK_TEST_quiet := stalls
+WRAP_CHECK_ARGS_quiet := +upset=quiet +upset_mb=100
+WRAP_CHECK_ERROR_quiet := time-out: no output beat for 100000 cycles
+WRAP_CHECK_TEST_budget := reset
+WRAP_CHECK_ARGS_budget := +budget=200000
+WRAP_CHECK_ERROR_budget := time-out: cycle budget of 200000 cycles spent
+WRAP_CHECK_TEST_first_last := stalls
+WRAP_CHECK_ARGS_first_last := +upset=first_last +upset_mb=100
+WRAP_CHECK_ERROR_first_last := dec_first and dec_last on one beat
+WRAP_CHECK_TEST_no_last := stalls
+WRAP_CHECK_ARGS_no_last := +upset=no_last +upset_mb=100
+WRAP_CHECK_ERROR_no_last := second dec beat without dec_last
+WRAP_CHECK_TEST_no_first := stalls
+WRAP_CHECK_ARGS_no_first := +upset=no_first +upset_mb=100
+WRAP_CHECK_ERROR_no_first := has no first beat
+WRAP_CHECK_TEST_pred_first := stalls
+WRAP_CHECK_ARGS_pred_first := +upset=pred_first +upset_mb=100
+WRAP_CHECK_ERROR_pred_first := extra pred beat: pred beat without pred_first
+WRAP_CHECK_TEST_pred_row := stalls
+WRAP_CHECK_ARGS_pred_row := +upset=pred_row +upset_mb=100
+WRAP_CHECK_ERROR_pred_row := pred row 0: expected
+WRAP_CHECK_TEST_status := stalls
+WRAP_CHECK_ARGS_status := +upset=status
+WRAP_CHECK_ERROR_status := STATUS at the end reads 0x00000001, expected 0x00000000 under mask 0x00000001
+WRAP_CHECK_TEST_rresp := reset
+WRAP_CHECK_ARGS_rresp := +upset=rresp
+WRAP_CHECK_ERROR_rresp := answered with 10
+WRAP_CHECK_TEST_reset_late := reset
+WRAP_CHECK_ARGS_reset_late := +reset_delay=1000
+WRAP_CHECK_ERROR_reset_late := macroblock 4095's dec beats were already offered at the reset
+WRAP_CHECK_TEST_nocase := stalls
+WRAP_CHECK_CASE_nocase := none
+WRAP_CHECK_ERROR_nocase := cases/none/win.hex not found
+WRAP_CHECK_TEST_width := stalls
+WRAP_CHECK_WIDTH_width := 2
+WRAP_CHECK_ERROR_width := CONFIG.ROW_WIDTH reads
+
+# $(call wrap_check_fault,STRESS_DIR,ROW_WIDTH,NAME)
+define wrap_check_fault
+	rm -rf $(1)/checks/$(3) && mkdir -p $(1)/checks
+	! $(MAKE) --no-print-directory wrap-stress-case RTL="$(RTL)" WRAP_STRESS_BENCH="$(WRAP_STRESS_BENCH)" \
+		STRESS_WORK=$(1)/checks/$(3) STRESS_CASE=$(1)/cases/$(or $(WRAP_CHECK_CASE_$(3)),good) STRESS_TEST=$(WRAP_CHECK_TEST_$(3)) \
+		STRESS_WIDTH=$(or $(WRAP_CHECK_WIDTH_$(3)),$(2)) STRESS_MINIMUM=1 STRESS_ARGS="$(WRAP_CHECK_ARGS_$(3))" \
+		> $(1)/checks/$(3).log 2>&1
+	$(if $(filter $(3),$(WRAP_CHECK_PLAIN)),true,grep -m 1 '^cycle [0-9]*: fault: ' $(1)/checks/$(3)/simulation.log)
+	grep -m 1 '^ERROR' $(1)/checks/$(3)/simulation.log | grep -F "$(WRAP_CHECK_ERROR_$(3))"
+	grep 'FAIL index-wrap-$(WRAP_CHECK_TEST_$(3)): no WRAP STRESS PASS' $(1)/checks/$(3).log
+endef
+
+.PHONY: index-wrap-check-faults $(addprefix index-wrap-check-fault-,$(WRAP_CHECK_FAULTS))
+index-wrap-check-faults: $(addprefix index-wrap-check-fault-,$(WRAP_CHECK_FAULTS))
+
+$(addprefix index-wrap-check-fault-,$(WRAP_CHECK_FAULTS)): index-wrap-check-fault-%: $(WRAP_STRESS_DIR)/cases.log
+	$(call wrap_check_fault,$(WRAP_STRESS_DIR),$(ROW_WIDTH),$*)

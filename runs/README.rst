@@ -117,7 +117,9 @@ Record                  Width    Commit   Decision
                                  38b6146  takes the dec index across 4,096;
                                           every beat matches the model, also
                                           under back-pressure and across a
-                                          core reset at macroblock 4,095
+                                          core reset at macroblock 4,095;
+                                          17 fault runs of the stress
+                                          bench's checks at each width
 ``clamp_cells.rst``     4 and 8  f51ce9f  the 486 cells between the clamps
                                           come from synthesizing other text,
                                           not from logic; the clamp's own

@@ -307,11 +307,77 @@ other cycles):
     ERROR cycle 5294742: picture 1 macroblock 4095 dec macroblock index: expected 0, got 4095
     ERROR cycle 5295864: missing beat: dec of picture 1 macroblock 4096 ended after 1 of 2 beats
 
-Two more checks were seen to fail by hand at row width 4. With the reset
-1,000 cycles after the trigger, once macroblock 4,095's ``dec`` beats had
-left, the run failed with ``macroblock 4095's dec beats were already offered
-at the reset``. With a cycle budget of 200,000 it failed with ``time-out:
-cycle budget of 200000 cycles spent``.
+Faults of the other checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stress bench's other checks have fault runs of their own: ``make
+index-wrap-check-faults`` at row width 4 and ``make
+w8-index-wrap-check-faults`` at row width 8, seventeen runs each. Thirteen of
+them upset, in one cycle, what the checks see of the block's pins or of one
+register read (``+upset=NAME``), and never the block itself. The other four
+hold both sinks, spend a small cycle budget, assert the core reset 1,000
+cycles after its trigger instead of 100, name a case that does not exist, or
+expect another row width. A fault passes only if the run's first error line
+holds the check's own message, the upset's ``fault:`` line was printed
+(upsets only) and the run ends without ``WRAP STRESS PASS``.
+
+============ ============================================ ======================================== ==================
+Name         Run and bad input                            First error line                         Cycle, width 4
+                                                                                                   and 8
+============ ============================================ ======================================== ==================
+changed      back-pressure: bit 0 of a ``dec`` beat       ``dec beat withdrawn or changed while    70,044 and 43,364
+             stalled from macroblock 100 on flips         its ready was low``
+extra        back-pressure: a ``dec_first`` beat 100      ``extra dec beat after the last          2,827,944 and
+             cycles after the last output beat            macroblock``                             1,734,857
+unknown      back-pressure: ``dec_valid`` unknown in      ``X or Z on the readies of win, cur,     69,411 and 42,961
+             macroblock 100                               ivec or the valids of dec, pred: 100x0``
+reset_valid  core reset: ``pred_valid`` high while the    ``synchronized core reset asserted, but  2,647,165 and
+             synchronized reset is held                   the readies ... are 00001``              1,570,641
+reset_ready  core reset: ``win_ready`` low in the first   ``an input port is not ready in the      2,647,172 and
+             cycle after the reset                        first cycle after the core reset``       1,570,648
+quiet        back-pressure: both sinks never ready from   ``time-out: no output beat for 100000    169,411 and
+             macroblock 100 on                            cycles``                                 142,961
+budget       core reset with a budget of 200,000 cycles   ``time-out: cycle budget of 200000       200,001 and
+                                                          cycles spent``                           200,001
+first_last   back-pressure: ``dec_last`` set on a first   ``dec_first and dec_last on one beat``   71,473 and 44,249
+             ``dec`` beat
+no_last      back-pressure: ``dec_last`` clear on a       ``picture 0 macroblock 100 second dec    70,075 and 43,404
+             second ``dec`` beat                          beat without dec_last``
+no_first     back-pressure: ``dec_first`` clear on a      ``missing beat: dec of picture 0         71,473 and 44,249
+             first ``dec`` beat                           macroblock 102 has no first beat``
+pred_first   back-pressure: ``pred_first`` clear on a     ``extra pred beat: pred beat without     70,151 and 43,855
+             first ``pred`` beat                          pred_first``
+pred_row     back-pressure: bit 0 of a first ``pred``     ``picture 0 macroblock 100 pred row 0:   70,195 and 43,900
+             beat flips                                   expected ..., got ...``
+status       back-pressure: bit 0 of STATUS read at the   ``STATUS at the end reads 0x00000001,    2,833,004 and
+             end flips                                    expected 0x00000000 ...``                1,739,734
+rresp        core reset: the first read is answered       ``read of 0x000 answered with 10``       27 and 27
+             with SLVERR
+reset_late   core reset 1,000 cycles after its trigger    ``macroblock 4095's dec beats were       2,648,061 and
+                                                          already offered at the reset``           1,571,537
+nocase       back-pressure on a case folder that does     ``case file .../cases/none/win.hex not   0 and 0
+             not exist                                    found``
+width        back-pressure, expecting row width 2         ``CONFIG.ROW_WIDTH reads 4, expected 2`` 32 and 32
+                                                          (8 at width 8)
+============ ============================================ ======================================== ==================
+
+The beat upsets act on a beat that was taken and not stalled in the cycle
+before, so that the check for a changed stalled beat does not answer first.
+The row width 8 runs name macroblock 101 in ``pred_row``; the other lines
+are the same. The late reset also fails later on ``the sequencer is not in
+macroblock 4095's refinement at the reset``, on ``macroblock 4095 was not
+cut before its dec beats`` and on ``index wraps: 2 at dec and 2 in the
+counter, expected 1 and 2``.
+
+All 34 runs failed as expected, on the RTL of commit 38b6146 with the bench
+that has ``+upset``: each width's target took about 90 s, eight runs at a
+time. The target itself was seen to fail on a bad input three times: the
+``changed`` run without its upset passed the bench, the ``extra`` run, told
+to expect the ``changed`` message, gave another first error, and the first
+``first_last`` and ``no_first`` runs, which upset a stalled beat, answered
+with the changed-beat check first. With the upset empty the bench gives the
+same cycles and figures as before in the back-pressure and reset runs and
+their fault runs at both widths.
 
 Not checked
 -----------
@@ -324,6 +390,13 @@ The reset run has no gaps or stalls, and it resets at one point only. No
 picture follows one that went all the way across the wrap, and the second
 wrap at ``dec`` is in a picture after a cut one. Row width 8 ran the ECO's
 clamp as part of the derivative, but the ECO at row width 4 did not run the
-case. The checks for a beat after the last macroblock, for a beat changed
-while stalled, for the readies and valids during and after the core reset
-and for the time-out without output beats were never seen to fail.
+case. The fault runs of the checks upset what the bench sees of the pins, not
+the block, so they show that each check can fail, not that the block could
+make it fail. These checks of the stress bench have no fault run and were
+never seen to fail: an AXI write answered with an error, an AXI read or
+write not answered, a macroblock incomplete before the cut and the count
+compared before the reset, a macroblock that left ``dec`` before its inputs
+were all taken, stale beats not taken after the reset, no ``dec`` beat of
+the picture fed again, the back-pressure run's index wrap counts (the
+reset run's failed in ``reset_late``), a beat still open at the end, and the
+case checks other than a missing file.

@@ -81,6 +81,9 @@ module wrap_stress_tb #(
   int    drop_mb = INDEX_RANGE;
   int    drop_beat = 0;
   int    cycle_budget = 0;
+  string upset = "";
+  int    upset_mb = 100;
+  bit    upset_done = 1'b0;
 
   // Case
   logic [263:0] win_beats [WIN_LINES];
@@ -227,6 +230,11 @@ module wrap_stress_tb #(
 
   function automatic bit sink_ready(int sink, bit crowded);
     int r;
+    if (upset == "quiet" && dec_mb >= upset_mb) begin
+      if (!upset_done) $display("cycle %0d: fault: both sinks hold their readies low from macroblock %0d", cycle, dec_mb);
+      upset_done = 1'b1;
+      return 1'b0;
+    end
     if (!stalls) return 1'b1;
     if (stall_left[sink] > 0) begin
       stall_left[sink]--;
@@ -559,15 +567,80 @@ module wrap_stress_tb #(
     dec_mb = 0;
   endfunction
 
+  // Fault runs of the checks below: the upset named by +upset changes what
+  // the checks see of the block's pins in one cycle, and never the block.
+  //   changed      the dec data of a beat stalled from macroblock upset_mb on
+  //   extra        a dec_first beat after the last macroblock has left
+  //   reset_valid  pred_valid high while the core reset is held
+  //   reset_ready  win_ready low in the first cycle after the core reset
+  //   unknown      dec_valid unknown in macroblock upset_mb
+  //   first_last   dec_last set on a first dec beat taken
+  //   no_last      dec_last clear on a second dec beat taken
+  //   no_first     dec_first clear on a first dec beat taken
+  //   pred_first   pred_first clear on a first pred beat taken
+  //   pred_row     bit 0 of a first pred beat taken flips
+  // each of the last five from macroblock upset_mb on, on a beat that was
+  // not stalled in the cycle before. The upsets status and
+  // rresp, in expect_read and axi_read, change the value read from STATUS at
+  // the end and the response of the first read.
+  // The upset quiet, in sink_ready, holds both readies low from macroblock
+  // upset_mb on.
+
+  function automatic void upset_view(bit in_reset, ref logic win_ready_seen, ref logic [130:0] dec_seen,
+                                     ref logic [130:0] pred_seen);
+    bit now;
+    bit dec_taken = dec_seen[130] === 1'b1 && dec_ready && !stalled[DEC] && !in_reset && dec_mb >= upset_mb;
+    bit pred_taken = pred_seen[130] === 1'b1 && pred_ready && !stalled[PRED] && !in_reset && pred_next() >= upset_mb;
+    if (upset_done || upset == "" || upset == "quiet" || upset == "status" || upset == "rresp") return;
+    case (upset)
+      "changed": now = stalled[DEC] && !in_reset && dec_mb >= upset_mb;
+      "first_last": now = dec_taken && dec_seen[129] === 1'b1;
+      "no_last": now = dec_taken && dec_seen[129] !== 1'b1 && dec_open;
+      "no_first": now = dec_taken && dec_seen[129] === 1'b1;
+      "pred_first": now = pred_taken && pred_seen[129] === 1'b1 && !pred_open;
+      "pred_row": now = pred_taken && pred_seen[129] === 1'b1 && !pred_open;
+      "extra": now = dec_picture >= fed && dec_ready && cycle - last_output > 100;
+      "reset_valid": now = in_reset && cycle > reset_assert + 2;
+      "reset_ready": now = cycle == reset_release + 2;
+      "unknown": now = dec_mb >= upset_mb && !in_reset;
+      default: begin
+        end_run({"unknown upset ", upset});
+        return;
+      end
+    endcase
+    if (!now) return;
+    upset_done = 1'b1;
+    case (upset)
+      "changed": dec_seen[0] = ~dec_seen[0];
+      "extra": dec_seen[130:128] = 3'b110;
+      "reset_valid": pred_seen[130] = 1'b1;
+      "reset_ready": win_ready_seen = 1'b0;
+      "first_last": dec_seen[128] = 1'b1;
+      "no_last": dec_seen[128] = 1'b0;
+      "no_first": dec_seen[129] = 1'b0;
+      "pred_first": pred_seen[129] = 1'b0;
+      "pred_row": pred_seen[0] = ~pred_seen[0];
+      default: dec_seen[130] = 1'bx;
+    endcase
+    $display("cycle %0d: fault: upset %s of the pins as the checks see them", cycle, upset);
+  endfunction
+
   // Sampling, half a period ahead of each rising edge
   always @(negedge clk) if (!finished && powered) sample();
 
   function automatic void sample();
     logic [11:0] counter = dut.u_sequencer.mb_index;
     bit in_reset = cycle >= reset_assert + 2 && (reset_phase == RESET_HELD || cycle <= reset_release + 1);
-    logic [4:0] flow = {win_ready, cur_ready, ivec_ready, dec_valid, pred_valid};
-    logic [130:0] beat [2] = '{{dec_valid, dec_first, dec_last, dec_data}, {pred_valid, pred_first, pred_last, pred_data}};
+    logic win_seen = win_ready;
+    logic [130:0] dec_seen = {dec_valid, dec_first, dec_last, dec_data};
+    logic [130:0] pred_seen = {pred_valid, pred_first, pred_last, pred_data};
+    logic [4:0] flow;
+    logic [130:0] beat [2];
     bit ready [2] = '{dec_ready, pred_ready};
+
+    upset_view(in_reset, win_seen, dec_seen, pred_seen);
+    flow = {win_seen, cur_ready, ivec_ready, dec_seen[130], pred_seen[130]};
+    beat = '{dec_seen, pred_seen};
 
     if (counter_before == 12'(INDEX_RANGE - 1) && counter == 12'd0 && !in_reset) counter_wraps++;
     counter_before = counter;
@@ -579,11 +652,11 @@ module wrap_stress_tb #(
       fail($sformatf("synchronized core reset asserted, but the readies of win, cur, ivec and valids of dec, pred are %b", flow));
     if (cycle == reset_release + 2) begin
       $display("cycle %0d: first cycle after the core reset: ready win %b cur %b ivec %b", cycle, win_ready, cur_ready, ivec_ready);
-      if ({win_ready, cur_ready, ivec_ready} !== 3'b111) fail("an input port is not ready in the first cycle after the core reset");
+      if ({win_seen, cur_ready, ivec_ready} !== 3'b111) fail("an input port is not ready in the first cycle after the core reset");
     end
 
     // inputs
-    if (win_valid && win_ready === 1'b1) fired[WIN] = 1'b1;
+    if (win_valid && win_seen === 1'b1) fired[WIN] = 1'b1;
     if (cur_valid && cur_ready === 1'b1) fired[CUR] = 1'b1;
     if (ivec_valid && ivec_ready === 1'b1) fired[IVEC] = 1'b1;
     for (int port = 0; port < 3; port++)
@@ -599,15 +672,15 @@ module wrap_stress_tb #(
     if (stalled[DEC]) held_cycles[DEC][dense(dec_mb)]++;
     if (stalled[PRED]) held_cycles[PRED][dense(pred_next())]++;
 
-    if (dec_valid === 1'b1 && dec_ready) begin
+    if (dec_seen[130] === 1'b1 && dec_ready) begin
       last_output = cycle;
       dec_beats++;
-      if (!drop_now(DEC, dec_first)) take_dec(dec_first, dec_last, dec_data);
+      if (!drop_now(DEC, dec_seen[129])) take_dec(dec_seen[129], dec_seen[128], dec_seen[127:0]);
     end
-    if (pred_valid === 1'b1 && pred_ready) begin
+    if (pred_seen[130] === 1'b1 && pred_ready) begin
       last_output = cycle;
       pred_beats++;
-      if (!drop_now(PRED, pred_first)) take_pred(pred_first, pred_last, pred_data);
+      if (!drop_now(PRED, pred_seen[129])) take_pred(pred_seen[129], pred_seen[128], pred_seen[127:0]);
     end
 
     if (feeding && cycle - last_output > QUIET_LIMIT) end_run($sformatf("time-out: no output beat for %0d cycles", QUIET_LIMIT));
@@ -656,6 +729,7 @@ module wrap_stress_tb #(
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
     bit address_done = 1'b0;
     bit done = 1'b0;
     int edges = 0;
@@ -670,7 +744,13 @@ module wrap_stress_tb #(
       if (s_axi_rvalid === 1'b1) begin
         done = 1'b1;
         value = s_axi_rdata;
-        if (s_axi_rresp !== 2'b00) fail($sformatf("read of 0x%h answered with %b", address, s_axi_rresp));
+        response = s_axi_rresp;
+        if (upset == "rresp" && !upset_done) begin
+          upset_done = 1'b1;
+          response = 2'b10;
+          $display("cycle %0d: fault: upset rresp of the read of 0x%h", cycle, address);
+        end
+        if (response !== 2'b00) fail($sformatf("read of 0x%h answered with %b", address, response));
       end
       edges++;
       if (edges > AXI_LIMIT) end_run($sformatf("time-out: read of 0x%h not answered", address));
@@ -684,6 +764,11 @@ module wrap_stress_tb #(
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
     logic [31:0] value;
     axi_read(address, value);
+    if (upset == "status" && !upset_done && what == "STATUS at the end") begin
+      upset_done = 1'b1;
+      value[0] = ~value[0];
+      $display("cycle %0d: fault: upset status of the value read", cycle);
+    end
     $display("cycle %0d: %s reads 0x%h", cycle, what, value);
     if ((value & mask) !== (expected & mask))
       fail($sformatf("%s reads 0x%h, expected 0x%h under mask 0x%h", what, value, expected, mask));
@@ -908,6 +993,8 @@ module wrap_stress_tb #(
     void'($value$plusargs("drop_picture=%d", drop_picture));
     void'($value$plusargs("drop_mb=%d", drop_mb));
     void'($value$plusargs("drop_beat=%d", drop_beat));
+    void'($value$plusargs("upset=%s", upset));
+    void'($value$plusargs("upset_mb=%d", upset_mb));
     stalls = test_name == "stalls";
     fed = (test_name == "reset") ? 2 : 1;
     foreach (random_state[stream]) random_state[stream] = 32'(seed) * 32'd7919 + 32'(stream) * 32'd104729;
