@@ -30,9 +30,10 @@ w8-index-wrap-run: $(W8_WRAP_DIR)/case.log
 	@cat $<
 	$(call index_wrap_run,$(W8_WRAP_RUN_DIR),index_wrap)
 
-w8-index-wrap: w8-index-wrap-run w8-index-wrap-stalls w8-index-wrap-reset
+w8-index-wrap: w8-index-wrap-run w8-index-wrap-stalls w8-index-wrap-reset w8-index-wrap-reset-stalls
 
-w8-index-wrap-fault: w8-index-wrap-plain-fault w8-index-wrap-stalls-fault w8-index-wrap-reset-fault
+w8-index-wrap-fault: w8-index-wrap-plain-fault w8-index-wrap-stalls-fault w8-index-wrap-reset-fault \
+	w8-index-wrap-reset-stalls-fault
 
 # The same two bad inputs as the block's fault run, on the derivative. The
 # inner make must not write the case again with the released model.
@@ -43,7 +44,8 @@ w8-index-wrap-plain-fault: $(W8_WRAP_DIR)/case.log
 # from the derivative's case and model. No patch touches the stress bench, so
 # it runs from the tree.
 W8_WRAP_STRESS_DIR := $(W8_WRAP_DIR)/stress
-W8_STRESS_TARGETS := w8-index-wrap-stalls w8-index-wrap-reset w8-index-wrap-stalls-fault w8-index-wrap-reset-fault
+W8_STRESS_TARGETS := w8-index-wrap-stalls w8-index-wrap-reset w8-index-wrap-stalls-fault w8-index-wrap-reset-fault \
+	w8-index-wrap-reset-stalls w8-index-wrap-reset-stalls-fault
 
 .PHONY: $(W8_STRESS_TARGETS)
 
@@ -69,6 +71,13 @@ w8-index-wrap-stalls-fault:
 
 w8-index-wrap-reset-fault:
 	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),reset,8,$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
+
+w8-index-wrap-reset-stalls:
+	@cat $<
+	$(call wrap_stress_run,$(W8_WRAP_STRESS_DIR)/reset_stalls,$(W8_WRAP_STRESS_DIR)/cases/good,reset_stalls,8,$(WRAP_RESET_MINIMUM))
+
+w8-index-wrap-reset-stalls-fault:
+	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),reset_stalls,8,$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
 
 # The fault runs of the stress bench's other checks, on the derivative
 W8_CHECK_TARGETS := $(addprefix w8-index-wrap-check-fault-,$(WRAP_CHECK_FAULTS))

@@ -39,9 +39,9 @@ define index_wrap_run
 endef
 
 # The plain run first, then the back-pressure and core reset runs below
-index-wrap: index-wrap-plain index-wrap-stalls index-wrap-reset
+index-wrap: index-wrap-plain index-wrap-stalls index-wrap-reset index-wrap-reset-stalls
 
-index-wrap-fault: index-wrap-plain-fault index-wrap-stalls-fault index-wrap-reset-fault
+index-wrap-fault: index-wrap-plain-fault index-wrap-stalls-fault index-wrap-reset-fault index-wrap-reset-stalls-fault
 
 index-wrap-plain: $(WRAP_DIR)/case.log
 	@cat $<
@@ -89,6 +89,7 @@ WRAP_STALLS_DROP := +drop=pred +drop_picture=0 +drop_mb=4096 +drop_beat=7
 WRAP_RESET_DROP := +drop=dec +drop_picture=1 +drop_mb=4096 +drop_beat=1
 
 .PHONY: index-wrap-stalls index-wrap-reset index-wrap-stalls-fault index-wrap-reset-fault wrap-stress-case
+.PHONY: index-wrap-reset-stalls index-wrap-reset-stalls-fault
 
 # Expected beats of both pictures and of the model whose index wraps at 4095,
 # derived from the case above
@@ -148,11 +149,19 @@ index-wrap-reset: $(WRAP_STRESS_DIR)/cases.log
 	@cat $<
 	$(call wrap_stress_run,$(WRAP_STRESS_DIR)/reset,$(WRAP_STRESS_DIR)/cases/good,reset,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM))
 
+# The core reset run again with the back-pressure run's gaps and stalls
+index-wrap-reset-stalls: $(WRAP_STRESS_DIR)/cases.log
+	@cat $<
+	$(call wrap_stress_run,$(WRAP_STRESS_DIR)/reset_stalls,$(WRAP_STRESS_DIR)/cases/good,reset_stalls,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM))
+
 index-wrap-stalls-fault: $(WRAP_STRESS_DIR)/cases.log
 	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),stalls,$(ROW_WIDTH),$(WRAP_STALLS_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
 
 index-wrap-reset-fault: $(WRAP_STRESS_DIR)/cases.log
 	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),reset,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
+
+index-wrap-reset-stalls-fault: $(WRAP_STRESS_DIR)/cases.log
+	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),reset_stalls,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
 
 # One run of the stress bench, for the fault runs
 wrap-stress-case:

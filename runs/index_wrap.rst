@@ -136,8 +136,9 @@ bench ends with ``WRAP STRESS PASS`` or ``WRAP STRESS FAIL``, and make
 passes a run only with exit status 0, ``WRAP STRESS PASS`` and at least
 4,160 macroblocks compared (8,250 in the reset run).
 
-``make index-wrap`` now runs the plain run and then both new runs at row
-width 4 (``index-wrap-stalls`` and ``index-wrap-reset``). ``make
+``make index-wrap`` now runs the plain run and then the new runs at row
+width 4 (``index-wrap-stalls``, ``index-wrap-reset`` and
+``index-wrap-reset-stalls``, the last added after the release). ``make
 w8-index-wrap`` does the same on the row width 8 RTL of the derivative's
 copy, with the case that the derivative's model wrote. The runs below used
 the RTL of commit 38b6146 with the working tree's new bench files.
@@ -150,6 +151,9 @@ cycles six times as often there, and are ready in about 36% of the other
 cycles instead of 80%.
 
 In the reset run the streams are prompt and the sinks always ready. The
+reset run with back-pressure (``+test=reset_stalls``) is the same run with
+the back-pressure run's gaps and stalls, from the same seed, in both
+pictures. In both the
 bench waits until ``win``, ``cur`` and ``ivec`` have taken every beat of
 macroblock 4,095 and the ``dec`` beats of macroblock 4,094 have left, and
 asserts ``rst_n`` 100 cycles later for 8 cycles. When the synchronized reset
@@ -213,6 +217,8 @@ plain          2,688,970 4,160                        1 / --     0      pass
 back-pressure  2,833,004 4,160                        1 / 1      0      pass
 core reset     5,340,809 4,095 before, 4,095 cut,     1 / 2      0      pass
                          4,160 after (8,255)
+core reset,    5,619,660 4,095 before, 4,095 cut,     1 / 2      0      pass
+back-pressure            4,160 after (8,255)
 ============== ========= ============================ ========== ====== ======
 
 Row width 8:
@@ -225,7 +231,18 @@ plain          1,595,422 4,160                        1 / --     0      pass
 back-pressure  1,739,734 4,160                        1 / 1      0      pass
 core reset     3,170,697 4,095 before, 4,095 cut,     1 / 2      0      pass
                          4,160 after (8,255)
+core reset,    3,450,071 4,095 before, 4,095 cut,     1 / 2      0      pass
+back-pressure            4,160 after (8,255)
 ============== ========= ============================ ========== ====== ======
+
+The reset with back-pressure came at cycle 2,783,298 at row width 4 and
+1,706,952 at row width 8, again with macroblock 4,095 cut before any of its
+beats and the sequencer in its search passes with a count of 0. At row
+width 4 the sinks held 366 ``dec`` and 2,507 ``pred`` cycles in
+macroblocks 4,090 to 4,100 of either picture, and 59,949 and 209,435
+elsewhere. At the reset no output beat was open or held in either width,
+so this run, like the prompt one, cuts at a macroblock boundary of the
+outputs.
 
 Each simulation took 6 to 21 s on three pinned cores, and the largest target
 used 476 MB. The stalls near the wrap were real back-pressure. At row width
@@ -277,7 +294,8 @@ Faults of the new runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make index-wrap-fault`` and ``make w8-index-wrap-fault`` run the plain
-run's two faults and four more. Each new run is given the ``wrap4095`` case
+run's two faults and four more, and now two more for the reset run with
+back-pressure. Each new run is given the ``wrap4095`` case
 and, on the good case, a sink that drops one beat that it has taken: the
 back-pressure run's ``pred`` sink drops beat 7 of macroblock 4,096 and the
 reset run's ``dec`` sink drops beat 1 of macroblock 4,096 of the picture fed
@@ -295,6 +313,10 @@ core reset     index wraps at     4 and 8 8,255      65       fails
                4,095
 core reset     ``dec`` beat       4 and 8 8,254      3        fails
                dropped
+core reset,    index wraps at     4 and 8 8,255      65       fails
+back-pressure  4,095
+core reset,    ``dec`` beat       4 and 8 8,254      3        fails
+back-pressure  dropped
 ============== ================== ======= ========== ======== ==============
 
 The first error lines at row width 4 (row width 8 gives the same lines at
@@ -306,6 +328,8 @@ other cycles):
     ERROR cycle 2784596: missing beat: pred of picture 0 macroblock 4096 ended after 15 of 16 beats (pred_last came)
     ERROR cycle 5294742: picture 1 macroblock 4095 dec macroblock index: expected 0, got 4095
     ERROR cycle 5295864: missing beat: dec of picture 1 macroblock 4096 ended after 1 of 2 beats
+    ERROR cycle 5570396: picture 1 macroblock 4095 dec macroblock index: expected 0, got 4095
+    ERROR cycle 5572014: missing beat: dec of picture 1 macroblock 4096 ended after 1 of 2 beats
 
 Faults of the other checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,7 +410,8 @@ The runs cover the RTL only, with one seed, in the project's simulator. The
 stress bench passes Verilator's lint at the default warning level with no
 warning of its own, but it did not run in Verilator, and it reads the
 sequencer through the hierarchy, so it can't run on a netlist as it stands.
-The reset run has no gaps or stalls, and it resets at one point only. No
+The reset runs reset at one point only, and in both the reset found no
+output beat open or held. No
 picture follows one that went all the way across the wrap, and the second
 wrap at ``dec`` is in a picture after a cut one. Row width 8 ran the ECO's
 clamp as part of the derivative, but the ECO at row width 4 did not run the

@@ -995,8 +995,8 @@ module wrap_stress_tb #(
     void'($value$plusargs("drop_beat=%d", drop_beat));
     void'($value$plusargs("upset=%s", upset));
     void'($value$plusargs("upset_mb=%d", upset_mb));
-    stalls = test_name == "stalls";
-    fed = (test_name == "reset") ? 2 : 1;
+    stalls = test_name == "stalls" || test_name == "reset_stalls";
+    fed = (test_name == "reset" || test_name == "reset_stalls") ? 2 : 1;
     foreach (random_state[stream]) random_state[stream] = 32'(seed) * 32'd7919 + 32'(stream) * 32'd104729;
     for (int port = 0; port < 3; port++) idle_cycles[port] = '{0, 0};
     for (int sink = 0; sink < 2; sink++) held_cycles[sink] = '{0, 0};
@@ -1008,7 +1008,7 @@ module wrap_stress_tb #(
     power_on();
     case (test_name)
       "stalls": run_stalls();
-      "reset": run_reset();
+      "reset", "reset_stalls": run_reset();
       default: end_run({"unknown test ", test_name});
     endcase
     end_run("");
