@@ -30,10 +30,11 @@ w8-index-wrap-run: $(W8_WRAP_DIR)/case.log
 	@cat $<
 	$(call index_wrap_run,$(W8_WRAP_RUN_DIR),index_wrap)
 
-w8-index-wrap: w8-index-wrap-run w8-index-wrap-stalls w8-index-wrap-reset w8-index-wrap-reset-stalls
+w8-index-wrap: w8-index-wrap-run w8-index-wrap-stalls w8-index-wrap-reset w8-index-wrap-reset-stalls \
+	w8-index-wrap-twice
 
 w8-index-wrap-fault: w8-index-wrap-plain-fault w8-index-wrap-stalls-fault w8-index-wrap-reset-fault \
-	w8-index-wrap-reset-stalls-fault
+	w8-index-wrap-reset-stalls-fault w8-index-wrap-twice-fault
 
 # The same two bad inputs as the block's fault run, on the derivative. The
 # inner make must not write the case again with the released model.
@@ -45,7 +46,7 @@ w8-index-wrap-plain-fault: $(W8_WRAP_DIR)/case.log
 # it runs from the tree.
 W8_WRAP_STRESS_DIR := $(W8_WRAP_DIR)/stress
 W8_STRESS_TARGETS := w8-index-wrap-stalls w8-index-wrap-reset w8-index-wrap-stalls-fault w8-index-wrap-reset-fault \
-	w8-index-wrap-reset-stalls w8-index-wrap-reset-stalls-fault
+	w8-index-wrap-reset-stalls w8-index-wrap-reset-stalls-fault w8-index-wrap-twice w8-index-wrap-twice-fault
 
 .PHONY: $(W8_STRESS_TARGETS)
 
@@ -78,6 +79,15 @@ w8-index-wrap-reset-stalls:
 
 w8-index-wrap-reset-stalls-fault:
 	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),reset_stalls,8,$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
+
+w8-index-wrap-twice:
+	@cat $<
+	$(call wrap_stress_run,$(W8_WRAP_STRESS_DIR)/twice,$(W8_WRAP_STRESS_DIR)/cases/good,twice,8,$(WRAP_TWICE_MINIMUM))
+	$(call wrap_stress_run,$(W8_WRAP_STRESS_DIR)/twice_stalls,$(W8_WRAP_STRESS_DIR)/cases/good,twice_stalls,8,$(WRAP_TWICE_MINIMUM))
+
+w8-index-wrap-twice-fault:
+	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),twice,8,$(WRAP_TWICE_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
+	$(call wrap_stress_fault,$(W8_WRAP_STRESS_DIR),twice_stalls,8,$(WRAP_TWICE_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
 
 # The fault runs of the stress bench's other checks, on the derivative
 W8_CHECK_TARGETS := $(addprefix w8-index-wrap-check-fault-,$(WRAP_CHECK_FAULTS))

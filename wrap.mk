@@ -39,9 +39,10 @@ define index_wrap_run
 endef
 
 # The plain run first, then the back-pressure and core reset runs below
-index-wrap: index-wrap-plain index-wrap-stalls index-wrap-reset index-wrap-reset-stalls
+index-wrap: index-wrap-plain index-wrap-stalls index-wrap-reset index-wrap-reset-stalls index-wrap-twice
 
-index-wrap-fault: index-wrap-plain-fault index-wrap-stalls-fault index-wrap-reset-fault index-wrap-reset-stalls-fault
+index-wrap-fault: index-wrap-plain-fault index-wrap-stalls-fault index-wrap-reset-fault index-wrap-reset-stalls-fault \
+	index-wrap-twice-fault
 
 index-wrap-plain: $(WRAP_DIR)/case.log
 	@cat $<
@@ -83,13 +84,14 @@ WRAP_STRESS_BENCH := tb/wrap_stress_tb.sv
 # reset at least 4,090 before the cut and the whole picture after it
 WRAP_STALLS_MINIMUM := 4160
 WRAP_RESET_MINIMUM := 8250
+WRAP_TWICE_MINIMUM := 8320
 
 # Bad inputs: the sink drops beat 7 of a pred or beat 1 of a dec near the wrap
 WRAP_STALLS_DROP := +drop=pred +drop_picture=0 +drop_mb=4096 +drop_beat=7
 WRAP_RESET_DROP := +drop=dec +drop_picture=1 +drop_mb=4096 +drop_beat=1
 
 .PHONY: index-wrap-stalls index-wrap-reset index-wrap-stalls-fault index-wrap-reset-fault wrap-stress-case
-.PHONY: index-wrap-reset-stalls index-wrap-reset-stalls-fault
+.PHONY: index-wrap-reset-stalls index-wrap-reset-stalls-fault index-wrap-twice index-wrap-twice-fault
 
 # Expected beats of both pictures and of the model whose index wraps at 4095,
 # derived from the case above
@@ -154,6 +156,13 @@ index-wrap-reset-stalls: $(WRAP_STRESS_DIR)/cases.log
 	@cat $<
 	$(call wrap_stress_run,$(WRAP_STRESS_DIR)/reset_stalls,$(WRAP_STRESS_DIR)/cases/good,reset_stalls,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM))
 
+# The picture twice back to back, with prompt ports and with the gaps and
+# stalls, so that a picture follows one that went across the wrap
+index-wrap-twice: $(WRAP_STRESS_DIR)/cases.log
+	@cat $<
+	$(call wrap_stress_run,$(WRAP_STRESS_DIR)/twice,$(WRAP_STRESS_DIR)/cases/good,twice,$(ROW_WIDTH),$(WRAP_TWICE_MINIMUM))
+	$(call wrap_stress_run,$(WRAP_STRESS_DIR)/twice_stalls,$(WRAP_STRESS_DIR)/cases/good,twice_stalls,$(ROW_WIDTH),$(WRAP_TWICE_MINIMUM))
+
 index-wrap-stalls-fault: $(WRAP_STRESS_DIR)/cases.log
 	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),stalls,$(ROW_WIDTH),$(WRAP_STALLS_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
 
@@ -162,6 +171,10 @@ index-wrap-reset-fault: $(WRAP_STRESS_DIR)/cases.log
 
 index-wrap-reset-stalls-fault: $(WRAP_STRESS_DIR)/cases.log
 	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),reset_stalls,$(ROW_WIDTH),$(WRAP_RESET_MINIMUM),$(WRAP_RESET_DROP),1,dec)
+
+index-wrap-twice-fault: $(WRAP_STRESS_DIR)/cases.log
+	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),twice,$(ROW_WIDTH),$(WRAP_TWICE_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
+	$(call wrap_stress_fault,$(WRAP_STRESS_DIR),twice_stalls,$(ROW_WIDTH),$(WRAP_TWICE_MINIMUM),$(WRAP_STALLS_DROP),0,pred)
 
 # One run of the stress bench, for the fault runs
 wrap-stress-case:

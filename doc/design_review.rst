@@ -220,7 +220,7 @@ figure of an earlier row, the row gives the new one.
      - A 1080p picture has 8,160 macroblocks, but the dec beat's index has 12 bits.
      - The interface gives the index modulo 4096, as the frozen counter and the model both keep it.
      - ``make index-wrap``, a long run outside CI with one picture of 4,160 macroblocks, whose index wraps at macroblock 4,096, and every dec and pred beat against the model (``make index-wrap-fault`` shows it failing).
-     - Passes on the frozen RTL: 4,160 macroblocks in 2,688,970 cycles, index 4095 and then 0 at macroblocks 4,095 and 4,096, last index 63, no error. Three more runs of the same picture, at row widths 4 and 8, pass with every beat against the model: one with gaps and stalls on every port, denser around the wrap, one with a core reset during macroblock 4,095's refinement, after which the picture is fed again and the index wraps a second time, and the reset run again with the gaps and stalls (Runs, index wrap record). Each fails on an index that wraps at 4,095 and on a dropped beat.
+     - Passes on the frozen RTL: 4,160 macroblocks in 2,688,970 cycles, index 4095 and then 0 at macroblocks 4,095 and 4,096, last index 63, no error. More runs of the same picture, at row widths 4 and 8, pass with every beat against the model: one with gaps and stalls on every port, denser around the wrap, one with a core reset during macroblock 4,095's refinement, after which the picture is fed again and the index wraps a second time, the reset run again with the gaps and stalls, and the picture twice back to back, prompt and with the gaps and stalls (Runs, index wrap record). Each fails on an index that wraps at 4,095 and on a dropped beat.
    * - E-13
      - moderate
      - The load sorting did not say what happens to a register pin that a lane bit reaches directly. A lane bit that also feeds the scan input of the matching entry bit would move to the clamp, and scan shift would then capture a function of 24 other lane bits, which equivalence (scan off) and the bench (no shift) never see.

@@ -137,8 +137,9 @@ passes a run only with exit status 0, ``WRAP STRESS PASS`` and at least
 4,160 macroblocks compared (8,250 in the reset run).
 
 ``make index-wrap`` now runs the plain run and then the new runs at row
-width 4 (``index-wrap-stalls``, ``index-wrap-reset`` and
-``index-wrap-reset-stalls``, the last added after the release). ``make
+width 4 (``index-wrap-stalls``, ``index-wrap-reset``,
+``index-wrap-reset-stalls`` and ``index-wrap-twice``, the last two added
+after the release). ``make
 w8-index-wrap`` does the same on the row width 8 RTL of the derivative's
 copy, with the case that the derivative's model wrote. The runs below used
 the RTL of commit 38b6146 with the working tree's new bench files.
@@ -290,6 +291,42 @@ At row width 8 the reset was asserted at cycle 1,570,638, 223 cycles after
 the first ``dec`` beat of macroblock 4,094, with the sequencer again in the
 search passes of macroblock 4,095.
 
+Two pictures back to back
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Added after the release, ``make index-wrap-twice`` (and ``make
+w8-index-wrap-twice``) feeds the picture twice back to back without a reset,
+once with prompt ports (``+test=twice``) and once with the back-pressure
+run's gaps and stalls (``+test=twice_stalls``). The bench writes the
+register set and sets COMMIT once, before the first picture. COMMIT is 0
+when the second picture starts, so by the interface document (Picture start
+and commit) it runs on the shadows of the first, and its beats carry picture
+number 1. They are compared with the same expected beats as the picture fed
+again in the reset run. The run requires both pictures whole, two wraps at
+``dec`` and two in the sequencer's count, and COMMIT and STATUS 0 at the
+end.
+
+============== ============== ========= ================ ========== ====== ======
+Run            Width          Cycles    Macroblocks      Wraps,     Errors Result
+                                        compared         dec/count
+============== ============== ========= ================ ========== ====== ======
+twice          4              5,382,114 4,160 + 4,160    2 / 2      0      pass
+twice, stalls  4              5,664,882 4,160 + 4,160    2 / 2      0      pass
+twice          8              3,194,938 4,160 + 4,160    2 / 2      0      pass
+twice, stalls  8              3,478,380 4,160 + 4,160    2 / 2      0      pass
+============== ============== ========= ================ ========== ====== ======
+
+At row width 4 the second picture's index went from 4095 to 0 at cycles
+5,336,039 and 5,336,600 in the prompt run, and at 5,616,036 and 5,616,804
+under back-pressure, where the sinks held 573 ``dec`` and 3,578 ``pred``
+cycles in macroblocks 4,090 to 4,100 of the two pictures.
+``index-wrap-twice-fault`` gives each run the ``wrap4095`` case (130
+errors, the first ``picture 0 macroblock 4095 dec macroblock index:
+expected 0, got 4095``) and the back-pressure run's dropped ``pred`` beat 7
+of macroblock 4,096 (3 errors, the first ``missing beat: pred of picture 0
+macroblock 4096 ended after 15 of 16 beats``). All eight fault runs fail as
+they must, at both widths.
+
 Faults of the new runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -411,9 +448,10 @@ stress bench passes Verilator's lint at the default warning level with no
 warning of its own, but it did not run in Verilator, and it reads the
 sequencer through the hierarchy, so it can't run on a netlist as it stands.
 The reset runs reset at one point only, and in both the reset found no
-output beat open or held. No
-picture follows one that went all the way across the wrap, and the second
-wrap at ``dec`` is in a picture after a cut one. Row width 8 ran the ECO's
+output beat open or held. In the back-to-back runs the second picture uses
+the same register set as the first, with COMMIT 0 at its start, so a change
+of set between two wrapping pictures did not run, and only one picture
+follows a wrapped one. Row width 8 ran the ECO's
 clamp as part of the derivative, but the ECO at row width 4 did not run the
 case. The fault runs of the checks upset what the bench sees of the pins, not
 the block, so they show that each check can fail, not that the block could

@@ -888,7 +888,9 @@ module wrap_stress_tb #(
       $display("stalls: dec held %0d cycles in macroblocks %0d to %0d, %0d elsewhere; pred held %0d and %0d",
                held_cycles[DEC][1], dense_first, dense_last, held_cycles[DEC][0], held_cycles[PRED][1], held_cycles[PRED][0]);
     end
-    if (fed == 2)
+    if (test_name == "twice" || test_name == "twice_stalls")
+      $display("twice: %0d and %0d macroblocks compared", compared[0], compared[1]);
+    else if (fed == 2)
       $display("reset run: %0d macroblocks compared before the reset, %0d cut from macroblock %0d, %0d compared after it",
                before_reset, cut_count, cut_first, compared[1]);
     $display("index wraps: %0d at dec, %0d in the sequencer's counter", dec_wraps, counter_wraps);
@@ -981,6 +983,22 @@ module wrap_stress_tb #(
       fail($sformatf("index wraps: %0d at dec and %0d in the counter, expected 1 and 2", dec_wraps, counter_wraps));
   endtask
 
+  // The picture twice back to back, without a reset between them. COMMIT is
+  // 0 when the second starts, so it runs on the shadows of the first, and
+  // its beats carry picture number 1.
+  task automatic run_twice();
+    start_picture();
+    for (int port = 0; port < 3; port++) segments[port].push_back('{1, 0, lines[port], 1'b0});
+    drain();
+    expect_read(ADDRESS_COMMIT, 32'h0, 32'h1, "COMMIT at the end");
+    expect_read(ADDRESS_STATUS, 32'h0, 32'h1, "STATUS at the end");
+    for (int picture = 0; picture < 2; picture++)
+      if (compared[picture] != mbs)
+        fail($sformatf("picture %0d: %0d of %0d macroblocks compared", picture, compared[picture], mbs));
+    if (dec_wraps != 2 || counter_wraps != 2)
+      fail($sformatf("index wraps: %0d at dec and %0d in the counter, expected 2 and 2", dec_wraps, counter_wraps));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
@@ -995,8 +1013,8 @@ module wrap_stress_tb #(
     void'($value$plusargs("drop_beat=%d", drop_beat));
     void'($value$plusargs("upset=%s", upset));
     void'($value$plusargs("upset_mb=%d", upset_mb));
-    stalls = test_name == "stalls" || test_name == "reset_stalls";
-    fed = (test_name == "reset" || test_name == "reset_stalls") ? 2 : 1;
+    stalls = test_name == "stalls" || test_name == "reset_stalls" || test_name == "twice_stalls";
+    fed = (test_name == "stalls") ? 1 : 2;
     foreach (random_state[stream]) random_state[stream] = 32'(seed) * 32'd7919 + 32'(stream) * 32'd104729;
     for (int port = 0; port < 3; port++) idle_cycles[port] = '{0, 0};
     for (int sink = 0; sink < 2; sink++) held_cycles[sink] = '{0, 0};
@@ -1009,6 +1027,7 @@ module wrap_stress_tb #(
     case (test_name)
       "stalls": run_stalls();
       "reset", "reset_stalls": run_reset();
+      "twice", "twice_stalls": run_twice();
       default: end_run({"unknown test ", test_name});
     endcase
     end_run("");
