@@ -118,3 +118,38 @@ w8-mutant-105-proof: w8-src
 w8-mutant-105-miter: w8-src
 	bash scripts/mutant_miter.sh --engine "abc pdr" --timeout 900 --expect fail $(W8_MUTANT_DIR)/miter_pdr_fault tests/mutants/w8_pass_control_5.patch $(W8_MUTANT_ARGS)
 	bash scripts/mutant_miter.sh --engine "abc pdr" --timeout 2700 $(W8_MUTANT_DIR)/miter_pdr tests/mutants/w8_pass_control_105.patch $(W8_MUTANT_ARGS)
+
+# One output of the same miter at a time, by pdr. The six outputs that the
+# whole run left open each get a run of their own, side by side under -j.
+W8_MUTANT_OPEN_OUTPUTS := pred_wr_data res_part res_step res_center res_sad res_best
+W8_MUTANT_OUTPUT_TIMEOUT ?= 4800
+
+.PHONY: w8-mutant-105-outputs w8-mutant-105-output-fault
+w8-mutant-105-outputs: $(addprefix w8-mutant-105-output-,$(W8_MUTANT_OPEN_OUTPUTS))
+
+w8-mutant-105-output-%: w8-src
+	bash scripts/mutant_miter.sh --engine "abc pdr" --timeout $(W8_MUTANT_OUTPUT_TIMEOUT) --output $* \
+		$(W8_MUTANT_DIR)/output_$* tests/mutants/w8_pass_control_105.patch $(W8_MUTANT_ARGS)
+
+# Mutant 5 must fail on the current-row address alone
+w8-mutant-105-output-fault: w8-src
+	bash scripts/mutant_miter.sh --engine "abc pdr" --timeout 900 --expect fail --output cur_rd_word \
+		$(W8_MUTANT_DIR)/output_fault tests/mutants/w8_pass_control_5.patch $(W8_MUTANT_ARGS)
+
+# Every output of the same miter, one at a time, by ABC's sequential
+# equivalence check on the model that SymbiYosys writes; mutant 5 must fail
+# on the current-row address alone.
+W8_MUTANT_OUTPUTS := pass_ready win_rd_en win_rd_group win_rd_row cur_rd_en cur_rd_buf cur_rd_word pred_wr_en \
+	pred_wr_buf pred_wr_word pred_wr_data res_valid res_part res_step res_center res_sad res_best busy
+W8_MUTANT_DPROVE_SECONDS ?= 3600
+
+.PHONY: w8-mutant-105-dprove w8-mutant-105-dprove-fault
+w8-mutant-105-dprove: $(addprefix w8-mutant-105-dprove-,$(W8_MUTANT_OUTPUTS))
+
+w8-mutant-105-dprove-%: w8-src
+	bash scripts/mutant_miter.sh --dprove $(W8_MUTANT_DPROVE_SECONDS) --output $* \
+		$(W8_MUTANT_DIR)/dprove_$* tests/mutants/w8_pass_control_105.patch $(W8_MUTANT_ARGS)
+
+w8-mutant-105-dprove-fault: w8-src
+	bash scripts/mutant_miter.sh --dprove 600 --expect fail --output cur_rd_word \
+		$(W8_MUTANT_DIR)/dprove_fault tests/mutants/w8_pass_control_5.patch $(W8_MUTANT_ARGS)

@@ -125,10 +125,12 @@ Record                  Width    Commit   Decision
                                           not from logic; the clamp's own
                                           logic is 33 gates at width 4 and
                                           130 at width 8
-``w8_function.rst``     8        778dd11  the derivative passes its bench,
-                                          coverage and mutant bars on two
+``w8_function.rst``     8        778dd11, the derivative passes its bench,
+                                 38b6146  coverage and mutant bars on two
                                           draws; warp unit bench and index
-                                          wrap at width 8
+                                          wrap at width 8; survivor 105
+                                          proved equal on 15 of the search
+                                          engine's 18 outputs
 ``w8_signoff.rst``      8        0905e91  released power mesh, whose straps
                                           cross the bank channels; control
                                           registers held under their pins;

@@ -323,7 +323,97 @@ setting for unset registers. The k-induction was stopped by hand after 24
 minutes, and the by-hand ABC run after 38. The last line ran in
 ``build/w8/mutant_105/abc_scorr`` on the AIGER file of the pdr run.
 
-So the mutant stays undecided by proof. It stays listed as a survivor,
+One output at a time
+^^^^^^^^^^^^^^^^^^^^
+
+After the release the same miter was built once for each output, with
+only that output asserted (``scripts/mutant_miter.sh --output NAME``).
+Yosys then keeps only the registers in that output's fan-in, so each miter
+is far smaller than the whole one.
+
+First, ``make w8-mutant-105-outputs`` gave each of the six open outputs its
+own pdr run of SymbiYosys and ABC, six side by side, with a time-out of
+4,800 s. All six timed out:
+
+================ ================= ====================== ==============
+Output           Registers in the  Last pdr frame in the  Result
+                 miter             log
+================ ================= ====================== ==============
+``pred_wr_data`` 6,847             20                     time-out
+``res_part``     161               42                     time-out
+``res_step``     151               9                      time-out
+``res_center``   371               41                     time-out
+``res_sad``      16,181            7                      time-out
+``res_best``     16,015            3                      time-out
+================ ================= ====================== ==============
+
+Mutant 5 on ``cur_rd_word`` alone (``make w8-mutant-105-output-fault``)
+failed as it must, in 6 s, with a counterexample 18 steps from reset.
+
+Then ``make w8-mutant-105-dprove`` gave every output of the 18 to ABC's
+sequential equivalence check (``dprove``), with 3,600 s each. SymbiYosys
+builds the same model as before, in bounded mode one cycle deep, and ABC
+reads it, folds the reset assumption into the output, and looks for a
+counterexample by bounded model checking, then merges the registers that it
+can show equal in every reachable state (register correspondence, by
+induction), and last tries interpolation and pdr on what remains. The
+script passes an output only on ABC's line ``Networks are equivalent``,
+takes ``Networks are not equivalent`` as a difference, and takes anything
+else as no answer. ABC counts one register more than the model above, for
+the folded assumption. Mutant 5 on ``cur_rd_word`` alone
+(``make w8-mutant-105-dprove-fault``) was found not equivalent, with a
+counterexample in frame 15, in 0.07 s.
+
+=================================================== =============== ==================== ===========
+Outputs                                             Registers, as   Result               ABC time
+                                                    ABC reads them                       each
+=================================================== =============== ==================== ===========
+``pass_ready``, ``win_rd_en``, ``win_rd_group``,    44 to 398       equivalent           0.01 to
+``win_rd_row``, ``cur_rd_en``, ``cur_rd_buf``,                                           0.57 s
+``cur_rd_word``, ``pred_wr_en``, ``pred_wr_buf``,
+``pred_wr_word``, ``res_valid``, ``busy``
+``res_part``, ``res_step``, ``res_center``          152 to 372      equivalent           0.03 to
+                                                                                         0.09 s
+``pred_wr_data``                                    6,848           no answer in 61 min  --
+``res_sad``                                         16,182          no answer in 61 min  --
+``res_best``                                        16,016          no answer in 61 min  --
+=================================================== =============== ==================== ===========
+
+So 15 of the 18 outputs are proved equal to the design's from reset, for
+any number of cycles: the 12 that pdr had proved and ``res_part``,
+``res_step`` and ``res_center``. In 13 of them register correspondence and
+one step of induction left no register, which shows every register pair in
+the output's fan-in equal in every reachable state. ``cur_rd_word`` and
+``pred_wr_word`` kept 113 and 143 registers after that step, and ABC's
+later steps closed them.
+
+The three others ran until the script's outer time limit of 3,660 s
+stopped them (ABC's own limit of 3,600 s did not end the step it was in).
+For ``res_sad`` and ``res_best`` ABC's log ends with the bounded check of
+20 frames, which found no difference, so register correspondence never
+finished. For ``pred_wr_data`` it merged 6,848 registers down to 5,706,
+interpolation gave no answer in 19 s, and pdr stayed in frame 19 for the
+rest of the hour. By hand, on the ``res_sad`` miter, four other orders ran
+side by side for 39 minutes and were stopped in the same state: ABC's newer
+register correspondence (``&scorr``), latch correspondence first
+(``lcorr``, down to 15,058 registers, then ``scorr`` down to 14,198, then
+``dprove``), correspondence of registers alone (``scorr -l``) and
+correspondence over two frames (``scorr -F 2``). This fits what the
+equivalence checker showed: in these three outputs' fan-in the pipeline's
+data registers do differ between the copies in reachable states, while
+they hold idle entries, so no correspondence of registers can merge them.
+A proof needs an invariant that a difference stays in entries whose
+``live`` bit is clear, and none was written.
+
+Five of the 18 runs first stopped in the script, because their fan-in
+holds no gated flip-flop and the script required a clock gate. The script
+now accepts a miter without one when a single output is named, and still
+fails on a gate cell that it cannot read. The five ran again and passed.
+Both targets ran as make targets, on the RTL of commit 38b6146, with at
+most nine runs side by side.
+
+So the mutant is proved equal to the design on 15 of the search engine's
+18 outputs and stays undecided on three. It stays listed as a survivor,
 unreachable at the outputs, on the argument above, the hashes of the ten
 runs and the replay.
 
@@ -343,8 +433,9 @@ Weaknesses
 No survivor is a gap that a bench run could close. The reasons for 1, 4,
 98, 104 and 105 rest on the RTL's structure and on the hashes of ten runs,
 not on a proof. For 105 the equivalence checker and the open tools gave
-no answer for the whole search engine, and the open tools proved only 12
-of its 18 outputs equal. The bench compares with the untimed model and
+no answer for the whole search engine, and the open tools proved 15 of its
+18 outputs equal, one output at a time, leaving ``pred_wr_data``,
+``res_sad`` and ``res_best``. The bench compares with the untimed model and
 checks no cycle count, so a change like survivor 16 that only moves the
 timing passes it. Only the goal of 512 cycles a macroblock bounds the timing.
 
@@ -425,6 +516,5 @@ Not run
   ``index_wrap_tb`` top ran only in the project's simulator.
 * Survivors 1, 4, 98, 104 and 105 have no proof, and survivor 105's
   argument follows the tag bits by hand. Its proof attempts left
-  ``pred_wr_data``, ``res_part``, ``res_step``, ``res_center``,
-  ``res_sad`` and ``res_best`` undecided, and no strengthening invariant
-  was tried.
+  ``pred_wr_data``, ``res_sad`` and ``res_best`` undecided, and no
+  strengthening invariant was tried.

@@ -1,24 +1,31 @@
 #!/usr/bin/env bash
 # Miter of the search engine and a mutant of it, proved with Yosys and SymbiYosys
 # scripts/mutant_miter.sh [--depth N] [--timeout S] [--engine ENGINE] [--expect pass|fail]
-#     WORK_DIR PATCH READ_TOP RTL_FILES..
+#     [--output NAME] [--dprove S] WORK_DIR PATCH READ_TOP RTL_FILES..
+# With --dprove, SymbiYosys only writes the model and checks one cycle, and
+# ABC's sequential equivalence check (dprove) decides the miter within S
+# seconds.
 set -euo pipefail
 
 depth=64
 timeout=2700
 engine="smtbmc yices"
 expect=pass
+only=
+dprove=
 while [ $# -gt 0 ]; do
     case $1 in
         --depth) depth=$2; shift 2 ;;
         --engine) engine=$2; shift 2 ;;
         --timeout) timeout=$2; shift 2 ;;
         --expect) expect=$2; shift 2 ;;
+        --output) only=$2; shift 2 ;;
+        --dprove) dprove=$2; shift 2 ;;
         *) break ;;
     esac
 done
 if [ $# -lt 4 ]; then
-    echo "usage: $0 [--depth N] [--timeout S] [--engine ENGINE] [--expect pass|fail] WORK_DIR PATCH READ_TOP RTL_FILES.." >&2
+    echo "usage: $0 [--depth N] [--timeout S] [--engine ENGINE] [--expect pass|fail] [--output NAME] [--dprove S] WORK_DIR PATCH READ_TOP RTL_FILES.." >&2
     exit 2
 fi
 patch_file=$(realpath "$2")
@@ -82,14 +89,17 @@ write_rtlil gated.il
 EOF
 
 # Proof top: shared inputs, scan off, reset in the first cycle, and every
-# output of the two copies equal from then on
-python3 - "$read_top" > proof_top.v <<'EOF'
+# output of the two copies equal from then on, or only the one named
+python3 - "$read_top" "$only" > proof_top.v <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
+only = sys.argv[2]
 header = text[text.index("module me_search_engine_read"):text.index(");")]
 ports = re.findall(r"(input|output)\s+wire\s*(\[[^]]*\])?\s*(\w+)", header)
 inputs = [(width, name) for kind, width, name in ports if kind == "input" and name != "scan_en"]
 outputs = [(width, name) for kind, width, name in ports if kind == "output"]
+if only and only not in [name for _, name in outputs]:
+    sys.exit("miter: no output named %s" % only)
 print("module proof_top (")
 print(",\n".join(f"    input wire {width} {name}" for width, name in inputs))
 print(");")
@@ -104,7 +114,8 @@ print("    always @(posedge clk) first <= 1'b0;")
 print("    always @(*) begin")
 print("        if (first) assume (rst);")
 for _, name in outputs:
-    print(f"        if (!first) assert (design_{name} == mutant_{name});")
+    if not only or name == only:
+        print(f"        if (!first) assert (design_{name} == mutant_{name});")
 print("    end")
 print("endmodule")
 EOF
@@ -116,7 +127,7 @@ yosys -q -l build.log build.ys
 # flip-flop behind it loads at a clock edge exactly when the enable was high
 # in the cycle before. Each such flip-flop becomes a $dffe on clk with that
 # enable, since the proof has one clock.
-python3 - gated.il miter.il <<'EOF'
+python3 - gated.il miter.il "$only" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 gates = {}
@@ -129,6 +140,13 @@ def gate(match):
     return ""
 text = re.sub(r"^  cell \\ICGx2_ASAP7_75t_L .*?^  end\n", gate, text, flags=re.M | re.S)
 if not gates:
+    # One output's cone may hold no gated flip-flop at all
+    if len(sys.argv) > 3 and sys.argv[3]:
+        if re.search(r"^\s*cell \\ICGx2_ASAP7_75t_L ", text, re.M):
+            sys.exit("miter: clock gate cells left unparsed")
+        open(sys.argv[2], "w").write(text)
+        print("miter: no clock gate in the cone of %s" % sys.argv[3])
+        sys.exit(0)
     sys.exit("miter: no clock gate found")
 moved = 0
 def flop(match):
@@ -153,9 +171,15 @@ open(sys.argv[2], "w").write(text)
 print("miter: %d clock gates, %d flip-flops moved to their enables" % (len(gates), moved))
 EOF
 
+mode=prove
+if [ -n "$dprove" ]; then
+    mode=bmc
+    depth=1
+    engine="abc bmc3"
+fi
 cat > proof.sby <<EOF
 [options]
-mode prove
+mode $mode
 depth $depth
 timeout $timeout
 
@@ -174,6 +198,31 @@ status=0
 /usr/bin/time -v sby -f proof.sby > sby.log 2> time.txt || status=$?
 grep -E 'summary|DONE' sby.log | tail -12
 grep -h -E 'Elapsed|Maximum resident' time.txt || true
+
+# The miter as ABC reads it: the assumption folded into the output, which
+# must stay 0 from the initial state. Only ABC's own verdict lines decide.
+if [ -n "$dprove" ]; then
+    aig=proof/model/design_aiger.aig
+    if [ "$(cat proof/status 2>/dev/null | cut -d ' ' -f 1)" != PASS ] || [ ! -s $aig ]; then
+        echo "miter: no model, or the first cycle already differs (see $work/sby.log)" >&2
+        exit 1
+    fi
+    status=0
+    /usr/bin/time -v timeout $((dprove + 60)) yosys-abc -c "read_aiger $aig; fold; strash; print_stats; dprove -v -T $dprove; print_status" \
+        > dprove.log 2> dprove_time.txt || status=$?
+    grep -E 'i/o =|K-step|Networks are|Status =|asserted' dprove.log | sed 's/\x1b\[[0-9;]*m//g' | tail -8
+    grep -h -E 'Elapsed|Maximum resident' dprove_time.txt || true
+    verdict=undecided
+    grep -q '^Networks are equivalent' dprove.log && verdict=pass
+    grep -q '^Networks are not equivalent' dprove.log && verdict=fail
+    if [ $verdict = "$expect" ]; then
+        echo "miter: $(basename "$patch_file"): $expect, as expected"
+        exit 0
+    fi
+    echo "miter: $(basename "$patch_file"): expected $expect, dprove $verdict, exit $status (see $work/dprove.log)" >&2
+    exit 1
+fi
+
 if [ "$(cat proof/status 2>/dev/null | cut -d ' ' -f 1)" = "$(echo $expect | tr a-z A-Z)" ]; then
     echo "miter: $(basename "$patch_file"): $expect, as expected"
     exit 0
