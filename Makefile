@@ -8,7 +8,7 @@ ifdef LEVEL_CONFIG
 include $(LEVEL_CONFIG)
 endif
 
-BUILD := build/w$(ROW_WIDTH)
+BUILD := $(or $(LEVEL_BUILD),build/w$(ROW_WIDTH))
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 REPORT_DIR := $(BUILD)/reports
@@ -165,13 +165,17 @@ ci-block: model-check function ci-flow equiv early warp-unit eco-function eco-wa
 
 ci:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory w8-ci THREADS=6 > build/w8_ci.log 2>&1 & derivative=$$!; \
+	@$(MAKE) --no-print-directory w8-ci THREADS=4 > build/w8_ci.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory lp-ci THREADS=4 > build/lp_ci.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-block; block=$$?; \
 	wait $$derivative; status=$$?; \
+	wait $$grade; lp_status=$$?; \
 	echo "== row width 8 grade"; cat build/w8_ci.log; \
+	echo "== low-power grade"; cat build/lp_ci.log; \
 	if [ $$block != 0 ]; then echo "FAIL ci: the released levels' checks"; fi; \
 	if [ $$status != 0 ]; then echo "FAIL ci: the row width 8 grade's checks"; fi; \
-	test $$block = 0 -a $$status = 0
+	if [ $$lp_status != 0 ]; then echo "FAIL ci: the low-power grade's checks"; fi; \
+	test $$block = 0 -a $$status = 0 -a $$lp_status = 0
 
 # Sign-off's function groups: lock, design, bench, coverage and mutants
 .PHONY: function model-check
@@ -241,6 +245,8 @@ include views.mk
 include paths.mk
 include wrap.mk
 include w8.mk
+include w8_lp.mk
+include compare.mk
 include w8_tests.mk
 include clamp_trace.mk
 

@@ -1,0 +1,9 @@
+# Low-power grade: the row width 8 grade's settings, with its own sources and
+# build folder
+
+include w8/config.mk
+
+LEVEL_NAME := steerage_me_w8_lp
+LEVEL_BUILD := build/w8_lp
+DESIGN := build/w8_lp/design.json
+SYNTH_INPUTS := build/w8_lp/rtl.sum
