@@ -15,6 +15,9 @@ LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 # Simulation: $(call SIMULATE_LIST,FILE_LIST,TOP)
 SIMULATE = poppy sim
 SIMULATE_LIST = poppy sim -f $(1) --top $(2)
+# One thread to a simulation and its build, for runs side by side:
+# $(call SIMULATE_LIST,FILE_LIST,TOP) $(SIMULATE_ONE_THREAD)
+SIMULATE_ONE_THREAD = --threads 1 --build-threads 1
 PROVE = eqcheck --config
 
 # Equivalence of a netlist with the RTL: $(EQUIV) WORK_DIR NETLIST STAGES_DIR ROW_WIDTH RTL_FILES..
