@@ -217,14 +217,16 @@ runs/routed.png runs/congestion_north.png &: $(PNR_DIR)/11_route.def.sum flow/ro
 early: $(PNR_DIR)/9_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/9_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-# Whole sign-off of the frozen block, of the ECO and of the row width 8
-# grade, from the committed files to GDS and views, each followed by our own
-# checks on its routed netlist, and the ECO's pins and outline against the
-# block's. The runs go one at a time, since each takes most of the memory.
+# Whole sign-off of the frozen block, of the ECO, of the row width 8 grade
+# and of the low-power grade, from the committed files to GDS and views, each
+# followed by our own checks on its routed netlist, the pins and outline of the
+# ECO and of the low-power grade against those they replace, and the grade's
+# ports against the row width 8 grade's on every testbench run. The runs go
+# one at a time, since each takes most of the memory.
 # Every step runs even when one before has failed.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: views eco-synth w8-gds w8-views-w8
+signoff: views eco-synth w8-gds w8-views-w8 lp-gds lp-views-lp
 	@status=0; \
 	signoff run signoff/steerage_me.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/steerage_me || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST_STAGE=11_route || status=1; \
@@ -233,6 +235,10 @@ signoff: views eco-synth w8-gds w8-views-w8
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	signoff run signoff/steerage_me_w8.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/w8/signoff/steerage_me_w8 || status=1; \
 	$(MAKE) --no-print-directory w8-own-checks NETLIST_STAGE=11_route || status=1; \
+	signoff run signoff/steerage_me_w8_lp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/w8_lp/signoff/steerage_me_w8_lp || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks NETLIST_STAGE=11_route || status=1; \
+	$(MAKE) --no-print-directory lp-check-pins || status=1; \
+	$(MAKE) --no-print-directory lp-compare || status=1; \
 	exit $$status
 
 clean:

@@ -36,3 +36,76 @@ lp-ci: lp-src
 	$(MAKE) --no-print-directory LEVEL_CONFIG=w8_lp/config.mk checks CHECK_STAGE=8_scan_stitch CHECK_UNLEGALIZED=1
 	$(MAKE) --no-print-directory LEVEL_CONFIG=w8_lp/config.mk check-floorplan CHECK_DEF=$(LP_DIR)/pnr/8_scan_stitch.def
 	$(MAKE) --no-print-directory LEVEL_CONFIG=w8_lp/config.mk early
+
+# Power by unit and kind from a sign-off run with the power check, for the
+# row width 8 grade and for this grade
+SEQ_TT_LIBS := $(foreach flavour,LVT RVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_220123.lib)
+W8_POWER_RUN ?= build/w8/signoff/steerage_me_w8
+LP_POWER_RUN ?= $(LP_DIR)/signoff/steerage_me_w8_lp
+
+# $(call power_breakdown,RUN,DEF,OUT)
+power_breakdown = python3 scripts/power_breakdown.py --run $(1) --def $(2) --lef $(LEFS) --liberty $(SEQ_TT_LIBS) \
+	--macro-mw fakeram_256x64=1.2 fakeram7_128x64=0.8 --out $(3)
+
+.PHONY: w8-breakdown lp-breakdown lp-breakdown-fault
+w8-breakdown:
+	@mkdir -p build/w8/power
+	$(call power_breakdown,$(W8_POWER_RUN),build/w8/final/steerage_me.def,build/w8/power/breakdown.txt)
+	@cat build/w8/power/breakdown.txt
+
+lp-breakdown:
+	@mkdir -p $(LP_DIR)/power
+	$(call power_breakdown,$(LP_POWER_RUN),$(LP_DIR)/final/steerage_me.def,$(LP_DIR)/power/breakdown.txt)
+	@cat $(LP_DIR)/power/breakdown.txt
+
+# The breakdown must fail when the instances do not add up to the run's power
+LP_BREAKDOWN_FAULT := $(LP_DIR)/power/fault
+lp-breakdown-fault:
+	rm -rf $(LP_BREAKDOWN_FAULT) && mkdir -p $(LP_BREAKDOWN_FAULT)/power
+	cp -r $(W8_POWER_RUN)/activity $(W8_POWER_RUN)/report.json $(LP_BREAKDOWN_FAULT)/
+	grep -v '^u_window_store/g_bank\[0\]\.u_even/u_macro	' $(W8_POWER_RUN)/power/instances.tsv > $(LP_BREAKDOWN_FAULT)/power/instances.tsv
+	$(call power_breakdown,$(LP_BREAKDOWN_FAULT),build/w8/final/steerage_me.def,$(LP_BREAKDOWN_FAULT)/breakdown.txt) \
+		> $(LP_BREAKDOWN_FAULT)/breakdown.log 2>&1; test $$? = 1
+	grep '^FAIL power-breakdown: .* do not add up to power_mw' $(LP_BREAKDOWN_FAULT)/breakdown.log
+
+# Pins, die and rows against the row width 8 grade's routed layout
+.PHONY: lp-check-pins
+lp-check-pins:
+	python3 scripts/check_pins.py build/w8/final/steerage_me.def $(LP_DIR)/final/steerage_me.def
+
+# Inside the grade's make: its hand-off views under its own name, from a
+# copy of the routed database whose block is renamed
+ifeq ($(LEVEL_NAME),steerage_me_w8_lp)
+VIEWS_LP := $(FINAL_DIR)/steerage_me_w8_lp
+
+$(VIEWS_LP).def: $(FINAL_DIR)/steerage_me.def
+	sed '0,/^DESIGN steerage_me ;/s//DESIGN steerage_me_w8_lp ;/' $< > $@
+	grep -q '^DESIGN steerage_me_w8_lp ;' $@
+
+$(VIEWS_LP).odb: $(VIEWS_LP).def flow/w8/rename.tcl
+	RENAME_DEF=$< RENAME_DB=$@ $(LAYOUT) flow/w8/rename.tcl > $(FINAL_DIR)/rename.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/rename.log; exit 1; }
+	@grep '^rename:' $(FINAL_DIR)/rename.log
+
+$(VIEWS_LP).gds: $(VIEWS_LP).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
+		--gds $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+		--empty fakeram_256x64 fakeram7_128x64 --out $@ > $(FINAL_DIR)/gds_lp.log 2>&1 || { cat $(FINAL_DIR)/gds_lp.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds_lp.log
+
+$(eval $(call views_rules,steerage_me_w8_lp,$(VIEWS_LP).odb,$(VIEWS_LP).gds))
+
+.PHONY: views-lp views-copy-lp
+.NOTPARALLEL: views-lp
+views-lp: $(VIEWS_LP).odb $(VIEWS_LP).gds
+	$(MAKE) --no-print-directory $(steerage_me_w8_lp_VIEWS)
+
+views-copy-lp: views-lp
+	@mkdir -p views
+	cp $(foreach suffix,.lef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc), \
+		$(VIEWS_ROOT)/steerage_me_w8_lp/steerage_me_w8_lp$(suffix)) views/
+endif
+
+# The grade's views join the others
+views: lp-views-lp
+views-copy: lp-views-copy-lp

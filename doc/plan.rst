@@ -534,3 +534,171 @@ Sign-off was expected to need about 36 GB at 90,000 cells, on a machine of
 47 GB, so one whole sign-off runs at a time and nothing else large runs
 beside it. Measured, a whole run of the derivative held at most 22.7 GB and
 took 48 min on six workers (run record `Row width 8 sign-off`).
+
+Low-power grade
+---------------
+
+The row width 8 grade draws 79.4 mW at TT on the workload. The low-power
+grade, ``steerage_me_w8_lp``, is the same design cycle for cycle, at the same
+rate, on the same outline and pins, built to draw at most 71.5 mW, 10% less.
+It replaces the row width 8 grade in a four-stream encoder without any change
+around it.
+
+======================== =====================================================
+Item                     Low-power grade
+======================== =====================================================
+sign-off level           ``steerage_me_w8_lp``, with its own limits
+top module, ports        ``steerage_me`` with ``ROW_WIDTH`` 8, the row width 8
+                         grade's ports, clocks, modes and SRAMs
+outline and pins         the row width 8 grade's die (265.30 x 159.30 um),
+                         pins and pin order, held against its routed layout
+rate                     at most 353 cycles a macroblock, the row width 8
+                         grade's; the workload run keeps its 13,898 cycles
+power                    at most 71.5 mW at TT on the whole workload run
+energy                   the workload run's energy over its 32 macroblocks,
+                         recorded
+======================== =====================================================
+
+Its sources are the row width 8 grade's with the patches under ``w8_lp/``
+applied on top, in a copy of their own, so no released level's build reads
+them. The released levels keep the two-row window read.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below is sign-off's per-instance power of the row width 8
+grade's routed layout (release 2.0 DEF sum e0842579), grouped by the units of
+`Units and pipeline` and by kind (``make w8-breakdown``). Synthesis names
+only registers, clock gates and SRAMs by the RTL hierarchy, so a gate
+without such a name counts in the unit of the registers it drives. Leakage
+stands in a column of its own, and the 14.4 mW that sign-off adds for the
+SRAMs (1.2 mW for each window macro, 0.8 mW for each of the other six)
+stands in a row of its own. All figures are mW at TT.
+
+========================== ====== ========= ============= ======= ======= =====
+Unit                       clock  registers combinational SRAM    leakage total
+                           tree                           Liberty
+========================== ====== ========= ============= ======= ======= =====
+port registers             0.00   2.06      0.52          0.00    0.01    2.59
+window store               0.02   1.84      0.81          16.96   1.04    20.67
+row select                 0.00   1.29      0.90          0.00    0.00    2.19
+half-sample filter         0.00   8.08      6.18          0.00    0.04    14.29
+quarter stages             0.00   1.27      1.05          0.00    0.00    2.33
+candidate engine           0.00   1.28      1.18          0.00    0.01    2.47
+pass control and tags      0.00   1.19      0.11          0.00    0.00    1.31
+current macroblock buffer  0.00   0.44      0.14          2.38    0.26    3.23
+warp unit and tile store   0.01   1.60      1.06          2.56    0.54    5.76
+decision                   0.00   0.80      0.03          0.00    0.02    0.86
+sequencer                  0.00   1.79      0.06          0.00    0.00    1.86
+control registers          0.00   0.29      0.00          0.00    0.00    0.29
+clock tree (shared)        7.19   0.00      0.00          0.00    0.00    7.19
+fixed SRAM power                                          14.40           14.40
+total                      7.22   21.93     12.05         36.31   1.94    79.45
+========================== ====== ========= ============= ======= ======= =====
+
+A flip-flop's per-instance figure joins its clock and data arcs. We estimate
+the clock share from each flip-flop's clocked cycles, read from the activity
+of its clock pin, and the Liberty energy of a clock cycle with the data held
+(1.13 fJ for SDFHx1 at a 20 ps clock slew, the VDD and VSS arcs added).
+Flip-flops on the free clock whose data never toggles read 1.41 uW each in
+the per-instance report, 1.27 fJ a cycle, so the Liberty figure is about 11%
+low. By this estimate 15.0 mW of the 21.9 mW in registers is their clock.
+Registers on the free clock make most of it: the port registers, the window
+store's and current buffer's SRAM request and read registers, and the
+sequencer are clocked in every cycle, while the search engine's pipeline runs
+63% of the cycles and the warp unit's 37%.
+
+The SRAMs are clocked only in a cycle with an access. The window store
+clocks its macros 2,452 times a macroblock (268 reads on all eight macros,
+and the fills), and all 14 macros together are clocked 7.26 times in an
+average cycle. The window store's SRAM Liberty power, 17.0 mW, is the
+largest item that a design change can move. The fixed SRAM power, the SRAM
+leakage (1.8 mW) and the vertical filter's row history, which must see every
+row (5.0 mW in 3,072 flip-flops), stay.
+
+Changes
+~~~~~~~
+
+=============================== ================== ===========================
+Change                          Group it attacks   Expected saving
+=============================== ================== ===========================
+window reads clock one macro    window store SRAM  8.2 mW: 2,452 to about
+of the requested row's parity,  Liberty power      1,270 macro clocks a
+only in the banks that the row                     macroblock
+select takes
+clock gates on the SRAM         registers of the   1.5 mW: 1,918 flip-flops
+wrappers' request, write data   window store,      from every cycle to their
+and read registers              current buffer and accesses
+                                tile store
+clock gates on 36 register      registers, clock   3.9 mW: 4,525 flip-flops
+groups with a low-duty enable   arcs               clocked 0.3 to 21% of the
+                                                   cycles
+=============================== ================== ===========================
+
+A window read returns one 32-sample row to the row select, which takes the
+samples from the region's offset in the first column group to 17 places
+after it. So it needs the first three banks from the read's group, and the
+fourth only when the offset is 7. Each bank clocks only the macro of the row's
+parity (``y[0]``), and both macros of a bank hold row ``y`` at the same word.
+The search engine passes the step's offset beside the read, and the second
+row (``rd_row1``), which no unit takes, goes. A bank that is not read keeps
+its last read data, which the row select never takes. The read latency stays
+three cycles, and the data that reaches the row select stays cycle-exact.
+Measured by sign-off's activity, this and the SRAM wrapper gates alone took
+the grade to 68.1 mW.
+
+The SRAM wrappers' request registers (write flag, address) are clocked only
+in a cycle with a request, the write data register only with a write,
+because the macro reads it only then, and the read register only when read
+data arrives. The registers with a reset value (the access flag and the read
+flag) stay on the free clock.
+
+The register gates take the port entries and skid registers, the control,
+shadow and sequencer registers, the vector queue and prediction readout,
+the decision unit's cost and mode registers, the pass control's issue and
+result queues, the candidate engine's result registers and the warp
+position set-up. Each group shares one enable, low on the workload for 79 to
+99.8% of the cycles, and each gate covers the group's existing load enable.
+Each gate is the project's clock-gate wrapper, with scan enable as its test
+enable, so every flip-flop shifts in scan and the 16 chains keep their
+lengths. A register with a reset value is reset synchronously, so its gate
+opens on the functional enable or on its domain's synchronized reset,
+applied directly. The control registers PICTURE, LAMBDA and the warp set
+take this form (design review LP-2). Other registers with a reset value stay
+on the free clock. A pipeline register is held only where no later cycle
+reads its value, so the vertical filter's row history, which takes rows whose
+own results are not used, stays on the search engine's pipeline clock
+(LP-3). The sequencer's decision record keeps its load enable inside its gate,
+because before the first record its idle bits would otherwise take a value
+where the row width 8 grade holds them unknown, and the port comparison would
+see ``dec_data`` differ.
+
+An enable into a gate is checked at the gate, ahead of the data path. Most
+enables are registered or decoded from registers through two or three gates.
+The deepest are the pass control's issue and start enables (five or six
+gates) and the vector queue's write (four or five). The port entries' gates
+take the valid input after its port budget (0.33 to 0.40 ns of the 0.9 ns).
+Setup and hold of every gate are checked at SS and FF, with the derate and
+uncertainty.
+
+Expected in all: about 13.6 mW, or about 66 mW. The SRAM figures rest on the
+SRAMs' typical-only Liberty, so they are estimates.
+
+Function
+~~~~~~~~
+
+The locked testbench judges the grade with its cases, as it judges the row
+width 8 grade, and the model is the row width 8 grade's. Beyond it, every
+port of the grade is compared with the row width 8 grade's at every clock
+edge of every testbench run (``make lp-compare``): the grade must be
+indistinguishable at its pins.
+
+Layout
+~~~~~~
+
+The grade keeps the row width 8 grade's floorplan, outline, macro and pin
+placement and power grid, through the same stage scripts and placement
+region. Its sign-off configuration holds its pins, pin order and outline
+against the row width 8 grade's routed DEF, and ``make check-pins`` compares
+the two. The tree builder places each new gate in the tree by its sinks,
+and the skew bound of 20 ps stays.
