@@ -61,3 +61,20 @@ reason = "accesses are to whole words, so the byte offset is ignored, and no reg
 start = "build/w8/final/steerage_me.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the low-power grade replaces the row width 8 grade in the same place of the chip"
+
+# Hand-off views, committed and built again by make views
+[[rebuilt]]
+committed = "views/steerage_me_w8_lp.lef"
+built = "$build/views/steerage_me_w8_lp/steerage_me_w8_lp.lef"
+
+[[rebuilt]]
+committed = "views/steerage_me_w8_lp_??.lib"
+built = "$build/views/steerage_me_w8_lp/steerage_me_w8_lp_??.lib"
+
+[[rebuilt]]
+committed = "views/steerage_me_w8_lp_func.sdc"
+built = "$build/views/steerage_me_w8_lp/steerage_me_w8_lp_func.sdc"
+
+[[rebuilt]]
+committed = "views/steerage_me_w8_lp_shift.sdc"
+built = "$build/views/steerage_me_w8_lp/steerage_me_w8_lp_shift.sdc"
