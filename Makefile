@@ -112,7 +112,7 @@ runs/clock_tree.txt: $(PNR_DIR)/$(CLOCK_STAGE).def.sum flow/clock_report.tcl flo
 # Checks
 CHECK_DEF ?= $(PNR_DIR)/9_place.def
 check-floorplan: $(CHECK_DEF) $(PNR_DIR)/1_floorplan.def
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(PNR_DIR)/1_floorplan.def --lef $(LEFS)
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan $(PNR_DIR)/1_floorplan.def --lef $(LEFS) $(OUTLINE_CHECK)
 
 CHECK_STAGE ?= 9_place
 export CHECK_STAGE

@@ -109,3 +109,10 @@ endif
 # The grade's views join the others
 views: lp-views-lp
 views-copy: lp-views-copy-lp
+
+# The floorplan check must fail on an outline one row short of the frozen one
+.PHONY: lp-check-floorplan-fault
+lp-check-floorplan-fault: lp-src
+	python3 scripts/check_floorplan.py --def $(LP_DIR)/pnr/8_scan_stitch.def --floorplan $(LP_DIR)/pnr/1_floorplan.def \
+		--lef $(LEFS) --frozen-outline 4833 573 > $(LP_DIR)/pnr/check_floorplan_fault.log; \
+		test $$? = 1 && grep 'FAULT: core of 4833 sites by 574 rows, 4833 by 573 wanted' $(LP_DIR)/pnr/check_floorplan_fault.log

@@ -146,8 +146,12 @@ def core_of(layout, sizes):
                                            max(b[2] for b in boxes), max(b[3] for b in boxes)))
 
 
-def check_floorplan(check, floorplan, sizes):
-    """Utilization and outline at the floorplan, before taps and scan."""
+def check_floorplan(check, floorplan, sizes, frozen=None):
+    """Utilization and outline at the floorplan, before taps and scan.
+
+    A level that takes another's outline (frozen: sites and rows of that
+    level's core) is held to those sites and rows instead of to 52%.
+    """
     x0, y0, x1, y1 = core_of(floorplan, sizes)
     area = 0.0
     for name, component in floorplan["components"].items():
@@ -157,8 +161,16 @@ def check_floorplan(check, floorplan, sizes):
         area += width * height
     utilization = area / ((x1 - x0) * (y1 - y0))
     print(f"floorplan: core {x1 - x0:.2f} x {y1 - y0:.2f} um, utilization {100 * utilization:.2f}%")
-    check.require(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization {100 * utilization:.2f}% at the floorplan, {100 * UTILIZATION:.0f}% wanted")
+    if frozen:
+        sites, rows = frozen
+        found_rows = len(floorplan["rows"])
+        found_sites = max(int(row[7]) for row in floorplan["rows"])
+        print(f"floorplan: {found_sites} sites by {found_rows} rows, the outline of another level")
+        check.require((found_sites, found_rows) == (sites, rows),
+                      f"core of {found_sites} sites by {found_rows} rows, {sites} by {rows} wanted")
+    else:
+        check.require(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"utilization {100 * utilization:.2f}% at the floorplan, {100 * UTILIZATION:.0f}% wanted")
     dx0, dy0, dx1, dy1 = floorplan["die"]
     width, height = (dx1 - dx0) / floorplan["dbu"], (dy1 - dy0) / floorplan["dbu"]
     check.require(width > height, "the north edge is not the long one")
@@ -322,12 +334,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--frozen-outline", nargs=2, type=int, metavar=("SITES", "ROWS"),
+                        help="core of another level's frozen outline, in place of the utilization target")
     arguments = parser.parse_args()
 
     check = Check()
     try:
         sizes, lef_pins = read_lef_sizes(arguments.lef)
-        check_floorplan(check, read_def(arguments.floorplan), sizes)
+        check_floorplan(check, read_def(arguments.floorplan), sizes, arguments.frozen_outline)
         layout = read_def(arguments.placed)
         check_macros(check, layout, sizes)
         check_pins(check, layout, arguments.pin_order)

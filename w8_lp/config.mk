@@ -7,3 +7,7 @@ LEVEL_NAME := steerage_me_w8_lp
 LEVEL_BUILD := build/w8_lp
 DESIGN := build/w8_lp/design.json
 SYNTH_INPUTS := build/w8_lp/rtl.sum
+
+# The outline is the row width 8 grade's, frozen with that grade's netlist,
+# so the floorplan check holds its sites and rows, not the utilization
+OUTLINE_CHECK := --frozen-outline $(FROZEN_SITES) $(FROZEN_ROWS)
