@@ -42,7 +42,7 @@ scan-chains-fault: $(STAGE_DEF)
 OUTLINE_DEF ?= $(PNR_DIR)/1_floorplan.def
 
 outline: $(OUTLINE_DEF)
-	python3 scripts/floorplan_parts.py outline --def $< --lef $(LEFS)
+	python3 scripts/floorplan_parts.py outline --def $< --lef $(LEFS) $(OUTLINE_CHECK)
 
 outline-fault: $(OUTLINE_DEF)
 	@mkdir -p $(OWN_DIR)/faults

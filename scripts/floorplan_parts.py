@@ -15,7 +15,7 @@ import check_floorplan as floorplan  # noqa: E402
 def outline(arguments, check):
     sizes, _ = floorplan.read_lef_sizes(arguments.lef)
     layout = floorplan.read_def(arguments.layout)
-    floorplan.check_floorplan(check, layout, sizes)
+    floorplan.check_floorplan(check, layout, sizes, arguments.frozen_outline)
     x0, y0, x1, y1 = (value / layout["dbu"] for value in layout["die"])
     return f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {(x1 - x0) / (y1 - y0):.3f}"
 
@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True,
                         help="floorplan DEF for the outline, any later DEF for the chains")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--frozen-outline", nargs=2, type=int, metavar=("SITES", "ROWS"),
+                        help="core of another level's frozen outline, in place of the utilization target")
     arguments = parser.parse_args()
 
     # The check prints its figure and faults, which are kept for the verdict
