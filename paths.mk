@@ -30,3 +30,20 @@ unit-paths: unit-paths-slow unit-paths-fast
 			($$1 in hold) ? hold[$$1] : "--", ($$1 in near) ? near[$$1] : "--", $$7, \
 			($$1 in hold_end) ? hold_end[$$1] : "--" }' \
 		$(PATHS_DIR)/fast.tsv $(PATHS_DIR)/slow.tsv
+
+# Setup at SS and hold at FF at every clock gate's enable
+define gate_paths
+gate-paths-$(1):
+	@test -f $(PNR_DIR)/11_route.odb || { echo "FAIL gate-paths: no $(PNR_DIR)/11_route.odb"; exit 1; }
+	@test -f $(PATHS_PARASITICS)/$(2).spef || { echo "FAIL gate-paths: no $(PATHS_PARASITICS)/$(2).spef"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	PATHS_CORNER=$(1) PATHS_SPEF=$(PATHS_PARASITICS)/$(2).spef PATHS_DIR=$(PATHS_DIR) \
+		$$(LAYOUT) flow/gate_paths.tcl > $(PATHS_DIR)/gates_$(1).log 2>&1 || { tail -20 $(PATHS_DIR)/gates_$(1).log; exit 1; }
+	@grep 'gate_paths: ' $(PATHS_DIR)/gates_$(1).log
+endef
+
+$(eval $(call gate_paths,slow,SS))
+$(eval $(call gate_paths,fast,FF))
+
+.PHONY: gate-paths gate-paths-slow gate-paths-fast
+gate-paths: gate-paths-slow gate-paths-fast
