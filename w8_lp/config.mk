@@ -11,7 +11,3 @@ SYNTH_INPUTS := build/w8_lp/rtl.sum
 # The outline is the row width 8 grade's, frozen with that grade's netlist,
 # so the floorplan check holds its sites and rows, not the utilization
 OUTLINE_CHECK := --frozen-outline $(FROZEN_SITES) $(FROZEN_ROWS)
-
-# Stage scripts of its own: the row width 8 grade's placement region, and
-# the clock gates placed by their registers
-LEVEL_FLOW := flow/w8_lp
