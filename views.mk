@@ -75,6 +75,38 @@ $(VIEWS_ROOT)/$(1)/$(1)_$(mode).sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_R
 )
 endef
 
+# Views of a grade under its own name, from a copy of its routed database
+# whose block is renamed: $(eval $(call renamed_views,NAME,SHORT)) inside
+# the grade's make, which makes views-SHORT and views-copy-SHORT
+define renamed_views
+$(FINAL_DIR)/$(1).def: $(FINAL_DIR)/steerage_me.def
+	sed '0,/^DESIGN steerage_me ;/s//DESIGN $(1) ;/' $$< > $$@
+	grep -q '^DESIGN $(1) ;' $$@
+
+$(FINAL_DIR)/$(1).odb: $(FINAL_DIR)/$(1).def flow/w8/rename.tcl
+	RENAME_DEF=$$< RENAME_DB=$$@ $$(LAYOUT) flow/w8/rename.tcl > $(FINAL_DIR)/rename.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/rename.log; exit 1; }
+	@grep '^rename:' $(FINAL_DIR)/rename.log
+
+$(FINAL_DIR)/$(1).gds: $(FINAL_DIR)/$(1).def flow/gds.py
+	$$(PYTHON_EXE) flow/gds.py --def $$< --lyt $$(PLATFORM)/KLayout/asap7.lyt --lef $$(LEFS) \
+		--gds $$(foreach flavour,L R SL,$$(PLATFORM)/gds/asap7sc7p5t_28_$$(flavour)_220121a.gds) \
+		--empty fakeram_256x64 fakeram7_128x64 --out $$@ > $(FINAL_DIR)/gds_$(2).log 2>&1 || { cat $(FINAL_DIR)/gds_$(2).log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds_$(2).log
+
+$$(eval $$(call views_rules,$(1),$(FINAL_DIR)/$(1).odb,$(FINAL_DIR)/$(1).gds))
+
+.PHONY: views-$(2) views-copy-$(2)
+.NOTPARALLEL: views-$(2)
+views-$(2): $(FINAL_DIR)/$(1).odb $(FINAL_DIR)/$(1).gds
+	$$(MAKE) --no-print-directory $$($(1)_VIEWS)
+
+views-copy-$(2): views-$(2)
+	@mkdir -p views
+	cp $$(foreach suffix,.lef $$(foreach corner,$$(VIEWS_CORNERS),_$$(corner).lib) $$(foreach mode,$$(VIEWS_MODES),_$$(mode).sdc), \
+		$$(VIEWS_ROOT)/$(1)/$(1)$$(suffix)) views/
+endef
+
 $(eval $(call views_rules,steerage_me,$(PNR_DIR)/11_route.odb,$(FINAL_DIR)/steerage_me.gds))
 $(eval $(call views_rules,steerage_me_eco,$(VIEWS_ECO)/steerage_me.odb,$(VIEWS_ECO)/steerage_me.gds))
 

@@ -63,34 +63,7 @@ runs/w8_routed.png runs/w8_congestion_north.png &: $(W8_DIR)/pnr/11_route.def.su
 # Inside the derivative's make: its hand-off views under its own name, from
 # a copy of the routed database whose block is renamed
 ifeq ($(LEVEL_NAME),steerage_me_w8)
-VIEWS_W8 := $(FINAL_DIR)/steerage_me_w8
-
-$(VIEWS_W8).def: $(FINAL_DIR)/steerage_me.def
-	sed '0,/^DESIGN steerage_me ;/s//DESIGN steerage_me_w8 ;/' $< > $@
-	grep -q '^DESIGN steerage_me_w8 ;' $@
-
-$(VIEWS_W8).odb: $(VIEWS_W8).def flow/w8/rename.tcl
-	RENAME_DEF=$< RENAME_DB=$@ $(LAYOUT) flow/w8/rename.tcl > $(FINAL_DIR)/rename.log 2>&1 \
-		|| { tail -20 $(FINAL_DIR)/rename.log; exit 1; }
-	@grep '^rename:' $(FINAL_DIR)/rename.log
-
-$(VIEWS_W8).gds: $(VIEWS_W8).def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
-		--gds $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-		--empty fakeram_256x64 fakeram7_128x64 --out $@ > $(FINAL_DIR)/gds_w8.log 2>&1 || { cat $(FINAL_DIR)/gds_w8.log; exit 1; }
-	@tail -1 $(FINAL_DIR)/gds_w8.log
-
-$(eval $(call views_rules,steerage_me_w8,$(VIEWS_W8).odb,$(VIEWS_W8).gds))
-
-.PHONY: views-w8 views-copy-w8
-.NOTPARALLEL: views-w8
-views-w8: $(VIEWS_W8).odb $(VIEWS_W8).gds
-	$(MAKE) --no-print-directory $(steerage_me_w8_VIEWS)
-
-views-copy-w8: views-w8
-	@mkdir -p views
-	cp $(foreach suffix,.lef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc), \
-		$(VIEWS_ROOT)/steerage_me_w8/steerage_me_w8$(suffix)) views/
+$(eval $(call renamed_views,steerage_me_w8,w8))
 endif
 
 # The derivative's views join the released ones

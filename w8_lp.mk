@@ -76,34 +76,7 @@ lp-check-pins:
 # Inside the grade's make: its hand-off views under its own name, from a
 # copy of the routed database whose block is renamed
 ifeq ($(LEVEL_NAME),steerage_me_w8_lp)
-VIEWS_LP := $(FINAL_DIR)/steerage_me_w8_lp
-
-$(VIEWS_LP).def: $(FINAL_DIR)/steerage_me.def
-	sed '0,/^DESIGN steerage_me ;/s//DESIGN steerage_me_w8_lp ;/' $< > $@
-	grep -q '^DESIGN steerage_me_w8_lp ;' $@
-
-$(VIEWS_LP).odb: $(VIEWS_LP).def flow/w8/rename.tcl
-	RENAME_DEF=$< RENAME_DB=$@ $(LAYOUT) flow/w8/rename.tcl > $(FINAL_DIR)/rename.log 2>&1 \
-		|| { tail -20 $(FINAL_DIR)/rename.log; exit 1; }
-	@grep '^rename:' $(FINAL_DIR)/rename.log
-
-$(VIEWS_LP).gds: $(VIEWS_LP).def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
-		--gds $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-		--empty fakeram_256x64 fakeram7_128x64 --out $@ > $(FINAL_DIR)/gds_lp.log 2>&1 || { cat $(FINAL_DIR)/gds_lp.log; exit 1; }
-	@tail -1 $(FINAL_DIR)/gds_lp.log
-
-$(eval $(call views_rules,steerage_me_w8_lp,$(VIEWS_LP).odb,$(VIEWS_LP).gds))
-
-.PHONY: views-lp views-copy-lp
-.NOTPARALLEL: views-lp
-views-lp: $(VIEWS_LP).odb $(VIEWS_LP).gds
-	$(MAKE) --no-print-directory $(steerage_me_w8_lp_VIEWS)
-
-views-copy-lp: views-lp
-	@mkdir -p views
-	cp $(foreach suffix,.lef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc), \
-		$(VIEWS_ROOT)/steerage_me_w8_lp/steerage_me_w8_lp$(suffix)) views/
+$(eval $(call renamed_views,steerage_me_w8_lp,lp))
 endif
 
 # The grade's views join the others

@@ -1,24 +1,7 @@
 # Setup or hold at the enable of every clock gate on the routed layout
-set corner $::env(PATHS_CORNER)
-set corners [list $corner]
-set modes {func}
-source flow/scenes.tcl
-load_stage 11_route
+source flow/extracted.tcl
 
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-load_constraints
-
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated.*Found (\d+) partially} $annotation -> bare partial]
-        || $bare > 500 || $partial > 0} {
-    error "gate_paths: $::env(PATHS_SPEF) does not fit the layout"
-}
-
-set side [dict get {slow max fast min} $corner]
-set check [dict get {max setup min hold} $side]
-
-# one line a gate, worst first
+# One line a gate, worst first
 set enables {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     foreach pin [get_pins -of_objects $gate] {
