@@ -318,3 +318,69 @@ runs showed.
      - The plan says that the positions change and that the derivative's pin list in its views gives them.
      - The pin list of the derivative's views and the floorplan check of pin sides and order.
      - The views' pin list gives the 875 pins as placed, and the floorplan check passes the north order and the pin sides.
+
+Low-power grade
+---------------
+
+The plan's section `Low-power grade` had the same review, by reading the
+requirements and the plan, before the grade's RTL was written. The result
+column gives what the grade's runs showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - LP-1
+     - serious
+     - 7.95 mW must go from 79.45 mW. The SRAM wrappers already clock a macro only on an access, and the filter, candidate and warp pipelines already stop between passes, so two of the three changes first planned saved nothing. Gating the low-duty register groups (about 3,000 flip-flops at about 1.1 uW each) gives about 3 mW. Each window read clocks eight macros, and the search engine uses only ``rd_row0``.
+     - Window reads clock only the requested row's parity macro in the banks that the row select takes (about 3.1 of 8 macros, about 9 mW by the Liberty estimate). The two empty changes were dropped.
+     - The grade's sign-off power against 71.5 mW, with the breakdown by unit and kind before and after.
+     - Sign-off reads 62.29 mW on the grade against 79.45 mW, 17.16 mW or 21.6% less. The window reads and the SRAM wrapper gates gave 11.32 mW and the register gates 5.84 mW. The breakdowns before and after are in the run record `Low-power grade sign-off`.
+   * - LP-2
+     - serious
+     - PICTURE, LAMBDA and the warp registers, gated by their write decode, stay closed during the control reset because the AXI readies are low, so their defaults never load, and the testbench's control-reset run reads the old value. The core shadows fail the same way on a core reset.
+     - A gate's enable is the functional enable or the domain's synchronized reset, applied directly. Otherwise the register stays on the free clock.
+     - The locked testbench's core and control reset runs, and gate-level simulation from random and all-ones starts.
+     - The core and control reset runs pass with the other eight on the RTL, and sign-off's gate-level check passed 20 of 20 items: every run on the synthesized and the routed netlist from three random starts and from all ones.
+   * - LP-3
+     - serious
+     - In a strip whose vertical stage has no output, holding the inputs of steps whose results are unused keeps their rows out of the history, and every later SAD of the strip is wrong.
+     - A register is held only where no later cycle reads its value. The vertical filter's inputs are never held.
+     - The locked testbench, and a cycle-by-cycle comparison of every port with the row width 8 grade on every testbench run.
+     - The locked testbench passes all ten runs, and ``make lp-compare`` finds every port alike at every clock edge of all ten (155,022 cycles). The half-sample filter's power is unchanged within 0.1 mW.
+   * - LP-4
+     - minor
+     - Power times the steady 353-cycle interval leaves out 4,014 of the workload's 13,898 cycles (window loads, reset, fill and drain), which gives 25.2 nJ against 31.1 nJ.
+     - ``energy_per_mb_nj`` is ``workload_energy_nj`` over the run's 32 macroblocks.
+     - The goal's recorded figure at sign-off.
+     - Sign-off records 24.35 nJ a macroblock on the grade. The same formula gives 31.05 nJ on the row width 8 grade.
+   * - LP-5
+     - minor
+     - The per-instance power joins a flip-flop's clock and data arcs, and leaves out the 14.4 mW of fixed SRAM power that the check adds.
+     - Kinds are clock tree, registers, combinational, SRAM Liberty, fixed SRAM power apart, and leakage. The register clock share is estimated from clocked cycles and the Liberty clock energy.
+     - The breakdown tables of the plan and of the grade's sign-off record.
+     - Both tables are in the plan's section `Low-power grade` and in the run record, with the register clock share estimated at 14.97 mW before and 8.52 mW after.
+   * - LP-6
+     - minor
+     - Found by the port comparison while the register gates were written. The sequencer's decision record, gated with its load enable taken out, loaded its constant-zero bits on a gated edge before the first reset, where the row width 8 grade holds them unknown, so ``dec_data`` differed from cycle 4 to about 1,085 in every run.
+     - The record keeps its load enable inside its gate.
+     - ``make lp-compare`` on all ten testbench runs.
+     - All ten runs alike at every port and edge.
+   * - LP-7
+     - minor
+     - Found at sign-off. The grade has 104 clock gates against the row width 8 grade's 28, each a cell stage below its branch point, and its tree reads 23.7 ps of skew against the bound of 20 ps (19.5 ps in the row width 8 grade).
+     - Tried: each gate moved to the centre of its registers before legalization, and the AXI read data register taken off its second gate on the control clock.
+     - Sign-off's clocks check and skew figure on each trial layout.
+     - 27.8 ps and 22.7 ps, the second with hold down to +3.8 ps. The bound stays missed and listed, and the build keeps 23.7 ps with +7.9 ps of hold. Port registers lie within 13.1 ps of their mean arrival.
+   * - LP-8
+     - minor
+     - Found by CI. The grade takes the row width 8 grade's outline, so its own cells fill 50.75% of the core, and the floorplan check, which wants 52%, failed.
+     - The check holds a level that takes another's outline to that outline's sites and rows (4,833 by 574).
+     - ``make lp-ci`` and ``make lp-check-floorplan-fault``.
+     - The check passes on the grade and fails on a core one row short.

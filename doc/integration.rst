@@ -23,7 +23,9 @@ Release 2.0 holds three hardened levels. The block and its ECO are two
 versions of one macro, at row width 4, with the same outline, pins and
 name, and the chip takes one of them. The ECO adds the tile-edge clamp and
 is the version to take. The row width 8 grade is a larger block of its own
-for the four-stream encoder.
+for the four-stream encoder. The low-power grade, signed off after Release
+2.0 and not yet released, replaces the row width 8 grade (section
+`Low-power grade`).
 
 =================== ============== =========================== =========================================================
 Level               Macro name     Built from                  Committed views
@@ -384,6 +386,41 @@ as ``views/steerage_me_w8*``. Its stand-alone constraints name their own
 reference pins, given in section Reference pins. At SS the views' session reads
 +30.9 ps of setup slack where sign-off read +42.1 ps, and at FF +6.4 ps of
 hold where sign-off read +7.6 ps.
+
+Low-power grade
+---------------
+
+The low-power grade, ``steerage_me_w8_lp``, is a drop-in replacement for
+the row width 8 grade. It has that grade's ports, pin positions, pin order,
+die (265.30 x 159.30 um), supply straps, clocks, port budgets, resets and
+scan, and the same function at its pins in every cycle: a chip built around
+the row width 8 grade takes it in the same place with no change around it.
+Only its views differ, and they carry the name ``steerage_me_w8_lp`` as LEF
+macro, Liberty cell, netlist module and GDS top cell.
+
+It draws 62.3 mW at TT on the testbench's workload against the row width 8
+grade's 79.4 mW, 28.2 mW of it in the SRAMs (an estimate), and 24.35 nJ a
+macroblock against 31.05 nJ. Window reads clock only the SRAMs that the
+search engine takes, and 104 clock gates stop registers whose enables are
+low. Its clock tree has 23.7 ps of skew at TT, over the 20 ps that the row
+width 8 grade keeps, and 33.6 ps of clock-pin slew, and the port registers
+lie within 13.1 ps of the mean arrival. The 16 scan chains hold 1,146 or
+1,147 flip-flops, as in the row width 8 grade. These figures come from the
+grade's sign-off at commit 1bed2e0.
+
+A chip team tells the two grades apart by the name in the views, and by
+power only. Software can't tell them apart, since ID and CONFIG.ROW_WIDTH
+read the same values on both.
+
+``make views`` writes its views into ``build/w8_lp/views/steerage_me_w8_lp/``,
+and ``views/steerage_me_w8_lp*`` holds the abstract, the timing models and
+the constraints. Their reference pins are
+``u_warp_unit\/u_position\/triple_u[35]$_DFFE_PP_/CLK`` for ``clk``
+(``triple_u[35]`` in ``me_warp_position``) and
+``u_control_regs\/warp[93]$_DFFE_PP_/CLK`` for ``ctl_clk`` (``warp[93]``
+in ``me_control_regs``). At SS the views' session reads +25.6 ps of setup
+slack where sign-off read +34.9 ps, and at FF +7.2 ps of hold where
+sign-off read +7.9 ps.
 
 What sign-off did not judge
 ---------------------------

@@ -700,5 +700,17 @@ The grade keeps the row width 8 grade's floorplan, outline, macro and pin
 placement and power grid, through the same stage scripts and placement
 region. Its sign-off configuration holds its pins, pin order and outline
 against the row width 8 grade's routed DEF, and ``make check-pins`` compares
-the two. The tree builder places each new gate in the tree by its sinks,
-and the skew bound of 20 ps stays.
+the two. The outline was frozen with the row width 8 grade's netlist, so the
+grade's own cells fill 50.75% of it at the floorplan, and the floorplan
+check holds its sites and rows in place of the 52%.
+
+The placer puts each clock gate by its connections, between its enable's
+driver and its registers, and the tree builder then takes every gate as a
+branch point of the tree, with the bound of 20 ps on skew. Each gate adds a
+cell stage below its branch point, and the grade has 104 gates against the
+row width 8 grade's 28. The built grade reads 23.7 ps of skew at sign-off
+(19.5 ps in the row width 8 grade). Moving each gate to the centre of its
+registers before legalization, and taking the AXI read data register off
+its second gate, did not bring it under 20 ps (run record `Low-power grade
+sign-off`, section Clock skew), so the bound stands as missed, with the port
+registers within 13.1 ps of their mean arrival and setup and hold met.

@@ -67,6 +67,20 @@ w8    38b6146 sign-off   +42.1  0      +7.6   --           0     23,445
 w4    38b6146 release    +25.4  0      +8.0   --           0     19,432
 eco   38b6146 release    +25.0  0      +6.5   --           0     19,454
 w8    38b6146 release    +42.1  0      +7.6   --           0     23,445
+lp    61be1b9 synthesis  --     --     --     --           --    12,880
+lp    61be1b9 placement  -11.0  -28.2  -0.1   0.100 / 0    0     22,538
+lp    61be1b9 clock tree +17.6  0      +10.0  --           0     --
+lp    61be1b9 routing    +24.2  0      +8.9   0            0     --
+lp    61be1b9 slack only +29.1  0      +7.6   --           --    --
+lp    a363236 synthesis  --     --     --     --           --    12,744
+lp    a363236 placement  +12.1  0      -5.7   0.100 / 0    0     22,386
+lp    a363236 clock tree +15.8  0      +10.0  --           0     --
+lp    a363236 routing    +28.8  0      +4.2   0            0     23,282
+lp    1bed2e0 sign-off   +34.9  0      +7.9   --           0     --
+lp    7752093 placement  -6.7   -12.0  -5.8   0.100 / 0    0     --
+lp    7752093 routing    +16.5  0      +6.0   0            0     --
+lp    7752093 sign-off   +20.8  0      +6.3   --           0     --
+lp    3f7ec5c slack only +24.5  0      +3.8   --           --    --
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -137,6 +151,14 @@ Record                  Width    Commit   Decision
                                           SIGNOFF PASS
 ``w8_worst_paths.rst``  8        4196c79  worst paths per unit of the routed
                                           derivative
+``lp_function.rst``     8, low   a363236  the low-power grade passes its bench,
+                        power             coverage and mutant bars on two
+                                          draws; every port alike with the row
+                                          width 8 grade in all ten runs
+``lp_signoff.rst``      8, low   1bed2e0  62.29 mW against 79.45 mW, by unit
+                        power             and kind; gates kept where the
+                                          placer put them; skew bound of 20 ps
+                                          missed (23.7 ps); SIGNOFF PASS
 ======================= ======== ======== ===============================================
 
 Checks
