@@ -384,3 +384,9 @@ column gives what the grade's runs showed.
      - The check holds a level that takes another's outline to that outline's sites and rows (4,833 by 574).
      - ``make lp-ci`` and ``make lp-check-floorplan-fault``.
      - The check passes on the grade and fails on a core one row short.
+   * - LP-9
+     - serious
+     - Found by the flow's deck after sign-off. In 249 windows that sign-off's draws did not reach, the grade's GDS has 4 markers of V1.S.4 (corner spacing of two V1 vias, one with an M2 end-cap), between pin access vias of neighbouring nets. Sign-off judges this rule, and the router's own check passes it.
+     - Open: the vias are to be repaired on the routed database before the grade is released.
+     - ``make lp-drc-own``.
+     - Fails with the 4 markers (``runs/lp_drc_own.txt``).

@@ -158,7 +158,9 @@ Record                  Width    Commit   Decision
 ``lp_signoff.rst``      8, low   1bed2e0  62.29 mW against 79.45 mW, by unit
                         power             and kind; gates kept where the
                                           placer put them; skew bound of 20 ps
-                                          missed (23.7 ps); SIGNOFF PASS
+                                          missed (23.7 ps); SIGNOFF PASS, but
+                                          the flow's deck finds 4 V1.S.4
+                                          markers outside the draws (open)
 ======================= ======== ======== ===============================================
 
 Checks
