@@ -44,7 +44,7 @@ The record check had no row to compare, since the run wrote the first one
 (``--record``), which is committed in ``runs/signoff.csv``. The run took
 34 min 50 s on eight workers. The routed DEF's SHA-256 is
 ``601f51ab1aacecc27fa19b34d54afd1156487b9538d2d1270dec61d791ecf35f``.
-After the trials below, the build was made again from commit 5467f66 with
+After the trials below, the build was made again from commit 3222792 with
 an empty layout folder. Its routed DEF has the same sum, its views equal
 the committed ones, and a whole run (24 min 2 s on twelve workers) gave the
 same verdict and figures, with the record check writing the same rows. Its
