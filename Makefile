@@ -287,6 +287,14 @@ drc-own-eco:
 	$(DRC_OWN) --gds $(BUILD)/eco/final/steerage_me.gds --out $(BUILD)/drc_own/eco \
 		--judged $(BUILD)/signoff/steerage_me_eco/drc --windows $$(tail -1 $(BUILD)/eco/windows.txt)
 
+# The flow's deck on lone stock flip-flops, in both row orientations: the
+# reset synchronizers' DFFHQNx1 and the scan flip-flop
+STOCK_CELLS ?= DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+.PHONY: stock-cell-drc
+stock-cell-drc:
+	$(PYTHON_EXE) scripts/stock_cell_drc.py --deck $(DRC_DECK) --cells $(STOCK_CELLS) --out $(BUILD)/stock_cell_drc \
+		--gds $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
 # The check must fail on a 9 nm wide M2 wire drawn into a window over an SRAM
 drc-own-fault:
 	! $(DRC_OWN) --gds $(FINAL_DIR)/steerage_me.gds --out $(BUILD)/drc_own/fault --windows 4,5 --inject 4,5 \

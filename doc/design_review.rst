@@ -385,8 +385,8 @@ column gives what the grade's runs showed.
      - ``make lp-ci`` and ``make lp-check-floorplan-fault``.
      - The check passes on the grade and fails on a core one row short.
    * - LP-9
-     - serious
-     - Found by the flow's deck after sign-off. In 249 windows that sign-off's draws did not reach, the grade's GDS has 4 markers of V1.S.4 (corner spacing of two V1 vias, one with an M2 end-cap), between pin access vias of neighbouring nets. Sign-off judges this rule, and the router's own check passes it.
-     - Open: the vias are to be repaired on the routed database before the grade is released.
-     - ``make lp-drc-own``.
-     - Fails with the 4 markers (``runs/lp_drc_own.txt``).
+     - minor
+     - Found by the flow's deck after sign-off. In 249 windows that sign-off's first three draws did not reach, the grade's GDS showed 4 markers of V1.S.4 (corner spacing of two V1 vias, one with an M2 end-cap). Each pair of vias lies inside one of the four reset synchronizer flip-flops (DFFHQNx1), whose stock layout breaks this rule on its own in either row orientation. The deck had failed them because no earlier draw had reached those cells, so V1.S.4 was missing from the rules that stock blocks break.
+     - No change to the layout. Six more draws (seeds 3 to 8) were run, and four of them reach the three windows of these flip-flops.
+     - ``make stock-cell-drc``, sign-off's drc group with seeds 3 to 8, and ``make lp-drc-own``.
+     - The lone DFFHQNx1 breaks V1.S.4 once in each orientation, and the scan flip-flop does not. Sign-off passes the draws that hold the markers and counts V1.S.4 among the rules that stock blocks break. The nine draws judge 289 of 432 windows, and the deck passes the other 143 (``runs/lp_drc_own.txt``). The row width 8 grade and the block use the same cell for their synchronizers.

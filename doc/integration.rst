@@ -434,11 +434,11 @@ What sign-off did not judge
 * On the row width 8 grade, sign-off's three draws judged 184 of the
   die's 432 windows and the flow's deck the other 248, with no marker
   outside the 14 rules that stock blocks break (``runs/w8_drc_windows.txt``).
-* On the low-power grade, sign-off's three draws judged 183 of the die's
-  432 windows, and the flow's deck the other 249, where it found 4 markers
-  of V1.S.4 between pin access vias, a rule that sign-off judges. They are
-  not yet repaired, so the grade's GDS is not ready for a chip
-  (``runs/lp_drc_own.txt``).
+* On the low-power grade, sign-off's nine draws judged 289 of the die's
+  432 windows and the flow's deck the other 143, with no marker outside the
+  14 rules that stock blocks break (``runs/lp_drc_own.txt``). One of them,
+  V1.S.4, is broken inside the stock DFFHQNx1 of the reset synchronizers,
+  which every level uses.
 * Markers of 13 rules that stock blocks break too are not judged (35,234
   markers in the second sign-off run, commit 7c8087b).
 * The SRAMs have no layout, so design rules and connectivity inside them

@@ -158,9 +158,11 @@ Record                  Width    Commit   Decision
 ``lp_signoff.rst``      8, low   1bed2e0  62.29 mW against 79.45 mW, by unit
                         power             and kind; gates kept where the
                                           placer put them; skew bound of 20 ps
-                                          missed (23.7 ps); SIGNOFF PASS, but
-                                          the flow's deck finds 4 V1.S.4
-                                          markers outside the draws (open)
+                                          missed (23.7 ps); SIGNOFF PASS; the
+                                          flow's deck passes the 143 windows
+                                          that nine draws left (b01e52e), and
+                                          the 4 V1.S.4 markers it first found
+                                          lie inside the stock DFFHQNx1
 ======================= ======== ======== ===============================================
 
 Checks

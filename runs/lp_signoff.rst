@@ -198,22 +198,47 @@ of the grade's own cells, since the outline was frozen with the row width 8
 grade's netlist), 4.49% SLVT, 16 of 16 chains shifting, 17 outputs known
 after reset, and a rate loop of 3 cycles.
 
+Design rules
+------------
+
+The first run of the flow's deck on the windows that no draw had judged
+failed with 4 markers of V1.S.4, two in window 2,7 and one each in 10,15
+and 11,15. We first read them as pin access vias of neighbouring nets, but
+the GDS shows both vias of each pair inside one instance of DFFHQNx1, the
+stock flip-flop of the two reset synchronizers (``u_core_reset`` and
+``u_ctl_reset``). The deck on a lone instance gives the same marker::
+
+    stock-cell-drc: DFFHQNx1_ASAP7_75t_L N: ACTIVE.LUP.1 2 LIG.S.4-5 1 V1.S.4 1
+    stock-cell-drc: DFFHQNx1_ASAP7_75t_L FS: ACTIVE.LUP.1 2 LIG.S.4-5 1 V1.S.4 1
+    stock-cell-drc: SDFHx1_ASAP7_75t_L N: ACTIVE.LUP.1 2 LIG.S.4-5 1 M1.S.2 1
+
+(``make stock-cell-drc``; the latch-up markers come from the missing taps
+around a lone cell). Our check takes a rule as one that stock blocks break
+only when a passing sign-off draw shows it, and none of the first three
+draws reached these cells. Six more draws (seeds 3 to 8, sign-off's drc
+group alone) did, and each passed with the markers counted as stock::
+
+    note: 45458 markers lie in 13 rules that stock blocks break too, and are not judged
+
+(seed 5, whose violations list holds 2 markers of V1.S.4). Seeds 5, 6
+and 8 reach window 2,7, seed 7 reaches 10,15, and seeds 6, 7 and 8 reach
+11,15, so sign-off has judged all three. With
+the nine draws the deck ran on the 143 windows left::
+
+    drc-own: 289 windows judged by sign-off's draws, 143 to run, 14 rules that stock blocks break: ...
+    PASS drc-own: 143 windows, 44238 markers, all in rules that stock blocks break
+
+The layout did not change, and its DEF sum stays 601f51ab...
+
 Not checked or open
 -------------------
 
 * Sign-off's design-rule run judged 87 of the die's 432 windows, and the
-  deck never reaches most windows over the SRAMs. Two further draws
-  (``make lp-drc-draws``, seeds 1 and 2) brought it to 183 windows, with no
-  judged marker (``runs/lp_drc_windows.txt``). The flow's deck on the other
-  249 (``make lp-drc-own``) failed: besides the markers of the 13 rules
-  that stock blocks break, it found 4 markers of V1.S.4, the corner spacing
-  of two V1 vias of which one has an M2 end-cap, at (21.93, 72.73),
-  (21.18, 70.57), (103.69, 151.03) and (114.92, 152.11) um
-  (``runs/lp_drc_own.txt``). Each lies between the pin access vias of two
-  nets on neighbouring cell pins, 0.135 um apart, which the router's own
-  check passes. Sign-off judges this rule, so the grade's GDS is not clean
-  until these are repaired, and that stays open. The row width 8 grade's
-  deck found no such marker.
+  deck never reaches most windows over the SRAMs. Eight further draws
+  (seeds 1 to 8) brought it to 289 windows, with no judged marker
+  (``runs/lp_drc_windows.txt``). The flow's deck passed the other 143
+  (``make lp-drc-own``, ``runs/lp_drc_own.txt``) with markers only in the
+  14 rules that stock blocks break. See the section below.
 * The rtl check notes that 163 of its 56,933 compare points, in the warp
   unit's bilinear taps, rest on 20,000 random cycles and not on a proof.
   The equivalence check of the routed netlist passed in full.
