@@ -255,6 +255,7 @@ include w8_lp.mk
 include compare.mk
 include w8_tests.mk
 include clamp_trace.mk
+include survivors.mk
 
 # Further draws of the design-rule windows on the signed-off GDS, and the
 # windows that each draw and the whole run judged

@@ -7,11 +7,15 @@ COMPARE_DIR := $(LP_DIR)/compare
 COMPARE_JOBS ?= 3
 COMPARE_SCRIPT := scripts/compare_grades.py
 
-# $(call compare_grades,NAME,CANDIDATE_LABEL,CANDIDATE_DESIGN,CANDIDATE_SRC,WORK_DIR)
-compare_grades = $(PIN) python3 $(COMPARE_SCRIPT) --name $(1) --jobs $(COMPARE_JOBS) --work $(5) \
+# $(call compare_against,NAME,CANDIDATE_LABEL,CANDIDATE_DESIGN,CANDIDATE_SRC,WORK_DIR,REFERENCE_LABEL,REFERENCE_DESIGN,REFERENCE_SRC)
+compare_against = $(PIN) python3 $(COMPARE_SCRIPT) --name $(1) --jobs $(COMPARE_JOBS) --work $(5) \
 	--simulate '$(call SIMULATE_LIST,{files},{top}) $(SIMULATE_ONE_THREAD)' \
-	--reference w8=$(W8_DIR)/design.json --reference-models $(addprefix $(W8_SRC)/,$(CELL_MODELS)) \
+	--reference $(6)=$(7) --reference-models $(addprefix $(8)/,$(CELL_MODELS)) \
 	--candidate $(2)=$(3) --candidate-models $(addprefix $(4)/,$(CELL_MODELS))
+
+# The same against the row width 8 grade
+# $(call compare_grades,NAME,CANDIDATE_LABEL,CANDIDATE_DESIGN,CANDIDATE_SRC,WORK_DIR)
+compare_grades = $(call compare_against,$(1),$(2),$(3),$(4),$(5),w8,$(W8_DIR)/design.json,$(W8_SRC))
 
 .PHONY: lp-compare lp-compare-fault
 

@@ -125,3 +125,97 @@ so the mutant loads nothing. The next read clocks the macro and loads its
 data in the same cycle as the design does. So the wrapper's read data never
 differs from the design's in any cycle, and the mutant stays a survivor,
 unreachable at the outputs. No test can catch it.
+
+Survivor simulations
+--------------------
+
+The arguments above rest on the row width 8 record, so we also ran every
+survivor of both draws on this grade. Sign-off leaves one mutated design for
+each draw, ``mutated.v`` in the draw's ``mutants`` folder. It is the whole
+top as one netlist holding every mutant of the draw, and the plusarg
+``+signoff_mutant=N`` switches mutant N on. A simulation of it needs only
+that file, ``nets.v`` (which resets the default net type), the cell models
+and the testbench. Sign-off's bench build also read the grade's RTL files,
+but they serve an unmutated copy of the top that the bench does not
+instantiate. ``make lp-survivors`` takes the survivors from the rows marked
+survived in each draw's ``mutants.csv`` and runs each one through the port
+comparison of ``make lp-compare``, with the grade's own RTL as the
+reference, the grade's cell models on both sides and the plusarg on the
+mutant's side only. Each comparison covers all ten runs and every port at
+every rising edge of ``clk``::
+
+    make lp-survivors
+    make lp-survivors-fault
+
+One port needs an exception. The netlist ties ``s_axi_rdata[31]`` to 0,
+because the read data register only ever loads a 0 there, while the RTL
+register holds X until the first AXI read loads it. For ``s_axi_rdata``
+alone, a hex digit that the grade holds wholly unknown matches any digit
+of the mutant. The exception applied from cycle 1 to 44 in every run (to 46
+in the two stalls runs) and nowhere else.
+
+Seven of the eight survivors have the grade's ports in every cycle of every
+run. Survivor 15 does not:
+
+======== ======= ====== ========================================= ==========================================
+Survivor Draw    Result Cycles alike                              First mismatch
+======== ======= ====== ========================================= ==========================================
+1        default PASS   155,022 in ten runs                       --
+3        default PASS   155,022 in ten runs                       --
+15       default FAIL   113,339 in eight runs, then 25,049 in     ``clamp`` cycle 25,050, ``win_ready``
+                        ``clamp`` and 5,132 in ``late_vectors``   (grade 1, mutant 0)
+18       default PASS   155,022 in ten runs                       --
+106      default PASS   155,022 in ten runs                       --
+26       seed 1  PASS   155,022 in ten runs                       --
+97       seed 1  PASS   155,022 in ten runs                       --
+103      seed 1  PASS   155,022 in ten runs                       --
+======== ======= ====== ========================================= ==========================================
+
+::
+
+    FAIL lp-mutant-default-15: first mismatch in run 'test=clamp' at cycle 25050, output port win_ready: w8_lp 1, default_mutant_15 0 (5 more ports differ in that cycle: ivec_ready, dec_valid, dec_data, dec_first, dec_last)
+    FAIL lp-mutant-default-15: first mismatch in run 'test=late_vectors' at cycle 5133, output port dec_valid: w8_lp 1, default_mutant_15 0 (3 more ports differ in that cycle: dec_data, dec_first, dec_last)
+    FAIL lp-mutant-default-15: 2 of 10 runs failed
+
+Survivor 15 is therefore visible at the ports, as a matter of timing. The
+testbench passes all ten runs of it with no errors. We counted the
+handshake beats of every stream in the two traces of both failing runs
+once, outside the make targets. They agree in number, order and data, and
+the mutant's beats come up to 10 cycles late in ``clamp`` and up to 3
+cycles late in ``late_vectors``:
+
+============== =============== ===============
+Run            Grade, cycles   Mutant, cycles
+============== =============== ===============
+clamp          27,368          27,378
+late_vectors   14,315          14,318
+============== =============== ===============
+
+This is what `Row width 8 function` (section Survivor 16) found with its
+hashes for the same mutant. Sign-off's testbench judges the beats and
+their data but not the cycle of each beat, so the mutant survives there.
+The port comparison with the grade's own RTL does catch it, and ``make
+lp-survivors`` fails on it. The target is left failing and listed, since
+the other seven survivors rest on its pass.
+
+``make lp-survivors-fault`` must see the comparison fail. Mutant 0 of each
+draw, which the bench caught, differs in all ten runs::
+
+    FAIL lp-mutant-default-0: first mismatch in run 'test=workload' at cycle 1086, output port win_ready: w8_lp 1, default_mutant_0 0 (3 more ports differ in that cycle: ivec_ready, dec_valid, dec_data)
+    FAIL lp-mutant-default-0: 10 of 10 runs failed
+    FAIL lp-mutant-seed1-0: first mismatch in run 'test=workload' at cycle 1416, output port dec_data: w8_lp 009780b7c06640335008120041200412, seed1_mutant_0 012280b7c0664033500c120041200412
+    FAIL lp-mutant-seed1-0: 10 of 10 runs failed
+
+A number that selects no mutant would leave the design unmutated and pass,
+so the target also checks that mutant 150, which is not in the table, and a
+draw folder without ``mutated.v`` each fail before any simulation.
+
+``make lp-survivors`` took 96 s, and 74 s when run again, and ``make
+lp-survivors-fault`` took 17 s, with three simulations at a time on cores
+12 to 14 while a sign-off run shared the machine. Each survivor took 9 to
+15 s.
+
+A mutant that changed only ``s_axi_rdata``, and only while the grade holds
+it unknown, would pass. No survivor touches the control registers. We did
+not repeat the bench's second runs from random register contents. The
+simulator starts every register at X instead.

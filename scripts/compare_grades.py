@@ -3,19 +3,28 @@
 of the bench.
 
 Each grade's design file names its RTL, its bench and the bench's runs. The
-ports come from the RTL top's header. For each grade, a trace module is written
-and bound into the top: at every rising edge of each clock that the design file
-lists, it writes the ports that changed since the edge before, all of them at
-the first edge, and at the end the number of edges. Every run of both grades is
-simulated, and the two traces of each run are compared edge by edge.
+ports come from the RTL top's header, or from the declarations in its body
+where the header lists names alone, as in a netlist. For each grade, a trace
+module is written and bound into the top: at every rising edge of each clock
+that the design file lists, it writes the ports that changed since the edge
+before, all of them at the first edge, and at the end the number of edges.
+Every run of both grades is simulated, and the two traces of each run are
+compared edge by edge.
 
 A run passes only when both simulations end with status 0, both benches pass,
 both traces are whole, name every port of the top with its width, and agree on
 every port at every edge. Anything else fails it: a missing or unreadable
 trace, one cut short or of another length, or a line that can't be parsed.
 
+A netlist may hold a known value where the RTL holds an unknown one, such as
+a register bit that synthesis ties to its only value. At the ports that
+--unknown-reference names, a hex digit that the reference holds wholly
+unknown matches any digit of the candidate, and each span where that made
+the two alike is printed.
+
 The simulator's command comes from the caller, with {files} for the file list
-and {top} for the bench's top module; the runs' plusargs follow it.
+and {top} for the bench's top module; the runs' plusargs follow it. Plusargs
+for the candidate alone, such as one that selects a mutant, go after those.
 """
 
 import argparse
@@ -120,14 +129,18 @@ def top_ports(design):
                 raise CompareError(f"{where}: can't parse the parameter '{entry}'")
             parameters[match.group(1)] = evaluate(match.group(2), parameters, where)
         at = skip_space(at)
-    body, _ = group(text, at)
+    body, after = group(text, at)
     if "`" in body:
         raise CompareError(f"{where}: the port list holds a compiler directive, which this check can't follow")
+
+    entries = split_top_level(body)
+    if entries and all(re.fullmatch(r"[A-Za-z_]\w*", entry) for entry in entries):
+        return body_ports(text, after, entries, parameters, where), path
 
     ports = []
     direction = None
     width = None
-    for entry in split_top_level(body):
+    for entry in entries:
         match = re.fullmatch(r"(?:(input|output|inout)\s+)?(?:(?:wire|reg|logic|var)\s+)?(?:signed\s+)?"
                              r"(?:\[([^:\]]+):([^\]]+)\]\s*)?([A-Za-z_]\w*)", entry, flags=re.S)
         if not match:
@@ -147,6 +160,36 @@ def top_ports(design):
     if len(set(names)) != len(names):
         raise CompareError(f"{where}: a port name appears twice")
     return ports, path
+
+
+def body_ports(text, at, names, parameters, where):
+    """Directions and widths of a header that lists names alone, as a netlist
+    writer gives them, from the declarations in the module's body."""
+    end = re.compile(r"\bendmodule\b").search(text, at)
+    if not end:
+        raise CompareError(f"{where}: no endmodule")
+    declared = {}
+    for match in re.finditer(r"\b(input|output|inout)\b([^;]*);", text[at:end.start()]):
+        entry = " ".join(match.group(2).split())
+        parts = re.fullmatch(r"(?:(?:wire|reg|logic|var)\s+)?(?:signed\s+)?(?:\[([^:\]]+):([^\]]+)\]\s*)?"
+                             r"([A-Za-z_]\w*(?:\s*,\s*[A-Za-z_]\w*)*)", entry)
+        if not parts:
+            raise CompareError(f"{where}: can't parse the port declaration '{match.group(1)} {entry}'")
+        width = 1
+        if parts.group(1) is not None:
+            width = abs(evaluate(parts.group(1), parameters, where) - evaluate(parts.group(2), parameters, where)) + 1
+        for name in re.split(r"\s*,\s*", parts.group(3)):
+            if name in declared:
+                raise CompareError(f"{where}: port {name} is declared twice")
+            declared[name] = (match.group(1), width)
+    if len(set(names)) != len(names):
+        raise CompareError(f"{where}: a port name appears twice")
+    undeclared = [name for name in names if name not in declared]
+    unlisted = [name for name in declared if name not in names]
+    if undeclared or unlisted:
+        raise CompareError(f"{where}: the header's ports and the body's declarations differ: "
+                           f"undeclared {', '.join(undeclared) or 'none'}, unlisted {', '.join(unlisted) or 'none'}")
+    return [(name, *declared[name]) for name in names]
 
 
 # Trace module
@@ -295,11 +338,23 @@ def read_trace(path, ports, bench_top):
             yield cycle, values
 
 
-def compare_traces(paths, names, ports, bench_top):
-    """Compare two traces. Returns (cycles, None) when they agree, or (cycle, the
-    differing ports with both values) at the first cycle where they don't.
+def settles(reference, candidate):
+    """Whether a candidate value differs from the reference only in hex digits
+    that the reference holds wholly unknown."""
+    return len(reference) == len(candidate) and all(
+        ours == theirs or ours == "x" for ours, theirs in zip(reference, candidate))
+
+
+def compare_traces(paths, names, ports, bench_top, unknown=()):
+    """Compare two traces. Returns (cycles, None, settled) when they agree, or
+    (cycle, the differing ports with both values, settled) at the first cycle
+    where they don't. At the ports named in unknown, a digit that the
+    reference holds unknown matches any digit, and settled lists the spans
+    (port, first cycle, last cycle) where that made them alike.
     Raises CompareError when a trace can't be read or the lengths differ."""
     order = [port[0] for port in ports]
+    settled = []
+    opened = {}
     traces = [read_trace(path, ports, bench_top) for path in paths]
     current = [dict(), dict()]
     heads = [next(trace) for trace in traces]
@@ -320,10 +375,20 @@ def compare_traces(paths, names, ports, bench_top):
                 current[side].update(heads[side][1])
                 changed.update(heads[side][1])
                 heads[side] = next(traces[side])
-        differ = [(name, current[0].get(name), current[1].get(name)) for name in order
-                  if name in changed and current[0].get(name) != current[1].get(name)]
+        differ = []
+        for name in order:
+            if name not in changed:
+                continue
+            values = current[0].get(name), current[1].get(name)
+            if values[0] != values[1] and name in unknown and settles(*values):
+                opened.setdefault(name, cycle)
+                continue
+            if name in opened:
+                settled.append((name, opened.pop(name), cycle - 1))
+            if values[0] != values[1]:
+                differ.append((name, *values))
         if differ:
-            return cycle, differ
+            return cycle, differ, settled
     # Read both to their end lines, so that a trace cut short is still found
     for side in (0, 1):
         while heads[side][0] != "end":
@@ -331,7 +396,8 @@ def compare_traces(paths, names, ports, bench_top):
         ends[side] = heads[side][1]
     if ends[0] != ends[1]:
         raise CompareError(f"the traces differ in length: {names[0]} {ends[0]} cycles, {names[1]} {ends[1]} cycles")
-    return ends[0], None
+    settled += [(name, first, ends[0]) for name, first in opened.items()]
+    return ends[0], None, settled
 
 
 # Runs
@@ -425,6 +491,10 @@ def main():
                         help="simulation models that the reference's RTL instantiates")
     parser.add_argument("--candidate", required=True, metavar="LABEL=DESIGN_JSON")
     parser.add_argument("--candidate-models", nargs="*", default=[], metavar="FILE")
+    parser.add_argument("--candidate-plusargs", default="", metavar="'+NAME=VALUE ..'",
+                        help="plusargs for every run of the candidate alone")
+    parser.add_argument("--unknown-reference", nargs="*", default=[], metavar="PORT",
+                        help="ports at which a hex digit that the reference holds unknown matches any digit")
     parser.add_argument("--simulate", required=True, help="simulator command, with {files} and {top}")
     parser.add_argument("--work", required=True, help="work folder")
     parser.add_argument("--jobs", type=int, default=2, help="simulations side by side")
@@ -457,6 +527,9 @@ def main():
             raise CompareError("the design file lists no run")
         if len({slug(run) for run, _ in reference.runs}) != len(reference.runs):
             raise CompareError("two runs share a name")
+        unlisted = [port for port in args.unknown_reference if port not in {item[0] for item in reference.ports}]
+        if unlisted:
+            raise CompareError(f"--unknown-reference names no port of the top: {', '.join(unlisted)}")
         for grade in grades:
             grade.prepare()
     except (CompareError, OSError, KeyError, ValueError) as error:
@@ -469,6 +542,11 @@ def main():
           f"{len(ports)} ports of {reference.design['top']} ({outputs} outputs) from {reference.source}, "
           f"sampled at each rising edge of {', '.join(reference.clocks)}, {args.jobs} simulations at a time",
           flush=True)
+    if args.candidate_plusargs:
+        print(f"{name}: {candidate.label} runs with {args.candidate_plusargs}", flush=True)
+    if args.unknown_reference:
+        print(f"{name}: at {', '.join(args.unknown_reference)}, a digit unknown in {reference.label} "
+              f"matches any digit of {candidate.label}", flush=True)
 
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -476,6 +554,8 @@ def main():
         for index, (run, _) in enumerate(reference.runs):
             for grade in grades:
                 plusargs = grade.runs[index][1]
+                if grade is candidate:
+                    plusargs += " " + args.candidate_plusargs
                 futures[grade.label, run] = pool.submit(simulate, args.simulate, grade, run, plusargs, args.timeout)
         results = {key: future.result() for key, future in futures.items()}
     print(f"{name}: {len(futures)} simulations in {time.monotonic() - start:.0f} s", flush=True)
@@ -493,10 +573,14 @@ def main():
                 problems.append(f"the {grade.label} bench did not pass: {verdict or 'no verdict'} (log {log})")
         mismatch = None
         try:
-            cycles, differ = compare_traces([grade.paths(run)[0] for grade in grades],
-                                            [grade.label for grade in grades], ports, reference.bench["top"])
+            cycles, differ, settled = compare_traces([grade.paths(run)[0] for grade in grades],
+                                                     [grade.label for grade in grades], ports,
+                                                     reference.bench["top"], args.unknown_reference)
             if differ:
                 mismatch = cycles, differ
+            for port, first, last in settled:
+                print(f"{name}: run '{run}': {port} unknown in {reference.label} and known in "
+                      f"{candidate.label} from cycle {first} to {last}", flush=True)
         except CompareError as error:
             problems.append(str(error))
         if mismatch:
