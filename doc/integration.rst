@@ -14,36 +14,41 @@ Unless a figure names another run, it comes from ``make signoff`` at commit
 b2e3f9e, the sign-off row of that commit in the run table (Runs, section
 Results, and Steerage-ME, section Targets and results). The Release 2.0 run,
 a fresh build of commit 38b6146, gave the same figures for the block and its
-ECO, and the row width 8 grade's figures below come from it too.
+ECO, and the row width 8 grade's figures below come from it too. The Release
+2.1 run, a fresh build of commit b01e52e, gave the same figures again for
+all four levels (Runs, Release 2.1).
 
 Levels and views
 ----------------
 
-Release 2.0 holds three hardened levels. The block and its ECO are two
+Release 2.1 holds four hardened levels. The block and its ECO are two
 versions of one macro, at row width 4, with the same outline, pins and
 name, and the chip takes one of them. The ECO adds the tile-edge clamp and
 is the version to take. The row width 8 grade is a larger block of its own
-for the four-stream encoder. The low-power grade, signed off after Release
-2.0 and not yet released, replaces the row width 8 grade (section
-`Low-power grade`).
+for the four-stream encoder, and the low-power grade, new in Release 2.1,
+is a drop-in replacement for it (section `Low-power grade`).
 
-=================== ============== =========================== =========================================================
-Level               Macro name     Built from                  Committed views
-=================== ============== =========================== =========================================================
-``steerage_me``     steerage_me    the frozen RTL and flow     ``views/steerage_me.lef``,
-                                                               ``views/steerage_me_ss.lib`` (also ``_tt``, ``_ff``),
-                                                               ``views/steerage_me_func.sdc`` (also ``_shift``)
-``steerage_me_eco`` steerage_me    the block's routed database ``views/steerage_me_eco.lef``,
-                                   and the ECO stage           ``views/steerage_me_eco_ss.lib`` (also ``_tt``, ``_ff``),
-                                                               ``views/steerage_me_eco_func.sdc`` (also ``_shift``)
-``steerage_me_w8``  steerage_me_w8 the released RTL with the   ``views/steerage_me_w8.lef``,
-                                   clamp at row width 8, and   ``views/steerage_me_w8_ss.lib`` (also ``_tt``, ``_ff``),
-                                   its own layout              ``views/steerage_me_w8_func.sdc`` (also ``_shift``)
-=================== ============== =========================== =========================================================
+===================== ================= =========================== ============================================================
+Level                 Macro name        Built from                  Committed views
+===================== ================= =========================== ============================================================
+``steerage_me``       steerage_me       the frozen RTL and flow     ``views/steerage_me.lef``,
+                                                                    ``views/steerage_me_ss.lib`` (also ``_tt``, ``_ff``),
+                                                                    ``views/steerage_me_func.sdc`` (also ``_shift``)
+``steerage_me_eco``   steerage_me       the block's routed database ``views/steerage_me_eco.lef``,
+                                        and the ECO stage           ``views/steerage_me_eco_ss.lib`` (also ``_tt``, ``_ff``),
+                                                                    ``views/steerage_me_eco_func.sdc`` (also ``_shift``)
+``steerage_me_w8``    steerage_me_w8    the released RTL with the   ``views/steerage_me_w8.lef``,
+                                        clamp at row width 8, and   ``views/steerage_me_w8_ss.lib`` (also ``_tt``, ``_ff``),
+                                        its own layout              ``views/steerage_me_w8_func.sdc`` (also ``_shift``)
+``steerage_me_w8_lp`` steerage_me_w8_lp the row width 8 grade's RTL ``views/steerage_me_w8_lp.lef``,
+                                        with three power patches,   ``views/steerage_me_w8_lp_ss.lib`` (also ``_tt``, ``_ff``),
+                                        on that grade's outline     ``views/steerage_me_w8_lp_func.sdc`` (also ``_shift``)
+===================== ================= =========================== ============================================================
 
 The GDS, both netlists, the parasitics and the pin list are built, not
 committed: ``make views`` writes them into ``build/w4/views/steerage_me/``,
-``build/w4/views/steerage_me_eco/`` and ``build/w8/views/steerage_me_w8/``.
+``build/w4/views/steerage_me_eco/``, ``build/w8/views/steerage_me_w8/`` and
+``build/w8_lp/views/steerage_me_w8_lp/``.
 A view of one level never serves another. The ECO's Liberty and
 constraints differ from the block's in their timing and in the reference
 pin of the constraints, although its abstract equals the block's.
@@ -406,7 +411,7 @@ low. Its clock tree has 23.7 ps of skew at TT, over the 20 ps that the row
 width 8 grade keeps, and 33.6 ps of clock-pin slew, and the port registers
 lie within 13.1 ps of the mean arrival. The 16 scan chains hold 1,146 or
 1,147 flip-flops, as in the row width 8 grade. These figures come from the
-grade's sign-off at commit 1bed2e0.
+grade's sign-off at commit 1bed2e0, and the Release 2.1 run gave the same.
 
 A chip team tells the two grades apart by the name in the views, and by
 power only. Software can't tell them apart, since ID and CONFIG.ROW_WIDTH

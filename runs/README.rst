@@ -81,6 +81,14 @@ lp    7752093 placement  -6.7   -12.0  -5.8   0.100 / 0    0     --
 lp    7752093 routing    +16.5  0      +6.0   0            0     --
 lp    7752093 sign-off   +20.8  0      +6.3   --           0     --
 lp    3f7ec5c slack only +24.5  0      +3.8   --           --    --
+w4    b01e52e sign-off   +25.4  0      +8.0   --           0     19,432
+eco   b01e52e sign-off   +25.0  0      +6.5   --           0     19,454
+w8    b01e52e sign-off   +42.1  0      +7.6   --           0     23,445
+lp    b01e52e sign-off   +34.9  0      +7.9   --           0     --
+w4    b01e52e release    +25.4  0      +8.0   --           0     19,432
+eco   b01e52e release    +25.0  0      +6.5   --           0     19,454
+w8    b01e52e release    +42.1  0      +7.6   --           0     23,445
+lp    b01e52e release    +34.9  0      +7.9   --           0     --
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -127,6 +135,11 @@ Record                  Width    Commit   Decision
                                           fresh clone, SIGNOFF PASS in make
                                           signoff and under the release bars;
                                           DEF sums unchanged
+``release_2_1.rst``     4, 8 and b01e52e  Release 2.1: four levels from one
+                        8 low             fresh clone, SIGNOFF PASS in make
+                        power             signoff and under the release bars;
+                                          released DEF sums unchanged; power
+                                          by kind before and after
 ``index_wrap.rst``      4 and 8  6073da1, one picture of 4,160 macroblocks
                                  38b6146  takes the dec index across 4,096;
                                           every beat matches the model, also
@@ -151,10 +164,12 @@ Record                  Width    Commit   Decision
                                           SIGNOFF PASS
 ``w8_worst_paths.rst``  8        4196c79  worst paths per unit of the routed
                                           derivative
-``lp_function.rst``     8, low   a363236  the low-power grade passes its bench,
-                        power             coverage and mutant bars on two
+``lp_function.rst``     8, low   a363236, the low-power grade passes its bench,
+                        power    b002b34  coverage and mutant bars on two
                                           draws; every port alike with the row
-                                          width 8 grade in all ten runs
+                                          width 8 grade in all ten runs; seven
+                                          survivors alike with the grade at
+                                          every port, survivor 15 not
 ``lp_signoff.rst``      8, low   1bed2e0  62.29 mW against 79.45 mW, by unit
                         power             and kind; gates kept where the
                                           placer put them; skew bound of 20 ps
