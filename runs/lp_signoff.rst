@@ -11,6 +11,14 @@ kept. Slack is in ps at SS for setup and at FF for hold, from the flow's own
 reports up to routing and from sign-off after that. Power is sign-off's, at
 TT on the whole workload run, and skew is sign-off's ``clock_skew_ns``.
 
+.. image:: lp_routed.png
+   :width: 480
+
+The routed build (``make lp-route-pictures``, which also draws the
+congestion of the north edge in ``lp_congestion_north.png``). It has the
+row width 8 grade's floorplan, with the window banks in the west and the
+tile column on the east edge.
+
 =============================== ======= ========= ========= ========= ========= ======== =====
 Layout                          Commit  Placement Tree      Routing   Sign-off  Power    Skew
                                                                                 (mW)     (ps)
