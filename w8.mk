@@ -53,12 +53,17 @@ runs/w8_placed.png: $(W8_DIR)/pnr/9_place.def flow/picture.tcl
 	pngquant --force --output $@ 16 $(W8_PICTURES)/runs/placed.png
 
 w8-route-pictures: runs/w8_routed.png runs/w8_congestion_north.png
-runs/w8_routed.png runs/w8_congestion_north.png &: $(W8_DIR)/pnr/11_route.def.sum flow/route_pictures.tcl
-	@mkdir -p $(W8_PICTURES)
-	PNR_DIR=$(W8_DIR)/pnr PICTURE_DIR=$(W8_PICTURES) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $(THREADS) \
-		flow/route_pictures.tcl > $(W8_PICTURES)/route.log 2>&1 || { tail -20 $(W8_PICTURES)/route.log; exit 1; }
-	pngquant --force --output runs/w8_routed.png 16 $(W8_PICTURES)/routed.png
-	pngquant --force --output runs/w8_congestion_north.png 32 $(W8_PICTURES)/congestion_north.png
+# Routed layout and north-edge congestion of a grade
+# $(call route_pictures,BUILD_DIR,PREFIX)
+define route_pictures
+runs/$(2)_routed.png runs/$(2)_congestion_north.png &: $(1)/pnr/11_route.def.sum flow/route_pictures.tcl
+	@mkdir -p $(1)/pictures
+	PNR_DIR=$(1)/pnr PICTURE_DIR=$(1)/pictures QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $$(THREADS) \
+		flow/route_pictures.tcl > $(1)/pictures/route.log 2>&1 || { tail -20 $(1)/pictures/route.log; exit 1; }
+	pngquant --force --output runs/$(2)_routed.png 16 $(1)/pictures/routed.png
+	pngquant --force --output runs/$(2)_congestion_north.png 32 $(1)/pictures/congestion_north.png
+endef
+$(eval $(call route_pictures,$(W8_DIR),w8))
 
 # Inside the derivative's make: its hand-off views under its own name, from
 # a copy of the routed database whose block is renamed

@@ -91,12 +91,6 @@ lp-check-floorplan-fault: lp-src
 		test $$? = 1 && grep 'FAULT: core of 4833 sites by 574 rows, 4833 by 573 wanted' $(LP_DIR)/pnr/check_floorplan_fault.log
 
 # Pictures of the grade's routed layout
-LP_PICTURES := $(LP_DIR)/pictures
 .PHONY: lp-route-pictures
 lp-route-pictures: runs/lp_routed.png runs/lp_congestion_north.png
-runs/lp_routed.png runs/lp_congestion_north.png &: $(LP_DIR)/pnr/11_route.def.sum flow/route_pictures.tcl
-	@mkdir -p $(LP_PICTURES)
-	PNR_DIR=$(LP_DIR)/pnr PICTURE_DIR=$(LP_PICTURES) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -threads $(THREADS) \
-		flow/route_pictures.tcl > $(LP_PICTURES)/route.log 2>&1 || { tail -20 $(LP_PICTURES)/route.log; exit 1; }
-	pngquant --force --output runs/lp_routed.png 16 $(LP_PICTURES)/routed.png
-	pngquant --force --output runs/lp_congestion_north.png 32 $(LP_PICTURES)/congestion_north.png
+$(eval $(call route_pictures,$(LP_DIR),lp))
