@@ -57,6 +57,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # The clock gates are instantiated and stay as written
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# So do the revision field's tie cells, where a level has them: the bit's
+# driver and the spare of the other value beside it
+set revision_ties [get_cells -hierarchical -quiet *u_rev_*]
+if {[llength $revision_ties] > 0} {
+    set_dont_touch $revision_ties
+}
+
 synthesize -effort high -stages $out_dir/stages
 
 # Reports
