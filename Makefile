@@ -48,8 +48,9 @@ $(SYNTH_DIR)/steerage_me.v: $(SYNTH_INPUTS) tools/synth.tcl $(FUNC_SDC)
 	cat $(SYNTH_DIR)/summary.txt
 
 # Layout stages, each from the database of the one before. A derivative's
-# own script of a stage, where it has one, stands in for the block's.
-stage_script = $(or $(wildcard $(LEVEL_FLOW)/$(1).tcl),flow/$(1).tcl)
+# own script of a stage, where it has one, stands in for the block's; the
+# first of its folders that holds one wins.
+stage_script = $(firstword $(wildcard $(addsuffix /$(1).tcl,$(LEVEL_FLOW))) flow/$(1).tcl)
 
 # A stage must rerun when another script stands in for it, which its date
 # does not show, so the name of the script is kept beside the database.
@@ -75,7 +76,14 @@ $(eval $(call stage,6_scan_swap,scan_swap,$(PNR_DIR)/5_pdn.def.sum))
 $(eval $(call stage,7_global_place,global_place,$(PNR_DIR)/6_scan_swap.def.sum $(FUNC_SDC)))
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(PNR_DIR)/7_global_place.def.sum))
 $(eval $(call stage,9_place,place,$(PNR_DIR)/8_scan_stitch.def.sum flow/report.tcl $(FUNC_SDC)))
-$(eval $(call stage,10_cts,cts,$(PNR_DIR)/9_place.def.sum flow/scenes.tcl $(FUNC_SDC)))
+# A level with spare cells places them after placement, and its tree
+# starts from that stage
+CTS_FROM ?= 9_place
+export CTS_FROM
+ifdef SPARE_STAGE
+$(eval $(call stage,9_spares,spares,$(PNR_DIR)/9_place.def.sum))
+endif
+$(eval $(call stage,10_cts,cts,$(PNR_DIR)/$(CTS_FROM).def.sum flow/scenes.tcl $(FUNC_SDC)))
 $(eval $(call stage,11_route,route,$(PNR_DIR)/10_cts.def.sum flow/scenes.tcl $(FUNC_SDC)))
 
 $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/1_floorplan.odb: export NETLIST = $(SYNTH_DIR)/steerage_me.v

@@ -1,7 +1,7 @@
 # Clock tree: one tree for clk and its gated branches, SRAM clocks hung near
 # its root, then repair in both modes at the slow and fast corners
 source flow/scenes.tcl
-load_stage 9_place
+load_stage $::env(CTS_FROM)
 load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use

@@ -17,3 +17,10 @@ OUTLINE_CHECK := --frozen-outline $(FROZEN_SITES) $(FROZEN_ROWS)
 # V1.S.4; draws 5 to 8 do, and show that rule among those that stock blocks
 # break, so the flow's deck on the windows left over judges it likewise.
 DRC_SEEDS := 1 2 3 4 5 6 7 8
+
+# Stage scripts of its own ahead of the row width 8 grade's
+LEVEL_FLOW := flow/w8_lp flow/w8
+
+# Spare cell groups, placed after placement; the tree starts from them
+SPARE_STAGE := 1
+CTS_FROM := 9_spares
