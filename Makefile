@@ -94,11 +94,13 @@ PYTHON_EXE ?= python3
 final: $(FINAL_DIR)/steerage_me.def $(FINAL_DIR)/steerage_me.gds
 gds: $(FINAL_DIR)/steerage_me.gds
 
-$(FINAL_DIR)/steerage_me.def: $(PNR_DIR)/11_route.def.sum flow/checks/scan_enable.tcl
+FINAL_STAGE ?= 11_route
+
+$(FINAL_DIR)/steerage_me.def: $(PNR_DIR)/$(FINAL_STAGE).def.sum flow/checks/scan_enable.tcl
 	@mkdir -p $(FINAL_DIR)
-	CHECK_STAGE=11_route $(LAYOUT) flow/checks/scan_enable.tcl > $(PNR_DIR)/check_scan_enable.log 2>&1 \
+	CHECK_STAGE=$(FINAL_STAGE) $(LAYOUT) flow/checks/scan_enable.tcl > $(PNR_DIR)/check_scan_enable.log 2>&1 \
 		|| { grep FAULT $(PNR_DIR)/check_scan_enable.log; exit 1; }
-	cp $(PNR_DIR)/11_route.def $@
+	cp $(PNR_DIR)/$(FINAL_STAGE).def $@
 
 $(FINAL_DIR)/steerage_me.gds: $(FINAL_DIR)/steerage_me.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --lyt $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
@@ -260,6 +262,8 @@ include paths.mk
 include wrap.mk
 include w8.mk
 include w8_lp.mk
+include w8_lp_eco.mk
+include spares.mk
 include compare.mk
 include w8_tests.mk
 include clamp_trace.mk

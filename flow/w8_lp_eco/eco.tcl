@@ -1,0 +1,157 @@
+# Metal-only ECO of the low-power grade: revision 0x02 and CONFIG.LOW_POWER
+#
+# The base's cells stay where they are. Bits 0 and 1 of the revision change
+# by swapping each bit's net to the tie cell of the other value beside it,
+# and two spare gates OR a decode of the CONFIG word into bit 4 of the read
+# value, ahead of its register. The nets whose pins change lose their wires
+# here and are routed in a separate session.
+source flow/setup.tcl
+read_db $::env(BASE_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc find_inst {name} {
+    foreach inst [$::block getInsts] {
+        if {[plain [$inst getName]] eq $name} { return $inst }
+    }
+    error "eco: no instance $name"
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    return $net
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "eco: [$inst getName] has no output"
+}
+
+proc driver_master {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+    }
+    return ""
+}
+
+# The spares and the revision ties are kept from repair, which also bars
+# the ECO's own edits, so every cell and net that the ECO edits is freed first
+proc free {args} {
+    foreach object $args {
+        if {$object ne "NULL"} { $object setDoNotTouch 0 }
+    }
+}
+
+set touched {}
+set changed_pins {}
+
+# Revision 0x02
+# Bit 0 moves from its high tie to the low one beside it, bit 1 the other
+# way. The open partner's one-pin net goes to the tie that is left open.
+foreach {bit from to} {0 hi lo 1 lo hi} {
+    set driver [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$from"]
+    set partner [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$to"]
+    set out [output_iterm $driver]
+    set spare_out [output_iterm $partner]
+    set bit_net [$out getNet]
+    set open_net [$spare_out getNet]
+    if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
+        error "eco: revision bit $bit is not driven by its $from tie"
+    }
+    free $driver $partner $bit_net $open_net
+    $out disconnect
+    $spare_out disconnect
+    $spare_out connect $bit_net
+    if {$open_net ne "NULL"} { $out connect $open_net }
+    lappend touched $bit_net
+    lappend changed_pins "[$partner getName]/[[$spare_out getMTerm] getName] to [$bit_net getName]"
+}
+
+# CONFIG.LOW_POWER
+# The read-data register's bit 4 takes old | config, where config is the
+# decode of word 0x003 from two nets of the existing address decode:
+# _025621_ (araddr[3:2] = 3 and araddr[9:6] = 0) and _025612_ (araddr[5:4]
+# and araddr[11:10] all 0). An AND-OR inverting gate and an inverter do it.
+set register [find_inst {u_control_regs/s_axi_rdata[4]$_SDFF_PP0_}]
+set data_pin [$register findITerm D]
+set old_data [$data_pin getNet]
+set word_low [find_net _025621_]
+set word_high [find_net _025612_]
+foreach {net master} [list $word_low AND3* $word_high INV* $old_data OR3*] {
+    if {![string match $master [driver_master $net]]} {
+        error "eco: [$net getName] is driven by [driver_master $net], $master expected"
+    }
+}
+
+# Spare group nearest the register with an AND-OR gate and an inverter free
+lassign [$register getLocation] rx ry
+set best {}
+set best_distance inf
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g\d+)_tie$} [$inst getName] -> group]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $rx, $y - $ry) / $dbu}]
+    if {$distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+    }
+}
+if {$best eq ""} { error "eco: no spare group found" }
+set gate [find_inst ${best}_aoi21_0]
+set inverter [find_inst ${best}_inv_0]
+set group_tie [find_net ${best}_inputs]
+foreach inst [list $gate $inverter] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $group_tie} {
+            error "eco: [$inst getName] is already in use"
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            error "eco: [$inst getName] is already in use"
+        }
+    }
+}
+puts [format "eco: spare group %s, %.1f um from the read-data register" $best $best_distance]
+
+# config_n = ~((word_low & word_high) | old), config = ~config_n
+free $gate $inverter $group_tie $register $word_low $word_high $old_data
+set config_n [odb::dbNet_create $block eco_config_n]
+set config [odb::dbNet_create $block eco_config]
+foreach {pin net} [list A1 $word_low A2 $word_high B $old_data Y $config_n] {
+    set iterm [$gate findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+}
+foreach {pin net} [list A $config_n Y $config] {
+    set iterm [$inverter findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+}
+$data_pin disconnect
+$data_pin connect $config
+lappend touched $word_low $word_high $old_data $group_tie $config_n $config
+lappend changed_pins "[$gate getName] A1 A2 B Y" "[$inverter getName] A Y" "[$register getName]/D to eco_config"
+
+# Wires of the changed nets
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set names [open $::env(PNR_DIR)/eco_nets.txt w]
+foreach net $touched {
+    puts $names [$net getName]
+}
+close $names
+puts "eco: [llength $touched] nets to route: [lmap net $touched {$net getName}]"
+foreach line $changed_pins {
+    puts "eco: $line"
+}
+
+save_stage 12_patched

@@ -1,0 +1,90 @@
+# Metal-only ECO of the low-power grade, steerage_me_w8_lp_eco: its sources,
+# the ECO stage on the grade's routed database, and its checks
+
+LPE_DIR := build/w8_lp_eco
+LPE_SRC := $(LPE_DIR)/src
+LPE_PATCHES := $(LP_PATCHES) $(sort $(wildcard w8_lp/eco/*.patch))
+
+.PHONY: lpe-src
+
+# The grade's sources with the ECO's register change on top
+lpe-src: $(LPE_DIR)/rtl.sum
+
+$(LPE_DIR)/design.json: $(LPE_PATCHES) $(W8_INPUTS) eco/design_paths.py
+	$(call patched_copy,$(LPE_SRC),$(LPE_PATCHES))
+	python3 eco/design_paths.py $(LPE_SRC) > $(LPE_SRC)/design.json.new
+	mv $(LPE_SRC)/design.json.new $(LPE_SRC)/design.json
+	cp $(LPE_SRC)/design.json $@
+
+$(LPE_DIR)/rtl.sum: $(LPE_DIR)/design.json
+	@cat $$(python3 -c 'import json; print(*json.load(open("$<"))["files"])') | sha256sum | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Any block target on the ECO level: make lpe-synth, make lpe-final, ..
+lpe-%: lpe-src
+	$(MAKE) --no-print-directory LEVEL_CONFIG=w8_lp_eco/config.mk $*
+
+# Its layout starts from the grade's routed database
+.PHONY: lpe-final lpe-gds
+lpe-final lpe-gds: lpe-src lp-final
+	$(MAKE) --no-print-directory LEVEL_CONFIG=w8_lp_eco/config.mk $(subst lpe-,,$@)
+
+# Inside the ECO level's make: the ECO stage
+ifeq ($(LEVEL_NAME),steerage_me_w8_lp_eco)
+BASE_PNR := $(LP_DIR)/pnr
+
+# Connections on the grade's routed database; the changed nets lose their
+# wires and are listed
+$(PNR_DIR)/12_patched.def $(PNR_DIR)/12_patched.odb $(PNR_DIR)/eco_nets.txt &: \
+		flow/w8_lp_eco/eco.tcl flow/setup.tcl $(BASE_PNR)/11_route.def.sum
+	@mkdir -p $(PNR_DIR)
+	PNR_DIR=$(PNR_DIR) BASE_DB=$(BASE_PNR)/11_route.odb $(LAYOUT) flow/w8_lp_eco/eco.tcl \
+		> $(PNR_DIR)/12_patched.log 2>&1 || { tail -20 $(PNR_DIR)/12_patched.log; exit 1; }
+	@grep '^eco:' $(PNR_DIR)/12_patched.log
+
+# Their routes, with every other net held
+$(PNR_DIR)/12_eco_wiring.def: $(PNR_DIR)/12_patched.def.sum flow/w8_lp_eco/eco_route.tcl
+	PNR_DIR=$(PNR_DIR) ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(LAYOUT) flow/w8_lp_eco/eco_route.tcl \
+		> $(PNR_DIR)/12_eco_route.log 2>&1 || { tail -20 $(PNR_DIR)/12_eco_route.log; exit 1; }
+	@grep '^eco_route:' $(PNR_DIR)/12_eco_route.log
+
+# The routes put into the patched layout, and its database
+$(PNR_DIR)/12_eco.def: $(PNR_DIR)/12_eco_wiring.def.sum scripts/splice_def.py
+	python3 scripts/splice_def.py --patched $(PNR_DIR)/12_patched.def --wiring $(PNR_DIR)/12_eco_wiring.def \
+		--nets $(PNR_DIR)/eco_nets.txt --out $@
+
+$(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.def flow/w8/rename.tcl
+	RENAME_DEF=$(PNR_DIR)/12_eco.def RENAME_DB=$@ $(LAYOUT) flow/w8/rename.tcl > $(PNR_DIR)/12_eco_db.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/12_eco_db.log; exit 1; }
+
+$(FINAL_DIR)/steerage_me.def: $(PNR_DIR)/12_eco.odb
+endif
+
+# What the ECO changed against the grade's routed layout: no cell, and no
+# wiring on the layers that its sign-off keeps
+LPE_KEPT := V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+LPE_FAULT_DIR := $(LPE_DIR)/report_fault
+eco_report = python3 scripts/eco_report.py --base $(LP_DIR)/final/steerage_me.def
+
+.PHONY: lpe-report lpe-report-fault lpe-spares
+lpe-report:
+	$(eco_report) --eco $(LPE_DIR)/final/steerage_me.def --kept $(LPE_KEPT) --out $(LPE_DIR)/eco_report.txt
+
+# The report must fail on a copy with one spare moved by a site, and on the
+# ECO itself when M5 is taken as kept
+lpe-report-fault:
+	@mkdir -p $(LPE_FAULT_DIR)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r'(- spare_g00_nand2_0 \S+ \+ FIXED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 54), text, 1), end='')" \
+		$(LPE_DIR)/final/steerage_me.def > $(LPE_FAULT_DIR)/moved.def
+	$(eco_report) --eco $(LPE_FAULT_DIR)/moved.def --kept $(LPE_KEPT) > $(LPE_FAULT_DIR)/moved.log; \
+		test $$? = 1 && grep '^FAIL eco-report: 1 cells moved, such as spare_g00_nand2_0' $(LPE_FAULT_DIR)/moved.log
+	$(eco_report) --eco $(LPE_DIR)/final/steerage_me.def --kept M5 $(LPE_KEPT) > $(LPE_FAULT_DIR)/kept.log; \
+		test $$? = 1 && grep '^FAIL eco-report: wiring changed on kept layers M5' $(LPE_FAULT_DIR)/kept.log
+	@echo "PASS lpe-report-fault: the report fails on a moved spare and on a changed layer taken as kept"
+
+# The spare report on the ECO: six spare pins in use and revision 0x02
+lpe-spares:
+	@mkdir -p $(LPE_DIR)/spares
+	python3 scripts/spare_report.py --def $(LPE_DIR)/final/steerage_me.def --lef $(LEFS) --revision 0x02 \
+		--out $(LPE_DIR)/spares/report.txt
