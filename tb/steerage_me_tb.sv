@@ -1,4 +1,15 @@
 // Self-checking testbench of the Steerage-ME top level
+
+// Bench defines: the revision in the low byte of ID and CONFIG.LOW_POWER of
+// the level under test. A level whose design file sets none reads revision
+// 0x01 and LOW_POWER 0.
+`ifndef EXPECT_REVISION
+`define EXPECT_REVISION 1
+`endif
+`ifndef EXPECT_LOW_POWER
+`define EXPECT_LOW_POWER 0
+`endif
+
 module steerage_me_tb #(
   // Case array sizes
   parameter int WIN_LINES = 20000,
@@ -28,7 +39,9 @@ module steerage_me_tb #(
   localparam logic [11:0] REG_CONFIG = 12'h00C;
   localparam logic [11:0] REG_PICTURE = 12'h010;
   localparam logic [11:0] REG_LAMBDA = 12'h014;
-  localparam logic [31:0] ID_VALUE = 32'h534D_4501;
+  localparam int EXPECTED_REVISION = `EXPECT_REVISION;
+  localparam int EXPECTED_LOW_POWER = `EXPECT_LOW_POWER;
+  localparam logic [31:0] ID_VALUE = {24'h534D45, 8'(EXPECTED_REVISION)};
   localparam logic [31:0] PICTURE_RESET = 32'h0000_1102;
 
   // Run limits
@@ -382,6 +395,7 @@ module steerage_me_tb #(
   int core_reset_release = -100;
   int core_restart = -100;
   int core_resets_done = 0;
+  int core_resets_identified = 0;
   int resume_slot [3] = '{0, 0, 0};
   int resume_min = 0;
   int resume_max = 0;
@@ -961,6 +975,7 @@ module steerage_me_tb #(
       report_error($sformatf("first read after the control reset: PICTURE reads 0x%h, expected the reset value 0x%h",
                              value, PICTURE_RESET));
     expect_register(REG_PICTURE, picture_value & set_mask(0), 32'hFFFF_FFFF, "PICTURE written on the first control edge");
+    expect_identity("after the control reset");
   endtask
 
   task automatic expect_reset_values(string when);
@@ -969,16 +984,53 @@ module steerage_me_tb #(
     for (int i = 2; i < 8; i++) expect_register(set_address(i), 32'h0, 32'hFFFF_FFFF, {set_name(i), " ", when});
   endtask
 
-  // Power-on and identity
+  // Identity: ID with the level's revision, and CONFIG with the row width
+  // that the power-on read finds, LOW_POWER and no other bit
+  function automatic logic [31:0] config_value();
+    return {27'd0, 1'(EXPECTED_LOW_POWER), 4'(row_width)};
+  endfunction
+
+  task automatic expect_identity(string when);
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {"ID ", when});
+    expect_register(REG_CONFIG, config_value(), 32'hFFFF_FFFF, {"CONFIG ", when});
+  endtask
+
+  task automatic expect_identity_after_core_reset();
+    core_resets_identified++;
+    expect_identity($sformatf("after core reset %0d", core_resets_done));
+  endtask
+
+  // The first reads after power-on, which also learn the row width
+  task automatic learn_identity(string when);
+    logic [31:0] value;
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {"ID ", when});
+    axi_read(REG_CONFIG, value);
+    row_width = int'(value[3:0]);
+    if (value !== config_value() || (row_width != 4 && row_width != 8))
+      report_error($sformatf("CONFIG %s reads 0x%h, expected ROW_WIDTH 4 or 8, LOW_POWER %0d and no other bit",
+                             when, value, EXPECTED_LOW_POWER));
+  endtask
+
+  // Power-on. The identity is read while the resets settle, in the 16 cycles
+  // that the bench waits anyway, so a run without random AXI waits keeps its
+  // cycles.
   task automatic power_on();
+    int released;
+    if (EXPECTED_REVISION < 0 || EXPECTED_REVISION > 255 || EXPECTED_LOW_POWER < 0 || EXPECTED_LOW_POWER > 1)
+      finish_run($sformatf("bench defines EXPECT_REVISION=%0d EXPECT_LOW_POWER=%0d do not fit their fields",
+                           EXPECTED_REVISION, EXPECTED_LOW_POWER));
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
     repeat (16) @(posedge clk);
     #(drive_delay);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
-    repeat (16) @(posedge clk);
-    #(drive_delay);
+    released = cycle;
+    learn_identity("after the power-on reset");
+    while (cycle < released + 16) begin
+      @(posedge clk);
+      #(drive_delay);
+    end
     test_mode_reset();
   endtask
 
@@ -1009,13 +1061,10 @@ module steerage_me_tb #(
     #(drive_delay);
   endtask
 
+  // Power-on ends with the test-mode reset, after which the identity is
+  // read again
   task automatic identify();
-    logic [31:0] value;
-    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    axi_read(REG_CONFIG, value);
-    row_width = int'(value[3:0]);
-    if (value[31:4] !== '0 || (row_width != 4 && row_width != 8))
-      report_error($sformatf("CONFIG reads 0x%h, expected ROW_WIDTH 4 or 8 and no other bit", value));
+    expect_identity("after the test-mode reset");
     $display("FIGURE row_width %0d", row_width);
     expect_register(REG_PICTURE, PICTURE_RESET, 32'hFFFF_FFFF, "PICTURE after power-on");
     expect_register(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after power-on");
@@ -1263,7 +1312,7 @@ module steerage_me_tb #(
 
     // transfers up to the reset
     wait_decided(1, 1, 100000);
-    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID before the control reset");
+    expect_identity("before the control reset");
     expect_register(REG_COMMIT, 32'h1, 32'hFFFF_FFFF, "COMMIT before the control reset");
     expect_register(REG_PICTURE, set_file[16] & set_mask(0), 32'hFFFF_FFFF, "PICTURE before the control reset");
     expect_wait_commit(1'b0, "before the control reset");
@@ -1272,7 +1321,6 @@ module steerage_me_tb #(
     control_reset(set_file[16]);
     expect_reset_values("after the control reset");
     expect_wait_commit(1'b0, "after the control reset");
-    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the control reset");
 
     // software sets up again
     write_set(2);
@@ -1384,6 +1432,7 @@ module steerage_me_tb #(
              cycle, core_reset_assert, late, late_slot, picture_id[slot_picture(late_slot)],
              late_slot + 1, picture_id[slot_picture(late_slot + 1)]);
     expect_wait_commit(1'b1, {"after the core reset with ", late, " a picture behind"});
+    expect_identity_after_core_reset();
 
     wait_decided(late_slot + 1, 0, 100000);
     if (out_count[late_slot + 1] == 0)
@@ -1427,6 +1476,7 @@ module steerage_me_tb #(
     $display("cycle %0d: core reset at cycle %0d; win resumes at slot %0d, cur at %0d, ivec at %0d",
              cycle, core_reset_assert, resume_slot[WIN], resume_slot[CUR], resume_slot[IVEC]);
     expect_wait_commit(1'b1, "after the first core reset");
+    expect_identity_after_core_reset();
     wait_resumed_picture(x);
     expect_wait_commit(1'b1, "while the first picture after the core reset is discarded");
     if (out_slot > 1) report_error("a picture ran after the core reset before software committed");
@@ -1461,6 +1511,7 @@ module steerage_me_tb #(
     required[y + 1] = 1'b1;
     slot_count = y + 2;
     expect_wait_commit(1'b1, "after the second core reset");
+    expect_identity_after_core_reset();
     wait_resumed_picture(y);
     expect_wait_commit(1'b1, "while the first picture after the second core reset is discarded");
     write_set(y + 1);
@@ -1533,6 +1584,9 @@ module steerage_me_tb #(
       $display("index wrap: %0d macroblocks compared, the last with index %0d, %0d wraps",
                mbs_checked, last_index, index_wraps);
     end
+    if (core_resets_identified != core_resets_done)
+      report_error($sformatf("ID and CONFIG were read after %0d of the %0d core resets", core_resets_identified,
+                             core_resets_done));
     finish_run("");
   end
 
