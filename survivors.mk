@@ -13,7 +13,7 @@ SURVIVORS = $(foreach draw,$(SURVIVOR_DRAWS),$(addprefix $(draw)-,$(call survivo
 # holds X until the first read loads it, so a digit of that port which the
 # grade holds unknown matches any value.
 # $(call compare_mutant,NAME,LABEL,DESIGN,NUMBER,WORK_DIR)
-compare_mutant = $(call compare_against,$(1),$(2),$(3),$(LP_SRC),$(5),w8_lp,$(LP_DIR)/design.json,$(LP_SRC)) \
+compare_mutant = $(call compare_against,$(1),$(2),$(3),$(LP_SRC),$(5),w8_lp,$(LP_DIR)/design.json,$(LP_SRC),$(LP_MODELS),$(LP_MODELS)) \
 	--candidate-plusargs +signoff_mutant=$(4) --unknown-reference s_axi_rdata
 
 .PHONY: lp-survivors lp-survivors-fault

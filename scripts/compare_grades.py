@@ -9,7 +9,9 @@ module is written and bound into the top: at every rising edge of each clock
 that the design file lists, it writes the ports that changed since the edge
 before, all of them at the first edge, and at the end the number of edges.
 Every run of both grades is simulated, and the two traces of each run are
-compared edge by edge.
+compared edge by edge. Each grade's bench is built with the defines that its
+design file lists ("bench" -> "defines", each NAME=VALUE; none where absent),
+which go to the simulator as -D NAME=VALUE.
 
 A run passes only when both simulations end with status 0, both benches pass,
 both traces are whole, name every port of the top with its width, and agree on
@@ -22,9 +24,32 @@ a register bit that synthesis ties to its only value. At the ports that
 unknown matches any digit of the candidate, and each span where that made
 the two alike is printed.
 
+A grade that reads other values from some registers is compared with read
+exceptions, each --read-exception ADDRESS=REFERENCE:CANDIDATE, at the read
+data port that --read-data names (s_axi_rdata). That port is a register that
+loads at an edge where the control clock runs (--read-clock-enable,
+ctl_clk_en, is 1) and the read address handshake takes place (--read-address,
+valid and ready both 1), from the word that the address selects; the address's
+two low bits are ignored, as accesses are to whole words. The trace holds each
+port's value at the edge, so the loaded value shows from the edge after the
+load up to and including the next load edge: that span is the load's window.
+In the window of a read of ADDRESS, wherever the reference's read data is
+exactly REFERENCE, the candidate's must be exactly CANDIDATE, and the same
+value in both is a mismatch too. Everywhere else, and at every other port and
+edge, the comparison stays exact. The load edges are found from the
+reference's trace; the ports that they are found from are compared exactly as
+well. An edge at which an unknown value among those ports leaves a load
+possible, or its address unknown, and one where the test enable that opens the
+clock gates (--read-test-enable, scan_en) is not 0, may load anything, and
+closes every window. Nothing else loads the port: before the first load it
+holds its unknown value in both grades, and it keeps its value through a
+control reset, so a window goes on through one. For each run, the number of
+edges at which each exception made the two alike is printed.
+
 The simulator's command comes from the caller, with {files} for the file list
-and {top} for the bench's top module; the runs' plusargs follow it. Plusargs
-for the candidate alone, such as one that selects a mutant, go after those.
+and {top} for the bench's top module; the grade's defines and then the runs'
+plusargs follow it. Plusargs for the candidate alone, such as one that selects
+a mutant, go after those.
 """
 
 import argparse
@@ -44,6 +69,10 @@ BENCH_PASS = "BENCH PASS"
 TRACE_FORMAT = "port trace 1"
 DIRECTIONS = ("input", "output", "inout")
 VALUE = re.compile(r"[0-9a-fxzA-FXZ]+")
+# A bench define of a design file
+DEFINE = re.compile(r"[A-Za-z_]\w*=[^\s=]+")
+# A read exception on the command line
+READ_EXCEPTION = re.compile(r"(0x[0-9a-fA-F]+)=(0x[0-9a-fA-F]+):(0x[0-9a-fA-F]+)")
 
 
 class CompareError(Exception):
@@ -338,6 +367,72 @@ def read_trace(path, ports, bench_top):
             yield cycle, values
 
 
+class ReadExceptions:
+    """The read exceptions at the read data port, and the ports that show its
+    loads (see the module's docstring)."""
+
+    def __init__(self, specs, data, address, clock_enable, test_enable, ports):
+        widths = {name: width for name, _, width in ports}
+        directions = {name: direction for name, direction, _ in ports}
+        request = address.split(",")
+        if len(request) != 3:
+            raise CompareError(f"--read-address '{address}' is not VALID,READY,ADDRESS")
+        self.valid, self.ready, self.address = request
+        self.data = data
+        self.clock_enable = clock_enable
+        self.test_enable = test_enable
+        for name, direction, width in ((data, "output", None), (self.valid, "input", 1), (self.ready, "output", 1),
+                                       (self.address, "input", None), (clock_enable, "input", 1),
+                                       (test_enable, "input", 1)):
+            if name not in widths:
+                raise CompareError(f"the read exceptions need the port {name}, which the top does not have")
+            if directions[name] != direction or width not in (None, widths[name]):
+                raise CompareError(f"the read exceptions take {name} for {'a 1-bit' if width else 'an'} {direction}, "
+                                   f"but it is a {widths[name]}-bit {directions[name]}")
+        digits = (widths[data] + 3) // 4
+        self.exceptions = []
+        for spec in specs:
+            match = READ_EXCEPTION.fullmatch(spec)
+            if not match:
+                raise CompareError(f"--read-exception '{spec}' is not ADDRESS=REFERENCE:CANDIDATE, each in hex with 0x")
+            byte, reference, candidate = (int(text, 16) for text in match.groups())
+            if byte % 4 or byte >> widths[self.address]:
+                raise CompareError(f"--read-exception '{spec}': {match.group(1)} is no word address on {self.address}")
+            if reference >> widths[data] or candidate >> widths[data]:
+                raise CompareError(f"--read-exception '{spec}': the values do not fit the {widths[data]} bits "
+                                   f"of {data}")
+            if reference == candidate:
+                raise CompareError(f"--read-exception '{spec}': the two values are the same")
+            if any(byte >> 2 == other["word"] for other in self.exceptions):
+                raise CompareError(f"--read-exception '{spec}': a second exception for the word at {match.group(1)}")
+            self.exceptions.append({"text": spec, "address": match.group(1), "word": byte >> 2,
+                                    "reference": f"{reference:0{digits}x}", "candidate": f"{candidate:0{digits}x}"})
+        if not self.exceptions:
+            raise CompareError("no --read-exception given")
+
+    def load(self, values):
+        """Whether the read data loads at an edge, from the ports' values at it,
+        and if so the exception whose window opens (None for none)."""
+        if values[self.test_enable] != "0":
+            return True, None
+        levels = [values[name] for name in (self.clock_enable, self.valid, self.ready)]
+        if "0" in levels:
+            return False, None
+        if levels != ["1", "1", "1"] or not re.fullmatch(r"[0-9a-f]+", values[self.address]):
+            return True, None
+        word = int(values[self.address], 16) >> 2
+        return True, next((index for index, exception in enumerate(self.exceptions) if exception["word"] == word),
+                          None)
+
+    def judge(self, window, reference, candidate):
+        """Whether the read data of the two grades pass at an edge in a window,
+        and the exception that made them alike, if one did."""
+        if window is not None and reference == self.exceptions[window]["reference"]:
+            alike = candidate == self.exceptions[window]["candidate"]
+            return alike, window if alike else None
+        return reference == candidate, None
+
+
 def settles(reference, candidate):
     """Whether a candidate value differs from the reference only in hex digits
     that the reference holds wholly unknown."""
@@ -345,12 +440,15 @@ def settles(reference, candidate):
         ours == theirs or ours == "x" for ours, theirs in zip(reference, candidate))
 
 
-def compare_traces(paths, names, ports, bench_top, unknown=()):
-    """Compare two traces. Returns (cycles, None, settled) when they agree, or
-    (cycle, the differing ports with both values, settled) at the first cycle
-    where they don't. At the ports named in unknown, a digit that the
-    reference holds unknown matches any digit, and settled lists the spans
-    (port, first cycle, last cycle) where that made them alike.
+def compare_traces(paths, names, ports, bench_top, unknown=(), reads=None):
+    """Compare two traces. Returns (cycles, None, settled, covered) when they
+    agree, or (cycle, the differing ports with both values and a note,
+    settled, covered) at the first cycle where they don't. At the ports named
+    in unknown, a digit that the reference holds unknown matches any digit,
+    and settled lists the spans (port, first cycle, last cycle) where that
+    made them alike. With reads, the read data port is judged by the read
+    exceptions at every edge, and covered gives for each exception the
+    number of edges at which it made the two alike.
     Raises CompareError when a trace can't be read or the lengths differ."""
     order = [port[0] for port in ports]
     settled = []
@@ -359,11 +457,22 @@ def compare_traces(paths, names, ports, bench_top, unknown=()):
     current = [dict(), dict()]
     heads = [next(trace) for trace in traces]
     ends = [None, None]
+    # The exception whose window the read data is in, the span (exception,
+    # first cycle) in which one has made the two alike since, the edges that
+    # each has covered, and the edge after a load that moved the window,
+    # which is judged even where no port changes at it
+    window = None
+    span = None
+    covered = [0] * len(reads.exceptions) if reads else []
+    forced = None
     while True:
         for side in (0, 1):
             if heads[side][0] == "end":
                 ends[side] = heads[side][1]
         cycles = [head[0] for head in heads if head[0] != "end"]
+        if forced is not None:
+            cycles.append(forced)
+            forced = None
         if not cycles:
             break
         cycle = min(cycles)
@@ -377,6 +486,21 @@ def compare_traces(paths, names, ports, bench_top, unknown=()):
                 heads[side] = next(traces[side])
         differ = []
         for name in order:
+            if reads and name == reads.data:
+                values = current[0][name], current[1][name]
+                alike, cover = reads.judge(window, *values)
+                if span and span[0] != cover:
+                    covered[span[0]] += cycle - span[1]
+                    span = None
+                if cover is not None and not span:
+                    span = cover, cycle
+                if not alike:
+                    note = ""
+                    if window is not None and values[0] == reads.exceptions[window]["reference"]:
+                        note = (f" (a read of {reads.exceptions[window]['address']}, where {names[1]} must read "
+                                f"{reads.exceptions[window]['candidate']})")
+                    differ.append((name, *values, note))
+                continue
             if name not in changed:
                 continue
             values = current[0].get(name), current[1].get(name)
@@ -386,9 +510,14 @@ def compare_traces(paths, names, ports, bench_top, unknown=()):
             if name in opened:
                 settled.append((name, opened.pop(name), cycle - 1))
             if values[0] != values[1]:
-                differ.append((name, *values))
+                differ.append((name, *values, ""))
         if differ:
-            return cycle, differ, settled
+            return cycle, differ, settled, covered
+        if reads:
+            loads, opens = reads.load(current[0])
+            if loads and opens != window:
+                window = opens
+                forced = cycle + 1
     # Read both to their end lines, so that a trace cut short is still found
     for side in (0, 1):
         while heads[side][0] != "end":
@@ -397,7 +526,9 @@ def compare_traces(paths, names, ports, bench_top, unknown=()):
     if ends[0] != ends[1]:
         raise CompareError(f"the traces differ in length: {names[0]} {ends[0]} cycles, {names[1]} {ends[1]} cycles")
     settled += [(name, first, ends[0]) for name, first in opened.items()]
-    return ends[0], None, settled
+    if span:
+        covered[span[0]] += ends[0] + 1 - span[1]
+    return ends[0], None, settled, covered
 
 
 # Runs
@@ -434,6 +565,10 @@ class Grade:
             raise CompareError(f"{design_path}: the clocks {', '.join(unknown)} are no ports of {self.design['top']}")
         self.work = os.path.join(work, label)
         self.runs = [(run_name(args, self.bench.get("data", [])), args) for args in self.bench["plusargs"]]
+        self.defines = self.bench.get("defines", [])
+        if not isinstance(self.defines, list) or not all(
+                isinstance(define, str) and DEFINE.fullmatch(define) for define in self.defines):
+            raise CompareError(f"{design_path}: the bench's defines {self.defines!r} are not a list of NAME=VALUE")
         for path in models + self.design["files"] + self.bench["files"]:
             if not os.path.isfile(path):
                 raise CompareError(f"{label}: no file {path}")
@@ -462,6 +597,8 @@ def simulate(command, grade, name, plusargs, timeout):
     trace, log = grade.paths(name)
     words = [word.replace("{files}", grade.files).replace("{top}", grade.bench["top"])
              for word in shlex.split(command)]
+    for define in grade.defines:
+        words += ["-D", define]
     words += shlex.split(plusargs) + [f"+{TRACE_PLUSARG}={os.path.abspath(trace)}"]
     start = time.monotonic()
     with open(log, "w") as handle:
@@ -495,6 +632,17 @@ def main():
                         help="plusargs for every run of the candidate alone")
     parser.add_argument("--unknown-reference", nargs="*", default=[], metavar="PORT",
                         help="ports at which a hex digit that the reference holds unknown matches any digit")
+    parser.add_argument("--read-exception", action="append", default=[], metavar="ADDRESS=REFERENCE:CANDIDATE",
+                        help="in the window of a read of the word at ADDRESS, the read data must be CANDIDATE in the "
+                             "candidate wherever it is REFERENCE in the reference; hex with 0x; may be repeated")
+    parser.add_argument("--read-data", default="s_axi_rdata", metavar="PORT",
+                        help="the read data port, a register loaded by each read, that the read exceptions apply to")
+    parser.add_argument("--read-address", default="s_axi_arvalid,s_axi_arready,s_axi_araddr",
+                        metavar="VALID,READY,ADDRESS", help="the read address handshake and address ports")
+    parser.add_argument("--read-clock-enable", default="ctl_clk_en", metavar="PORT",
+                        help="the port that lets the read data's clock run at an edge")
+    parser.add_argument("--read-test-enable", default="scan_en", metavar="PORT",
+                        help="the port that opens the clock gates in test, which closes every window")
     parser.add_argument("--simulate", required=True, help="simulator command, with {files} and {top}")
     parser.add_argument("--work", required=True, help="work folder")
     parser.add_argument("--jobs", type=int, default=2, help="simulations side by side")
@@ -530,6 +678,12 @@ def main():
         unlisted = [port for port in args.unknown_reference if port not in {item[0] for item in reference.ports}]
         if unlisted:
             raise CompareError(f"--unknown-reference names no port of the top: {', '.join(unlisted)}")
+        reads = None
+        if args.read_exception:
+            reads = ReadExceptions(args.read_exception, args.read_data, args.read_address, args.read_clock_enable,
+                                   args.read_test_enable, reference.ports)
+            if reads.data in args.unknown_reference:
+                raise CompareError(f"{reads.data} has read exceptions and can't also be in --unknown-reference")
         for grade in grades:
             grade.prepare()
     except (CompareError, OSError, KeyError, ValueError) as error:
@@ -547,6 +701,15 @@ def main():
     if args.unknown_reference:
         print(f"{name}: at {', '.join(args.unknown_reference)}, a digit unknown in {reference.label} "
               f"matches any digit of {candidate.label}", flush=True)
+    for grade in grades:
+        print(f"{name}: {grade.label}'s bench is built with "
+              f"{' '.join('-D ' + define for define in grade.defines) or 'no defines'}", flush=True)
+    if reads:
+        for exception in reads.exceptions:
+            print(f"{name}: {reads.data} after a read of {exception['address']}, loaded at an edge with "
+                  f"{reads.clock_enable}, {reads.valid} and {reads.ready} at 1 and {reads.test_enable} at 0, up to "
+                  f"the next load: 0x{exception['candidate']} in {candidate.label} wherever {reference.label} "
+                  f"reads 0x{exception['reference']}", flush=True)
 
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -562,6 +725,7 @@ def main():
 
     failed = 0
     total_cycles = 0
+    total_covered = [0] * len(reads.exceptions) if reads else []
     for run, _ in reference.runs:
         problems = []
         for grade in grades:
@@ -572,10 +736,11 @@ def main():
             if verdict != BENCH_PASS:
                 problems.append(f"the {grade.label} bench did not pass: {verdict or 'no verdict'} (log {log})")
         mismatch = None
+        covered = []
         try:
-            cycles, differ, settled = compare_traces([grade.paths(run)[0] for grade in grades],
-                                                     [grade.label for grade in grades], ports,
-                                                     reference.bench["top"], args.unknown_reference)
+            cycles, differ, settled, covered = compare_traces([grade.paths(run)[0] for grade in grades],
+                                                              [grade.label for grade in grades], ports,
+                                                              reference.bench["top"], args.unknown_reference, reads)
             if differ:
                 mismatch = cycles, differ
             for port, first, last in settled:
@@ -587,27 +752,38 @@ def main():
             cycle, differ = mismatch
             directions = {port[0]: port[1] for port in ports}
             differ.sort(key=lambda item: directions[item[0]] != "output")
-            port, first, second = differ[0]
+            port, first, second, note = differ[0]
             more = ""
             if len(differ) > 1:
                 more = (f" ({len(differ) - 1} more ports differ in that cycle: "
                         f"{', '.join(item[0] for item in differ[1:])})")
             fail(f"first mismatch in run '{run}' at cycle {cycle}, {directions[port]} port {port}: "
-                 f"{reference.label} {first}, {candidate.label} {second}{more}")
+                 f"{reference.label} {first}, {candidate.label} {second}{note}{more}")
         for problem in problems:
             fail(f"run '{run}': {problem}")
         if mismatch or problems:
             failed += 1
         else:
             total_cycles += cycles
+            excepted = ""
+            if reads:
+                total_covered = [total + count for total, count in zip(total_covered, covered)]
+                excepted = f", {reads.data} by the read exceptions on " + ", ".join(
+                    f"{count} edges after reads of {exception['address']}"
+                    for exception, count in zip(reads.exceptions, covered))
             print(f"PASS {name}: run '{run}': {cycles} cycles, {len(ports)} ports ({outputs} outputs) alike "
-                  f"in {reference.label} and {candidate.label}", flush=True)
+                  f"in {reference.label} and {candidate.label}{excepted}", flush=True)
 
     if failed:
         fail(f"{failed} of {len(reference.runs)} runs failed")
         return 1
+    excepted = ""
+    if reads:
+        excepted = f", but {reads.data} after reads of " + " and ".join(
+            f"{exception['address']} (0x{exception['reference']} in {reference.label}, 0x{exception['candidate']} "
+            f"in {candidate.label}) on {count} edges" for exception, count in zip(reads.exceptions, total_covered))
     print(f"PASS {name}: all {len(reference.runs)} runs, {total_cycles} cycles, {len(ports)} ports each, "
-          f"alike in {reference.label} and {candidate.label}", flush=True)
+          f"alike in {reference.label} and {candidate.label}{excepted}", flush=True)
     return 0
 
 
