@@ -34,6 +34,25 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Setup repair removes buffers it finds idle, and in the low-power grade's
+# spare layout it took the one behind win_valid. A level that sets
+# KEEP_PORT_BUFFERS keeps every port buffer from repair.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "cts: $kept port buffers kept from repair"
+}
+
 # SRAM clock gates off the clock
 # Each SRAM has its own clock gate. Left on clk, the tree builder balances
 # the SRAMs against the registers, and their 50 ps of input hold would take

@@ -24,3 +24,7 @@ LEVEL_FLOW := flow/w8_lp flow/w8
 # Spare cell groups, placed after placement; the tree starts from them
 SPARE_STAGE := 1
 CTS_FROM := 9_spares
+
+# Port buffers stay through repair
+KEEP_PORT_BUFFERS := 1
+export KEEP_PORT_BUFFERS
