@@ -176,15 +176,15 @@ ci-block: model-check function ci-flow equiv early warp-unit eco-function eco-wa
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory w8-ci THREADS=4 > build/w8_ci.log 2>&1 & derivative=$$!; \
-	$(MAKE) --no-print-directory lp-ci THREADS=4 > build/lp_ci.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory lp-ci THREADS=4 && $(MAKE) --no-print-directory lpe-ci THREADS=4; } > build/lp_ci.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-block; block=$$?; \
 	wait $$derivative; status=$$?; \
 	wait $$grade; lp_status=$$?; \
 	echo "== row width 8 grade"; cat build/w8_ci.log; \
-	echo "== low-power grade"; cat build/lp_ci.log; \
+	echo "== low-power grade and its metal-only ECO"; cat build/lp_ci.log; \
 	if [ $$block != 0 ]; then echo "FAIL ci: the released levels' checks"; fi; \
 	if [ $$status != 0 ]; then echo "FAIL ci: the row width 8 grade's checks"; fi; \
-	if [ $$lp_status != 0 ]; then echo "FAIL ci: the low-power grade's checks"; fi; \
+	if [ $$lp_status != 0 ]; then echo "FAIL ci: the low-power grade's or its ECO's checks"; fi; \
 	test $$block = 0 -a $$status = 0 -a $$lp_status = 0
 
 # Sign-off's function groups: lock, design, bench, coverage and mutants
@@ -227,16 +227,18 @@ runs/routed.png runs/congestion_north.png &: $(PNR_DIR)/11_route.def.sum flow/ro
 early: $(PNR_DIR)/9_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/9_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-# Whole sign-off of the frozen block, of the ECO, of the row width 8 grade
-# and of the low-power grade, from the committed files to GDS and views, each
-# followed by our own checks on its routed netlist, the pins and outline of the
-# ECO and of the low-power grade against those they replace, and the grade's
-# ports against the row width 8 grade's on every testbench run. The runs go
-# one at a time, since each takes most of the memory.
+# Whole sign-off of the frozen block, of the ECO, of the row width 8 grade,
+# of the low-power grade and of its metal-only ECO, from the committed files
+# to GDS and views, each followed by our own checks on its routed netlist.
+# Then the pins and outline of the ECO and of the low-power grade against
+# those they replace, the grade's ports against the row width 8 grade's and
+# the metal-only ECO's against the grade's on every testbench run, the spare
+# reports and the metal-only ECO's change report. The runs go one at a time,
+# since each takes most of the memory.
 # Every step runs even when one before has failed.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: views eco-synth w8-gds w8-views-w8 lp-gds lp-views-lp
+signoff: views eco-synth w8-gds w8-views-w8 lp-gds lp-views-lp lpe-synth lpe-gds lpe-views-lpe
 	@status=0; \
 	signoff run signoff/steerage_me.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/steerage_me || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST_STAGE=11_route || status=1; \
@@ -249,6 +251,12 @@ signoff: views eco-synth w8-gds w8-views-w8 lp-gds lp-views-lp
 	$(MAKE) --no-print-directory lp-own-checks NETLIST_STAGE=11_route || status=1; \
 	$(MAKE) --no-print-directory lp-check-pins || status=1; \
 	$(MAKE) --no-print-directory lp-compare || status=1; \
+	$(MAKE) --no-print-directory lp-spares || status=1; \
+	signoff run signoff/steerage_me_w8_lp_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/w8_lp_eco/signoff/steerage_me_w8_lp_eco || status=1; \
+	$(MAKE) --no-print-directory lpe-own-checks NETLIST_STAGE=12_eco || status=1; \
+	$(MAKE) --no-print-directory lpe-report || status=1; \
+	$(MAKE) --no-print-directory lpe-spares || status=1; \
+	$(MAKE) --no-print-directory lpe-compare || status=1; \
 	exit $$status
 
 clean:

@@ -33,12 +33,26 @@ lpe-final lpe-gds: lpe-src lp-final
 ifeq ($(LEVEL_NAME),steerage_me_w8_lp_eco)
 BASE_PNR := $(LP_DIR)/pnr
 
+# The two nets of the grade's address decode whose AND is word 0x003
+SS_LIBS := $(foreach flavour,LVT RVT SLVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*))
+
+$(PNR_DIR)/base.v: $(BASE_PNR)/11_route.def.sum flow/write_stage_netlist.tcl
+	@mkdir -p $(PNR_DIR)
+	PNR_DIR=$(BASE_PNR) NETLIST_STAGE=11_route NETLIST_OUT=$@ $(LAYOUT) flow/write_stage_netlist.tcl \
+		> $(PNR_DIR)/base_netlist.log 2>&1 || { tail -20 $(PNR_DIR)/base_netlist.log; exit 1; }
+
+$(PNR_DIR)/decode.txt: $(PNR_DIR)/base.v scripts/eco_decode.py
+	python3 scripts/eco_decode.py --netlist $< --def $(BASE_PNR)/11_route.def --liberty $(SS_LIBS) --word 0x003 > $@.new \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+	@head -1 $@
+
 # Connections on the grade's routed database; the changed nets lose their
 # wires and are listed
 $(PNR_DIR)/12_patched.def $(PNR_DIR)/12_patched.odb $(PNR_DIR)/eco_nets.txt &: \
-		flow/w8_lp_eco/eco.tcl flow/setup.tcl $(BASE_PNR)/11_route.def.sum
+		flow/w8_lp_eco/eco.tcl flow/setup.tcl $(BASE_PNR)/11_route.def.sum $(PNR_DIR)/decode.txt
 	@mkdir -p $(PNR_DIR)
-	PNR_DIR=$(PNR_DIR) BASE_DB=$(BASE_PNR)/11_route.odb $(LAYOUT) flow/w8_lp_eco/eco.tcl \
+	PNR_DIR=$(PNR_DIR) BASE_DB=$(BASE_PNR)/11_route.odb ECO_DECODE=$(PNR_DIR)/decode.txt $(LAYOUT) flow/w8_lp_eco/eco.tcl \
 		> $(PNR_DIR)/12_patched.log 2>&1 || { tail -20 $(PNR_DIR)/12_patched.log; exit 1; }
 	@grep '^eco:' $(PNR_DIR)/12_patched.log
 
@@ -88,3 +102,21 @@ lpe-spares:
 	@mkdir -p $(LPE_DIR)/spares
 	python3 scripts/spare_report.py --def $(LPE_DIR)/final/steerage_me.def --lef $(LEFS) --revision 0x02 \
 		--out $(LPE_DIR)/spares/report.txt
+
+# Inside the ECO level's make: its hand-off views under its own name
+ifeq ($(LEVEL_NAME),steerage_me_w8_lp_eco)
+$(eval $(call renamed_views,steerage_me_w8_lp_eco,lpe))
+endif
+
+# The ECO's views join the others
+views: lpe-views-lpe
+views-copy: lpe-views-copy-lpe
+
+# CI of the ECO: the lock, design and bench groups on its sources, its port
+# comparison with the grade and the faults that must fail it
+.PHONY: lpe-ci
+lpe-ci: lpe-src
+	signoff run signoff/steerage_me_w8_lp_eco.toml --only lock,design,bench --out $(LPE_DIR)/signoff/ci -j $(THREADS)
+	$(MAKE) --no-print-directory lpe-compare
+	$(MAKE) --no-print-directory lpe-compare-fault
+	$(MAKE) --no-print-directory lpe-bench-defines-fault

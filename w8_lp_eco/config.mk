@@ -14,3 +14,6 @@ FINAL_STAGE := 12_eco
 # The ECO's nets route no higher than M5, the highest layer that it changes:
 # two of the nets that it reconnects already climb to M5 in the base
 ECO_TOP_LAYER := M5
+
+# The outline check reads the grade's floorplan, which the ECO keeps
+OUTLINE_DEF := build/w8_lp/pnr/1_floorplan.def

@@ -35,13 +35,6 @@ proc output_iterm {inst} {
     error "eco: [$inst getName] has no output"
 }
 
-proc driver_master {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
-    }
-    return ""
-}
-
 # The spares and the revision ties are kept from repair, which also bars
 # the ECO's own edits, so every cell and net that the ECO edits is freed first
 proc free {args} {
@@ -77,19 +70,19 @@ foreach {bit from to} {0 hi lo 1 lo hi} {
 
 # CONFIG.LOW_POWER
 # The read-data register's bit 4 takes old | config, where config is the
-# decode of word 0x003 from two nets of the existing address decode:
-# _025621_ (araddr[3:2] = 3 and araddr[9:6] = 0) and _025612_ (araddr[5:4]
-# and araddr[11:10] all 0). An AND-OR inverting gate and an inverter do it.
+# decode of word 0x003 as the AND of two nets of the existing address
+# decode. Which two is found by evaluating the base's netlist over every
+# read address (scripts/eco_decode.py); they are ANDed and ORed in by an
+# AND-OR inverting gate, and an inverter restores the polarity.
+set channel [open $::env(ECO_DECODE)]
+set decode [regexp -inline -line {^decode (\S+) (\S+)$} [read $channel]]
+close $channel
+if {[llength $decode] != 3} { error "eco: $::env(ECO_DECODE) names no pair of nets" }
 set register [find_inst {u_control_regs/s_axi_rdata[4]$_SDFF_PP0_}]
 set data_pin [$register findITerm D]
 set old_data [$data_pin getNet]
-set word_low [find_net _025621_]
-set word_high [find_net _025612_]
-foreach {net master} [list $word_low AND3* $word_high INV* $old_data OR3*] {
-    if {![string match $master [driver_master $net]]} {
-        error "eco: [$net getName] is driven by [driver_master $net], $master expected"
-    }
-}
+set word_low [find_net [lindex $decode 1]]
+set word_high [find_net [lindex $decode 2]]
 
 # Spare group nearest the register with an AND-OR gate and an inverter free
 lassign [$register getLocation] rx ry
