@@ -103,15 +103,17 @@ scan-sim-fault: $(STAGE_NETLIST)
 # $(call four_state,RTL_FILES,WORK_DIR)
 define four_state
 	@mkdir -p $(2)
-	printf '%s\n' $(CELL_MODELS) $(1) tests/four_state/four_state_tb.sv > $(2)/files.f
+	printf '%s\n' $(RTL_MODELS) $(1) tests/four_state/four_state_tb.sv > $(2)/files.f
 	$(PIN) $(call SIMULATE_LIST,$(2)/files.f,four_state_tb) > $(2)/simulation.log 2>&1; status=$$?; \
 		grep '^FAULT' $(2)/simulation.log; grep -o -E '(PASS|FAIL) four-state.*' $(2)/simulation.log \
 		|| echo "FAIL four-state: the simulation ended with status $$status and no verdict"; \
 		test $$status = 0 && grep -q '^PASS four-state' $(2)/simulation.log
 endef
 
-# The RTL of the level under check; the ECO's own checks give the patched copy
+# The RTL of the level under check, with the models of the cells that it
+# instantiates; the ECO's own checks give the patched copy
 CHECK_RTL ?= $(RTL)
+RTL_MODELS ?= $(CELL_MODELS)
 
 four-state:
 	$(call four_state,$(CHECK_RTL),$(OWN_DIR)/four_state)

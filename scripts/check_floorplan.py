@@ -261,7 +261,7 @@ def check_scan(check, layout, lef_pins):
                 master = components.get(instance, {}).get("master", "")
                 if instance == "PIN" or (instance in scan_flops and pin == "SI"):
                     found.append((instance, pin))
-                elif re.match(r"(BUF|INV|HB)", master):
+                elif re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master):
                     if instance in buffer_output:
                         nets.append(buffer_output[instance])
         return found

@@ -28,3 +28,6 @@ CTS_FROM := 9_spares
 # Port buffers stay through repair
 KEEP_PORT_BUFFERS := 1
 export KEEP_PORT_BUFFERS
+
+# Its RTL instantiates tie cells, whose models its sources carry
+RTL_MODELS = $(CELL_MODELS) $(BUILD)/src/sim/tie_cells.v
