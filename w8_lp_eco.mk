@@ -120,3 +120,14 @@ lpe-ci: lpe-src
 	$(MAKE) --no-print-directory lpe-compare
 	$(MAKE) --no-print-directory lpe-compare-fault
 	$(MAKE) --no-print-directory lpe-bench-defines-fault
+
+# The flow's deck on the windows that hold a changed net and that the ECO's
+# sign-off draw did not judge. Stock rules are those that the grade's passing
+# draws show.
+.PHONY: lpe-drc-own
+lpe-drc-own:
+	python3 scripts/eco_windows.py $(LP_DIR)/final/steerage_me.def $(LPE_DIR)/final/steerage_me.def > $(LPE_DIR)/windows.txt
+	$(PYTHON_EXE) scripts/drc_own_windows.py --deck $(DRC_DECK) --jobs $(THREADS) \
+		--stock $(LP_DIR)/signoff/steerage_me_w8_lp $(foreach seed,$(DRC_SEEDS),$(LP_DIR)/signoff/drc_seed$(seed)) \
+		--gds $(LPE_DIR)/final/steerage_me.gds --out $(LPE_DIR)/drc_own \
+		--judged $(LPE_DIR)/signoff/steerage_me_w8_lp_eco/drc --windows $$(tail -1 $(LPE_DIR)/windows.txt)

@@ -60,7 +60,7 @@ The two grades can be told apart in four ways:
 * The die is 241.92 x 145.26 um at row width 4 and 265.30 x 159.30 um at
   row width 8.
 * Software reads CONFIG.ROW_WIDTH, which is 4 or 8. ID reads 0x534D4501 on
-  both.
+  both, revision 0x01 in its low byte.
 * On the testbench's workload the block takes 600 cycles a macroblock and
   the row width 8 grade 353.
 
@@ -414,8 +414,21 @@ lie within 13.1 ps of the mean arrival. The 16 scan chains hold 1,146 or
 grade's sign-off at commit 1bed2e0, and the Release 2.1 run gave the same.
 
 A chip team tells the two grades apart by the name in the views, and by
-power only. Software can't tell them apart, since ID and CONFIG.ROW_WIDTH
-read the same values on both.
+power. Software can't tell the row width 8 grade from the low-power grade as
+it is built in Release 3.0, since ID, CONFIG.ROW_WIDTH and CONFIG.LOW_POWER
+read the same values on both. The grade's metal-only ECO is the version to
+take: it reads revision 0x02 and LOW_POWER 1 (section `Low-power grade's
+metal-only ECO`).
+
+========================= ============ ========== ========== =======
+Level                     ID           ROW_WIDTH  LOW_POWER  CONFIG
+========================= ============ ========== ========== =======
+``steerage_me``           0x534D4501   4          0          0x04
+``steerage_me_eco``       0x534D4501   4          0          0x04
+``steerage_me_w8``        0x534D4501   8          0          0x08
+``steerage_me_w8_lp``     0x534D4501   8          0          0x08
+``steerage_me_w8_lp_eco`` 0x534D4502   8          1          0x18
+========================= ============ ========== ========== =======
 
 ``make views`` writes its views into ``build/w8_lp/views/steerage_me_w8_lp/``,
 and ``views/steerage_me_w8_lp*`` holds the abstract, the timing models and
@@ -426,6 +439,68 @@ the constraints. Their reference pins are
 in ``me_control_regs``). At SS the views' session reads +25.6 ps of setup
 slack where sign-off read +34.9 ps, and at FF +7.2 ps of hold where
 sign-off read +7.9 ps.
+
+Low-power grade's metal-only ECO
+--------------------------------
+
+In Release 3.0 the low-power grade is laid out again as a base for
+metal-only changes, with the same function, outline, pins, pin order and
+views' names as before. Its first metal-only ECO, ``steerage_me_w8_lp_eco``,
+sets the revision in ID to 0x02 and CONFIG.LOW_POWER to 1, so software reads
+CONFIG 0x18. It is the same routed layout with different wiring below M6,
+so the chip takes it in place of the grade with no change around it, and
+its views carry the name ``steerage_me_w8_lp_eco``.
+
+The ECO is made from the base's masks up to the new ones below:
+
+============ ==================================================================
+Masks        ECO
+============ ==================================================================
+new          M1, V1, M2, V2, M3, V3, M4, V4 and M5
+reused       every base layer (wells, active, gate, V0 and the implants), V5,
+             M6, V6, M7, V7, M8, V8, M9, V9 and the pad layer
+============ ==================================================================
+
+It reconnects eight nets and uses two spare gates (an AOI21 and an inverter
+of group ``spare_g63``, beside the read data registers) and the open
+revision ties of bits 0 and 1. ``make lpe-report`` lists them, and the
+ECO's sign-off holds every cell and its place, the pins and the kept layers
+against the base.
+
+Spare cells for later changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base holds 96 spare groups of 12 cells, 1,152 cells and 89.6 um2 in
+all, all of them regular threshold:
+
+============ ======= ===========================================================
+Cell         Count   Note
+============ ======= ===========================================================
+NAND2x1      192     two a group
+NOR2x1       192     two a group
+INVx2        192     two a group
+AOI21x1      96
+OAI21x1      96
+BUFx4        96      for a net that crosses the block
+TIEHIx1      96      a constant 1 by metal alone
+TIELOx1      96      a constant 0 by metal alone
+TIELOx1      96      holds the group's inputs (``spare_gNN_tie``, net
+                     ``spare_gNN_inputs``)
+============ ======= ===========================================================
+
+Every input of an unused spare is on its group's tie net and every output
+is open. The groups lie on a staggered lattice of 24 by 20 um over the rows,
+with more wherever a row would otherwise be far from a group, and with
+groups beside the control registers (six in their placement region under
+the AXI pins), the shadow registers, the sequencer, the search engine's
+control, the warp fetch and the decision unit. No standard cell lies more
+than 14.4 um from the centre of a group. ``make lp-spares`` writes the
+report (``build/w8_lp/spares/report.txt``) with every group's centre, and
+``make lpe-spares`` the same for the ECO, with the spares that it uses.
+The spares hold no flip-flop, so a change that needs state needs new base
+layers. Every bit of the revision field still has an open tie of the other value
+beside it on the ECO (bits 0 and 1 kept the ties that they left), so a
+later revision again costs one metal change a bit.
 
 What sign-off did not judge
 ---------------------------

@@ -251,7 +251,9 @@ ignore writes. Every response is OKAY.
 ======= ============ ====== ==================================================
 Offset  Name         Access Fields
 ======= ============ ====== ==================================================
-0x000   ID           RO     0x534D4501
+0x000   ID           RO     bits 31:8 0x534D45; bits 7:0 REVISION, 0x01
+                            on every level but the low-power grade's
+                            metal-only ECO, where it is 0x02
 0x004   COMMIT       RW1S   bit 0 COMMIT: 1 requests that the next picture
                             start copies the register set; cleared by the block
                             when it copies
@@ -260,7 +262,9 @@ Offset  Name         Access Fields
                             TILE_OUTSIDE (W1C): a warped position fell outside
                             its tile
 0x00C   CONFIG       RO     bits 3:0 ROW_WIDTH, 4 in the released block
-                            and 8 in the row width 8 grade
+                            and 8 in the row width 8 grade; bit 4 LOW_POWER,
+                            1 only on the low-power grade's metal-only ECO
+                            (CONFIG then reads 0x18)
 0x010   PICTURE      RW     bit 0 ROUNDING (rounding control); bits 3:1 F_CODE
                             (1 to 7, 0 reads back as written and acts as 1);
                             bits 5:4 WARP_POINTS (0 to 3); bits 9:6 LOG2_W;

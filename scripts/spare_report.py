@@ -467,6 +467,12 @@ def check_reach(report, layout, spares, groups, max_distance, min_groups, max_sp
         report.fail(f"{where} is {distance:.2f} um from the nearest group {nearest}, more than {max_distance:.1f} um "
                     f"({beyond} cells beyond)")
 
+    # Where each group lies, for whoever takes the next change
+    report.line("")
+    report.line("Groups (centre in um)")
+    for index in range(0, len(points), 4):
+        report.line("  " + "   ".join(f"{group} ({gx:6.2f}, {gy:6.2f})" for group, (gx, gy) in points[index:index + 4]))
+
 
 def check_revision(report, layout, max_gap, expected):
     bits = defaultdict(list)
