@@ -43,7 +43,19 @@ set_dont_use {
 set_tie_cells -per_port
 
 # Design
-read_rtl -top steerage_me -parameter ROW_WIDTH=$row_width $rtl_files
+# Tie wrappers, where a level has them, stay black boxes, so that synthesis
+# can't fold their values into the logic that reads them. Their text follows
+# the netlist, as the layout and sign-off must see the tie cells inside.
+set tie_wrappers {}
+set blackboxes {}
+foreach file $rtl_files {
+    set module [file rootname [file tail $file]]
+    if {$module in {me_tie_high me_tie_low}} {
+        lappend tie_wrappers $file
+        lappend blackboxes -blackbox $module
+    }
+}
+read_rtl -top steerage_me -parameter ROW_WIDTH=$row_width {*}$blackboxes $rtl_files
 set_flatten_separator /
 
 # Registers pair by name with the RTL's, and constant or equal ones stay,
@@ -72,6 +84,13 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 write_register_record $out_dir/registers.tsv
 write_netlist $out_dir/steerage_me.v
+set netlist [open $out_dir/steerage_me.v a]
+foreach file $tie_wrappers {
+    set source [open $file]
+    puts $netlist "\n[read $source]"
+    close $source
+}
+close $netlist
 
 # Summary: standard cells apart from the SRAMs
 set cells 0
@@ -85,6 +104,10 @@ foreach cell [get_cells *] {
     if {[string match fakeram* $name]} {
         set macro_area [expr {$macro_area + $area}]
         continue
+    }
+    if {$area eq ""} {
+        # a tie wrapper, one cell of the library
+        set area [get_property [get_lib_cells */[expr {$name eq "me_tie_high" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]] area]
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
