@@ -205,7 +205,7 @@ foreach centre $centres {
 set partners {}
 set twins {}
 foreach inst [$block getInsts] {
-    if {![regexp {u_revision/g_bit\[(\d)\]\.u_rev_(hi|lo)$} [plain [$inst getName]] -> bit value]} continue
+    if {![regexp {u_revision/g_bit\[(\d)\]\.u_rev_(hi|lo)/u_tie$} [plain [$inst getName]] -> bit value]} continue
     set driven 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue

@@ -50,8 +50,8 @@ set changed_pins {}
 # Bit 0 moves from its high tie to the low one beside it, bit 1 the other
 # way. The open partner's one-pin net goes to the tie that is left open.
 foreach {bit from to} {0 hi lo 1 lo hi} {
-    set driver [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$from"]
-    set partner [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$to"]
+    set driver [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$from/u_tie"]
+    set partner [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$to/u_tie"]
     set out [output_iterm $driver]
     set spare_out [output_iterm $partner]
     set bit_net [$out getNet]
