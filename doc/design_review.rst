@@ -390,3 +390,58 @@ column gives what the grade's runs showed.
      - No change to the layout. Six more draws (seeds 3 to 8) were run, and four of them reach the three windows of these flip-flops.
      - ``make stock-cell-drc``, sign-off's drc group with seeds 3 to 8, and ``make lp-drc-own``.
      - The lone DFFHQNx1 breaks V1.S.4 once in each orientation, and the scan flip-flop does not. Sign-off passes the draws that hold the markers and counts V1.S.4 among the rules that stock blocks break. The nine draws judge 289 of 432 windows, and the deck passes the other 143 (``runs/lp_drc_own.txt``). The row width 8 grade and the block use the same cell for their synchronizers.
+
+Spare cells and metal-only ECO
+------------------------------
+
+The plan's section `Spare cells and a metal-only ECO` had the same review,
+by reading the requirements and the plan, before the base was laid out
+again. The result column gives what the runs showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - MX-1
+     - serious
+     - ``s_axi_rdata`` loads on the read address handshake, has no reset and holds its value. After the first ID read of every run it differs (0x534D4502 against 0x534D4501) on every edge until the next read loads, and a value read before a control reset holds through it. An exception for the read beat alone fails every run, and "bits 0, 1 and 4 may differ" would pass a wrong tie or a LOW_POWER bit on another register's read.
+     - From the load of an ID read to the next load the ECO's read data must be exactly 0x534D4502 where the base's is 0x534D4501, and from a CONFIG read's load exactly 0x18 for 0x08. The load edge is found from the traced ports (handshake, clock enable and address). Every other port and edge is compared exactly.
+     - ``make lpe-compare`` on all ten runs, and ``make lpe-compare-fault`` with a revision of 0x03 and with LOW_POWER also set on STATUS reads.
+     - All ten runs alike, 155,048 cycles and 51 ports, but ``s_axi_rdata`` on 126 edges after ID reads and 8,904 after CONFIG reads, each exactly the pair named. Both fault copies fail every run with the first mismatch on ``s_axi_rdata`` (run record `Low-power grade metal-only ECO`).
+   * - MX-2
+     - serious
+     - On a routed block the detailed router also moves neighbouring wires and clock trunks, fixed and don't-touch ones too, and can stop on untouched nets without pin access. Any moved shape on a kept layer fails the frozen layers check, and the clamp ECO, which rerouted 393 nets, moved untouched hold paths by 1.5 ps.
+     - The ECO's nets are routed in a session of their own from the patched DEF, with every other net's wires held as special wiring and M5, the highest layer that the ECO changes, as the top layer; the wiring is then put into the patched DEF. The ECO's sign-off keeps V5 and every layer above, and a goal holds nets rerouted at the eight that the stage lists.
+     - The ECO level's frozen check (pins, pin order, outline, placement, base layers and the kept layers), its nets_rerouted figure, hold at FF, and ``make lpe-report``.
+     - Frozen passed all 15 items with 0 changes, V5 to the pad layer included. Cells added, removed, resized and moved 0, nets rerouted 8. Worst hold at FF +5.4 ps on both base and ECO; only the read path of bit 4 moved (+59.2 to +38.6 ps of hold). The ECO changes M1 to M5 and V1 to V4.
+   * - MX-3
+     - minor
+     - A scan flip-flop added after stitching falls outside every chain and fails the floorplan check; one present at stitching is chained with a tied clock and stops its chain's shift. A plain flip-flop used later is state that scan can't reach.
+     - The spare mix holds no flip-flop. A change that needs state waits for new base layers.
+     - The spare report's sequential check, the base's scan shift simulation through all 16 chains and the chain trace.
+     - 0 sequential spares among 1,152. All 16 chains shift in simulation and the trace finds 1,146 or 1,147 flip-flops in each, as in Release 2.1, on the base and on the ECO.
+   * - MX-4
+     - minor
+     - The comparison stops when the two designs' run names differ, so a level's own plusargs stop it, and it built each bench without design defines, so the ECO's bench would expect revision 0x01 and fail on its first ID read.
+     - The expected revision and LOW_POWER are bench defines in each level's design description (defaults 0x01 and 0), and the comparison passes each design's defines to the simulator.
+     - The ECO's bench runs at sign-off and in the comparison, and ``make lpe-bench-defines-fault``, the ECO's bench built without its defines.
+     - The ECO's bench passes all ten runs at sign-off with ``EXPECT_REVISION=2`` and ``EXPECT_LOW_POWER=1``, and fails on its first ID read without them.
+
+The reviewer also suggested driving LOW_POWER from a tie pair, so that the
+ECO would be three tie swaps. The base's layers were fixed before that
+request, so no such pair is in the base; the decode from spare gates is
+kept, since it is the kind of change that the spare groups exist for.
+
+One fault was found after the review, by the ECO's first sign-off. With the
+revision ties as plain kit cells, synthesis knew their values and folded
+bit 1 of the revision into the read logic: the ECO then read ID
+0x534D4500, and sign-off's equivalence and gate-level runs failed on
+``s_axi_rdata[1]``. The ties now sit behind one-cell wrappers that
+synthesis takes as black boxes (``me_tie_high``, ``me_tie_low``), and the
+rebuilt ECO passes (run record `Low-power grade metal-only ECO`).

@@ -462,7 +462,7 @@ reused       every base layer (wells, active, gate, V0 and the implants), V5,
 ============ ==================================================================
 
 It reconnects eight nets and uses two spare gates (an AOI21 and an inverter
-of group ``spare_g63``, beside the read data registers) and the open
+of group ``spare_g64``, beside the read data registers) and the open
 revision ties of bits 0 and 1. ``make lpe-report`` lists them, and the
 ECO's sign-off holds every cell and its place, the pins and the kept layers
 against the base.
@@ -494,7 +494,7 @@ with more wherever a row would otherwise be far from a group, and with
 groups beside the control registers (six in their placement region under
 the AXI pins), the shadow registers, the sequencer, the search engine's
 control, the warp fetch and the decision unit. No standard cell lies more
-than 14.4 um from the centre of a group. ``make lp-spares`` writes the
+than 14.2 um from the centre of a group. ``make lp-spares`` writes the
 report (``build/w8_lp/spares/report.txt``) with every group's centre, and
 ``make lpe-spares`` the same for the ECO, with the spares that it uses.
 The spares hold no flip-flop, so a change that needs state needs new base

@@ -750,10 +750,12 @@ Revision field
 
 ``me_revision`` holds two tie cells for each of the eight bits, a TIEHIx1
 and a TIELOx1, and the bit's net comes from the one that its parameter
-names. Synthesis keeps all sixteen, since the synthesis script marks them
-don't-touch, and the ID read logic takes the eight nets as inputs, so the
-value is not folded into the read multiplexer. The spare stage places each
-bit's open tie beside its driving one (0.16 to 0.31 um apart in the built
+names. Each tie cell sits in a one-cell wrapper (``me_tie_high``,
+``me_tie_low``) that synthesis takes as a black box, so it can't know the
+value and fold it into the read multiplexer: the ID read logic takes the
+eight nets as real inputs. The synthesis script appends the wrappers' text
+to the netlist, so that layout and sign-off see the cells. The spare stage places each
+bit's open tie beside its driving one (0.16 to 0.27 um apart in the built
 base), so a bit changes by moving one net from one output to the other,
 which is a change of metal alone. The field is added by a patch on the
 grade's RTL, so the released levels' RTL and builds do not change.
@@ -823,10 +825,9 @@ resizes and moves no cell:
   decode. ``scripts/eco_decode.py`` finds them by evaluating the base's
   routed netlist with the cells' Liberty functions over all 1,024 word
   addresses, and prefers the pair wired lowest. In the built base it finds
-  537 nets that depend on the address alone and two pairs, and takes
-  ``araddr[5:4]`` and ``araddr[11:10]`` all 0 with ``araddr[3:2]`` = 3 and
-  ``araddr[9:6]`` = 0, both wired up to M3. A spare AOI21 and inverter of
-  the group nearest the register (2.4 um away) do the AND and the OR.
+  540 nets that depend on the address alone and two pairs, and takes a
+  pair wired up to M3. A spare AOI21 and inverter of the group nearest the
+  register (``spare_g64``, 6.5 um away) do the AND and the OR.
 
 On a routed block the router also moves wires of nets that nobody changed,
 clock trunks among them (design review MX-2). So the stage strips the wires

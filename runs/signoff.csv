@@ -48,17 +48,33 @@ steerage_me_w8,timed_endpoints,75430
 steerage_me_w8,wire_length_um,726190
 steerage_me_w8_lp,bench_cycles_per_mb,353
 steerage_me_w8_lp,bench_row_width,8
-steerage_me_w8_lp,cell_area_um2,15358.5
+steerage_me_w8_lp,cell_area_um2,15435.8
 steerage_me_w8_lp,core_area_um2,40447
 steerage_me_w8_lp,die_area_um2,42262.6
-steerage_me_w8_lp,energy_per_mb_nj,24.3483
-steerage_me_w8_lp,excepted_endpoints,8
+steerage_me_w8_lp,energy_per_mb_nj,24.3903
+steerage_me_w8_lp,excepted_endpoints,10
 steerage_me_w8_lp,exceptions,6
-steerage_me_w8_lp,hold_slack_ns,0.00792
+steerage_me_w8_lp,hold_slack_ns,0.005449
 steerage_me_w8_lp,max_delays_ns,0.9
 steerage_me_w8_lp,period_ns,0.9
-steerage_me_w8_lp,power_mw,62.2925
-steerage_me_w8_lp,setup_slack_ns,0.034866
-steerage_me_w8_lp,synth_cells,82464
-steerage_me_w8_lp,timed_endpoints,75544
-steerage_me_w8_lp,wire_length_um,728996
+steerage_me_w8_lp,power_mw,62.4001
+steerage_me_w8_lp,setup_slack_ns,0.020818
+steerage_me_w8_lp,synth_cells,81067
+steerage_me_w8_lp,timed_endpoints,75545
+steerage_me_w8_lp,wire_length_um,728454
+steerage_me_w8_lp_eco,bench_cycles_per_mb,353
+steerage_me_w8_lp_eco,bench_row_width,8
+steerage_me_w8_lp_eco,cell_area_um2,15435.8
+steerage_me_w8_lp_eco,core_area_um2,40447
+steerage_me_w8_lp_eco,die_area_um2,42262.6
+steerage_me_w8_lp_eco,energy_per_mb_nj,24.3903
+steerage_me_w8_lp_eco,excepted_endpoints,10
+steerage_me_w8_lp_eco,exceptions,6
+steerage_me_w8_lp_eco,hold_slack_ns,0.005449
+steerage_me_w8_lp_eco,max_delays_ns,0.9
+steerage_me_w8_lp_eco,period_ns,0.9
+steerage_me_w8_lp_eco,power_mw,62.4001
+steerage_me_w8_lp_eco,setup_slack_ns,0.020818
+steerage_me_w8_lp_eco,synth_cells,81397
+steerage_me_w8_lp_eco,timed_endpoints,75545
+steerage_me_w8_lp_eco,wire_length_um,728513
