@@ -21,34 +21,44 @@ all four levels (Runs, Release 2.1).
 Levels and views
 ----------------
 
-Release 2.1 holds four hardened levels. The block and its ECO are two
+Release 3.0 holds five hardened levels. The block and its ECO are two
 versions of one macro, at row width 4, with the same outline, pins and
 name, and the chip takes one of them. The ECO adds the tile-edge clamp and
 is the version to take. The row width 8 grade is a larger block of its own
-for the four-stream encoder, and the low-power grade, new in Release 2.1,
-is a drop-in replacement for it (section `Low-power grade`).
+for the four-stream encoder, and the low-power grade is a drop-in
+replacement for it (section `Low-power grade`). Release 3.0 lays the
+low-power grade out again with spare cells, and adds its first metal-only
+ECO, which is the version of the grade to take (section `Low-power grade's
+metal-only ECO`).
 
-===================== ================= =========================== ============================================================
-Level                 Macro name        Built from                  Committed views
-===================== ================= =========================== ============================================================
-``steerage_me``       steerage_me       the frozen RTL and flow     ``views/steerage_me.lef``,
-                                                                    ``views/steerage_me_ss.lib`` (also ``_tt``, ``_ff``),
-                                                                    ``views/steerage_me_func.sdc`` (also ``_shift``)
-``steerage_me_eco``   steerage_me       the block's routed database ``views/steerage_me_eco.lef``,
-                                        and the ECO stage           ``views/steerage_me_eco_ss.lib`` (also ``_tt``, ``_ff``),
-                                                                    ``views/steerage_me_eco_func.sdc`` (also ``_shift``)
-``steerage_me_w8``    steerage_me_w8    the released RTL with the   ``views/steerage_me_w8.lef``,
-                                        clamp at row width 8, and   ``views/steerage_me_w8_ss.lib`` (also ``_tt``, ``_ff``),
-                                        its own layout              ``views/steerage_me_w8_func.sdc`` (also ``_shift``)
-``steerage_me_w8_lp`` steerage_me_w8_lp the row width 8 grade's RTL ``views/steerage_me_w8_lp.lef``,
-                                        with three power patches,   ``views/steerage_me_w8_lp_ss.lib`` (also ``_tt``, ``_ff``),
-                                        on that grade's outline     ``views/steerage_me_w8_lp_func.sdc`` (also ``_shift``)
-===================== ================= =========================== ============================================================
+========================= ===================== =========================== ============================================================
+Level                     Macro name            Built from                  Committed views
+========================= ===================== =========================== ============================================================
+``steerage_me``           steerage_me           the frozen RTL and flow     ``views/steerage_me.lef``, ``views/steerage_me_ss.lib``
+                                                                            (also ``_tt``, ``_ff``), ``views/steerage_me_func.sdc``
+                                                                            (also ``_shift``)
+``steerage_me_eco``       steerage_me           the block's routed database ``views/steerage_me_eco.lef``,
+                                                and the ECO stage           ``views/steerage_me_eco_ss.lib`` (also ``_tt``, ``_ff``),
+                                                                            ``views/steerage_me_eco_func.sdc`` (also ``_shift``)
+``steerage_me_w8``        steerage_me_w8        the released RTL with the   ``views/steerage_me_w8.lef``,
+                                                clamp at row width 8, and   ``views/steerage_me_w8_ss.lib`` (also ``_tt``, ``_ff``),
+                                                its own layout              ``views/steerage_me_w8_func.sdc`` (also ``_shift``)
+``steerage_me_w8_lp``     steerage_me_w8_lp     the row width 8 grade's RTL ``views/steerage_me_w8_lp.lef``,
+                                                with three power patches    ``views/steerage_me_w8_lp_ss.lib`` (also ``_tt``, ``_ff``),
+                                                and the revision field, on  ``views/steerage_me_w8_lp_func.sdc`` (also ``_shift``)
+                                                that grade's outline, with
+                                                spare cells
+``steerage_me_w8_lp_eco`` steerage_me_w8_lp_eco the grade's routed database ``views/steerage_me_w8_lp_eco.lef``,
+                                                and the metal-only ECO      ``views/steerage_me_w8_lp_eco_ss.lib`` (also ``_tt``,
+                                                stage                       ``_ff``), ``views/steerage_me_w8_lp_eco_func.sdc`` (also
+                                                                            ``_shift``)
+========================= ===================== =========================== ============================================================
 
 The GDS, both netlists, the parasitics and the pin list are built, not
 committed: ``make views`` writes them into ``build/w4/views/steerage_me/``,
-``build/w4/views/steerage_me_eco/``, ``build/w8/views/steerage_me_w8/`` and
-``build/w8_lp/views/steerage_me_w8_lp/``.
+``build/w4/views/steerage_me_eco/``, ``build/w8/views/steerage_me_w8/``,
+``build/w8_lp/views/steerage_me_w8_lp/`` and
+``build/w8_lp_eco/views/steerage_me_w8_lp_eco/``.
 A view of one level never serves another. The ECO's Liberty and
 constraints differ from the block's in their timing and in the reference
 pin of the constraints, although its abstract equals the block's.
