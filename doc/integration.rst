@@ -16,7 +16,9 @@ Results, and Steerage-ME, section Targets and results). The Release 2.0 run,
 a fresh build of commit 38b6146, gave the same figures for the block and its
 ECO, and the row width 8 grade's figures below come from it too. The Release
 2.1 run, a fresh build of commit b01e52e, gave the same figures again for
-all four levels (Runs, Release 2.1).
+all four levels (Runs, Release 2.1), and so did the Release 3.0 run, a fresh
+build of commit 9018649, for the first three. The low-power grade's and its
+metal-only ECO's figures come from the Release 3.0 run (Runs, Release 3.0).
 
 Levels and views
 ----------------
@@ -326,21 +328,28 @@ is active high. The scan swap keeps the name. The whole path is one
 instance name in the flat netlist, so the SDC escapes each ``/`` inside it
 as ``\/``, and the pin follows the last plain ``/``.
 
-=================== =========== ======================================================= ===========================================
-Level               Clock       Reference pin in the SDC                                RTL register
-=================== =========== ======================================================= ===========================================
-``steerage_me``     ``clk``     ``u_decision\/g_slot[1].sad[18]$_DFF_P_/CLK``           ``sad[18]`` of generate block ``g_slot[1]``
-                                                                                        in ``me_decision`` (``u_decision``)
-``steerage_me``     ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              ``warp[94]`` in ``me_control_regs``
-                                                                                        (``u_control_regs``)
-``steerage_me_eco`` ``clk``     ``u_search_engine\/u_history\/history[50]$_DFF_P_/CLK`` ``history[50]`` in ``me_vertical_select``
-                                                                                        (``u_search_engine.u_history``)
-``steerage_me_eco`` ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              as the block's
-``steerage_me_w8``  ``clk``     ``u_search_engine\/u_history\/pairs0[327]$_DFF_P_/CLK`` ``pairs0[327]`` in ``me_vertical_select``
-                                                                                        (``u_search_engine.u_history``)
-``steerage_me_w8``  ``ctl_clk`` ``u_control_regs\/w_data[1]$_DFFE_PP_/CLK``             ``w_data[1]`` in ``me_control_regs``
-                                                                                        (``u_control_regs``)
-=================== =========== ======================================================= ===========================================
+========================= =========== ======================================================= ===========================================
+Level                     Clock       Reference pin in the SDC                                RTL register
+========================= =========== ======================================================= ===========================================
+``steerage_me``           ``clk``     ``u_decision\/g_slot[1].sad[18]$_DFF_P_/CLK``           ``sad[18]`` of generate block ``g_slot[1]``
+                                                                                              in ``me_decision`` (``u_decision``)
+``steerage_me``           ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              ``warp[94]`` in ``me_control_regs``
+                                                                                              (``u_control_regs``)
+``steerage_me_eco``       ``clk``     ``u_search_engine\/u_history\/history[50]$_DFF_P_/CLK`` ``history[50]`` in ``me_vertical_select``
+                                                                                              (``u_search_engine.u_history``)
+``steerage_me_eco``       ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              as the block's
+``steerage_me_w8``        ``clk``     ``u_search_engine\/u_history\/pairs0[327]$_DFF_P_/CLK`` ``pairs0[327]`` in ``me_vertical_select``
+                                                                                              (``u_search_engine.u_history``)
+``steerage_me_w8``        ``ctl_clk`` ``u_control_regs\/w_data[1]$_DFFE_PP_/CLK``             ``w_data[1]`` in ``me_control_regs``
+                                                                                              (``u_control_regs``)
+``steerage_me_w8_lp``     ``clk``     ``u_search_engine\/tag[5][33]$_DFF_P_/CLK``             ``tag[5][33]`` in ``me_search_engine``
+                                                                                              (``u_search_engine``)
+``steerage_me_w8_lp``     ``ctl_clk`` ``u_control_regs\/warp[58]$_DFFE_PP_/CLK``              ``warp[58]`` in ``me_control_regs``
+                                                                                              (``u_control_regs``)
+``steerage_me_w8_lp_eco`` ``clk``     ``u_search_engine\/tag[5][33]$_DFF_P_/CLK``             as the grade's
+``steerage_me_w8_lp_eco`` ``ctl_clk`` ``u_control_regs\/warp[63]$_DFFE_PP_/CLK``              ``warp[63]`` in ``me_control_regs``
+                                                                                              (``u_control_regs``)
+========================= =========== ======================================================= ===========================================
 
 Both modes of a level name the same pins. The ``clk`` pin serves every port
 of that clock and the ``ctl_clk`` pin the ``s_axi_*`` ports. The ECO's new
@@ -413,15 +422,16 @@ the row width 8 grade takes it in the same place with no change around it.
 Only its views differ, and they carry the name ``steerage_me_w8_lp`` as LEF
 macro, Liberty cell, netlist module and GDS top cell.
 
-It draws 62.3 mW at TT on the testbench's workload against the row width 8
-grade's 79.4 mW, 28.2 mW of it in the SRAMs (an estimate), and 24.35 nJ a
+It draws 62.4 mW at TT on the testbench's workload against the row width 8
+grade's 79.4 mW, 30.0 mW of it in the SRAMs (an estimate), and 24.39 nJ a
 macroblock against 31.05 nJ. Window reads clock only the SRAMs that the
 search engine takes, and 104 clock gates stop registers whose enables are
-low. Its clock tree has 23.7 ps of skew at TT, over the 20 ps that the row
-width 8 grade keeps, and 33.6 ps of clock-pin slew, and the port registers
-lie within 13.1 ps of the mean arrival. The 16 scan chains hold 1,146 or
-1,147 flip-flops, as in the row width 8 grade. These figures come from the
-grade's sign-off at commit 1bed2e0, and the Release 2.1 run gave the same.
+low. Its clock tree has 23.5 ps of skew at TT by sign-off's measure (the row
+width 8 grade's 19.5 ps), and 31.1 ps of clock-pin slew, and the port
+registers lie within 11.3 ps of the mean arrival. The 16 scan chains hold
+1,146 or 1,147 flip-flops, as in the row width 8 grade. These figures come
+from the Release 3.0 run of the grade laid out again with spares; Release
+2.1's layout read 62.3 mW, 23.7 ps and 13.1 ps.
 
 A chip team tells the two grades apart by the name in the views, and by
 power. Software can't tell the row width 8 grade from the low-power grade as
@@ -442,13 +452,15 @@ Level                     ID           ROW_WIDTH  LOW_POWER  CONFIG
 
 ``make views`` writes its views into ``build/w8_lp/views/steerage_me_w8_lp/``,
 and ``views/steerage_me_w8_lp*`` holds the abstract, the timing models and
-the constraints. Their reference pins are
-``u_warp_unit\/u_position\/triple_u[35]$_DFFE_PP_/CLK`` for ``clk``
-(``triple_u[35]`` in ``me_warp_position``) and
-``u_control_regs\/warp[93]$_DFFE_PP_/CLK`` for ``ctl_clk`` (``warp[93]``
-in ``me_control_regs``). At SS the views' session reads +25.6 ps of setup
-slack where sign-off read +34.9 ps, and at FF +7.2 ps of hold where
-sign-off read +7.9 ps.
+the constraints. On the Release 3.0 layout their reference pins are
+``u_search_engine\/tag[5][33]$_DFF_P_/CLK`` for ``clk`` (``tag[5][33]``
+in ``me_search_engine``) and ``u_control_regs\/warp[58]$_DFFE_PP_/CLK``
+for ``ctl_clk`` (``warp[58]`` in ``me_control_regs``). At SS the views'
+session reads +10.3 ps of setup slack where sign-off read +20.8 ps, and at
+FF +5.3 ps of hold where sign-off read +5.4 ps. The metal-only ECO's views
+(``build/w8_lp_eco/views/steerage_me_w8_lp_eco/``,
+``views/steerage_me_w8_lp_eco*``) read the same slacks and take
+``u_control_regs\/warp[63]$_DFFE_PP_/CLK`` for ``ctl_clk``.
 
 Low-power grade's metal-only ECO
 --------------------------------

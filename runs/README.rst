@@ -89,6 +89,14 @@ w4    b01e52e release    +25.4  0      +8.0   --           0     19,432
 eco   b01e52e release    +25.0  0      +6.5   --           0     19,454
 w8    b01e52e release    +42.1  0      +7.6   --           0     23,445
 lp    b01e52e release    +34.9  0      +7.9   --           0     --
+lp    99d092c routing    +11.7  0      +4.7   0            0     --
+lp    99d092c sign-off   +20.8  0      +5.4   --           0     --
+lpe   99d092c sign-off   +20.8  0      +5.4   --           0     --
+w4    9018649 release    +25.4  0      +8.0   --           0     19,432
+eco   9018649 release    +25.0  0      +6.5   --           0     19,454
+w8    9018649 release    +42.1  0      +7.6   --           0     23,445
+lp    9018649 release    +20.8  0      +5.4   --           0     --
+lpe   9018649 release    +20.8  0      +5.4   --           0     --
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -178,6 +186,19 @@ Record                  Width    Commit   Decision
                                           that nine draws left (b01e52e), and
                                           the 4 V1.S.4 markers it first found
                                           lie inside the stock DFFHQNx1
+``lp_spares.rst``       8, low   99d092c  the grade laid out again with 96
+                        power             spare groups and revision ties;
+                                          every cell within 14.2 um of a
+                                          group; SIGNOFF PASS at 62.40 mW
+``lp_eco.rst``          8, low   99d092c  metal-only ECO: 0 cells changed, 8
+                        power             nets rerouted, M1 to M5 and V1 to V4
+                                          changed; SIGNOFF PASS; every port
+                                          alike with the grade but the two
+                                          new read values
+``release_3_0.rst``     4, 8 and 9018649  Release 3.0: five levels from one
+                        8 low             fresh clone, SIGNOFF PASS under the
+                        power             release bars in make signoff; DEF
+                                          sums of the first three unchanged
 ======================= ======== ======== ===============================================
 
 Checks

@@ -108,6 +108,7 @@ so the stage now finds the nets by their function.
 Not checked
 -----------
 
-Sign-off's design-rule draw on the ECO judges 87 windows. The flow's deck on
-the changed windows that the draw missed (``make lpe-drc-own``) was not run
-before the release.
+Sign-off's design-rule draw on the ECO judges 87 windows, one of the 6
+windows that hold a changed net. The flow's deck passed the other 5 (``make
+lpe-drc-own``: 2,078 markers, all in rules that stock blocks break,
+``runs/lp_drc_own.txt``).

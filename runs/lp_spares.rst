@@ -109,7 +109,11 @@ What went wrong on the way
 Not checked
 -----------
 
-Sign-off's design-rule draws reach 87 of the die's 432 windows and none
-over the SRAMs. The further draws and the flow's deck on the windows left
-over, which closed this item for Release 2.1, were not run on this layout
-before the release (README, Closed and open).
+Sign-off's design-rule draw reaches 87 of the die's 432 windows and none
+over the SRAMs. Eight more draws (``make lp-drc-draws``, seeds 1 to 8)
+brought the judged windows to 290, and the flow's deck passed the other
+142 with 43,121 markers, all in rules that stock blocks break
+(``runs/lp_drc_own.txt``, ``runs/lp_drc_windows.txt``). V1.S.4, which
+the reset synchronizers' stock flip-flops break, is among them, since the
+draws reached those cells. ``make lp-survivors`` was not run again on this
+layout's RTL, whose default mutant draw has the same five survivors.
