@@ -943,330 +943,6 @@ block (run record `Speed grade sign-off`).
 Changes
 ~~~~~~~
 
-=============================== ================== ===========================
-Change                          Group it attacks   Expected saving
-=============================== ================== ===========================
-window reads clock one macro    window store SRAM  8.2 mW: 2,452 to about
-of the requested row's parity,  Liberty power      1,270 macro clocks a
-only in the banks that the row                     macroblock
-select takes
-clock gates on the SRAM         registers of the   1.5 mW: 1,918 flip-flops
-wrappers' request, write data   window store,      from every cycle to their
-and read registers              current buffer and accesses
-                                tile store
-clock gates on 36 register      registers, clock   3.9 mW: 4,525 flip-flops
-groups with a low-duty enable   arcs               clocked 0.3 to 21% of the
-                                                   cycles
-=============================== ================== ===========================
-
-A window read returns one 32-sample row to the row select, which takes the
-samples from the region's offset in the first column group to 17 places
-after it. So it needs the first three banks from the read's group, and the
-fourth only when the offset is 7. Each bank clocks only the macro of the row's
-parity (``y[0]``), and both macros of a bank hold row ``y`` at the same word.
-The search engine passes the step's offset beside the read, and the second
-row (``rd_row1``), which no unit takes, goes. A bank that is not read keeps
-its last read data, which the row select never takes. The read latency stays
-three cycles, and the data that reaches the row select stays cycle-exact.
-Measured by sign-off's activity, this and the SRAM wrapper gates alone took
-the grade to 68.1 mW.
-
-The SRAM wrappers' request registers (write flag, address) are clocked only
-in a cycle with a request, the write data register only with a write,
-because the macro reads it only then, and the read register only when read
-data arrives. The registers with a reset value (the access flag and the read
-flag) stay on the free clock.
-
-The register gates take the port entries and skid registers, the control,
-shadow and sequencer registers, the vector queue and prediction readout,
-the decision unit's cost and mode registers, the pass control's issue and
-result queues, the candidate engine's result registers and the warp
-position set-up. Each group shares one enable, low on the workload for 79 to
-99.8% of the cycles, and each gate covers the group's existing load enable.
-Each gate is the project's clock-gate wrapper, with scan enable as its test
-enable, so every flip-flop shifts in scan and the 16 chains keep their
-lengths. A register with a reset value is reset synchronously, so its gate
-opens on the functional enable or on its domain's synchronized reset,
-applied directly. The control registers PICTURE, LAMBDA and the warp set
-take this form (design review LP-2). Other registers with a reset value stay
-on the free clock. A pipeline register is held only where no later cycle
-reads its value, so the vertical filter's row history, which takes rows whose
-own results are not used, stays on the search engine's pipeline clock
-(LP-3). The sequencer's decision record keeps its load enable inside its gate,
-because before the first record its idle bits would otherwise take a value
-where the row width 8 grade holds them unknown, and the port comparison would
-see ``dec_data`` differ.
-
-An enable into a gate is checked at the gate, ahead of the data path. Most
-enables are registered or decoded from registers through two or three gates.
-The deepest are the pass control's issue and start enables (five or six
-gates) and the vector queue's write (four or five). The port entries' gates
-take the valid input after its port budget (0.33 to 0.40 ns of the 0.9 ns).
-Setup and hold of every gate are checked at SS and FF, with the derate and
-uncertainty.
-
-Expected in all: about 13.6 mW, or about 66 mW. The SRAM figures rest on the
-SRAMs' typical-only Liberty, so they are estimates.
-
-Function
-~~~~~~~~
-
-The testbench judges the grade with its cases, as it judges the row
-width 8 grade, and the model is the row width 8 grade's. Beyond it, every
-port of the grade is compared with the row width 8 grade's at every clock
-edge of every testbench run (``make lp-compare``): the grade must be
-indistinguishable at its pins.
-
-Layout
-~~~~~~
-
-The grade keeps the row width 8 grade's floorplan, outline, macro and pin
-placement and power grid, through the same stage scripts and placement
-region. Its sign-off configuration holds its pins, pin order and outline
-against the row width 8 grade's routed DEF, and ``make check-pins`` compares
-the two. The outline was frozen with the row width 8 grade's netlist, so the
-grade's own cells fill 50.75% of it at the floorplan, and the floorplan
-check holds its sites and rows in place of the 52%.
-
-The placer puts each clock gate by its connections, between its enable's
-driver and its registers, and the tree builder then takes every gate as a
-branch point of the tree, with the bound of 20 ps on skew. Each gate adds a
-cell stage below its branch point, and the grade has 104 gates against the
-row width 8 grade's 28. The built grade reads 23.7 ps of tree skew at sign-off
-(19.5 ps in the row width 8 grade, 25.9 ps in the released block). The 20 ps
-bound is a setting of the tree builder, not a target: the specification's
-skew figure is the port registers' 45 ps, which sign-off judges with setup
-and hold. The grade's port registers lie within 13.1 ps of their mean
-arrival, and setup and hold are met, so the tree skew of every level is
-recorded as a figure and none counts as a miss. Moving each gate to the
-centre of its registers before legalization, and taking the AXI read data
-register off its second gate, were tried and kept the figure above 20 ps
-(run record `Low-power grade sign-off`, section Clock skew).
-
-Spare cells and a metal-only ECO
---------------------------------
-
-The released levels carry no spare cells, so any change after tape-out
-would need new base layers, and software could not tell the levels apart:
-ID read 0x534D4501 on all of them. The low-power grade is therefore laid
-out again as a base that takes metal-only changes. It gains spare cell
-groups and a revision field set by tie cells, with the same function,
-outline and pins, and its first metal-only ECO, ``steerage_me_w8_lp_eco``,
-uses both so that software can read the revision and the grade.
-
-======================== =====================================================
-Item                     Base and ECO
-======================== =====================================================
-base                     ``steerage_me_w8_lp``, laid out again with the spare
-                         groups and revision ties; limits, outline, pins and
-                         pin order as in Release 2.1
-ECO level                ``steerage_me_w8_lp_eco``, with the low-power
-                         grade's limits
-ID[7:0] REVISION         0x01 on the base and every other level, 0x02 on the
-                         ECO
-CONFIG bit 4 LOW_POWER   1 on the ECO (CONFIG reads 0x18), 0 elsewhere
-masks the ECO changes    M1 to M5 and V1 to V4; the base layers and V5 to the
-                         pad layer are reused
-======================== =====================================================
-
-Revision field
-~~~~~~~~~~~~~~
-
-``me_revision`` holds two tie cells for each of the eight bits, a TIEHIx1
-and a TIELOx1, and the bit's net comes from the one that its parameter
-names. Each tie cell sits in a one-cell wrapper (``me_tie_high``,
-``me_tie_low``) that synthesis takes as a black box, so it can't know the
-value and fold it into the read multiplexer: the ID read logic takes the
-eight nets as real inputs. The synthesis script appends the wrappers' text
-to the netlist, so that layout and sign-off see the cells. The spare stage places each
-bit's open tie beside its driving one (0.16 to 0.27 um apart in the built
-base), so a bit changes by moving one net from one output to the other,
-which is a change of metal alone. The field is added by a patch on the
-grade's RTL, so the released levels' RTL and builds do not change.
-
-Spare groups
-~~~~~~~~~~~~
-
-Each group holds twelve cells of the regular threshold flavour, since a
-spare costs leakage only:
-
-================ ====== ========================================================
-Cell             Count  Use
-================ ====== ========================================================
-NAND2x1          2      decodes and gating terms
-NOR2x1           2      decodes of zero fields and clear terms
-INVx2            2      either polarity of any signal
-AOI21x1          1      an OR into an existing term, or an enable on a mux leg
-OAI21x1          1      the dual of the AOI21
-BUFx4            1      drives an ECO net across the block
-TIEHIx1          1      a constant 1 by metal alone
-TIELOx1          1      a constant 0 by metal alone
-TIELOx1          1      holds the group's inputs (``spare_gNN_tie``)
-================ ====== ========================================================
-
-The mix comes from the changes that this design's control and register
-logic would take: a new read field, a decode of one more address, a gating
-term on a register enable or a forced value. There is no flip-flop. A scan
-flip-flop added after stitching would lie outside every chain, and one
-present at stitching would be chained with a tied clock and stop its chain;
-a plain flip-flop would be state that scan cannot reach. A change that needs
-state therefore waits for new base layers (design review MX-3).
-
-The stage script ``flow/w8_lp/spares.tcl`` runs after placement. It finds
-the standard-cell area from the rows, which the tap stage cuts at the SRAM
-halos, less any placement blockage. Groups are put on a staggered lattice
-of 24 um by 20 um over that area, then extra groups go wherever a 2 um
-sample of the rows is still more than 14 um from the nearest group, and
-nine more sit at the centroids of the control registers (three), the
-shadow registers, the sequencer (two), the search engine's control, the
-warp fetch and the decision unit. A group whose centre falls in the control
-registers' placement region joins that region, since the legalizer keeps
-every other cell out of it. The groups are legalized with every other cell
-locked, then fixed and marked don't-touch with their input nets, so that no
-later placement, sizing, buffering or removal reaches them. In the built
-base this gives 96 groups (62 on the lattice, 9 beside sequencing logic and
-25 filling gaps), 1,152 cells and 89.6 um2.
-
-``make lp-spares`` measures the routed base: the inventory by kind and
-cell, that no spare is sequential, that every unused spare has every input
-on its group's tie net and no load, the revision ties, and the largest
-distance from any standard cell to the centre of the nearest group, against
-15 um. ``make lp-spares-fault`` shows it failing on a copy without the
-groups of one region and on one in which a spare is a flip-flop.
-
-Metal-only ECO
-~~~~~~~~~~~~~~
-
-The ECO's RTL is a patch on the grade's RTL (``w8_lp/eco/``): revision 0x02
-and LOW_POWER 1, with the testbench told both by defines in the level's
-design description (design review MX-4). The ECO itself is a stage script,
-``flow/w8_lp_eco/eco.tcl``, on the base's routed database. It adds, removes,
-resizes and moves no cell:
-
-* Bits 0 and 1 of the revision move to their open ties, which gives 0x02.
-* The read data register's bit 4 takes ``old | config``, where ``config`` is
-  the decode of word 0x003 as the AND of two nets of the existing address
-  decode. ``scripts/eco_decode.py`` finds them by evaluating the base's
-  routed netlist with the cells' Liberty functions over all 1,024 word
-  addresses, and prefers the pair wired lowest. In the built base it finds
-  540 nets that depend on the address alone and two pairs, and takes a
-  pair wired up to M3. A spare AOI21 and inverter of the group nearest the
-  register (``spare_g64``, 6.5 um away) do the AND and the OR.
-
-On a routed block the router also moves wires of nets that nobody changed,
-clock trunks among them (design review MX-2). So the stage strips the wires
-of the changed nets only, and ``flow/w8_lp_eco/eco_route.tcl`` routes them
-in a session of their own, read from that DEF, in which every other net's
-wires are special wiring that the router holds as fixed shapes. The top
-layer there is M5, the highest layer that the ECO changes anyway, since two
-of the nets that it reconnects climb to M5 in the base. The routed nets are
-then put into the patched DEF by ``scripts/splice_def.py``.
-
-Sign-off holds the ECO against the base's routed DEF with pins, pin order,
-outline, placement and base layers kept, and with every layer from V5 up
-kept as well. Its own goals hold cells added, removed, resized and moved at
-0 and nets rerouted at the eight that the stage lists. ``make lpe-report``
-lists the spares used, the nets changed and the layers changed, and fails
-on any cell change or on wiring changed on a kept layer.
-
-Speed grade at 1.25 GHz
------------------------
-
-The speed grade, ``steerage_me_1g25``, is the block's function with the
-tile-edge clamp in its RTL, at row width 4, for a chip whose encoder runs at
-1.25 GHz. It takes the block's place on the chip: the same die, pins, pin
-order, supply straps and SRAMs, the same modes and scan chains, and an
-800 ps core clock.
-
-======================== =====================================================
-Item                     Speed grade
-======================== =====================================================
-sign-off level           ``steerage_me_1g25``, with its own limits
-top module, ports        ``steerage_me`` with ``ROW_WIDTH`` 4, the block's ports,
-                         modes and 14 SRAMs
-clocks                   ``clk`` 800 ps at SS with 5% OCV, ``ctl_clk`` 1,600 ps
-                         from the same clock gate, scan shift at 100 MHz;
-                         uncertainty 27 ps setup and 8 ps hold
-port budgets             the specification's, in ps (below)
-rate                     at least 2.04 million macroblocks a second, so at
-                         most 612 cycles a macroblock; the four-vector loop
-                         at most 5 cycles
-energy                   at most 49.1 nJ a macroblock on the workload run
-cells                    at most 130,000 at synthesis
-outline and pins         the block's die (241.92 x 145.26 um), pins and pin
-                         order, held against its routed layout
-spares, revision         the low-power base's spare groups and revision ties;
-                         ID 0x534D4501 and CONFIG 0x04, as on the block
-======================== =====================================================
-
-Its sources are the block's with the ECO's clamp, model and testbench
-patches, the low-power grade's revision ties (``w8_lp/04-revision-ties.patch``)
-and its own patches under ``1g25/``, applied by make to a copy
-(``make g25-src``), so no released level reads them.
-
-Port budgets
-~~~~~~~~~~~~
-
-The budgets stay in ps, as the specification gives them, and are not scaled
-with the period. Most of each budget is a fixed distance outside the block:
-the integer search sits beyond the fetch unit (70 ps more for the vectors)
-and the decision goes to the far encoder controller (90 ps more). Those
-wires don't get shorter at 1.25 GHz. Scaled as a share of the period, the
-decision budget would be 400 ps, while the outside needs about
-360 x 0.889 + 90 = 410 ps, so the boundary path would be 810 ps in an 800 ps
-clock (design review SG-2). The block therefore keeps its side of each
-boundary in 800 ps less the same budget:
-
-=================== ========= ====================== ===========================
-Ports               Budget    Left inside at 800 ps  Inside at 900 ps (block)
-=================== ========= ====================== ===========================
-``win_*``, ``cur_*`` 330 ps   470 ps                 570 ps
-``ivec_*``          400 ps    400 ps                 500 ps
-``dec_*``           450 ps    350 ps                 450 ps
-``pred_*``          360 ps    440 ps                 540 ps
-``ctl_clk_en``      400 ps    400 ps                 500 ps
-``s_axi_*``         990 ps    610 ps of 1,600        810 ps of 1,800
-=================== ========= ====================== ===========================
-
-Every north input is registered beside its pins and every output leaves a
-register, so the inside share holds a flip-flop, a gate or two and the wire
-to the pin.
-
-Rate and energy
-~~~~~~~~~~~~~~~
-
-The block runs 600 cycles a macroblock at 900 ps, 1.852 million macroblocks
-a second. The grade must give 10% more, 2.04 million, which at 800 ps
-allows 1000 / (0.8 x 2.04) = 612 cycles. Every register that the grade adds
-must therefore cost the macroblock at most 12 cycles in all, and the
-four-vector loop can take one more register at most (5 cycles by the unit
-bench's count, from ``j_valid`` to ``l_valid``).
-
-The block's energy is 72.85 mW over 21,786 cycles of 0.9 ns for the
-workload run's 32 macroblocks, 44.6 nJ a macroblock. The grade may use 10%
-more, 49.1 nJ. With the same cycles at 800 ps that allows about 90 mW on
-the workload, against the block's 72.9 mW. Dynamic power grows with the
-clock by 900 / 800 = 1.125, to about 82 mW, so the added registers, SLVT
-cells and clock buffers have about 8 mW.
-
-The SRAMs' power is the specification's estimate scaled with the clock, the
-same energy a cycle: 1.2 x 1.125 = 1.35 mW for each 256x64 macro and
-0.8 x 1.125 = 0.9 mW for each 128x64 macro, 14.4 mW for the 14 in all.
-
-Utilization
-~~~~~~~~~~~
-
-The core is the block's, 237.60 x 140.94 um (33,487 um2), and holds
-7,567.7 um2 of SRAMs. The block's first netlist filled 51.95% of it. The
-grade's netlist has 637 more flip-flops than the trial of the block's RTL
-at 800 ps (15,583 against 14,946) and 9,884 um2 of standard cells, which
-with the SRAMs and the 96 spare groups (89.6 um2) fill 52.4% at the
-floorplan. Repair and the
-clock tree raise that to about 59% after the tree, as on the block.
-
-Changes
-~~~~~~~
-
 We judged each change on the placed design at SS, with wires estimated
 from the placement and ideal clocks (``make g25-stepNN-place``, ``make
 g25-stepNN-unit-paths-placed``), against a trial of the block's RTL with
