@@ -893,16 +893,16 @@ decision budget would be 400 ps, while the outside needs about
 clock (design review SG-2). The block therefore keeps its side of each
 boundary in 800 ps less the same budget:
 
-=================== ========= ====================== ===========================
-Ports               Budget    Left inside at 800 ps  Inside at 900 ps (block)
-=================== ========= ====================== ===========================
-``win_*``, ``cur_*`` 330 ps   470 ps                 570 ps
-``ivec_*``          400 ps    400 ps                 500 ps
-``dec_*``           450 ps    350 ps                 450 ps
-``pred_*``          360 ps    440 ps                 540 ps
-``ctl_clk_en``      400 ps    400 ps                 500 ps
-``s_axi_*``         990 ps    610 ps of 1,600        810 ps of 1,800
-=================== ========= ====================== ===========================
+==================== ========= ====================== ===========================
+Ports                Budget    Left inside at 800 ps  Inside at 900 ps (block)
+==================== ========= ====================== ===========================
+``win_*``, ``cur_*`` 330 ps    470 ps                 570 ps
+``ivec_*``           400 ps    400 ps                 500 ps
+``dec_*``            450 ps    350 ps                 450 ps
+``pred_*``           360 ps    440 ps                 540 ps
+``ctl_clk_en``       400 ps    400 ps                 500 ps
+``s_axi_*``          990 ps    610 ps of 1,600        810 ps of 1,800
+==================== ========= ====================== ===========================
 
 Every north input is registered beside its pins and every output leaves a
 register, so the inside share holds a flip-flop, a gate or two and the wire
