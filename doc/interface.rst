@@ -257,10 +257,11 @@ Offset  Name         Access Fields
 0x004   COMMIT       RW1S   bit 0 COMMIT: 1 requests that the next picture
                             start copies the register set; cleared by the block
                             when it copies
-0x008   STATUS       RO/W1C bit 0 WAIT_COMMIT (RO): the block discards pictures
-                            until one starts with COMMIT set; bit 1
-                            TILE_OUTSIDE (W1C): a warped position fell outside
-                            its tile
+0x008   STATUS       RO/W1C bit 0 WAIT_COMMIT (RO): 1 from power-up and
+                            from each core reset until a picture starts with
+                            COMMIT set, and while it reads 1 the block discards
+                            pictures; bit 1 TILE_OUTSIDE (W1C): a warped
+                            position fell outside its tile
 0x00C   CONFIG       RO     bits 3:0 ROW_WIDTH, 4 in the released block
                             and 8 in the row width 8 grade; bit 4 LOW_POWER,
                             1 only on the low-power grade's metal-only ECO
@@ -298,10 +299,9 @@ shadows that it already has. A picture therefore never mixes two sets, and the
 last macroblock of one picture and the GMC pass of the first macroblock of the
 next never share a set.
 
-After a core reset the block holds no valid shadows. It then discards whole
-pictures, setting ``STATUS.WAIT_COMMIT``, until a picture starts while COMMIT is
-1. The same holds after power-on, so software commits a set before the first
-picture.
+After power-up and after each core reset the block holds no valid shadows. It
+discards whole pictures (``STATUS.WAIT_COMMIT``) until a picture starts while
+COMMIT is 1, so software commits a set before the first picture.
 
 Resets
 ------
@@ -337,6 +337,13 @@ write data or read address, and a read then returns the reset value.
 Where requests meet
 -------------------
 
+A write takes effect on the control edge after both its address and its data
+have been accepted, which is the edge that raises ``s_axi_bvalid``. A read
+returns the value from before the edge of its address handshake. The block
+copies the set on a core edge and clears COMMIT on the next control edge,
+which is the copy's edge in this table. A clear of TILE_OUTSIDE clears every
+position that fell outside before its edge.
+
 =================================================== =============================================
 Case                                                Outcome
 =================================================== =============================================
@@ -346,8 +353,7 @@ copies the set                                      copied
 TILE_OUTSIDE cleared on the edge where a new        TILE_OUTSIDE stays set
 position falls outside
 write to a register of the set while COMMIT is 1    ignored
-write address before write data, or the other way   both orders are accepted; the write takes
-                                                    place when both are held
+write address before write data, or the other way   both orders are accepted
 strip or window load beat versus window reads       never at once: the beat waits for the last
                                                     window read of the macroblock before it
 tile beat versus tile reads                         never in one tile buffer: tiles ping-pong
