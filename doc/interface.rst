@@ -223,7 +223,9 @@ Beat   Bits      Field
 0      127:116   0
 1      19:0      top field vector, quarter sample (``y`` in quarter field rows)
 1      39:20     bottom field vector
-1      59:40     averaged GMC vector, quarter sample
+1      59:40     averaged GMC vector, quarter sample, the block's own
+                 candidate for its rate terms, not the standard's averaged
+                 vector, which the mode encoder forms itself
 1      76:60     frame cost
 1      93:77     four-vector cost
 1      110:94    field cost

@@ -78,11 +78,15 @@ Global motion
 ~~~~~~~~~~~~~
 
 The warp maps the picture sample ``(X, Y)`` to a reference position in 1/16
-sample. With ``s = 16``, the warping point displacements ``(du_i, dv_i)`` of
-registers WARP0 to WARP2 (in 1/16 sample) belong to the points ``(0, 0)``,
-``(W', 0)`` and ``(0, H')``, with ``W' = 2^LOG2_W`` and ``H' = 2^LOG2_H``. We keep
-the warp as an affine map in fixed point with 12 fraction bits below 1/16 sample
-(``F = 12``, so ``LOG2_W`` and ``LOG2_H`` are at most 12):
+sample. The block counts ``(X, Y)`` from the streams: ``X = 16 k + i`` and
+``Y = 16 r + j`` for sample ``(i, j)`` of the macroblock, where ``k`` counts the
+macroblocks since the last row start (``ivec`` beat 1 bit 48) and ``r`` the
+picture rows before this one. With ``s = 16``, the warping point displacements
+``(du_i, dv_i)`` of registers WARP0 to WARP2 (in 1/16 sample) belong to the
+points ``(0, 0)``, ``(W', 0)`` and ``(0, H')``, with ``W' = 2^LOG2_W`` and
+``H' = 2^LOG2_H``. We keep the warp as an affine map in fixed point with 12
+fraction bits below 1/16 sample (``F = 12``, so ``LOG2_W`` and ``LOG2_H`` are
+at most 12):
 
 * 0 points: ``P(X, Y) = 16 (X, Y)``;
 * 1 point: ``P = 16 (X, Y) + (du0, dv0)``;
@@ -135,11 +139,13 @@ The GMC cost is the SAD of the warped macroblock against the current
 macroblock. The averaged GMC vector, which the next macroblock's predictor uses
 where this one is coded in GMC, is ``floor((S + 512) / 1024)`` for each component,
 where ``S`` is the sum over the 256 samples of ``P - 16 (X, Y)``, the displacement
-in 1/16 sample. It is kept as a 10-bit two's complement number of quarter
-samples for each component, both in the ``dec`` beat and as the next
-macroblock's predictor, so the specification takes warping-point
-displacements and warps whose averaged vector lies within -512 to 511 quarter
-samples (128 samples). Larger ones wrap and are not specified.
+in 1/16 sample. It is the block's own candidate for its rate terms, not the
+standard's averaged vector, which the mode encoder forms itself. It is kept as
+a 10-bit two's complement number of quarter samples for each component, both
+in the ``dec`` beat and as the next macroblock's predictor, so the
+specification takes warping-point displacements and warps whose averaged
+vector lies within -512 to 511 quarter samples (128 samples). Larger ones
+wrap and are not specified.
 
 Decision
 ~~~~~~~~
