@@ -184,16 +184,16 @@ Reset           Clock        Resets                      Synchronizer
 ``ctl_rst_n``   ``ctl_clk``  control registers           ``u_ctl_reset``
 =============== ============ =========================== =====================
 
-At power-up, assert both with ``clk`` running and ``ctl_clk_en`` toggling,
-and hold each for at least three edges of its own clock, which is three
-cycles of ``clk`` for ``rst_n`` and six for ``ctl_rst_n``. The reset check
-of the RTL holds them for 16 cycles. They can be released in either order,
-but ``ctl_rst_n`` is asserted and released together with the AXI fabric's
-reset, whose masters keep their valid signals low meanwhile. After that,
-software must write a register set and set COMMIT before the first picture,
-because the block discards pictures until one starts with COMMIT set
-(Steerage-ME interface, sections Picture start and commit, and Resets).
-Either reset can later be asserted alone.
+At power-up, assert both with ``clk`` running and ``ctl_clk_en`` toggling.
+Hold each for at least three edges of its own clock, at power-up and at every
+later assertion, which is three cycles of ``clk`` for ``rst_n`` and six for
+``ctl_rst_n``. The reset check of the RTL holds them for 16 cycles. They can
+be released in either order, but ``ctl_rst_n`` is asserted and released
+together with the AXI fabric's reset, whose masters keep their valid signals
+low meanwhile. After that, software must write a register set and set COMMIT
+before the first picture, because the block discards pictures until one
+starts with COMMIT set (Steerage-ME interface, sections Picture start and
+commit, and Resets). Either reset can later be asserted alone.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports act
 directly.
