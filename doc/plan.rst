@@ -349,13 +349,13 @@ mesh.
 Row width 8 grade
 -----------------
 
-The released block runs at row width 4 and measures 600 cycles a macroblock,
-which is 1.85 million macroblocks a second at 1.111 GHz, or three 1080p60
-streams. The four-stream encoder needs one macroblock per 512 cycles or
-fewer, so we build the specification's planned width 8 as a derivative, the
-row width 8 grade. It is its own sign-off level, ``steerage_me_w8``, and it
-carries the late tile-edge clamp in its RTL rather than as a change to a
-routed database.
+The released block runs at row width 4 and takes 600 cycles a macroblock on
+the workload run, 1.85 million macroblocks a second at 1.111 GHz or three
+1080p60 streams, and 655 in steady state with frame predictions. The
+four-stream encoder needs one macroblock per 512 cycles or fewer, so we build
+the specification's planned width 8 as a derivative, the row width 8 grade.
+It is its own sign-off level, ``steerage_me_w8``, and it carries the late
+tile-edge clamp in its RTL rather than as a change to a routed database.
 
 ======================== =====================================================
 Item                     Row width 8 grade
@@ -420,8 +420,10 @@ The `Macroblock schedule` count gives 394 cycles a macroblock at width 8
 with a 16x16 prediction pass. A four-vector or field prediction streams
 four 8x8 blocks or two 16x8 fields of 10 row steps a strip, 40 row steps
 in all against 36, so the bound at width 8 is 398 cycles (670 at width 4).
-The workload run of the testbench measures 353, and the released block at
-width 4 measures 600.
+With every port at full rate, the window-mode rate run of the testbench
+measures 387 cycles a macroblock in steady state with frame predictions and
+391 with four-vector and field ones, and 655 at width 4 with frame
+predictions. The workload run measures 353 at width 8 and 600 at width 4.
 
 Clamp in the RTL
 ~~~~~~~~~~~~~~~~
@@ -558,8 +560,9 @@ top module, ports        ``steerage_me`` with ``ROW_WIDTH`` 8, the row width 8
                          grade's ports, clocks, modes and SRAMs
 outline and pins         the row width 8 grade's die (265.30 x 159.30 um),
                          pins and pin order, held against its routed layout
-rate                     at most 353 cycles a macroblock, the row width 8
-                         grade's; the workload run keeps its 13,898 cycles
+rate                     the row width 8 grade's, at most 398 cycles a
+                         macroblock by its count; the workload run keeps its
+                         353 cycles a macroblock and 13,898 cycles in all
 power                    at most 71.5 mW at TT on the whole workload run
 energy                   the workload run's energy over its 32 macroblocks,
                          recorded
