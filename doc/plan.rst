@@ -97,7 +97,12 @@ at most 12):
 
 In fixed point the map is ``A(X, Y) = A0 + X gx + Y gy`` with ``A0 = 2^12 (du0,
 dv0)``, ``gx = 2^12 (16, 0) + 2^(12 - LOG2_W) (du1 - du0, dv1 - dv0)`` and so on,
-which is exact. The position used is ``P = floor(A / 2^12)``, in 1/16 sample.
+which is exact. The position used is ``P = floor((A + 2^11) / 2^12)``, in 1/16
+sample, which rounds to the nearest position as ISO/IEC 14496-2 (clause 7.8.7)
+does for two and three points. The block starts ``A0`` at half a 1/16 step
+for this, and positions with zero or one point stay exact. For example, with
+two points, ``LOG2_W = 9``, WARP0 ``(428, -269)`` and WARP1 ``(516, -120)``,
+sample ``(0, 1)`` has ``P_x = 428 - 149 / 512 = 427.71``, so 428.
 Positions relative to the tile are ``u = P_x - 16 tx`` and ``w = P_y - 16 ty``,
 with integer part ``(u >> 4, w >> 4)`` and fraction ``(rx, ry) = (u & 15, w &
 15)``. The warped sample follows the standard's bilinear form:

@@ -1,7 +1,9 @@
 // Warped positions of the GMC pass, kept by increments
 //
 // The affine map A = A0 + X gx + Y gy carries 12 fraction bits below 1/16
-// sample. We derive gx and gy once per picture and from then on only add,
+// sample, and A0 starts half a 1/16 step up, so the 1/16 positions round to
+// nearest as ISO/IEC 14496-2 rounds them for two and three warping points.
+// We derive gx and gy once per picture and from then on only add,
 // 16 gx per macroblock along a picture row, 16 gy per row start and one step
 // per group inside a pass. Lanes are kept relative to the tile origin, so a
 // tap's column, row and fraction are plain bit fields.
@@ -150,9 +152,9 @@ module me_warp_position #(
     reg [7:0]       mb_row;
     reg             steep_picture;
 
-    wire [WIDTH-1:0] from_u = first_of_picture ? {{(WIDTH-28){origin_u[15]}}, origin_u, 12'b0}
+    wire [WIDTH-1:0] from_u = first_of_picture ? {{(WIDTH-28){origin_u[15]}}, origin_u, 12'h800}
                             : first_of_row ? row_start_u : corner_u;
-    wire [WIDTH-1:0] from_v = first_of_picture ? {{(WIDTH-28){origin_v[15]}}, origin_v, 12'b0}
+    wire [WIDTH-1:0] from_v = first_of_picture ? {{(WIDTH-28){origin_v[15]}}, origin_v, 12'h800}
                             : first_of_row ? row_start_v : corner_v;
     wire [WIDTH-1:0] move_u = first_of_picture ? {WIDTH{1'b0}}
                             : first_of_row ? (gy_u << 4) : (gx_u << 4);
