@@ -113,10 +113,12 @@ each port:
 * ``ivec``: its four vector beats.
 
 The three input streams are independent: a source may run ahead of the others
-by as much as the block's buffers accept. ``*_pic_first`` is high on the first
-beat of the first macroblock of a picture on each port, and ``*_pic_id`` carries
-the picture number on every beat. Consecutive pictures have consecutive
-numbers modulo 4.
+by as much as the block's buffers accept, also into the next picture. A port
+takes the first beat of a macroblock only once both other ports have taken the
+first beat of the picture that the port is in, so the ports are never more
+than one picture apart. ``*_pic_first`` is high on the first beat of the first
+macroblock of a picture on each port, and ``*_pic_id`` carries the picture
+number on every beat. Consecutive pictures have consecutive numbers modulo 4.
 
 Window fill
 -----------
@@ -293,7 +295,8 @@ the next set.
 Picture start and commit
 ------------------------
 
-A picture starts when its first macroblock is next in the block's schedule and
+A picture starts when its first macroblock is next in the block's schedule (its
+tile, its current rows and its vectors are in, and its GMC pass is next) and
 the last prediction sample of the previous picture has left the filter. At that
 point, if COMMIT is 1, the block copies the register set into its core-side
 shadow registers and clears COMMIT. If COMMIT is 0, the picture runs with the
@@ -303,7 +306,10 @@ next never share a set.
 
 After power-up and after each core reset the block holds no valid shadows. It
 discards whole pictures (``STATUS.WAIT_COMMIT``) until a picture starts while
-COMMIT is 1, so software commits a set before the first picture.
+COMMIT is 1, so software commits a set before the first picture. Meanwhile each
+port takes only the first macroblock of a picture until that picture has
+started or been discarded. The beats of a discarded picture that the block
+holds are dropped, and the rest are taken and dropped.
 
 Resets
 ------
@@ -318,11 +324,14 @@ Core reset alone. While the synchronized core reset is asserted, ``win_ready``,
 ``cur_ready``, ``ivec_ready``, ``dec_valid`` and ``pred_valid`` are low, and the
 macroblocks in flight, the buffers and the shadows are dropped. The control
 registers keep their values. In the first cycle after the reset ends, every
-input port is ready. The block accepts and discards beats on each of ``win``,
-``cur`` and ``ivec`` until it holds a first-of-picture beat on all three. If
-their picture numbers differ, the ports whose picture is older discard on to the
-next first-of-picture beat, until all three hold the same picture. That picture
-then starts as described above, or is discarded if COMMIT is 0. A macroblock
+input port is ready. Each of ``win``, ``cur`` and ``ivec`` takes and discards
+beats up to its first first-of-picture beat, and from there takes that
+picture's first macroblock as its buffers allow. Because of the bound in
+`Streams and macroblock order`_, the pictures that the ports start from differ
+by at most one. Once all three hold a first-of-picture beat, the ports whose
+picture is older drop what they hold of it and discard on to the next
+first-of-picture beat, so that all three start from the same picture. That
+picture then starts as described above, or is discarded if COMMIT is 0. A macroblock
 whose ``dec`` or ``pred`` beats were cut by the reset is incomplete: its
 ``dec_last`` or ``pred_last`` never comes, and the consumer drops the partial
 macroblock when the next ``*_first`` arrives.

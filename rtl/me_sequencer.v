@@ -1,12 +1,12 @@
 // Macroblock schedule: picture start, stream demultiplexing, passes, read-out
 //
-// The three input streams stop at every picture boundary until the previous
-// picture has finished its prediction passes, so a picture start sees an
-// empty pipeline and either copies the register set, runs on the shadows or
-// drops the whole picture. Inside a picture every macroblock moves through
-// the same stages in order (tile, current macroblock and vectors in, GMC
-// pass, window fill, search, decision, prediction passes, read-out), and the
-// buffers of macroblock m are those of parity m % 2.
+// Every macroblock moves through the same stages in order (tile, current
+// macroblock and vectors in, GMC pass, window fill, search, decision,
+// prediction passes, read-out), and the buffers of macroblock m are those of
+// parity m % 2. The input streams fill their buffers by the buffer rules
+// alone, also across picture boundaries, and a picture starts when its first
+// macroblock's GMC pass is next and the previous picture has left the
+// filter. Only then is the register set copied, or the picture discarded.
 module me_sequencer (
     input  wire         clk,
     input  wire         rst,
@@ -37,6 +37,9 @@ module me_sequencer (
     input  wire [63:0]  ivec_data,
     input  wire         ivec_pic_first,
     input  wire [1:0]   ivec_pic_id,
+    input  wire         ivec_take,
+    input  wire         ivec_take_first,
+    output wire         ivec_hold,
 
     // picture start
     input  wire         commit,
@@ -129,64 +132,70 @@ module me_sequencer (
     output wire         pred_last
 );
 
-    // picture alignment and start
+    // picture tracking of the input streams
 
-    wire win_holding;
-    wire cur_holding;
-    wire ivec_holding;
-    wire win_beat_valid;
-    wire win_beat_ready;
-    wire cur_beat_valid;
-    wire cur_beat_ready;
-    wire ivec_beat_valid;
-    wire ivec_beat_ready;
-    wire win_drop;
-    wire cur_drop;
-    wire ivec_drop;
-    wire picture_run;
+    wire       win_entered;
+    wire       cur_entered;
+    wire       ivec_entered;
+    wire [1:0] win_picture;
+    wire [1:0] cur_picture;
+    wire [1:0] ivec_picture;
+    wire       win_beat_valid;
+    wire       win_beat_ready;
+    wire       cur_beat_valid;
+    wire       cur_beat_ready;
+    wire       ivec_beat_valid;
+    wire       ivec_beat_ready;
+    wire       win_drop;
+    wire       cur_drop;
+    wire       ivec_drop;
 
     me_stream_align u_win_align (
-        .clk        (clk),
-        .rst        (rst),
-        .head_valid (win_valid),
-        .head_first (win_pic_first),
-        .head_ready (win_ready),
-        .holding    (win_holding),
-        .run        (picture_run),
-        .drop       (win_drop),
-        .beat_valid (win_beat_valid),
-        .beat_ready (win_beat_ready)
+        .clk          (clk),
+        .rst          (rst),
+        .head_valid   (win_valid),
+        .head_first   (win_pic_first),
+        .head_picture (win_pic_id),
+        .head_ready   (win_ready),
+        .drop         (win_drop),
+        .entered      (win_entered),
+        .picture      (win_picture),
+        .beat_valid   (win_beat_valid),
+        .beat_ready   (win_beat_ready)
     );
 
     me_stream_align u_cur_align (
-        .clk        (clk),
-        .rst        (rst),
-        .head_valid (cur_valid),
-        .head_first (cur_pic_first),
-        .head_ready (cur_ready),
-        .holding    (cur_holding),
-        .run        (picture_run),
-        .drop       (cur_drop),
-        .beat_valid (cur_beat_valid),
-        .beat_ready (cur_beat_ready)
+        .clk          (clk),
+        .rst          (rst),
+        .head_valid   (cur_valid),
+        .head_first   (cur_pic_first),
+        .head_picture (cur_pic_id),
+        .head_ready   (cur_ready),
+        .drop         (cur_drop),
+        .entered      (cur_entered),
+        .picture      (cur_picture),
+        .beat_valid   (cur_beat_valid),
+        .beat_ready   (cur_beat_ready)
     );
 
     me_stream_align u_ivec_align (
-        .clk        (clk),
-        .rst        (rst),
-        .head_valid (ivec_valid),
-        .head_first (ivec_pic_first),
-        .head_ready (ivec_ready),
-        .holding    (ivec_holding),
-        .run        (picture_run),
-        .drop       (ivec_drop),
-        .beat_valid (ivec_beat_valid),
-        .beat_ready (ivec_beat_ready)
+        .clk          (clk),
+        .rst          (rst),
+        .head_valid   (ivec_valid),
+        .head_first   (ivec_pic_first),
+        .head_picture (ivec_pic_id),
+        .head_ready   (ivec_ready),
+        .drop         (ivec_drop),
+        .entered      (ivec_entered),
+        .picture      (ivec_picture),
+        .beat_valid   (ivec_beat_valid),
+        .beat_ready   (ivec_beat_ready)
     );
 
     // Picture q is newer than p when it is one or two pictures ahead modulo
-    // 4. Two ahead is ambiguous, so the larger number counts as newer there,
-    // which keeps two streams from dropping each other's pictures forever.
+    // 4. The run-ahead bound below keeps the ports within one picture, but a
+    // source that breaks it still must not hang the pairing, so at two ahead
+    // the larger number counts as newer.
     function newer;
         input [1:0] q;
         input [1:0] p;
@@ -197,46 +206,66 @@ module me_sequencer (
         end
     endfunction
 
-    wire all_holding = win_holding & cur_holding & ivec_holding;
-    wire win_older = newer(cur_pic_id, win_pic_id) | newer(ivec_pic_id, win_pic_id);
-    wire cur_older = newer(win_pic_id, cur_pic_id) | newer(ivec_pic_id, cur_pic_id);
-    wire ivec_older = newer(win_pic_id, ivec_pic_id) | newer(cur_pic_id, ivec_pic_id);
-    wire aligned = all_holding & ~win_older & ~cur_older & ~ivec_older;
+    // other port has taken the first beat of this port's picture
+    function reached;
+        input       other_entered;
+        input [1:0] other;
+        input [1:0] own;
+        begin
+            reached = other_entered & ((other == own) | (other == own + 2'd1));
+        end
+    endfunction
 
+    // Pairing. Without valid shadows no picture runs, every port holds at
+    // most its first macroblock, and a port whose picture is older than
+    // another's drops what it holds and skips on. A drop waits for an empty
+    // port register, because the buffers write a beat in two halves and
+    // only an empty register means that no beat is half written.
+    wire all_entered = win_entered & cur_entered & ivec_entered;
+    wire win_older = newer(cur_picture, win_picture) | newer(ivec_picture, win_picture);
+    wire cur_older = newer(win_picture, cur_picture) | newer(ivec_picture, cur_picture);
+    wire ivec_older = newer(win_picture, ivec_picture) | newer(cur_picture, ivec_picture);
+    wire aligned = all_entered & ~win_older & ~cur_older & ~ivec_older;
+    wire pairing = ~shadow_valid & all_entered;
+
+    // Run-ahead bound: a port starts a macroblock only once both other ports
+    // have reached its picture, so the ports stay within one picture.
+    wire win_start_ok = ~win_entered | (shadow_valid & reached(cur_entered, cur_picture, win_picture)
+                                        & reached(ivec_entered, ivec_picture, win_picture));
+    wire cur_start_ok = ~cur_entered | (shadow_valid & reached(win_entered, win_picture, cur_picture)
+                                        & reached(ivec_entered, ivec_picture, cur_picture));
+    wire ivec_start_ok = ~ivec_entered | (shadow_valid & reached(win_entered, win_picture, ivec_picture)
+                                          & reached(cur_entered, cur_picture, ivec_picture));
+
+    // Picture start, at the GMC launch of a picture's first macroblock once
     // every macroblock of the previous picture has finished its passes
-    wire [1:0] ivec_full;
-    wire drained = (ivec_full == 2'b00);
+    wire       gmc_candidate;
+    wire       gmc_entry_first;
+    wire [1:0] gmc_entry_picture;
+    reg  [1:0] launched;
 
-    wire decide = aligned & drained;
+    wire drained = (launched == 2'b00);
+    wire quiet = ~win_valid & ~cur_valid & ~ivec_valid;
+    wire decide = gmc_candidate & gmc_entry_first & drained & (shadow_valid | (aligned & (commit | quiet)));
     wire discard = decide & ~commit & ~shadow_valid;
+    wire picture_run = decide & (commit | shadow_valid);
 
     assign copy = decide & commit;
-    assign picture_run = decide & (commit | shadow_valid);
-    assign win_drop = (all_holding & win_older) | discard;
-    assign cur_drop = (all_holding & cur_older) | discard;
-    assign ivec_drop = (all_holding & ivec_older) | discard;
-
-    reg picture_fresh;
+    assign win_drop = discard | (pairing & win_older & ~win_valid);
+    assign cur_drop = discard | (pairing & cur_older & ~cur_valid);
+    assign ivec_drop = discard | (pairing & ivec_older & ~ivec_valid);
 
     always @(posedge clk) begin
         if (rst) begin
             wait_commit <= 1'b1;
-            picture_fresh <= 1'b0;
-        end else begin
-            if (copy) begin
-                wait_commit <= 1'b0;
-            end
-            if (picture_run) begin
-                picture_fresh <= 1'b1;
-            end else if (warp_start) begin
-                picture_fresh <= 1'b0;
-            end
+        end else if (copy) begin
+            wait_commit <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
         if (picture_run) begin
-            pic_id <= win_pic_id;
+            pic_id <= gmc_entry_picture;
         end
     end
 
@@ -286,17 +315,19 @@ module me_sequencer (
 
     wire cur_complete = cur_beat_ready & (cur_count == 4'd15);
 
-    wire [198:0] entry0;
-    wire [198:0] entry1;
+    wire [1:0]   ivec_full;
+    wire [201:0] entry0;
+    wire [201:0] entry1;
     wire         search_release;
     reg          search_buf;
 
     me_vector_queue u_vector_queue (
         .clk           (clk),
         .rst           (rst),
+        .flush         (ivec_drop),
         .beat_valid    (ivec_beat_valid),
         .beat_ready    (ivec_beat_ready),
-        .beat_data     (ivec_data),
+        .beat_data     ({ivec_pic_id, ivec_pic_first, ivec_data}),
         .release_entry (search_release),
         .release_buf   (search_buf),
         .full          (ivec_full),
@@ -307,21 +338,23 @@ module me_sequencer (
     // admission at the pins
     //
     // The pins take the first beat of a tile, fill or current macroblock only
-    // when its buffer is free, because a beat in the port register counts as
-    // accepted. We follow the pin order by counting, wait at each section
-    // start until the port register is empty, so the buffer state below is
-    // up to date, and only then let ready rise. A first-of-picture beat puts
-    // the count back in step after a reset.
+    // when its buffer is free, and the first beat of every macroblock only
+    // within the run-ahead bound, because a beat in the port register counts
+    // as accepted. We follow the pin order by counting, wait at each section
+    // start until the port register is empty, so the state below is up to
+    // date, and only then let ready rise. A first-of-picture beat puts the
+    // count back in step after a reset.
     reg        win_in_fill;
     reg        win_long;
     reg  [8:0] win_position;
     reg  [3:0] cur_position;
+    reg  [1:0] ivec_position;
 
     wire [8:0] win_last = (win_in_fill & win_long) ? 9'd511 : 9'd63;
     wire       win_section_end = win_take & ~win_take_first & (win_position == win_last);
     wire       win_boundary = win_take ? win_section_end : (win_position == 9'd0);
     wire       win_next_fill = win_section_end ? ~win_in_fill : win_in_fill & ~(win_take & win_take_first);
-    wire       win_admit = win_next_fill ? ~window_full : ~tile_full[tile_fill_buf];
+    wire       win_admit = win_next_fill ? ~window_full : (~tile_full[tile_fill_buf] & win_start_ok);
 
     assign win_hold = win_boundary & ~(~win_valid & ~win_take & win_admit);
 
@@ -351,13 +384,26 @@ module me_sequencer (
     wire cur_section_end = cur_take & ~cur_take_first & (cur_position == 4'd15);
     wire cur_boundary = cur_take ? cur_section_end : (cur_position == 4'd0);
 
-    assign cur_hold = cur_boundary & ~(~cur_valid & ~cur_take & ~cur_full[cur_fill_buffer]);
+    assign cur_hold = cur_boundary & ~(~cur_valid & ~cur_take & ~cur_full[cur_fill_buffer] & cur_start_ok);
 
     always @(posedge clk) begin
         if (rst) begin
             cur_position <= 4'd0;
         end else if (cur_take) begin
             cur_position <= cur_take_first ? 4'd1 : (cur_position + 4'd1);
+        end
+    end
+
+    wire ivec_section_end = ivec_take & ~ivec_take_first & (ivec_position == 2'd3);
+    wire ivec_boundary = ivec_take ? ivec_section_end : (ivec_position == 2'd0);
+
+    assign ivec_hold = ivec_boundary & ~(~ivec_valid & ~ivec_take & ivec_start_ok);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ivec_position <= 2'd0;
+        end else if (ivec_take) begin
+            ivec_position <= ivec_take_first ? 2'd1 : (ivec_position + 2'd1);
         end
     end
 
@@ -369,9 +415,14 @@ module me_sequencer (
     reg [15:0] gmc_sad_held [0:1];
     reg [19:0] gmc_average_held [0:1];
 
-    wire [198:0] gmc_entry = gmc_buf ? entry1 : entry0;
-    wire gmc_launch = ~gmc_busy & warp_idle & ~gmc_done[gmc_buf]
-                      & tile_full[gmc_buf] & cur_full[gmc_buf] & ivec_full[gmc_buf];
+    wire [201:0] gmc_entry = gmc_buf ? entry1 : entry0;
+
+    assign gmc_candidate = ~gmc_busy & warp_idle & ~gmc_done[gmc_buf]
+                           & tile_full[gmc_buf] & cur_full[gmc_buf] & ivec_full[gmc_buf];
+    assign gmc_entry_first = gmc_entry[199];
+    assign gmc_entry_picture = gmc_entry[201:200];
+
+    wire gmc_launch = gmc_candidate & (~gmc_entry_first | picture_run);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -393,7 +444,7 @@ module me_sequencer (
     always @(posedge clk) begin
         if (gmc_launch) begin
             warp_buf <= gmc_buf;
-            warp_pic_first <= picture_fresh;
+            warp_pic_first <= gmc_entry_first;
             warp_row_first <= gmc_entry[112];
             warp_tile_x <= gmc_entry[186:175];
             warp_tile_y <= gmc_entry[198:187];
@@ -426,9 +477,11 @@ module me_sequencer (
     reg  [1:0]  dec_sent;
     reg  [1:0]  pred_done;
 
-    wire [198:0] search_entry = search_buf ? entry1 : entry0;
+    wire [201:0] search_entry = search_buf ? entry1 : entry0;
 
-    assign mb_start = (search_state == IDLE) & window_full & gmc_done[search_buf]
+    // The GMC result of a buffer stays until its prediction has been read
+    // out, so the macroblock two places later starts only after that.
+    assign mb_start = (search_state == IDLE) & window_full & gmc_done[search_buf] & ~pred_done[search_buf]
                       & ivec_full[search_buf] & ~dec_pending;
 
     // context of the macroblock, held for its whole search
@@ -443,7 +496,7 @@ module me_sequencer (
 
     // integer vector of a partition, as a quarter-sample centre
     function [19:0] half_center;
-        input [198:0] entry;
+        input [201:0] entry;
         input [2:0]   part;
         reg   [15:0]  vector;
         begin
@@ -637,6 +690,7 @@ module me_sequencer (
             cur_count <= 4'd0;
             gmc_done <= 2'b00;
             pred_done <= 2'b00;
+            launched <= 2'b00;
         end else begin
             // tiles
             if (tile_write) begin
@@ -709,6 +763,33 @@ module me_sequencer (
                 pred_done[1] <= 1'b1;
             end else if (readout_done & readout_buf) begin
                 pred_done[1] <= 1'b0;
+            end
+
+            // macroblocks between GMC launch and the end of their passes
+            if (gmc_launch & ~gmc_buf) begin
+                launched[0] <= 1'b1;
+            end else if (search_release & ~search_buf) begin
+                launched[0] <= 1'b0;
+            end
+            if (gmc_launch & gmc_buf) begin
+                launched[1] <= 1'b1;
+            end else if (search_release & search_buf) begin
+                launched[1] <= 1'b0;
+            end
+
+            // what a dropped stream held, before any macroblock of it launched
+            if (win_drop) begin
+                tile_full <= 2'b00;
+                tile_fill_buf <= 1'b0;
+                tile_count <= 6'd0;
+                window_full <= 1'b0;
+                window_count <= 9'd0;
+                row_position <= 3'd0;
+            end
+            if (cur_drop) begin
+                cur_full <= 2'b00;
+                cur_fill_buffer <= 1'b0;
+                cur_count <= 4'd0;
             end
         end
     end

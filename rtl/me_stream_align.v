@@ -1,70 +1,55 @@
-// Picture alignment of one input stream
+// Picture tracking of one input stream
 //
-// The stream stops in front of every first-of-picture beat and holds it
-// until the sequencer either runs the picture or drops it. Skipping discards
-// beats up to the next first-of-picture beat, which is how the stream starts
-// after a core reset and how a discarded or older picture is thrown away.
+// After a core reset, or when the sequencer drops what the stream holds, the
+// stream discards beats up to the next first-of-picture beat and then runs.
+// While it runs, beats pass on whatever picture they belong to, and the
+// picture number of the last first-of-picture beat that passed is kept for
+// the sequencer's pairing and run-ahead bound.
 module me_stream_align (
-    input  wire clk,
-    input  wire rst,
+    input  wire       clk,
+    input  wire       rst,
 
-    input  wire head_valid,
-    input  wire head_first,
-    output wire head_ready,
+    input  wire       head_valid,
+    input  wire       head_first,
+    input  wire [1:0] head_picture,
+    output wire       head_ready,
 
-    output wire holding,
-    input  wire run,
-    input  wire drop,
+    input  wire       drop,
+    output reg        entered,
+    output reg  [1:0] picture,
 
-    output wire beat_valid,
-    input  wire beat_ready
+    output wire       beat_valid,
+    input  wire       beat_ready
 );
 
-    localparam SKIP = 2'd0;
-    localparam HOLD = 2'd1;
-    localparam RUN = 2'd2;
+    // The dropped picture's own first beat may still wait at the head, so
+    // skipping passes over it rather than starting from it again.
+    reg dropped_valid;
+    reg [1:0] dropped_picture;
 
-    reg [1:0] state;
-    reg       opening;
+    wire stale_first = dropped_valid & (head_picture == dropped_picture);
+    wire start = ~entered & head_valid & head_first & ~stale_first;
 
-    // The held first beat itself passes (or is dropped) right after the
-    // decision, so only a later first beat stops the stream.
-    wire boundary = head_valid & head_first & ~opening;
-
-    assign holding = (state == HOLD);
-    assign beat_valid = (state == RUN) & head_valid & ~boundary;
-    assign head_ready = ((state == SKIP) & ~boundary) | (beat_valid & beat_ready);
+    assign beat_valid = entered & head_valid;
+    assign head_ready = entered ? beat_ready : ~start;
 
     always @(posedge clk) begin
         if (rst) begin
-            state <= SKIP;
-            opening <= 1'b0;
-        end else begin
-            case (state)
-                SKIP: begin
-                    if (boundary) begin
-                        state <= HOLD;
-                    end
-                end
-                HOLD: begin
-                    if (run) begin
-                        state <= RUN;
-                    end else if (drop) begin
-                        state <= SKIP;
-                    end
-                end
-                default: begin
-                    if (boundary) begin
-                        state <= HOLD;
-                    end
-                end
-            endcase
+            entered <= 1'b0;
+            dropped_valid <= 1'b0;
+        end else if (drop) begin
+            entered <= 1'b0;
+            dropped_valid <= 1'b1;
+            dropped_picture <= picture;
+        end else if (start) begin
+            entered <= 1'b1;
+            dropped_valid <= 1'b0;
+        end
+    end
 
-            if (holding & (run | drop)) begin
-                opening <= 1'b1;
-            end else if (head_valid & head_ready) begin
-                opening <= 1'b0;
-            end
+    always @(posedge clk) begin
+        if (start | (beat_valid & beat_ready & head_first)) begin
+            picture <= head_picture;
         end
     end
 

@@ -148,6 +148,8 @@ module steerage_me #(
         .core_data  ({cur_core_id, cur_core_first, cur_core_data})
     );
 
+    wire         ivec_take;
+    wire         ivec_hold;
     wire         ivec_core_valid;
     wire         ivec_core_ready;
     wire [63:0]  ivec_core_data;
@@ -162,8 +164,8 @@ module steerage_me #(
         .pin_valid  (ivec_valid),
         .pin_ready  (ivec_ready),
         .pin_data   ({ivec_pic_id, ivec_pic_first, ivec_data}),
-        .pin_take   (),
-        .hold       (1'b0),
+        .pin_take   (ivec_take),
+        .hold       (ivec_hold),
         .core_valid (ivec_core_valid),
         .core_ready (ivec_core_ready),
         .core_data  ({ivec_core_id, ivec_core_first, ivec_core_data})
@@ -386,6 +388,9 @@ module steerage_me #(
         .ivec_data          (ivec_core_data),
         .ivec_pic_first     (ivec_core_first),
         .ivec_pic_id        (ivec_core_id),
+        .ivec_take          (ivec_take),
+        .ivec_take_first    (ivec_pic_first),
+        .ivec_hold          (ivec_hold),
         .commit             (commit),
         .shadow_valid       (shadow_valid),
         .copy               (copy),
