@@ -376,8 +376,12 @@ proc split_lookahead {iterm source prefix index} {
         }
         return
     }
+    # A clone drives only the data loads, so an inverter that repair sized
+    # up for all its loads is copied at drive 2 and fits a filler gap.
+    set master [[$gate getMaster] getName]
+    regsub {^(CKINVDC|INV)x\w+_ASAP7_75t_(\w+)$} $master {INVx2_ASAP7_75t_\2} master
     set name "$prefix/clone_[incr ::clones]"
-    set clone [new_inst [[$gate getMaster] getName] $name]
+    set clone [new_inst $master $name]
     set clone_out [new_net "${name}_out"]
     foreach other [$gate getITerms] {
         set net [$other getNet]
@@ -676,7 +680,7 @@ proc place_cells {insts} {
                 }
             }
             if {$best eq {}} {
-                fail "no gap for [plain [$inst getName]]"
+                fail "no gap for [plain [$inst getName]] ([[$inst getMaster] getName], [microns $width] um wide)"
             }
             lassign [dict get $gaps $best] filler x_free x_end y orient flavour used
             if {!$used} {
