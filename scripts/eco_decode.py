@@ -4,9 +4,9 @@
 Every net whose logic cone reaches only the read address port is evaluated
 with the cells' Liberty functions over all values of the word address
 (araddr[11:2]). The script prints a pair of nets whose AND is exactly the
-decode of the wanted word, preferring pairs whose wires stay on the lowest
-layers, so that an ECO which adds a load to them reroutes as little as it
-can. It fails when no such pair exists.
+decode of the wanted word, or three nets where no pair does, preferring
+nets whose wires stay on the lowest layers, so that an ECO which adds a
+load to them reroutes as little as it can. It fails when neither exists.
 """
 
 import argparse
@@ -130,19 +130,25 @@ def main():
             top[name] = max(layers) if layers else 0
 
     target = 1 << args.word
-    pairs = []
-    for first, second in itertools.combinations_with_replacement(sorted(decoded), 2):
-        if decoded[first] & decoded[second] == target:
-            if first not in top or second not in top:
-                continue
-            pairs.append((max(top[first], top[second]), top[first] + top[second], first, second))
-    if not pairs:
-        fail(f"no pair of nets decodes word {args.word:#05x}")
-    pairs.sort()
-    layer, _, first, second = pairs[0]
-    print(f"eco-decode: {len(decoded)} nets depend on {args.port} alone; {len(pairs)} pairs decode word "
-          f"{args.word:#05x}; taken: {first} and {second}, wired up to M{layer}")
-    print(f"decode {first} {second}")
+    covering = sorted(net for net in decoded if net in top and decoded[net] & target)
+    for size in (2, 3):
+        sets = []
+        for nets in itertools.combinations_with_replacement(covering, size):
+            table = ALL
+            for net in nets:
+                table &= decoded[net]
+            if table == target:
+                layers = [top[net] for net in nets]
+                sets.append((max(layers), sum(layers), nets))
+        if sets:
+            break
+    if not sets:
+        fail(f"no pair or three of the nets decode word {args.word:#05x}")
+    sets.sort()
+    layer, _, nets = sets[0]
+    print(f"eco-decode: {len(decoded)} nets depend on {args.port} alone; {len(sets)} sets of {size} decode word "
+          f"{args.word:#05x}; taken: {' and '.join(nets)}, wired up to M{layer}")
+    print(f"decode {' '.join(nets)}")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@
 #
 # The base's cells stay where they are. Bits 0 and 1 of the revision change
 # by swapping each bit's net to the tie cell of the other value beside it,
-# and two spare gates OR a decode of the CONFIG word into bit 4 of the read
+# and spare gates OR a decode of the CONFIG word into bit 4 of the read
 # value, ahead of its register. The nets whose pins change lose their wires
 # here and are routed in a separate session.
 source flow/setup.tcl
@@ -70,19 +70,21 @@ foreach {bit from to} {0 hi lo 1 lo hi} {
 
 # CONFIG.LOW_POWER
 # The read-data register's bit 4 takes old | config, where config is the
-# decode of word 0x003 as the AND of two nets of the existing address
-# decode. Which two is found by evaluating the base's netlist over every
-# read address (scripts/eco_decode.py); they are ANDed and ORed in by an
-# AND-OR inverting gate, and an inverter restores the polarity.
+# decode of word 0x003 as the AND of two or three nets of the existing
+# address decode. Which ones is found by evaluating the base's netlist over
+# every read address (scripts/eco_decode.py). Two are ANDed and ORed in by an
+# AND-OR inverting gate, and an inverter restores the polarity. A third is
+# first ANDed with the second by a NAND gate and the group's other inverter.
 set channel [open $::env(ECO_DECODE)]
-set decode [regexp -inline -line {^decode (\S+) (\S+)$} [read $channel]]
+set decode [regexp -inline -line {^decode (\S+) (\S+)(?: (\S+))?$} [read $channel]]
 close $channel
-if {[llength $decode] != 3} { error "eco: $::env(ECO_DECODE) names no pair of nets" }
+if {[llength $decode] != 4} { error "eco: $::env(ECO_DECODE) names no set of nets" }
 set register [find_inst {u_control_regs/s_axi_rdata[4]$_SDFF_PP0_}]
 set data_pin [$register findITerm D]
 set old_data [$data_pin getNet]
 set word_low [find_net [lindex $decode 1]]
 set word_high [find_net [lindex $decode 2]]
+set word_third [expr {[lindex $decode 3] eq "" ? "" : [find_net [lindex $decode 3]]}]
 
 # Spare group nearest the register with an AND-OR gate and an inverter free
 lassign [$register getLocation] rx ry
@@ -100,8 +102,14 @@ foreach inst [$block getInsts] {
 if {$best eq ""} { error "eco: no spare group found" }
 set gate [find_inst ${best}_aoi21_0]
 set inverter [find_inst ${best}_inv_0]
+set spares [list $gate $inverter]
+if {$word_third ne ""} {
+    set nand [find_inst ${best}_nand2_0]
+    set and_inverter [find_inst ${best}_inv_1]
+    lappend spares $nand $and_inverter
+}
 set group_tie [find_net ${best}_inputs]
-foreach inst [list $gate $inverter] {
+foreach inst $spares {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne $group_tie} {
             error "eco: [$inst getName] is already in use"
@@ -113,8 +121,27 @@ foreach inst [list $gate $inverter] {
 }
 puts [format "eco: spare group %s, %.1f um from the read-data register" $best $best_distance]
 
-# config_n = ~((word_low & word_high) | old), config = ~config_n
-free $gate $inverter $group_tie $register $word_low $word_high $old_data
+# config_n = ~((word_low & word_high) | old), config = ~config_n, where
+# word_high is the AND of the second and third nets if there is a third
+free {*}$spares $group_tie $register $word_low $word_high $old_data
+if {$word_third ne ""} {
+    free $word_third
+    set pair_n [odb::dbNet_create $block eco_pair_n]
+    set pair [odb::dbNet_create $block eco_pair]
+    foreach {pin net} [list A $word_high B $word_third Y $pair_n] {
+        set iterm [$nand findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach {pin net} [list A $pair_n Y $pair] {
+        set iterm [$and_inverter findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend touched $word_high $word_third $pair_n
+    lappend changed_pins "[$nand getName] A B Y" "[$and_inverter getName] A Y"
+    set word_high $pair
+}
 set config_n [odb::dbNet_create $block eco_config_n]
 set config [odb::dbNet_create $block eco_config]
 foreach {pin net} [list A1 $word_low A2 $word_high B $old_data Y $config_n] {
