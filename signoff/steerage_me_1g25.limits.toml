@@ -128,6 +128,16 @@ figure = "mb_per_us"
 value = "1000 / (period_ns * bench_cycles_per_mb)"
 min = 2.04
 
+# The same floor where a window mode wins every macroblock, since the
+# workload is partly GMC: the bench's run of frame-only, four-vector and
+# field pictures, every port at full rate, prints FIGURE
+# window_cycles_per_mb, the worst steady-state mean within a picture row
+
+[[goal]]
+figure = "mb_per_us_window_modes"
+value = "1000 / (period_ns * bench_window_cycles_per_mb)"
+min = 2.04
+
 # Energy a macroblock over the workload run's 32 macroblocks: at most 10%
 # above the block's 44.6 nJ (72.85 mW over 21,786 cycles of 0.9 ns)
 
