@@ -190,7 +190,7 @@ ci:
 	test $$block = 0 -a $$status = 0 -a $$lp_status = 0
 
 # Sign-off's function groups: lock, design, bench, coverage and mutants
-.PHONY: function model-check
+.PHONY: function model-check cases
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/function -j $(THREADS)
@@ -199,6 +199,10 @@ function:
 model-check:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+
+# The committed cases, written again by the model
+cases:
+	python3 model/make_cases.py
 
 # Equivalence of the placed netlist with the RTL
 $(PNR_DIR)/9_place.v: flow/write_netlist.tcl flow/setup.tcl $(PNR_DIR)/9_place.def.sum

@@ -87,7 +87,10 @@
       "+test=sets",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=late_vectors"
+      "+test=late_vectors",
+      "+test=held_outputs",
+      "+test=serial_ports",
+      "+test=window_rate"
     ]
   },
   "goal": null,

@@ -293,9 +293,9 @@ class Case:
         self.register_sets.append(registers)
         self.model.register_sets.append(registers)
         self.pictures.append((len(self.win), len(self.cur), len(self.ivec), len(self.results),
-                              self.mb_rows * self.mb_columns))
+                              len(plan) * self.mb_columns))
         decided = {}
-        for mb_y in range(self.mb_rows):
+        for mb_y in range(len(plan)):
             for mb_x in range(self.mb_columns):
                 pic_first = int(mb_x == 0 and mb_y == 0)
                 truth = plan[mb_y][mb_x]
@@ -414,6 +414,42 @@ def setup_with_warp(warp, **fields):
                       log2_w=warp["log2_w"], log2_h=warp["log2_h"], **fields)
 
 
+# Two points, W' = H' = 512. Sample (0, 1) lies at x = 427.71 in 1/16 sample,
+# and macroblock 0 averages to (107, -66), where a floor gives (107, -67).
+ROUNDING_WARP = dict(points=2, du=[428, 516, 279], dv=[-269, -120, -181], log2_w=9, log2_h=9)
+ROUNDING_AVERAGE = (107, -66)
+
+
+def rounds_up(setup, x, y):
+    """The warped position of sample (x, y) lies half a 1/16 step or more past a whole 1/16."""
+    origin, step_x, step_y = mm.warp_map(setup)
+    exact = (origin[0] - (1 << 11) + x * step_x[0] + y * step_y[0],
+             origin[1] - (1 << 11) + x * step_x[1] + y * step_y[1])
+    return any(value & 0xFFF >= 1 << 11 for value in exact)
+
+
+def check_rounding(case):
+    """Pictures 1 and 2 of the modes case have positions that round up in every
+    macroblock, and macroblock 0 of picture 1 is the worked example."""
+    for picture in (1, 2):
+        setup = mm.setup_from_registers(case.register_sets[picture])
+        if setup["warp_points"] < 2:
+            raise AssertionError(f"modes: picture {picture} has fewer than two warping points")
+        for result in case.picture_results(picture):
+            mb_x, mb_y = result["mb_x"], result["mb_y"]
+            if not any(rounds_up(setup, 16 * mb_x + x, 16 * mb_y + y) for y in range(16) for x in range(16)):
+                raise AssertionError(f"modes: no position of picture {picture} macroblock ({mb_x}, {mb_y}) "
+                                     "rounds up")
+            if result["decision"]["mode"] == mm.GMC and result["warp"]["sad"] != 0:
+                raise AssertionError(f"modes: GMC macroblock ({mb_x}, {mb_y}) of picture {picture} "
+                                     "does not cost 0")
+    first = case.picture_results(1)[0]
+    if (first["decision"]["mode"], first["warp"]["sad"], first["warp"]["average"]) != (mm.GMC, 0, ROUNDING_AVERAGE):
+        raise AssertionError(f"modes: macroblock 0 of picture 1 is not the worked example: mode "
+                             f"{first['decision']['mode']}, GMC cost {first['warp']['sad']}, "
+                             f"average {first['warp']['average']}")
+
+
 def modes_case():
     case = Case("modes", 2, 4)
     rng = random.Random("modes")
@@ -421,6 +457,15 @@ def modes_case():
     setup = setup_with_warp(warp, lam=4, f_code=2)
     plan = plan_rows(rng, ["G 4 F D", "F D G 4"])
     case.add_picture(natural_reference(rng, 2, 4), setup, plan, rng, noise=2)
+
+    # Two pictures whose warped positions round up to the next 1/16 sample at
+    # many samples. Their current rows are the warped samples themselves, so
+    # GMC costs 0 wherever the positions are right.
+    setup = setup_with_warp(ROUNDING_WARP, lam=156, rounding=1, f_code=3)
+    case.add_picture(natural_reference(rng, 1, 4), setup, plan_rows(rng, ["G G G G"]), rng, noise=0)
+    turn = similarity_warp(0.985, -3.0, 7, 5, (40, 8), 3)
+    setup = setup_with_warp(turn, lam=10, rounding=0, f_code=2)
+    case.add_picture(natural_reference(rng, 1, 4), setup, plan_rows(rng, ["G 4 G D"]), rng, noise=0)
 
     # At a zoom of 1.95 the four middle macroblocks need 33 tile rows, one more
     # than a tile holds, so their last taps wrap and set TILE_OUTSIDE.
@@ -510,6 +555,37 @@ def resets_case():
     return case
 
 
+def held_case():
+    case = Case("held", 1, 3)
+    rng = random.Random("held")
+    pan = make_setup(lam=8, f_code=2, points=1, du=(-28, 0, 0), dv=(20, 0, 0))
+    for rows in (["F 4 G"], ["D G F"]):
+        case.add_picture(natural_reference(rng, 1, 3), pan, plan_rows(rng, rows), rng, noise=2)
+    return case
+
+
+def serial_case():
+    """Pictures one macroblock wide, so that every macroblock loads a whole window."""
+    case = Case("serial", 1, 1)
+    rng = random.Random("serial")
+    plans = (["G"], ["F", "4", "D"], ["4"], ["D", "G"])
+    for picture, rows in enumerate(plans):
+        setup = make_setup(lam=4 + 3 * picture, rounding=picture % 2, f_code=1 + picture % 3, points=1,
+                           du=(24 - 13 * picture, 0, 0), dv=(-10 + 7 * picture, 0, 0))
+        case.add_picture(natural_reference(rng, len(rows), 1), setup, plan_rows(rng, rows), rng, noise=2)
+    return case
+
+
+def window_case():
+    """Frame macroblocks only, then four-vector and field macroblocks in turn."""
+    case = Case("window", 2, 8)
+    rng = random.Random("window")
+    pan = make_setup(lam=6, f_code=2, points=1, du=(-40, 0, 0), dv=(12, 0, 0))
+    for rows in (["F F F F F F F F"] * 2, ["4 D 4 D 4 D 4 D", "D 4 D 4 D 4 D 4"]):
+        case.add_picture(natural_reference(rng, 2, 8), pan, plan_rows(rng, rows), rng, noise=2)
+    return case
+
+
 # Long cases, written at run time and never committed
 
 INDEX_RANGE = 4096
@@ -537,7 +613,8 @@ def index_wrap_case():
     return case
 
 
-CASES = (workload_case, modes_case, edges_case, sets_case, resets_case)
+CASES = (workload_case, modes_case, edges_case, sets_case, resets_case, held_case, serial_case,
+         window_case)
 
 
 def phase_coverage(case):
@@ -568,8 +645,14 @@ def check_case(case):
             raise AssertionError("modes: no GMC macroblock followed by a four-vector one")
         if case.results[0]["decision"]["mode"] != mm.GMC:
             raise AssertionError("modes: the first macroblock is not GMC")
+        check_rounding(case)
     if case.name == "workload" and counts["GMC"] == 0:
         raise AssertionError("workload: no GMC macroblock")
+    if case.name == "window":
+        missed = [index for index, (result, truth) in enumerate(zip(case.results, case.truths))
+                  if result["decision"]["mode"] != truth["mode"]]
+        if missed or counts["GMC"]:
+            raise AssertionError(f"window: macroblocks {missed} are not decided in their intended mode")
     if case.name == "edges":
         short = [part for part, phases in phase_coverage(case).items() if len(phases) < 16]
         if short:

@@ -119,11 +119,18 @@ def least(costs):
 # Global motion
 
 def warp_map(setup):
-    """Affine map in 1/16 sample with 12 fraction bits: (A0, gx, gy)."""
+    """Affine map in 1/16 sample with 12 fraction bits: (A0, gx, gy).
+
+    With two or three points the map divides by W' or H', and clause 7.8.7
+    rounds that to the nearest 1/16 sample. We put the half step into A0, so
+    that every position is still the map shifted down by 12 bits.
+    """
     points = setup["warp_points"]
     du, dv = setup["du"], setup["dv"]
     unit = 16 << 12
     origin = (0, 0) if points == 0 else (du[0] << 12, dv[0] << 12)
+    if points >= 2:
+        origin = (origin[0] + (1 << 11), origin[1] + (1 << 11))
     step_x, step_y = (unit, 0), (0, unit)
     if points >= 2:
         shift_w = 12 - setup["log2_w"]

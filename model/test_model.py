@@ -223,21 +223,31 @@ def test_warp_fraction():
     assert not result["outside"]
 
 
+def test_warp_rounds_to_nearest():
+    # Two points, W' = 512, (du1 - du0, dv1 - dv0) = (88, 149). Sample (0, 1) lies at
+    # P_x = 428 + (0 * 88 - 1 * 149) / 512 = 427.71, which rounds to 428, where a floor gives 427
+    setup = warp_setup(2, (428, 516, 279), (-269, -120, -181), rounding=1, log2_w=9, log2_h=9)
+    assert mm.warp_position(setup, 0, 1)[0] == 428
+    tile = numbered_tile()
+    cur = [[0] * 16 for _ in range(16)]
+    assert mm.warp_pass(tile, cur, setup, 0, 0, 0, 0)["average"] == (107, -66)
+
+
 def test_warp_fixed_point():
     # Three points, W' = H' = 256, a rotation near 4 degrees:
-    # gx = (65536 - 160, 4576) and gy = (-4576, 65536 - 160), A0 = (-5 * 4096, 0).
-    # At (3, 40): A_x = -20480 + 196128 - 183040 = -7392, floor(-7392 / 4096) = -2
-    #             A_y = 13728 + 2615040 = 2628768 -> 641
-    # At (40, 20): A_x = -20480 + 2615040 - 91520 = 2503040 -> 611, A_y = 1490560 -> 363
+    # gx = (65536 - 160, 4576), gy = (-4576, 65536 - 160), A0 = (-5 * 4096, 0) + 2048.
+    # At (3, 40): A_x = -18432 + 196128 - 183040 = -5344, floor(-5344 / 4096) = -2
+    #             A_y = 2048 + 13728 + 2615040 = 2630816 -> 642
+    # At (40, 20): A_x = -18432 + 2615040 - 91520 = 2505088 -> 611, A_y = 1492608 -> 364
     rotation = warp_setup(3, (-5, -15, -291), (0, 286, -10), log2_w=8, log2_h=8)
-    assert mm.warp_position(rotation, 3, 40) == (-2, 641)
-    assert mm.warp_position(rotation, 40, 20) == (611, 363)
+    assert mm.warp_position(rotation, 3, 40) == (-2, 642)
+    assert mm.warp_position(rotation, 40, 20) == (611, 364)
     # The two-point form of the same rotation derives gy from gx
     two_points = warp_setup(2, (-5, -15, 0), (0, 286, 0), log2_w=8)
     for position in ((3, 40), (40, 20), (127, 31)):
         assert mm.warp_position(two_points, *position) == mm.warp_position(rotation, *position)
     # In the pass, (3, 40) against tile origin (-1, 36) is tap (0, 4) at fraction
-    # (14, 1): with 0 and 255 in columns 0 and 1, (16 * 14 * 255 + 128) >> 8 = 223
+    # (14, 2): with 0 and 255 in columns 0 and 1, (16 * 14 * 255 + 128) >> 8 = 223
     tile = [[0, 255] + [0] * 62 for _ in range(32)]
     cur = [[0] * 16 for _ in range(16)]
     result = mm.warp_pass(tile, cur, rotation, 0, 2, -1, 36)

@@ -50,6 +50,8 @@ module steerage_me_tb #(
   localparam int CTL_RESET_EDGES = 8;
   localparam int ERRORS_SHOWN = 40;
   localparam int ERRORS_MAX = 400;
+  localparam int HOLD_CYCLES = 15000;
+  localparam int SERIAL_WAIT_LIMIT = 4000;
 
   // Ports of the block
   logic         clk = 1'b0;
@@ -217,6 +219,28 @@ module steerage_me_tb #(
     return row * (576 + (row_mbs - 1) * 128) + ((column == 0) ? 0 : 576 + (column - 1) * 128);
   endfunction
 
+  // Macroblock of a beat within its picture, and whether the beat is its first
+  function automatic int beat_macroblock(int port, int slot, int index);
+    int offset = index - beat_first[port][slot_picture(slot)];
+    int row_beats = 576 + (row_mbs - 1) * 128;
+    int in_row = offset % row_beats;
+    if (port == CUR) return offset / 16;
+    if (port == IVEC) return offset / 4;
+    return (offset / row_beats) * row_mbs + ((in_row < 576) ? 0 : 1 + (in_row - 576) / 128);
+  endfunction
+
+  function automatic bit opens_macroblock(int port, int slot, int index);
+    int offset = index - beat_first[port][slot_picture(slot)];
+    int in_row = offset % (576 + (row_mbs - 1) * 128);
+    if (port == CUR) return offset % 16 == 0;
+    if (port == IVEC) return offset % 4 == 0;
+    return in_row == 0 || (in_row >= 576 && (in_row - 576) % 128 == 0);
+  endfunction
+
+  function automatic string port_name(int port);
+    return (port == WIN) ? "win" : (port == CUR) ? "cur" : "ivec";
+  endfunction
+
   function automatic logic [11:0] set_address(int i);
     if (i == 0) return REG_PICTURE;
     if (i == 1) return REG_LAMBDA;
@@ -300,6 +324,18 @@ module steerage_me_tb #(
   int     index_wraps = 0;
   int     core_reset_edges = 0;
   int     ctl_reset_edges = 0;
+  int     fed [3] = '{0, 0, 0};
+  int     dec_offer_fed [3] = '{0, 0, 0};
+  int     pred_first_taken = 0;
+  int     first_taken_slot [3] = '{-1, -1, -1};
+  int     order_floor = 0;
+  bit     fence_on [3] = '{0, 0, 0};
+  int     fence_slot [3] = '{0, 0, 0};
+  int     fence_index [3] = '{0, 0, 0};
+  string  fence_reason [3];
+  longint row_rate_sum [int];
+  int     row_rate_count [int];
+  int     decided_mode [int];
 
   function automatic void final_checks();
     for (int slot = 0; slot < slot_count && slot < SLOTS; slot++)
@@ -336,6 +372,24 @@ module steerage_me_tb #(
   bit hold_on [3] = '{0, 0, 0};
   int hold_slot [3] = '{0, 0, 0};
   int hold_index [3] = '{0, 0, 0};
+  bit serial_on = 1'b0;
+  int serial_port = WIN;
+  int serial_wait = 0;
+
+  // Beats of a slot that a port has taken
+  function automatic int beats_taken(int port, int slot);
+    int pic = slot_picture(slot);
+    if (src_slot[port] < slot) return 0;
+    if (src_slot[port] > slot) return beat_end[port][pic] - beat_first[port][pic];
+    return src_index[port] - beat_first[port][pic];
+  endfunction
+
+  // Beats on a port of the slots before the given one
+  function automatic int beats_before(int port, int slot);
+    int total = 0;
+    for (int s = 0; s < slot; s++) total += beat_end[port][slot_picture(s)] - beat_first[port][slot_picture(s)];
+    return total;
+  endfunction
 
   function automatic int gap_length(int port);
     int r = random_below(port, 1000);
@@ -353,8 +407,9 @@ module steerage_me_tb #(
       end
       src_valid[port] = 1'b0;
       if (random_gaps) src_gap[port] = gap_length(port);
+      if (serial_on && opens_macroblock(port, src_slot[port], src_index[port])) serial_port = (port + 1) % 3;
     end
-    if (!src_valid[port] && streams_on && src_slot[port] < slot_count) begin
+    if (!src_valid[port] && streams_on && src_slot[port] < slot_count && (!serial_on || port == serial_port)) begin
       if (src_gap[port] > 0)
         src_gap[port]--;
       else if (!(hold_on[port] && src_slot[port] == hold_slot[port] && src_index[port] == hold_index[port]))
@@ -373,6 +428,7 @@ module steerage_me_tb #(
 
   // Output sinks
   int sink_stall [2] = '{0, 0};
+  int sink_low_until [2] = '{0, 0};
 
   function automatic logic sink_ready(int sink);
     int stream = (sink == 0) ? RANDOM_DEC : RANDOM_PRED;
@@ -401,6 +457,9 @@ module steerage_me_tb #(
   int resume_max = 0;
   bit resume_forced = 1'b0;
   int forced_slot [3] = '{0, 0, 0};
+  bit resume_here = 1'b0;
+  bit resume_paused [3] = '{0, 0, 0};
+  int resume_index [3] = '{0, 0, 0};
 
   function automatic void core_reset_step();
     case (core_reset_state)
@@ -412,8 +471,14 @@ module steerage_me_tb #(
           resume_slot[port] = (src_index[port] == beat_first[port][slot_picture(src_slot[port])])
                             ? src_slot[port] : src_slot[port] + 1;
           if (resume_forced) resume_slot[port] = forced_slot[port];
+          resume_index[port] = beat_first[port][slot_picture(resume_slot[port])];
+          if (resume_here) begin
+            resume_slot[port] = src_slot[port];
+            resume_index[port] = src_index[port];
+          end
           src_valid[port] = 1'b0;
           hold_on[port] = 1'b0;
+          first_taken_slot[port] = -1;
         end
         core_reset_state = 1;
       end
@@ -426,13 +491,26 @@ module steerage_me_tb #(
         // The synchronized reset has just ended: offer the resumed pictures' first beats now.
         resume_min = resume_slot[0];
         resume_max = resume_slot[0];
+        order_floor = 0;
         for (int port = 0; port < 3; port++) begin
           src_slot[port] = resume_slot[port];
-          src_index[port] = beat_first[port][slot_picture(resume_slot[port])];
+          src_index[port] = resume_index[port];
           src_gap[port] = 0;
-          src_valid[port] = resume_slot[port] < slot_count;
+          src_valid[port] = resume_slot[port] < slot_count && !resume_paused[port];
+          if (resume_paused[port]) begin
+            hold_slot[port] = resume_slot[port];
+            hold_index[port] = resume_index[port];
+            hold_on[port] = 1'b1;
+          end
           if (resume_slot[port] < resume_min) resume_min = resume_slot[port];
           if (resume_slot[port] > resume_max) resume_max = resume_slot[port];
+
+          // The picture that the port starts from after the reset
+          if (resume_index[port] != beat_first[port][slot_picture(resume_slot[port])]) begin
+            if (resume_slot[port] + 1 > order_floor) order_floor = resume_slot[port] + 1;
+          end else if (resume_slot[port] > order_floor) begin
+            order_floor = resume_slot[port];
+          end
         end
         reset_floor = resume_min;
         if (hold_after_reset) begin
@@ -467,8 +545,8 @@ module steerage_me_tb #(
       dec_ready = sink_ready(0);
       pred_ready = sink_ready(1);
     end else begin
-      dec_ready = 1'b1;
-      pred_ready = 1'b1;
+      dec_ready = cycle >= sink_low_until[0];
+      pred_ready = cycle >= sink_low_until[1];
     end
   end
 
@@ -583,8 +661,18 @@ module steerage_me_tb #(
 
     line = mb_first[slot_picture(slot)] + mb;
     where = $sformatf("%s (slot %0d, dec_first at cycle %0d)", mb_text(line), slot, first_cycle);
+
+    // A decision rests on all of its macroblock's rows and vectors.
+    if (core_reset_assert < 0) begin
+      int rows_needed = beats_before(CUR, slot) + 16 * (mb + 1);
+      int vectors_needed = beats_before(IVEC, slot) + 4 * (mb + 1);
+      if (dec_offer_fed[CUR] < rows_needed || dec_offer_fed[IVEC] < vectors_needed)
+        report_error($sformatf("%s: dec_first offered when cur had taken %0d beats and ivec %0d, before its own %0d and %0d",
+                               where, dec_offer_fed[CUR], dec_offer_fed[IVEC], rows_needed, vectors_needed));
+    end
     compare_decision(where, beat0, beat1, line);
     mode_count[beat0[1:0]]++;
+    decided_mode[slot * INDEX_RANGE + mb] = int'(beat0[1:0]);
     mbs_checked++;
     last_index = index;
     if (mb > 0 && index == 0) index_wraps++;
@@ -598,8 +686,15 @@ module steerage_me_tb #(
       $display("cycle %0d: picture %0d (slot %0d) decided, %0d macroblocks", cycle, slot_picture(slot), slot, out_count[slot]);
 
     if (rate_slot == slot && rate_mb == mb - 1 && mb % row_mbs != 0) begin
+      int row_key = slot * INDEX_RANGE + mb / row_mbs;
       rate_sum += longint'(first_cycle) - longint'(rate_cycle);
       rate_count++;
+      if (!row_rate_count.exists(row_key)) begin
+        row_rate_sum[row_key] = 0;
+        row_rate_count[row_key] = 0;
+      end
+      row_rate_sum[row_key] += longint'(first_cycle) - longint'(rate_cycle);
+      row_rate_count[row_key]++;
     end
     rate_slot = slot;
     rate_mb = mb;
@@ -642,6 +737,7 @@ module steerage_me_tb #(
     last_output_cycle = cycle;
     if (pred_first === 1'b1) begin
       if (pred_open) report_error("pred_first while a prediction is open, with no reset in between");
+      pred_first_taken++;
       pred_open = 1'b1;
       pred_beat = 0;
     end else if (!pred_open) begin
@@ -686,16 +782,58 @@ module steerage_me_tb #(
     src_fire[IVEC] = src_valid[IVEC] && ivec_ready === 1'b1;
     for (int port = 0; port < 3; port++)
       if (src_fire[port] && src_slot[port] > fed_max_slot) fed_max_slot = src_slot[port];
+    for (int port = 0; port < 3; port++)
+      if (src_fire[port]) fed[port]++;
 
     // A macroblock's first cur beat waits until its buffer has streamed out
-    // the macroblock two places earlier, so that one's pred_first came first.
+    // the macroblock two places earlier, so that one's pred_first has been taken.
     if (src_fire[CUR] && core_reset_assert < 0
         && (src_index[CUR] - beat_first[CUR][slot_picture(src_slot[CUR])]) % 16 == 0) begin
-      if (pred_first_offers < cur_mbs_taken - 1)
-        report_error($sformatf("cur took the first beat of macroblock %0d before pred_first of macroblock %0d",
+      if (pred_first_taken < cur_mbs_taken - 1)
+        report_error($sformatf("cur took the first beat of macroblock %0d before pred_first of macroblock %0d was taken",
                                cur_mbs_taken, cur_mbs_taken - 2));
       cur_mbs_taken++;
     end
+
+    // A port opens a macroblock only once every other port has taken the
+    // first beat of the picture that the port is in. Checked from the
+    // picture that all ports start from after a core reset.
+    for (int port = 0; port < 3; port++)
+      if (src_fire[port] && opens_macroblock(port, src_slot[port], src_index[port])) begin
+        int mb = beat_macroblock(port, src_slot[port], src_index[port]);
+        int picture_slot = (mb == 0) ? src_slot[port] - 1 : src_slot[port];
+        for (int other = 0; other < 3; other++)
+          if (other != port && picture_slot >= order_floor && first_taken_slot[other] < picture_slot)
+            report_error($sformatf("%s took the first beat of picture %0d macroblock %0d (slot %0d) before %s took the first beat of slot %0d",
+                                   port_name(port), slot_picture(src_slot[port]), mb, src_slot[port],
+                                   port_name(other), picture_slot));
+      end
+    for (int port = 0; port < 3; port++)
+      if (src_fire[port] && src_index[port] == beat_first[port][slot_picture(src_slot[port])]
+          && src_slot[port] > first_taken_slot[port])
+        first_taken_slot[port] = src_slot[port];
+
+    // fences
+    for (int port = 0; port < 3; port++)
+      if (src_fire[port] && fence_on[port]
+          && (src_slot[port] > fence_slot[port] || (src_slot[port] == fence_slot[port] && src_index[port] >= fence_index[port]))) begin
+        report_error($sformatf("%s took beat %0d of picture %0d (slot %0d) %s", port_name(port),
+                               src_index[port] - beat_first[port][slot_picture(src_slot[port])],
+                               slot_picture(src_slot[port]), src_slot[port], fence_reason[port]));
+        fence_on[port] = 1'b0;
+      end
+
+    // A serial source sends one port at a time, so a port that waits for
+    // another's beats never gets them.
+    if (serial_on && src_valid[serial_port] && !src_fire[serial_port]) serial_wait++;
+    else serial_wait = 0;
+    if (serial_wait == SERIAL_WAIT_LIMIT)
+      finish_run($sformatf("serial feed: %s_ready low for %0d cycles at beat %0d of picture %0d macroblock %0d (slot %0d), with the other ports idle",
+                           port_name(serial_port), SERIAL_WAIT_LIMIT,
+                           src_index[serial_port] - beat_first[serial_port][slot_picture(src_slot[serial_port])],
+                           slot_picture(src_slot[serial_port]),
+                           beat_macroblock(serial_port, src_slot[serial_port], src_index[serial_port]),
+                           src_slot[serial_port]));
 
     // Outputs mean nothing until the synchronized reset has reached the
     // logic, on the second clock edge with the reset port low.
@@ -731,7 +869,10 @@ module steerage_me_tb #(
       if (pred_first_offers > dec_first_offers)
         report_error($sformatf("pred_first of the %0d. macroblock since reset offered before its dec_first", pred_first_offers));
     end
-    if (dec_valid === 1'b1 && dec_first === 1'b1 && !dec_waiting) dec_first_offers++;
+    if (dec_valid === 1'b1 && dec_first === 1'b1 && !dec_waiting) begin
+      dec_first_offers++;
+      for (int port = 0; port < 3; port++) dec_offer_fed[port] = fed[port] - int'(src_fire[port]);
+    end
     dec_waiting = dec_valid === 1'b1 && !dec_ready;
     pred_waiting = pred_valid === 1'b1 && !pred_ready;
     dec_held = {dec_first, dec_last, dec_data};
@@ -1528,6 +1669,239 @@ module steerage_me_tb #(
     realign_reset(CUR);
   endtask
 
+  // Held outputs, serial ports and window rate
+
+  // Every macroblock of a slot decided, with its prediction matched
+  function automatic bit outputs_done(int slot);
+    return out_count[slot] == slot_mbs(slot) && dec_queue.size() == 0 && !dec_open && !pred_open;
+  endfunction
+
+  task automatic wait_outputs_done(int slot, int limit);
+    int start = cycle;
+    while (!outputs_done(slot)) begin
+      @(negedge clk);
+      if (cycle - start > limit)
+        finish_run($sformatf("slot %0d did not give all its outputs within %0d cycles", slot, limit));
+    end
+  endtask
+
+  // A port must take the first beats of a slot within a number of cycles
+  task automatic expect_taken(int port, int slot, int count, int limit, string when);
+    int start = cycle;
+    while (beats_taken(port, slot) < count && cycle - start < limit) @(negedge clk);
+    if (beats_taken(port, slot) < count)
+      report_error($sformatf("%s took %0d of the first %0d beats of picture %0d (slot %0d) in %0d cycles, %s",
+                             port_name(port), beats_taken(port, slot), count, slot_picture(slot), slot, limit, when));
+    else
+      $display("cycle %0d: %s took the first %0d beats of picture %0d (slot %0d), %s",
+               cycle, port_name(port), count, slot_picture(slot), slot, when);
+  endtask
+
+  task automatic hold_port(int port, int slot, int index);
+    hold_slot[port] = slot;
+    hold_index[port] = index;
+    hold_on[port] = 1'b1;
+  endtask
+
+  // The first picture runs with pred_ready low, the second with dec_ready
+  // low, each for HOLD_CYCLES from the cycle its beats are first offered.
+  task automatic run_held_outputs();
+    if (pictures != 2 || mb_count[0] < 3 || mb_count[1] < 3)
+      finish_run("the held outputs run needs two pictures of at least three macroblocks");
+    slot_count = 2;
+    required[0] = 1'b1;
+    required[1] = 1'b1;
+    for (int port = 0; port < 3; port++) hold_port(port, 1, beat_first[port][slot_picture(1)]);
+
+    write_set(0, 1'b1);
+    commit();
+    sink_low_until[1] = cycle + HOLD_CYCLES;
+    $display("cycle %0d: picture %0d offered at full rate, pred_ready low until cycle %0d", cycle, slot_picture(0),
+             sink_low_until[1]);
+    start_streams();
+    while (!outputs_done(0) && cycle < sink_low_until[1] + HOLD_CYCLES) @(negedge clk);
+
+    // A first picture that never ends leaves the block busy, so a core reset
+    // clears it for the second, whose beats wait until it is committed.
+    if (!outputs_done(0)) begin
+      int done = core_resets_done;
+      report_error($sformatf("picture %0d gave %0d of its %0d decisions and not all its predictions in %0d cycles; core reset before the next picture",
+                             slot_picture(0), out_count[0], slot_mbs(0), 2 * HOLD_CYCLES), 1'b1);
+      for (int port = 0; port < 3; port++) resume_paused[port] = 1'b1;
+      core_reset_request = 1'b1;
+      while (core_resets_done == done) @(negedge clk);
+      for (int port = 0; port < 3; port++) resume_paused[port] = 1'b0;
+      expect_identity_after_core_reset();
+    end
+
+    wait_commit_clear();
+    write_set(1);
+    commit();
+    sink_low_until[0] = cycle + HOLD_CYCLES;
+    $display("cycle %0d: picture %0d offered at full rate, dec_ready low until cycle %0d", cycle, slot_picture(1),
+             sink_low_until[0]);
+    last_output_cycle = cycle;
+    for (int port = 0; port < 3; port++) hold_on[port] = 1'b0;
+    wait_for_end();
+  endtask
+
+  // cur and ivec wait at the first beat of a slot while win goes on into it.
+  // Once the slot before has given its outputs, win must take the first
+  // macroblock and then wait for the others. Where the slot has more
+  // macroblocks, cur goes on alone and must take its first macroblock too.
+  task automatic window_ahead(int slot);
+    int pic = slot_picture(slot);
+    int first_mb = (mb_count[pic] > 1) ? win_offset(1) : beat_end[WIN][pic] - beat_first[WIN][pic];
+    wait_outputs_done(slot - 1, 50000);
+    expect_taken(WIN, slot, first_mb, 1000, "while cur and ivec waited at its first beat");
+    wait_cycles(500);
+    if (mb_count[pic] > 1) begin
+      hold_on[CUR] = 1'b0;
+      expect_taken(CUR, slot, 16, 500, "while ivec waited at its first beat");
+      wait_cycles(300);
+    end
+    hold_on[CUR] = 1'b0;
+    hold_on[IVEC] = 1'b0;
+  endtask
+
+  // Software for the pictures that run in turn
+  task automatic commit_sets(int first, int last);
+    for (int s = first; s <= last; s++) begin
+      wait_commit_clear();
+      write_set(s);
+      commit();
+    end
+  endtask
+
+  // Three parts on the serial case (pictures of 1, 3, 1 and 2 macroblocks,
+  // fed round three times). Slots 1 and 2: win runs ahead into the next
+  // picture. Slots 3 to 5: a core reset with win a picture ahead, after which
+  // the sources go on from where they stood and slot 5 is the first picture
+  // that all ports share. Slots 8 to 11: a serial source, which sends a
+  // macroblock's win beats, then its cur beats, then its ivec beats.
+  task automatic run_serial_ports();
+    int done;
+    check_wrap();
+    if (pictures != 4 || row_mbs != 1 || mb_count[1] < 2 || mb_count[2] != 1 || mb_count[3] != 2
+        || mb_count[0] != 1)
+      finish_run("the serial ports run needs pictures of 1, at least 2, 1 and 2 macroblocks, one macroblock wide");
+    slot_count = 12;
+    for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
+    required[3] = 1'b0;
+    required[4] = 1'b0;
+    forbidden[4] = 1'b1;
+
+    // win ahead
+    hold_port(CUR, 1, beat_first[CUR][slot_picture(1)]);
+    hold_port(IVEC, 1, beat_first[IVEC][slot_picture(1)]);
+    write_set(0, 1'b1);
+    commit();
+    start_streams();
+    fork
+      commit_sets(1, 3);
+      begin
+        window_ahead(1);
+        hold_port(CUR, 2, beat_first[CUR][slot_picture(2)]);
+        hold_port(IVEC, 2, beat_first[IVEC][slot_picture(2)]);
+        window_ahead(2);
+
+        // Core reset with win a picture ahead. Macroblock 1 of slot 3 lacks
+        // its last row and vector, so win takes the next picture's tile and
+        // must wait at its window load.
+        hold_port(CUR, 3, beat_end[CUR][slot_picture(3)] - 1);
+        hold_port(IVEC, 3, beat_end[IVEC][slot_picture(3)] - 1);
+      end
+    join
+    fence_slot[WIN] = 4;
+    fence_index[WIN] = beat_first[WIN][slot_picture(4)] + 64;
+    fence_reason[WIN] = "while macroblock 1 of slot 3 lacked its last row and vector";
+    fence_on[WIN] = 1'b1;
+    wait_decided(3, 0, 50000);
+    while (dec_queue.size() != 0) @(negedge clk);
+    expect_taken(WIN, 4, 64, 2000, "while cur and ivec waited at the last beats of slot 3");
+    wait_cycles(300);
+    fence_on[WIN] = 1'b0;
+
+    done = core_resets_done;
+    resume_here = 1'b1;
+    resume_paused[CUR] = 1'b1;
+    resume_paused[IVEC] = 1'b1;
+    core_reset_request = 1'b1;
+    while (core_resets_done == done) @(negedge clk);
+    resume_here = 1'b0;
+    resume_paused[CUR] = 1'b0;
+    resume_paused[IVEC] = 1'b0;
+    $display("cycle %0d: core reset at cycle %0d; win goes on at beat %0d of slot %0d, cur at beat %0d and ivec at beat %0d of slot %0d",
+             cycle, core_reset_assert, resume_index[WIN] - beat_first[WIN][slot_picture(resume_slot[WIN])], resume_slot[WIN],
+             resume_index[CUR] - beat_first[CUR][slot_picture(resume_slot[CUR])],
+             resume_index[IVEC] - beat_first[IVEC][slot_picture(resume_slot[IVEC])], resume_slot[CUR]);
+    if (resume_slot[WIN] != 4 || resume_slot[CUR] != 3 || resume_slot[IVEC] != 3 || order_floor != 5)
+      report_error("the core reset did not fall with win in slot 4 and cur and ivec in slot 3");
+    expect_wait_commit(1'b1, "after the core reset with win a picture ahead");
+    expect_identity_after_core_reset();
+    write_set(5);
+    commit();
+    expect_taken(WIN, 5, win_offset(1), 3000, "after the core reset, with cur and ivec idle");
+    wait_cycles(300);
+    hold_on[CUR] = 1'b0;
+    hold_on[IVEC] = 1'b0;
+    wait_decided(5, 0, 50000);
+    expect_wait_commit(1'b0, "once slot 5 runs");
+    commit_sets(6, 7);
+
+    // serial source
+    for (int port = 0; port < 3; port++) hold_port(port, 8, beat_first[port][slot_picture(8)]);
+    commit_sets(8, 8);
+    wait_outputs_done(7, 50000);
+    $display("cycle %0d: serial source from slot 8", cycle);
+    serial_port = WIN;
+    serial_on = 1'b1;
+    for (int port = 0; port < 3; port++) hold_on[port] = 1'b0;
+    commit_sets(9, 11);
+    wait_for_end();
+  endtask
+
+  // Intended modes of the window case: frame in picture 0, then four-vector
+  // and field in turn along the rows of picture 1
+  function automatic int intended_window_mode(int pic, int mb);
+    if (pic == 0) return 0;
+    return ((mb % row_mbs + mb / row_mbs) % 2 == 0) ? 1 : 2;
+  endfunction
+
+  task automatic run_window_rate();
+    int worst = 0;
+    int missed = 0;
+    if (pictures != 2 || row_mbs < 2) finish_run("the window rate run needs the window case");
+    run_plain();
+
+    // modes decided against the case's intent
+    foreach (decided_mode[key]) begin
+      int pic = slot_picture(key / INDEX_RANGE);
+      int mb = key % INDEX_RANGE;
+      if (decided_mode[key] != intended_window_mode(pic, mb)) begin
+        missed++;
+        report_error($sformatf("picture %0d macroblock %0d decided mode %0d, intended %0d", pic, mb,
+                               decided_mode[key], intended_window_mode(pic, mb)));
+      end
+    end
+    $display("modes decided: frame %0d, four-vector %0d, field %0d, GMC %0d; %0d of %0d macroblocks not as intended",
+             mode_count[0], mode_count[1], mode_count[2], mode_count[3], missed, decided_mode.size());
+    if (decided_mode.size() != mb_count[0] + mb_count[1])
+      report_error($sformatf("%0d macroblocks decided, the case has %0d", decided_mode.size(), mb_count[0] + mb_count[1]));
+
+    // rate, the worst row
+    if (row_rate_count.size() == 0) report_error("no interval between macroblocks of one row was measured");
+    foreach (row_rate_count[key]) begin
+      int mean = int'((row_rate_sum[key] + longint'(row_rate_count[key]) - 1) / longint'(row_rate_count[key]));
+      string modes = "frame";
+      if (slot_picture(key / INDEX_RANGE) != 0) modes = "four-vector and field";
+      $display("picture %0d row %0d, %s: %0d cycles a macroblock over %0d intervals", slot_picture(key / INDEX_RANGE),
+               key % INDEX_RANGE, modes, mean, row_rate_count[key]);
+      if (mean > worst) worst = mean;
+    end
+    $display("FIGURE window_cycles_per_mb %0d", worst);
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1538,6 +1912,9 @@ module steerage_me_tb #(
       "workload": case_name = "workload";
       "stalls": case_name = (seed % 2 == 1) ? "workload" : "modes";
       "index_wrap": case_name = "index_wrap";
+      "held_outputs": case_name = "held";
+      "serial_ports": case_name = "serial";
+      "window_rate": case_name = "window";
       "modes": case_name = "modes";
       "edges": case_name = "edges";
       "sets": case_name = "sets";
@@ -1559,6 +1936,7 @@ module steerage_me_tb #(
 
     load_case();
     cycle_budget = 60000 + 3000 * int'(count_file[4]) * ((test_name == "core_reset") ? 3 : 1) * (random_gaps ? 2 : 1);
+    if (test_name == "serial_ports") cycle_budget = 60000 + 3000 * 21;
     power_on();
     identify();
 
@@ -1568,6 +1946,9 @@ module steerage_me_tb #(
       "core_reset": run_core_reset();
       "ctl_reset": run_ctl_reset();
       "late_vectors": run_late_vectors();
+      "held_outputs": run_held_outputs();
+      "serial_ports": run_serial_ports();
+      "window_rate": run_window_rate();
       "index_wrap": run_plain();
       default: finish_run({"unknown test ", test_name});
     endcase
