@@ -481,3 +481,93 @@ The result column gives what the runs showed.
      - ``size_ratio`` 1.0 in the grade's limits, so that 130,000 is the ceiling at synthesis.
      - Sign-off's size check of the grade.
      - The size check read 65,616 cells, at most 130,000, in the same run.
+
+Stream run-ahead and picture start
+----------------------------------
+
+The change that lets each input port run into the next picture (interface,
+sections `Streams and macroblock order`, `Picture start and commit` and
+`Resets`) had the same review, by reading only the interface and the plan,
+after its RTL was written and before the levels were laid out again. The
+review worked pictures of one macroblock at full rate, a slow port, core
+resets with a port ahead or at a boundary, a reset during a discard, COMMIT
+written during discards, a control reset with ports ahead, picture numbers
+that wrap and a source that breaks the bound. The result column gives what
+the runs showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - SR-1
+     - serious
+     - After a discard the window load of the next picture's first macroblock waits for the last window read of a macroblock that was dropped, and its current rows for the prediction of one two places earlier, so the picture never starts.
+     - The interface states that a reset, a discard and a port's drop empty the buffers of what they drop, and that the next macroblock counts as the first after a reset and goes to the first buffer of each pair, as the RTL does.
+     - ``sets`` (discards before the first commit), ``core_reset`` and ``serial_ports`` (a port that drops an older picture).
+     - Each passes on the mended RTL with every beat compared.
+   * - SR-2
+     - serious
+     - "Has left the filter" is undefined for a last macroblock that GMC wins, and read as the half-sample filter it lets the copy change the rounding control while the quarter stages still use it.
+     - The start waits until every macroblock of the previous picture has been decided and has written the last row of its prediction pass, which is where the RTL frees its vector entry.
+     - Every run with more than one picture, among them ``serial_ports`` with pictures of one macroblock, and the rounding pictures of ``modes``.
+     - Every run passes with the model's beats, pictures of each set and rounding control alike.
+   * - SR-3
+     - moderate
+     - "The picture that the port is in" read as the picture of the first beat about to be taken deadlocks every port at the first picture boundary.
+     - The bound is stated from the first beat of picture ``p`` that a port has taken.
+     - The bench checks the bound at the pins in every run.
+     - No run breaks the bound, and a copy of the RTL whose streams do not stop was seen to fail the check.
+   * - SR-4
+     - moderate
+     - After a core reset with ``win`` one picture ahead, ``cur`` and ``ivec`` drop the older picture and would wait under the bound for a first beat that ``win`` took before the reset.
+     - The interface states that without valid shadows the bound gives way to one macroblock a picture, and that a port that discards takes beats freely.
+     - ``serial_ports``, core reset with ``win`` a picture ahead.
+     - Passes; the outputs resume with the first picture that all three ports share.
+   * - SR-5
+     - moderate
+     - A second core reset before realignment can leave the ports two pictures apart, and the modulo-4 numbers can then pair different pictures.
+     - No change in the RTL, which cannot tell. The interface asks software to assert ``rst_n`` again only after ``STATUS.WAIT_COMMIT`` has fallen, or to reset the sources with the block.
+     - None. The bench does not assert a second core reset during a realignment.
+     - Not tested; listed as a rule for software.
+   * - SR-6
+     - moderate
+     - No rule gives when ``ivec`` beats are accepted, so a check cannot predict ``ivec_ready``.
+     - The interface gives the vector queue's two entries and the port register's one extra beat.
+     - The bench checks the bound and the order of the vectors, not the cycle of each ``ivec_ready``.
+     - Specified; the exact acceptance cycle is not checked.
+   * - SR-7
+     - moderate
+     - A core reset between the copy and the COMMIT clear leaves COMMIT undefined.
+     - The reset drops the pending clear, so COMMIT stays 1 and the next picture copies again, as the RTL does. A row in `Where requests meet`.
+     - None. No run asserts the core reset in that cycle.
+     - Not tested; specified from the RTL.
+   * - SR-8
+     - moderate
+     - Streams whose first-of-picture flags or macroblock counts disagree have no defined outcome.
+     - The interface requires every source to send the same pictures with the same number of whole macroblocks and leaves other streams unspecified. A status bit for them would be a new feature.
+     - None.
+     - Not tested; listed as a requirement on the sources.
+   * - SR-9
+     - minor
+     - "The last macroblock of one picture and the GMC pass of the next never share a set" is false when COMMIT is 0.
+     - Reworded: the first GMC pass of a picture never runs while a macroblock of the picture before still reads the shadows.
+     - None needed.
+     - Text only.
+   * - SR-10
+     - minor
+     - A control reset near a picture start while ports run ahead loses a committed set, and software cannot tell which set the picture used.
+     - No change. The control reset returns the registers to their reset values with COMMIT clear, and software writes and commits a set again after it, as before the change.
+     - ``ctl_reset``, control reset in mid-traffic.
+     - Passes.
+   * - SR-11
+     - minor
+     - The edges of ``STATUS.WAIT_COMMIT`` and a COMMIT write on the edge of a discard are not given.
+     - WAIT_COMMIT rises with the synchronized core reset and falls on the copy's core edge. A row in `Where requests meet` gives the discard.
+     - ``sets`` reads WAIT_COMMIT around the first commit.
+     - Passes; the write on the discard's edge is not tested.

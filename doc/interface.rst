@@ -114,11 +114,15 @@ each port:
 
 The three input streams are independent: a source may run ahead of the others
 by as much as the block's buffers accept, also into the next picture. A port
-takes the first beat of a macroblock only once both other ports have taken the
-first beat of the picture that the port is in, so the ports are never more
-than one picture apart. ``*_pic_first`` is high on the first beat of the first
-macroblock of a picture on each port, and ``*_pic_id`` carries the picture
-number on every beat. Consecutive pictures have consecutive numbers modulo 4.
+that has taken the first beat of picture ``p`` takes the first beat of any
+later macroblock only once both other ports have taken the first beat of
+``p``, so the ports are never more than one picture apart. ``*_pic_first`` is
+high on the first beat of the first macroblock of a picture on each port, and
+``*_pic_id`` carries the picture number on every beat. Consecutive pictures
+have consecutive numbers modulo 4. The block pairs the ports' macroblocks by
+their order, so every source must send the same pictures with the same
+number of macroblocks, whole and in the order above. What the block does
+with other streams is not specified.
 
 Window fill
 -----------
@@ -165,7 +169,11 @@ macroblock two places earlier.
 Integer vectors
 ---------------
 
-Four beats per macroblock.
+Four beats per macroblock. The block holds the vectors of two macroblocks
+and frees those of a macroblock when its search ends. It takes the first
+beat of macroblock ``m`` once it holds all beats of macroblock ``m - 1``, and
+then up to one more beat in its port register, so beats 2 and 3 of ``m``
+wait until the search of macroblock ``m - 2`` has ended.
 
 ====== ======= ===========================================================
 Beat   Bits    Field
@@ -297,19 +305,27 @@ Picture start and commit
 
 A picture starts when its first macroblock is next in the block's schedule (its
 tile, its current rows and its vectors are in, and its GMC pass is next) and
-the last prediction sample of the previous picture has left the filter. At that
-point, if COMMIT is 1, the block copies the register set into its core-side
-shadow registers and clears COMMIT. If COMMIT is 0, the picture runs with the
-shadows that it already has. A picture therefore never mixes two sets, and the
-last macroblock of one picture and the GMC pass of the first macroblock of the
-next never share a set.
+every macroblock of the previous picture has ended its use of the set: it has
+been decided and, in a window mode, the last row of its prediction pass has
+been written into its buffer. At that point, if COMMIT is 1, the block copies
+the register set into its core-side shadow registers and clears COMMIT, and
+the GMC pass of the first macroblock follows. If COMMIT is 0, the picture runs
+with the shadows that it already has. A picture therefore never mixes two
+sets, and the GMC pass of a picture's first macroblock never runs while a
+macroblock of the picture before still reads the shadows.
 
 After power-up and after each core reset the block holds no valid shadows. It
 discards whole pictures (``STATUS.WAIT_COMMIT``) until a picture starts while
-COMMIT is 1, so software commits a set before the first picture. Meanwhile each
-port takes only the first macroblock of a picture until that picture has
-started or been discarded. The beats of a discarded picture that the block
-holds are dropped, and the rest are taken and dropped.
+COMMIT is 1, so software commits a set before the first picture. Meanwhile
+the bound above gives way to a stricter one: each port takes only the first
+macroblock of a picture until that picture has started or been discarded, and
+a port that discards takes beats freely. The beats of a discarded picture that
+the block holds are dropped, and the rest are taken and dropped. A core reset,
+a discard and a port that drops an older picture empty the buffers of what
+they drop. Their next macroblock then counts as the first after a reset, goes
+to the first buffer of each pair, and waits for no earlier macroblock.
+``STATUS.WAIT_COMMIT`` rises with the synchronized core reset and falls on the
+core edge of the copy.
 
 Resets
 ------
@@ -331,7 +347,12 @@ picture's first macroblock as its buffers allow. Because of the bound in
 by at most one. Once all three hold a first-of-picture beat, the ports whose
 picture is older drop what they hold of it and discard on to the next
 first-of-picture beat, so that all three start from the same picture. That
-picture then starts as described above, or is discarded if COMMIT is 0. A macroblock
+picture then starts as described above, or is discarded if COMMIT is 0.
+A second core reset before any picture has started can leave the ports two
+pictures apart. The block then takes the larger picture number as the newer,
+which can pair two different pictures, so software asserts ``rst_n`` again
+only after ``STATUS.WAIT_COMMIT`` has fallen, or resets the sources with the
+block. A macroblock
 whose ``dec`` or ``pred`` beats were cut by the reset is incomplete: its
 ``dec_last`` or ``pred_last`` never comes, and the consumer drops the partial
 macroblock when the next ``*_first`` arrives.
@@ -363,6 +384,11 @@ write of 1 to COMMIT on the edge where the block    COMMIT ends at 0, and the se
 copies the set                                      copied
 TILE_OUTSIDE cleared on the edge where a new        TILE_OUTSIDE stays set
 position falls outside
+write of 1 to COMMIT on the edge where the block    the picture is discarded, and the next one
+discards a picture                                  copies the set
+core reset between the copy and the COMMIT clear    the clear is dropped, so COMMIT stays 1 and
+                                                    the first picture after the reset copies
+                                                    the set again
 write to a register of the set while COMMIT is 1    ignored
 write address before write data, or the other way   both orders are accepted
 strip or window load beat versus window reads       never at once: the beat waits for the last
