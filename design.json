@@ -87,8 +87,7 @@
       "+test=sets",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=late_vectors",
-      "+test=held_outputs",
+      "+test=late_streams",
       "+test=serial_ports",
       "+test=window_rate"
     ]

@@ -1,6 +1,6 @@
 --- a/model/me_model.py
 +++ b/model/me_model.py
-@@ -148,7 +148,25 @@
+@@ -155,7 +155,25 @@
              (origin[1] + x * step_x[1] + y * step_y[1]) >> 12)
  
  
@@ -26,7 +26,7 @@
      rounding = setup["rounding"]
      origin, step_x, step_y = warp_map(setup)
      samples = []
-@@ -165,15 +183,18 @@
+@@ -172,15 +190,18 @@
              total_y += position_y - 16 * picture_y
              u = position_x - 16 * tile_x
              w = position_y - 16 * tile_y
@@ -54,7 +54,7 @@
              row.append(((16 - fraction_y) * upper + fraction_y * lower + 128 - rounding) >> 8)
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -244,23 +244,24 @@
+@@ -254,23 +254,24 @@
      assert result["samples"][8][3] == 223
  
  
@@ -84,7 +84,7 @@
  
      # Row 31 sets the flag even at fraction 0, which leaves the sample exact
      result = mm.warp_pass(tile, cur, warp_setup(0), 0, 0, 0, -16)
-@@ -269,6 +270,96 @@
+@@ -279,6 +280,96 @@
      assert not mm.warp_pass(tile, cur, warp_setup(0), 0, 0, 0, -15)["outside"]
  
  
@@ -280,8 +280,8 @@
                  self.win += win
                  self.cur += cur
                  self.ivec += ivec
-@@ -423,11 +432,11 @@
-     case.add_picture(natural_reference(rng, 2, 4), setup, plan, rng, noise=2)
+@@ -468,11 +477,11 @@
+     case.add_picture(natural_reference(rng, 1, 4), setup, plan_rows(rng, ["G 4 G D"]), rng, noise=0)
  
      # At a zoom of 1.95 the four middle macroblocks need 33 tile rows, one more
 -    # than a tile holds, so their last taps wrap and set TILE_OUTSIDE.
@@ -294,11 +294,10 @@
      return case
  
  
-@@ -537,7 +546,165 @@
+@@ -577,6 +586,164 @@
      return case
  
  
--CASES = (workload_case, modes_case, edges_case, sets_case, resets_case)
 +# Tile-edge clamp
 +
 +CLAMP_MARGIN = 64
@@ -457,11 +456,20 @@
 +    return clamped != wrapped_sample(tile, position, setup["rounding"])
 +
 +
-+CASES = (workload_case, modes_case, edges_case, sets_case, resets_case, clamp_case)
+ # Long cases, written at run time and never committed
+ 
+ INDEX_RANGE = 4096
+@@ -604,7 +771,8 @@
+     return case
+ 
+ 
+-CASES = (workload_case, modes_case, edges_case, sets_case, resets_case, serial_case, window_case)
++CASES = (workload_case, modes_case, edges_case, sets_case, resets_case, serial_case, window_case,
++         clamp_case)
  
  
  def phase_coverage(case):
-@@ -585,16 +752,128 @@
+@@ -658,16 +826,128 @@
                      decided_phases |= {(x & 3, y & 3) for x, y in vectors}
          if len(decided_phases) < 16:
              raise AssertionError("edges: the predictions miss quarter phases")

@@ -1,6 +1,6 @@
 --- a/tb/steerage_me_tb.sv
 +++ b/tb/steerage_me_tb.sv
-@@ -153,6 +153,7 @@
+@@ -170,6 +170,7 @@
    // Run options
    string test_name = "workload";
    string case_name = "";
@@ -8,7 +8,7 @@
    int    seed = 1;
    real   period_ns = 0.9;
    real   drive_delay = 0.09;
-@@ -1019,7 +1020,7 @@
+@@ -1221,7 +1222,7 @@
    endfunction
  
    task automatic load_case();
@@ -17,7 +17,7 @@
      string names [9] = '{"win.hex", "cur.hex", "ivec.hex", "dec.hex", "pred.hex", "pictures.hex", "sets.hex", "counts.hex",
                           "outside.hex"};
      int totals [3];
-@@ -1470,6 +1471,7 @@
+@@ -1907,6 +1908,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
@@ -25,7 +25,7 @@
      drive_delay = period_ns / 10.0;
      case (test_name)
        "workload": case_name = "workload";
-@@ -1477,6 +1479,7 @@
+@@ -1917,6 +1919,7 @@
        "modes": case_name = "modes";
        "edges": case_name = "edges";
        "sets": case_name = "sets";
@@ -33,7 +33,7 @@
        default: case_name = "resets";
      endcase
      void'($value$plusargs("case=%s", case_name));
-@@ -1499,7 +1502,7 @@
+@@ -1940,7 +1943,7 @@
      identify();
  
      case (test_name)

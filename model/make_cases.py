@@ -555,15 +555,6 @@ def resets_case():
     return case
 
 
-def held_case():
-    case = Case("held", 1, 3)
-    rng = random.Random("held")
-    pan = make_setup(lam=8, f_code=2, points=1, du=(-28, 0, 0), dv=(20, 0, 0))
-    for rows in (["F 4 G"], ["D G F"]):
-        case.add_picture(natural_reference(rng, 1, 3), pan, plan_rows(rng, rows), rng, noise=2)
-    return case
-
-
 def serial_case():
     """Pictures one macroblock wide, so that every macroblock loads a whole window."""
     case = Case("serial", 1, 1)
@@ -613,8 +604,7 @@ def index_wrap_case():
     return case
 
 
-CASES = (workload_case, modes_case, edges_case, sets_case, resets_case, held_case, serial_case,
-         window_case)
+CASES = (workload_case, modes_case, edges_case, sets_case, resets_case, serial_case, window_case)
 
 
 def phase_coverage(case):

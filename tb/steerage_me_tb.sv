@@ -1507,30 +1507,6 @@ module steerage_me_tb #(
              cycle, pic, mb, cycle - start, waited);
   endtask
 
-  task automatic run_late_vectors();
-    slot_count = pictures;
-    for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
-    if (pictures < 3 || mb_count[0] < row_mbs + 1 || row_mbs < 3)
-      finish_run("the late vectors run needs three pictures of two rows of at least three macroblocks");
-    fork
-      begin
-        write_set(0, 1'b1);
-        commit();
-        start_streams();
-        for (int s = 1; s < slot_count; s++) begin
-          wait_commit_clear();
-          write_set(s);
-          commit();
-        end
-      end
-      begin
-        late_vectors(1, 1);
-        late_vectors(2, row_mbs - 1);
-      end
-    join
-    wait_for_end();
-  endtask
-
   // Core reset: one in mid-traffic, one where cur has taken the next
   // picture's first beat and ivec has not. After each, the pictures realign,
   // the first one is discarded for want of a commit, and the next one runs.
@@ -1669,7 +1645,7 @@ module steerage_me_tb #(
     realign_reset(CUR);
   endtask
 
-  // Held outputs, serial ports and window rate
+  // Late streams, serial ports and window rate
 
   // Every macroblock of a slot decided, with its prediction matched
   function automatic bit outputs_done(int slot);
@@ -1703,45 +1679,69 @@ module steerage_me_tb #(
     hold_on[port] = 1'b1;
   endtask
 
-  // The first picture runs with pred_ready low, the second with dec_ready
-  // low, each for HOLD_CYCLES from the cycle its beats are first offered.
-  task automatic run_held_outputs();
-    if (pictures != 2 || mb_count[0] < 3 || mb_count[1] < 3)
-      finish_run("the held outputs run needs two pictures of at least three macroblocks");
-    slot_count = 2;
-    required[0] = 1'b1;
-    required[1] = 1'b1;
-    for (int port = 0; port < 3; port++) hold_port(port, 1, beat_first[port][slot_picture(1)]);
-
-    write_set(0, 1'b1);
+  // One slot alone at full rate with dec_ready (sink 0) or pred_ready (sink
+  // 1) low for HOLD_CYCLES from its first beats. Every port waits at the
+  // first beat of the next slot until this one has given all its outputs.
+  task automatic held_output(int slot, int sink);
+    string held = (sink == 0) ? "dec_ready" : "pred_ready";
+    if (slot == 0) begin
+      write_set(0, 1'b1);
+    end else begin
+      wait_commit_clear();
+      write_set(slot);
+    end
     commit();
-    sink_low_until[1] = cycle + HOLD_CYCLES;
-    $display("cycle %0d: picture %0d offered at full rate, pred_ready low until cycle %0d", cycle, slot_picture(0),
-             sink_low_until[1]);
+    for (int port = 0; port < 3; port++) hold_port(port, slot + 1, beat_first[port][slot_picture(slot + 1)]);
+    sink_low_until[sink] = cycle + HOLD_CYCLES;
+    $display("cycle %0d: picture %0d offered at full rate, %s low until cycle %0d", cycle, slot_picture(slot), held,
+             sink_low_until[sink]);
     start_streams();
-    while (!outputs_done(0) && cycle < sink_low_until[1] + HOLD_CYCLES) @(negedge clk);
+    while (!outputs_done(slot) && cycle < sink_low_until[sink] + HOLD_CYCLES) @(negedge clk);
 
-    // A first picture that never ends leaves the block busy, so a core reset
-    // clears it for the second, whose beats wait until it is committed.
-    if (!outputs_done(0)) begin
+    // A picture that never ends leaves the block busy, so a core reset
+    // clears it for the next, whose beats wait until it is committed.
+    if (!outputs_done(slot)) begin
       int done = core_resets_done;
-      report_error($sformatf("picture %0d gave %0d of its %0d decisions and not all its predictions in %0d cycles; core reset before the next picture",
-                             slot_picture(0), out_count[0], slot_mbs(0), 2 * HOLD_CYCLES), 1'b1);
+      report_error($sformatf("picture %0d gave %0d of its %0d decisions and not all its predictions in %0d cycles with %s held; core reset before the next picture",
+                             slot_picture(slot), out_count[slot], slot_mbs(slot), 2 * HOLD_CYCLES, held), 1'b1);
       for (int port = 0; port < 3; port++) resume_paused[port] = 1'b1;
       core_reset_request = 1'b1;
       while (core_resets_done == done) @(negedge clk);
       for (int port = 0; port < 3; port++) resume_paused[port] = 1'b0;
       expect_identity_after_core_reset();
     end
+  endtask
 
+  // Slot 0 with pred_ready held, slot 1 with dec_ready held, then slots 2
+  // and 3 at full rate, each with one macroblock's vectors held back
+  task automatic run_late_streams();
+    bit fits = pictures == 4 && row_mbs >= 3;
+    for (int p = 0; p < pictures; p++)
+      if (mb_count[p] < 2 * row_mbs) fits = 1'b0;
+    if (!fits) finish_run("the late streams run needs four pictures of at least two rows of three macroblocks");
+    slot_count = 4;
+    for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
+
+    // held outputs
+    held_output(0, 1);
+    held_output(1, 0);
+
+    // late vectors
     wait_commit_clear();
-    write_set(1);
+    write_set(2);
     commit();
-    sink_low_until[0] = cycle + HOLD_CYCLES;
-    $display("cycle %0d: picture %0d offered at full rate, dec_ready low until cycle %0d", cycle, slot_picture(1),
-             sink_low_until[0]);
-    last_output_cycle = cycle;
     for (int port = 0; port < 3; port++) hold_on[port] = 1'b0;
+    fork
+      begin
+        wait_commit_clear();
+        write_set(3);
+        commit();
+      end
+      begin
+        late_vectors(2, 1);
+        late_vectors(3, row_mbs - 1);
+      end
+    join
     wait_for_end();
   endtask
 
@@ -1912,7 +1912,6 @@ module steerage_me_tb #(
       "workload": case_name = "workload";
       "stalls": case_name = (seed % 2 == 1) ? "workload" : "modes";
       "index_wrap": case_name = "index_wrap";
-      "held_outputs": case_name = "held";
       "serial_ports": case_name = "serial";
       "window_rate": case_name = "window";
       "modes": case_name = "modes";
@@ -1945,8 +1944,7 @@ module steerage_me_tb #(
       "sets": run_sets();
       "core_reset": run_core_reset();
       "ctl_reset": run_ctl_reset();
-      "late_vectors": run_late_vectors();
-      "held_outputs": run_held_outputs();
+      "late_streams": run_late_streams();
       "serial_ports": run_serial_ports();
       "window_rate": run_window_rate();
       "index_wrap": run_plain();

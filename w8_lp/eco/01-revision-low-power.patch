@@ -1,7 +1,6 @@
-diff -ruN c/design.json d/design.json
---- c/design.json
-+++ d/design.json
-@@ -72,6 +72,10 @@
+--- a/design.json
++++ b/design.json
+@@ -74,6 +74,10 @@
    },
    "bench": {
      "top": "steerage_me_tb",
@@ -12,9 +11,8 @@ diff -ruN c/design.json d/design.json
      "files": [
        "tb/steerage_me_tb.sv"
      ],
-diff -ruN c/rtl/me_control_regs.v d/rtl/me_control_regs.v
---- c/rtl/me_control_regs.v
-+++ d/rtl/me_control_regs.v
+--- a/rtl/me_control_regs.v
++++ b/rtl/me_control_regs.v
 @@ -215,7 +215,9 @@
      // Read data
      wire [7:0] revision;
