@@ -544,8 +544,13 @@ at 100 MHz on the same 16 chains.
 
 Software sees the block: ID reads 0x534D4501 and CONFIG 0x04, and every
 register, its reset value and the STATUS flags behave as on the block. A
-macroblock still takes 600 cycles, so the grade gives 2.08 million
-macroblocks a second, against 1.85 on the block.
+macroblock takes as many cycles as on the block, so the rate depends on the
+content. On the testbench's workload, whose content GMC wins in part, it
+takes 600 cycles, 2.08 million macroblocks a second against 1.85 on the
+block. Where a window mode wins every macroblock (the window_rate run) it
+takes 655 cycles with frame predictions and 663 with four-vector and field
+ones, 1.91 and 1.89 million macroblocks a second, below the grade's floor of
+2.04 million.
 
 Its pipeline has more registers in the decision unit and the warp unit,
 but the decision still reaches its record in the same cycle of the

@@ -878,7 +878,8 @@ clocks                   ``clk`` 800 ps at SS with 5% OCV, ``ctl_clk`` 1,600 ps
                          from the same clock gate, scan shift at 100 MHz;
                          uncertainty 27 ps setup and 8 ps hold
 port budgets             the specification's, in ps (below)
-rate                     at least 2.04 million macroblocks a second, so at
+rate                     at least 2.04 million macroblocks a second on the
+                         workload run and on the window_rate run, so at
                          most 612 cycles a macroblock; the four-vector loop
                          at most 5 cycles
 energy                   at most 49.1 nJ a macroblock on the workload run
@@ -925,12 +926,32 @@ to the pin.
 Rate and energy
 ~~~~~~~~~~~~~~~
 
-The block runs 600 cycles a macroblock at 900 ps, 1.852 million macroblocks
-a second. The grade must give 10% more, 2.04 million, which at 800 ps
-allows 1000 / (0.8 x 2.04) = 612 cycles. Every register that the grade adds
-must therefore cost the macroblock at most 12 cycles in all, and the
-four-vector loop can take one more register at most (5 cycles by the unit
-bench's count, from ``j_valid`` to ``l_valid``).
+On the testbench's workload, whose content GMC wins in part, the block runs
+600 cycles a macroblock at 900 ps, 1.852 million macroblocks a second. The
+grade must give 10% more, 2.04 million, which at 800 ps allows 1000 / (0.8 x
+2.04) = 612 cycles, on the workload and on content that window modes win.
+Every register that the grade adds must therefore cost the macroblock at
+most 12 cycles in all, and the four-vector loop can take one more register
+at most (5 cycles by the unit bench's count, from ``j_valid`` to
+``l_valid``).
+
+The grade's registers cost no cycle of the macroblock, so its rate is the
+block's and depends on the content:
+
+=================================== ============= =============================
+Content (testbench run)             Cycles a      Million macroblocks a second
+                                    macroblock    at 800 ps
+=================================== ============= =============================
+workload, GMC wins part (workload)  600           2.08
+frame only (window_rate)            655           1.91
+four-vector and field (window_rate) 663           1.89
+=================================== ============= =============================
+
+Window-mode content misses the floor by 51 cycles. In a window mode the
+prediction pass (93 cycles at width 4) and the strip fill of the next
+macroblock (64), which waits for the last window read, follow the search
+in series (`Macroblock schedule`), while a GMC macroblock has no prediction
+pass. The miss stays open.
 
 The block's energy is 72.85 mW over 21,786 cycles of 0.9 ns for the
 workload run's 32 macroblocks, 44.6 nJ a macroblock. The grade may use 10%
