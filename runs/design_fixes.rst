@@ -1,13 +1,17 @@
-Bench misses on the released RTL
-================================
+Three design fixes
+==================
 
-The bench has three runs more, ``held_outputs``, ``serial_ports`` and
-``window_rate``, and the model rounds GMC positions as ISO/IEC 14496-2
-clause 7.8.7 does. The RTL of commit b458698 fails the first two runs and
-every run whose pictures warp with two or three points. These are listed
-misses until the RTL follows the rules below. All runs are the sign-off
-command's bench group on the committed cases at row width 4, and the simulator
-of the team gives the same first errors on the three new runs.
+Three faults of the shared RTL were found by reading the interface against
+the RTL, and every level carried them: a search on another macroblock's
+buffer when ``dec`` or ``pred`` is held, input ports that stop at every
+picture start, and GMC positions floored where ISO/IEC 14496-2 rounds them.
+We wrote the tests first, from the interface, and saw them fail on the RTL
+of commit b458698 (below, with the bench of commit 63c779b, whose
+``held_outputs`` and ``late_vectors`` runs later became ``late_streams``).
+Then we mended the RTL at each cause (commits 8cf5936 and eac40aa), and
+every run passes on every level. All runs are the sign-off command's bench
+group on the committed cases, and the team's simulator gives the same first
+errors on the new runs.
 
 Held outputs
 ------------
@@ -36,6 +40,15 @@ With that assertion ignored (``+verilator+error+limit+100000``), the bench
 catches the second part as well: macroblock 0's prediction differs in 6 rows
 and macroblock 2 is decided field instead of frame.
 
+Cause and fix. The search of a macroblock started on ``gmc_done`` of its
+buffer, which macroblock m's GMC pass set and only m's read-out cleared. With
+the read-out held, macroblock m + 2's search started on m's stale flag while
+the buffer still held m's rows, GMC cost and prediction. The search now also
+waits until the buffer's prediction has been read out (``~pred_done``), so
+every flag that it reads belongs to the macroblock that starts. The GMC
+launch and the read-out were checked for the same sharing: both wait on flags
+that m's read-out clears, so neither can act for m + 2 early.
+
 Serial ports
 ------------
 
@@ -55,6 +68,23 @@ fails::
 After the core reset the block still starts from slot 5, the first picture
 that all ports share, and gives nothing of slot 4. The serial source hangs
 the block for good, so the run ends there.
+
+Cause and fix. Each stream stopped in front of every first-of-picture beat
+until the sequencer decided the picture, which needed a first-of-picture
+beat on all three ports and an empty vector queue. The streams now pass
+picture boundaries and fill their buffers by the buffer rules alone. The
+vector queue keeps each macroblock's first-of-picture flag and picture
+number, and the picture start (copy, run on the shadows or discard) is
+decided at the GMC launch of a picture's first macroblock, once every
+macroblock before it has ended its passes. A bound at the pins keeps the
+ports within one picture, so the pairing after a core reset stays defined:
+a port starts a macroblock only once both others have taken the first beat
+of its picture, and without valid shadows only a picture's first macroblock.
+An older port after a reset, or a discarded picture, drops what it holds
+once its port register is empty, because the buffers write a beat in two
+halves. The first try dropped at any time and failed the core reset run
+(``picture 0 macroblock 0 (slot 16) dec frame cost: expected 1222, got
+1552``, after a drop of ``cur`` in the middle of a beat).
 
 GMC rounding
 ------------
@@ -98,6 +128,15 @@ The warp unit bench takes its expected results from the model and fails too
 
     ERROR cycle 3294: macroblock 18: sad 18352, expected 18254
 
+Cause and fix. ``me_warp_position`` started each picture's position at the
+first warping point with zero fraction bits and took the integer part, the
+floor. It now starts half a 1/16 step up (``12'h800`` in the 12 fraction
+bits), so every position rounds to the nearest 1/16 sample. Positions with
+zero or one point are whole 1/16 steps and do not change. The warped
+samples, the GMC cost, the averaged vector and TILE_OUTSIDE follow, in the
+frozen version's wrap and in the ECO's clamp alike. The warp unit bench
+passes again (40,448 lane releases checked).
+
 Window-mode rate
 ----------------
 
@@ -132,12 +171,39 @@ free buffer (``cur took the first beat of macroblock 2 before pred_first of
 macroblock 0 was taken``). The window rate run fails on the workload case
 (``picture 0 macroblock 0 decided mode 3, intended 0``).
 
+After the fixes
+---------------
+
+Every run passes on every level, with the cases of the mended model.
+``held_outputs`` and ``late_vectors`` were then merged into one run,
+``late_streams``, so that each derived level with the ECO's ``clamp`` run
+keeps the sign-off limit of 12 runs. A copy without the search's wait for
+the read-out fails the merged run on macroblock 2's decision and on the
+RTL's buffer assertion, and a copy whose fill does not wait for the
+macroblock before fails it at the pins. ``make index-wrap`` passes its six
+runs.
+
+=================== ====== ============= =========================== ====================
+Level               Runs   Bench         Workload, cycles a          Window modes, worst
+                                         macroblock                  row
+=================== ====== ============= =========================== ====================
+frozen block        11     pass          600                         663
+ECO                 12     pass          600                         663
+row width 8 grade   12     pass          353                         391
+low-power grade     12     pass          353                         391
+its metal-only ECO  12     pass          353                         391
+speed grade         12     pass          600                         663
+=================== ====== ============= =========================== ====================
+
+At row width 8 the frame rows take 387 cycles and the four-vector and
+field rows 391, within the count of 398. The speed grade's 663 cycles at
+800 ps are 1.89 million macroblocks a second, below its floor of 2.04, which
+stands as an open item.
+
 Not checked
 -----------
 
-No RTL that follows the rules was at hand, so the new runs were never seen to
-pass. The window load fence of the serial ports run was seen to report only
-when moved to beat 1 of the tile. ``make index-wrap``, the coverage and
-mutant groups and the derived levels were not run. The ECO's model patch no
-longer applies to the list of cases, and with the ECO's ``clamp`` run every
-derived level would have 13 runs, one over the sign-off limit.
+The window load fence of the serial ports run was seen to report only when
+moved to beat 1 of the tile. No run asserts a second core reset during a
+realignment, nor a core reset between a copy and the COMMIT clear
+(design review SR-5 and SR-7).
