@@ -132,13 +132,15 @@ lpe-drc-own:
 		--gds $(LPE_DIR)/final/steerage_me.gds --out $(LPE_DIR)/drc_own \
 		--judged $(LPE_DIR)/signoff/steerage_me_w8_lp_eco/drc --windows $$(tail -1 $(LPE_DIR)/windows.txt)
 
-# Picture of the ECO's routed layout around the eight nets that it routed,
-# taken from the ECO report. The viewer runs with -exit, so an error ends it.
-# The picture keeps 64 colours, because 16 merge the highlights.
+# Picture of the ECO's routed layout around the nets that it routed, taken
+# from the ECO report and held to the ECO stage's list. The viewer runs with
+# -exit, so an error ends it. The picture keeps 64 colours, because 16 merge
+# the highlights.
 .PHONY: lpe-nets-picture
 lpe-nets-picture: lpe-report
 	@mkdir -p $(LPE_DIR)/pictures
-	ECO_DEF=$(LPE_DIR)/final/steerage_me.def ECO_REPORT=$(LPE_DIR)/eco_report.txt PICTURE_DIR=$(LPE_DIR)/pictures \
+	ECO_DEF=$(LPE_DIR)/final/steerage_me.def ECO_REPORT=$(LPE_DIR)/eco_report.txt ECO_NETS=$(LPE_DIR)/pnr/eco_nets.txt \
+		PICTURE_DIR=$(LPE_DIR)/pictures \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/lp_eco_picture.tcl \
 		> $(LPE_DIR)/pictures/eco_nets.log 2>&1 || { tail -20 $(LPE_DIR)/pictures/eco_nets.log; exit 1; }
 	@grep '^lp_eco_picture:' $(LPE_DIR)/pictures/eco_nets.log

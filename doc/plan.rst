@@ -836,12 +836,14 @@ resizes and moves no cell:
 * Bits 0 and 1 of the revision move to their open ties, which gives 0x02.
 * The read data register's bit 4 takes ``old | config``, where ``config`` is
   the decode of word 0x003 as the AND of two nets of the existing address
-  decode. ``scripts/eco_decode.py`` finds them by evaluating the base's
-  routed netlist with the cells' Liberty functions over all 1,024 word
-  addresses, and prefers the pair wired lowest. In the built base it finds
-  540 nets that depend on the address alone and two pairs, and takes a
-  pair wired up to M3. A spare AOI21 and inverter of the group nearest the
-  register (``spare_g64``, 6.5 um away) do the AND and the OR.
+  decode, or of three where no pair decodes it. ``scripts/eco_decode.py``
+  finds them by evaluating the base's routed netlist with the cells' Liberty
+  functions over all 1,024 word addresses, and prefers the nets wired
+  lowest. In the built base it finds 532 nets that depend on the address
+  alone, no pair and two sets of three, and takes a set wired up to M4. In
+  the group nearest the register (``spare_g29``, 3.5 um away) a spare NAND2
+  and inverter AND two of them, and a spare AOI21 and inverter do the last
+  AND and the OR.
 
 On a routed block the router also moves wires of nets that nobody changed,
 clock trunks among them (design review MX-2). So the stage strips the wires

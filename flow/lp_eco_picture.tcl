@@ -1,7 +1,8 @@
 # Picture of the metal-only ECO with the nets that it routed highlighted
 set def $::env(ECO_DEF)
 set report $::env(ECO_REPORT)
-foreach path [list $def $report] {
+set routed $::env(ECO_NETS)
+foreach path [list $def $report $routed] {
     if {![file readable $path]} { error "lp_eco_picture: no file $path" }
 }
 
@@ -15,15 +16,19 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-if {[llength $names] != 8} {
-    error "lp_eco_picture: [llength $names] nets with changed wiring in $report, 8 expected: $names"
+# They must be exactly the nets that the ECO stage routed
+set channel [open $routed]
+set expected [lsort [split [string trim [read $channel]] \n]]
+close $channel
+if {[lsort $names] ne $expected} {
+    error "lp_eco_picture: nets with changed wiring in $report ($names) are not those routed ($expected)"
 }
 
 source [file join [file dirname [info script]] picture_libraries.tcl]
 read_def $def
 
-# One of the viewer's eight highlight colours for each net, and the box
-# around all their pins
+# The viewer's eight highlight colours in turn, one for each net, and the
+# box around all their pins
 set block [ord::get_db_block]
 set x0 inf
 set y0 inf
@@ -49,7 +54,7 @@ foreach name $names {
     }
     gui::highlight_net $name $colour
     puts "lp_eco_picture: net $name in colour $colour, [llength $pins] pins: [join $pins {, }]"
-    incr colour
+    set colour [expr {($colour + 1) % 8}]
 }
 puts "lp_eco_picture: [llength $names] nets marked"
 
