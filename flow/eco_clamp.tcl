@@ -264,6 +264,34 @@ proc cone_registers {start} {
 }
 
 # data, keep or entries (reaches the entries and more) for entry bit index
+# Loads of a net for entry bit index, as {iterm inverted kind}. A buffer or
+# inverter whose every load is on the data path counts as one data load at
+# its input, so that it keeps its loads and is fed from the clamp instead of
+# being left without a load.
+proc lookahead_loads {net inverted index} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match eco_* [$inst getName]]} {
+            continue
+        }
+        if {[is_repeater $inst]} {
+            set inner [lookahead_loads [output_net $inst] [expr {$inverted ^ [is_inverter $inst]}] $index]
+            if {[lsort -unique [lmap item $inner {lindex $item 2}]] eq "data"} {
+                lappend items [list $iterm $inverted data]
+            } else {
+                lappend items {*}$inner
+            }
+        } else {
+            lappend items [list $iterm $inverted [lookahead_kind $inst $index]]
+        }
+    }
+    return $items
+}
+
 proc lookahead_kind {inst index} {
     if {[is_sequential $inst]} {
         return keep
@@ -485,10 +513,9 @@ foreach axis {u v} {
             set clamped [dict get $port_nets $output]
             # entry bit of this lane bit: column, row, then the two fractions
             set index [expr {19 * $lane + ($bit < 16 ? ($axis eq "u" ? 11 : 15) + $bit - 12 : ($axis eq "u" ? 0 : 6) + $bit - 16)}]
-            foreach load [loads_of $source] {
-                lassign $load iterm seen_true
-                if {$lookahead_raw} {
-                    set kind [lookahead_kind [$iterm getInst] $index]
+            if {$lookahead_raw} {
+                foreach load [lookahead_loads $source 0 $index] {
+                    lassign $load iterm seen_true kind
                     if {$kind eq "keep"} {
                         continue
                     }
@@ -498,8 +525,11 @@ foreach axis {u v} {
                     } else {
                         split_lookahead $iterm $target $prefix $index
                     }
-                    continue
                 }
+                continue
+            }
+            foreach load [loads_of $source] {
+                lassign $load iterm seen_true
                 if {[load_kind $iterm] eq "keep"} {
                     continue
                 }
