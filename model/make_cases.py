@@ -487,6 +487,7 @@ def edges_case():
     for attempt in range(64):
         case = edges_attempt(random.Random(f"edges {attempt}"))
         if all(len(phases) == 16 for phases in phase_coverage(case).values()):
+            range_picture(case, random.Random("edges range"))
             return case
     raise AssertionError("edges: no seed covers every quarter phase")
 
@@ -525,6 +526,22 @@ def edges_attempt(rng):
             plan[0].append(truth)
         case.add_picture(blocky_reference(rng, 1, 4), setup, plan, rng, noise=0, fixed_vectors=fixed)
     return case
+
+
+def range_picture(case, rng):
+    """Integer vectors at both ends of their range, and x of -39 and -40.
+
+    A macroblock whose vectors all have x of -39 or more reads nothing of the
+    16 window columns that the next strip replaces, so the grades that fill
+    that strip beside its passes do so, and at -40 they wait.
+    """
+    setup = make_setup(lam=2, rounding=1, f_code=3, points=1, du=(37, 0, 0), dv=(-19, 0, 0))
+    plan, fixed = [[]], {}
+    for mb_x, (ix, iy) in enumerate(((-48, -48), (-39, 5), (-40, -7), (47, 47))):
+        delta = (rng.randint(-1, 2), rng.randint(-1, 2))
+        plan[0].append(dict(mode=mm.FRAME, frame=(4 * ix + delta[0], 4 * iy + delta[1])))
+        fixed[(mb_x, 0)] = {part: (ix, iy // 2 if part >= 5 else iy) for part in range(7)}
+    case.add_picture(blocky_reference(rng, 1, 4), setup, plan, rng, noise=0, fixed_vectors=fixed)
 
 
 def sets_case():
