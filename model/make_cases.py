@@ -529,18 +529,26 @@ def edges_attempt(rng):
 
 
 def range_picture(case, rng):
-    """Integer vectors at both ends of their range, and x of -39 and -40.
+    """Integer vectors at both ends of their range, and either side of the
+    left bound for a strip filled beside the passes.
 
-    A macroblock whose vectors all have x of -39 or more reads nothing of the
-    16 window columns that the next strip replaces, so the grades that fill
-    that strip beside its passes do so, and at -40 they wait.
+    A pass reads the window from column 55 + x + its partition's column
+    offset on, so a macroblock whose vectors have x of -39 or more (-47 for
+    blocks 1 and 3) reads nothing of the 16 columns that the next strip
+    replaces. Macroblock 1 sits on that bound, macroblock 2 one column past
+    it in every partition and macroblock 3 only in block 3.
     """
     setup = make_setup(lam=2, rounding=1, f_code=3, points=1, du=(37, 0, 0), dv=(-19, 0, 0))
     plan, fixed = [[]], {}
-    for mb_x, (ix, iy) in enumerate(((-48, -48), (-39, 5), (-40, -7), (47, 47))):
+    frames = ((-48, -48), (-39, 5), (-40, -7), (47, 47))
+    offsets = {1: {2: -47, 4: -47}, 2: {2: -48, 4: -48}, 3: {4: -48}}
+    for mb_x, (ix, iy) in enumerate(frames):
         delta = (rng.randint(-1, 2), rng.randint(-1, 2))
         plan[0].append(dict(mode=mm.FRAME, frame=(4 * ix + delta[0], 4 * iy + delta[1])))
-        fixed[(mb_x, 0)] = {part: (ix, iy // 2 if part >= 5 else iy) for part in range(7)}
+        vectors = {part: (ix, iy // 2 if part >= 5 else iy) for part in range(7)}
+        for part, x in offsets.get(mb_x, {}).items():
+            vectors[part] = (x, iy)
+        fixed[(mb_x, 0)] = vectors
     case.add_picture(blocky_reference(rng, 1, 4), setup, plan, rng, noise=0, fixed_vectors=fixed)
 
 
