@@ -543,41 +543,46 @@ keeps its side of each boundary path as it is at 900 ps. Scan shift stays
 at 100 MHz on the same 16 chains.
 
 Software sees the block: ID reads 0x534D4501 and CONFIG 0x04, and every
-register, its reset value and the STATUS flags behave as on the block. A
-macroblock takes as many cycles as on the block, so the rate depends on the
-content. On the testbench's workload, whose content GMC wins in part, it
-takes 600 cycles, 2.08 million macroblocks a second against 1.85 on the
+register, its reset value and the STATUS flags behave as on the block. The
+grade fills the next macroblock's window strip beside the passes of a
+macroblock whose integer vectors all have ``x`` of -39 or more (-47 for
+blocks 1 and 3), where the block waits for the last window read
+(interface, `Window fill`).
+On the testbench's workload, whose content GMC wins in part, it takes 562
+cycles a macroblock, 2.22 million macroblocks a second against 1.85 on the
 block. Where a window mode wins every macroblock (the window_rate run) it
-takes 655 cycles with frame predictions and 663 with four-vector and field
-ones, 1.91 and 1.89 million macroblocks a second, below the grade's floor of
-2.04 million.
+takes 603 cycles with frame predictions and 611 with four-vector and field
+ones, 2.07 and 2.05 million macroblocks a second, over the grade's floor of
+2.04 million. The vectors of that run lie within 12 samples of their
+macroblock. A row whose macroblocks reach further left is expected at the
+block's rate, 663 cycles, below the floor, which no run measures on the
+grade.
 
-Its pipeline has more registers in the decision unit and the warp unit,
-but the decision still reaches its record in the same cycle of the
-macroblock, so the ports keep the block's timing in nearly every case. The
-order and the data of every transfer on ``win``, ``cur``, ``ivec``, ``dec``
-and ``pred`` are the block's, and so are the AXI writes and reads. A poll
-of STATUS or COMMIT may see a change later. Over all ten testbench runs
-(``make g25-compare``, against the block's ECO) each port's transfers come
-this many ``clk`` cycles later than on the block:
+The order and the data of every transfer on ``win``, ``cur``, ``ivec``,
+``dec`` and ``pred`` are the block's, and so are the AXI writes and reads.
+Over all twelve testbench runs (``make g25-compare``, against the block's
+ECO) the grade makes each transfer between 1,871 cycles earlier and 20
+cycles later than the block:
 
-=================================== ========== ======== ========================
-Ports                               Transfers  Cycles   Where later
-=================================== ========== ======== ========================
-``win``                             73,726     0 to 2   run ``late_vectors``
-``cur``                             4,594      0 to 2   run ``late_vectors``
-``ivec``                            1,154      0 to 2   run ``late_vectors``
-``dec``                             534        0 to 2   run ``late_vectors``
-``pred``                            4,257      0 to 2   run ``late_vectors``
-``s_axi`` writes and reads          1,603      0        --
-=================================== ========== ======== ========================
+=================================== ========== ================
+Ports                               Transfers  Cycles later
+=================================== ========== ================
+``win``                             82,686     -1,871 to 9
+``cur``                             5,090      -1,352 to 9
+``ivec``                            1,278      -1,352 to 9
+``dec``                             616        -1,456 to 10
+``pred``                            4,913      -1,456 to 10
+``s_axi`` writes                    480        -1,080 to 20
+``s_axi`` reads                     293        -216 to 2
+=================================== ========== ================
 
-In ``late_vectors`` the testbench holds one macroblock's integer vectors
-until the next macroblock's window fill has waited 200 cycles, so the
-search starts from a stall, and there the grade's added registers show. Every
-other run, the workload run among them, has the same transfers on the same
-edges as the block. A consumer that takes each port by its handshake, as
-the interface requires, sees no difference.
+The later transfers are in run ``serial_ports``, where each macroblock's
+ports are fed one after the other and the grade's added registers show. A
+poll of STATUS or COMMIT may see a change at another time. In the core
+reset run the grade has drawn its sources a picture further on when the
+second reset comes, so after it the two restart at different pictures, and
+the comparison leaves out what follows. A consumer that takes each port by
+its handshake, as the interface requires, sees no difference.
 
 The core reset acts on the ports as on the block: the valid and ready
 outputs are low from the second edge with ``rst_n`` low, and every input

@@ -159,6 +159,19 @@ it in stream order has made its last window read, whether or not that
 macroblock has started. The last window read of a macroblock is the last row of
 its prediction pass, or of its quarter step when GMC wins.
 
+The speed grade (``steerage_me_1g25``) also accepts a strip beat from the
+start of the macroblock before it until that macroblock's last window read,
+in every cycle in which both of these hold:
+
+* every integer vector of the macroblock before has ``x`` of -39 or more,
+  and those of blocks 1 and 3 have ``x`` of -47 or more;
+* the block holds all four vector beats of the strip's own macroblock, and
+  bit 48 of its beat 1 is 0.
+
+Such a macroblock reads no sample of the 16 columns that the strip
+replaces. The beats are written in cycles without a window read. A window
+load is accepted by the rule above alone.
+
 Current macroblock
 ------------------
 
@@ -392,7 +405,9 @@ core reset between the copy and the COMMIT clear    the clear is dropped, so COM
 write to a register of the set while COMMIT is 1    ignored
 write address before write data, or the other way   both orders are accepted
 strip or window load beat versus window reads       never at once: the beat waits for the last
-                                                    window read of the macroblock before it
+                                                    window read of the macroblock before it, or
+                                                    in the speed grade an early strip beat for a
+                                                    cycle without a read
 tile beat versus tile reads                         never in one tile buffer: tiles ping-pong
 current macroblock beat versus its buffer's reads   never in one buffer: buffers ping-pong
 =================================================== =============================================

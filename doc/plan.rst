@@ -937,23 +937,41 @@ most 12 cycles in all, and the four-vector loop can take one more register
 at most (5 cycles by the unit bench's count, from ``j_valid`` to
 ``l_valid``).
 
-The grade's registers cost no cycle of the macroblock, so its rate is the
-block's and depends on the content:
+The grade's registers cost no cycle of the macroblock. In the block a
+window mode runs its prediction pass and then waits 64 cycles for the next
+strip, because the strip overwrites the 16 window columns at the left edge
+(`Window store`), which the prediction may read. The grade fills that strip
+beside the passes instead (``16-strip-fill``). The lowest window column that
+a pass of a partition reads is 55 + x + the partition's column offset (8
+for blocks 1 and 3, else 0), where x is its integer vector, since the half
+step, the quarter step and the decided vector all lie within one sample of
+it. When this is 16 or more for all seven partitions, that is x of -39 or
+more (-47 for blocks 1 and 3), no pass of the macroblock reads the strip's
+columns. From the macroblock's start on, the sequencer then lets the next
+strip in as soon as it holds the next macroblock's vectors and they do not
+mark a row start, since a row start brings a window load, which waits as
+before. The strip beats are written in the cycles without a window read,
+that is during the 21 cycles of pipeline drain and the 20 of the decision
+ahead of the prediction pass and during the drain after it, and the next
+search finds its window full. A macroblock with a vector further left keeps
+the block's order.
 
 =================================== ============= =============================
 Content (testbench run)             Cycles a      Million macroblocks a second
                                     macroblock    at 800 ps
 =================================== ============= =============================
-workload, GMC wins part (workload)  600           2.08
-frame only (window_rate)            655           1.91
-four-vector and field (window_rate) 663           1.89
+workload, GMC wins part (workload)  562           2.22
+frame only (window_rate)            603           2.07
+four-vector and field (window_rate) 611           2.05
 =================================== ============= =============================
 
-Window-mode content misses the floor by 51 cycles. In a window mode the
-prediction pass (93 cycles at width 4) and the strip fill of the next
-macroblock (64), which waits for the last window read, follow the search
-in series (`Macroblock schedule`), while a GMC macroblock has no prediction
-pass. The miss stays open.
+The window_rate run's vectors lie within 12 samples of their macroblock. A
+macroblock with one vector past the bound keeps the block's order and its
+64 cycles of strip fill, so a picture row of such macroblocks is expected at
+the block's rate, which the window_rate run measures at 663 cycles with
+four-vector and field predictions (1.89 million macroblocks a second at
+800 ps), below the floor. No run measures the grade on such content, so the
+floor holds on window-mode content only within the bound.
 
 The block's energy is 72.85 mW over 21,786 cycles of 0.9 ns for the
 workload run's 32 macroblocks, 44.6 nJ a macroblock. The grade may use 10%
@@ -964,7 +982,7 @@ cells and clock buffers have about 8 mW.
 
 The SRAMs' power is the specification's estimate scaled with the clock, the
 same energy a cycle: 1.2 x 1.125 = 1.35 mW for each 256x64 macro and
-0.8 x 1.125 = 0.9 mW for each 128x64 macro, 14.4 mW for the 14 in all.
+0.8 x 1.125 = 0.9 mW for each 128x64 macro, 16.2 mW for the 14 in all.
 
 Utilization
 ~~~~~~~~~~~
@@ -1011,6 +1029,9 @@ byte enables at the ports   north ports         ``ivec_valid`` fanned out to the
 (``15-port-gating``)                            64-bit entries' enable, and the
                                                 output registers' load to every
                                                 data bit
+strip filled beside the     sequencer, window   none, a rate change: the strip     52 fewer in a window
+passes (``16-strip-fill``)  fill                waited for the last window read    mode, 38 fewer on the
+                                                                                   workload
 =========================== =================== ================================== =====================
 
 The decision registers stand inside the four-vector loop, so the unit
