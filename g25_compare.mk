@@ -8,9 +8,12 @@ G25_COMPARE_DIR := $(G25_COMPARE_GRADE)/compare
 G25_COMPARE_SCRIPT := scripts/compare_transfers.py
 
 # The grade's revision field instantiates the kit's tie cells, whose models
-# its sources carry
+# its sources carry. The grade fills strips earlier, so when the core reset
+# run's second reset comes its sources stand a picture further on, and the
+# transfers after that reset are left out.
 # $(call compare_transfers,NAME,CANDIDATE_LABEL,CANDIDATE_DESIGN,CANDIDATE_SRC,WORK_DIR)
 compare_transfers = $(PIN) python3 $(G25_COMPARE_SCRIPT) --name $(1) --jobs $(COMPARE_JOBS) --work $(5) \
+	--restart-apart test=core_reset \
 	--simulate '$(call SIMULATE_LIST,{files},{top}) $(SIMULATE_ONE_THREAD)' \
 	--reference block_eco=$(ECO_DIR)/design.json --reference-models $(addprefix $(ECO_SRC)/,$(CELL_MODELS)) \
 	--candidate $(2)=$(3) --candidate-models $(addprefix $(4)/,$(LP_MODELS))

@@ -38,6 +38,15 @@ both traces are whole and parse completely, the two have the same mid-run
 resets, every port has made at least one compared transfer, and the transfers
 agree. Anything else fails it, with the first mismatch as
 "first mismatch in run 'RUN' port PORT transfer N".
+
+A grade that takes its input beats earlier may have drawn its sources
+further on when a core reset comes, so that after the reset its ports
+restart at a later picture than the reference's. Each restart's picture is
+the picture number of the first first-of-picture transfer on the input
+streams. Where the two differ, every transfer from that reset's assertion
+on is counted and left out, and the run must be named with --restart-apart.
+A run named so whose restarts all agree fails, and so does a run with
+differing restarts that is not named.
 """
 
 import argparse
@@ -110,6 +119,8 @@ class Transfers:
         self.lists = {port.name: [] for port in transfer_list}
         self.first_index = {port.name: port.fields.index(port.name + "_pic_first")
                             for port in transfer_list if port.name in INPUT_STREAMS}
+        self.picture_index = {port.name: port.fields.index(port.name + "_pic_id")
+                              for port in transfer_list if port.name in INPUT_STREAMS}
         self.polls = {name: 0 for name in POLLS.values()}
         # (pin, assertion edge, release edge or None)
         self.resets = []
@@ -202,6 +213,21 @@ class Transfers:
                     break
         return min(edges) if edges else None
 
+    def restart_picture(self, release):
+        """The picture number of the first picture start at or after an edge."""
+        edge = self.restart(release)
+        for stream in INPUT_STREAMS:
+            for item_edge, fields in self.lists[stream]:
+                if item_edge == edge and fields[self.first_index[stream]] == "1":
+                    return fields[self.picture_index[stream]]
+        return None
+
+    def cut(self, edge):
+        """Leave out every transfer from an edge on."""
+        for name in self.lists:
+            self.lists[name] = [item for item in self.lists[name] if item[0] < edge]
+        self.resets = [reset for reset in self.resets if reset[1] < edge]
+
     def segments(self, name):
         """A streaming port's transfers in the spans between mid-run core
         resets: before the first, between each release's picture start and
@@ -216,12 +242,36 @@ class Transfers:
         return [[item for item in self.lists[name] if low <= item[0] < high] for low, high in spans]
 
 
-def compare_run(reference, candidate, labels, transfer_list):
+def compare_run(reference, candidate, labels, transfer_list, restart_apart=False):
     """Compare the transfers of one run's two traces. Returns (mismatches,
     latencies, notes): mismatches as (edge, port, index, text), and
     latencies per port as the candidate's edge less the reference's, one for
     each compared transfer."""
     notes = []
+    apart = None
+    for number, (ours, theirs) in enumerate(zip(reference.core_resets(), candidate.core_resets())):
+        if ours[2] is None or theirs[2] is None:
+            break
+        pictures = reference.restart_picture(ours[2]), candidate.restart_picture(theirs[2])
+        if pictures[0] != pictures[1]:
+            apart = number, ours[1], theirs[1], pictures
+            break
+    if apart and not restart_apart:
+        raise CompareError(f"after the core reset at cycles {apart[1]}/{apart[2]} the grades restart at pictures "
+                           f"{apart[3][0]}/{apart[3][1]} ({labels[0]}/{labels[1]}), and the run is not named "
+                           "with --restart-apart")
+    if restart_apart and not apart:
+        raise CompareError("the run is named with --restart-apart, but the grades restart at the same picture "
+                           "after every core reset")
+    if apart:
+        counts = []
+        for trace, edge in ((reference, apart[1]), (candidate, apart[2])):
+            before = sum(len(items) for items in trace.lists.values())
+            trace.cut(edge)
+            counts.append(before - sum(len(items) for items in trace.lists.values()))
+        notes.append(f"after core reset {apart[0] + 1}, at cycles {apart[1]}/{apart[2]}, the grades restart at "
+                     f"pictures {apart[3][0]}/{apart[3][1]}, so {counts[0]}/{counts[1]} transfers from its "
+                     f"assertion on are left out ({labels[0]}/{labels[1]})")
     resets = [trace.core_resets() for trace in (reference, candidate)]
     if len(resets[0]) != len(resets[1]):
         raise CompareError(f"{labels[0]} has {len(resets[0])} mid-run core resets, {labels[1]} {len(resets[1])}")
@@ -254,7 +304,7 @@ def compare_run(reference, candidate, labels, transfer_list):
         last = len(sides[0]) - 1
         for number, (ours, theirs) in enumerate(zip(*sides)):
             common = min(len(ours), len(theirs))
-            if number == last and len(ours) != len(theirs):
+            if number == last and len(ours) != len(theirs) and not apart:
                 common = max(len(ours), len(theirs))
             found = None
             for position in range(common):
@@ -301,6 +351,9 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command, with {files} and {top}")
     parser.add_argument("--work", required=True, help="work folder")
     parser.add_argument("--latency", metavar="FILE", help="where the latency table goes")
+    parser.add_argument("--restart-apart", action="append", default=[], metavar="NAME",
+                        help="a run in which the grades may restart at different pictures after a core reset; "
+                             "may be repeated")
     parser.add_argument("--jobs", type=int, default=3, help="simulations side by side")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a simulation may take")
     args = parser.parse_args()
@@ -333,7 +386,7 @@ def main():
             raise CompareError("the design file lists no run")
         if len({slug(run) for run in names[0]}) != len(names[0]):
             raise CompareError("two runs share a name")
-        unknown = [run for run in args.run if run not in names[0]]
+        unknown = [run for run in args.run + args.restart_apart if run not in names[0]]
         if unknown:
             raise CompareError(f"no run {', '.join(unknown)} in the design file's list {names[0]}")
         chosen = [index for index, run in enumerate(names[0]) if not args.run or run in args.run]
@@ -379,7 +432,7 @@ def main():
             traces = [Transfers(grade.paths(run)[0], grade.ports, grade.bench["top"], transfer_list)
                       for grade in grades]
             mismatches, latencies, notes = compare_run(*traces, [grade.label for grade in grades],
-                                                                transfer_list)
+                                                                transfer_list, run in args.restart_apart)
             for note in notes:
                 print(f"{name}: run '{run}': {note}", flush=True)
             if not mismatches:
