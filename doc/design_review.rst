@@ -468,7 +468,7 @@ The result column gives what the runs showed.
      - Two decision registers make each decision at least 2 cycles later after the last quarter result. The prediction pass, which ends in the macroblock's last window read, then comes later, so ``win_ready`` and ``cur_ready`` move on the first macroblock of the workload run, and the bench's STATUS polls land later. The reset runs assert ``rst_n`` on the first cycle with ``win_valid``, ``cur_valid``, ``ivec_valid`` and a ``dec`` or ``pred`` valid, which comes later in the grade, so the number of beats taken from the cut macroblock differs. A comparison cycle for cycle, or by transfer over the whole reset run, fails a correct grade.
      - The grade is compared with the block's ECO by transfer: ``win``, ``cur``, ``ivec``, ``dec`` and ``pred`` carry the same transfers with the same data in the same order, with each port's latency difference recorded; on ``s_axi`` the writes and every read but the COMMIT and STATUS polls agree; the reset runs are compared up to the reset and from the first picture after it, and the locked bench judges the cut macroblock against the model.
      - ``make g25-compare`` on all ten runs, and ``make g25-compare-fault`` with a swapped prediction beat and a dropped decision.
-     - ``make g25-compare`` passed all ten runs, 85,868 transfers alike on ten ports, with COMMIT and STATUS polls left out and the reset run compared around its four core resets. The ports' transfers come 0 to 2 cycles later than on the block's ECO, later only in ``late_vectors``. ``make g25-compare-fault`` failed the comparison on both fault copies, first on ``pred`` and on ``dec``.
+     - ``make g25-compare`` passes all twelve runs, 96,609 transfers alike on ten ports, with COMMIT and STATUS polls left out. With the early strip (below) the grade's transfers come from 1,871 cycles earlier to 20 later than on the block's ECO, and the core reset run is compared up to its second reset, after which the two restart at different pictures. ``make g25-compare-fault`` fails the comparison on both fault copies, first on ``pred`` and on ``dec``.
    * - SG-2
      - serious
      - The specification gives the port budgets in ps, with 70 ps more for the vectors and 90 ps more for the decision for distance (the integer search beyond the fetch unit, the far encoder controller), which does not shrink at 1.25 GHz. Scaled as shares of the period, the decision budget is 400 ps while the outside needs about 360 x 0.889 + 90 = 410 ps, so the boundary path is 810 ps in 800. Every other budget fell too (window 330 to 294 ps, control 990 to 880 ps).
@@ -481,6 +481,47 @@ The result column gives what the runs showed.
      - ``size_ratio`` 1.0 in the grade's limits, so that 130,000 is the ceiling at synthesis.
      - Sign-off's size check of the grade.
      - The size check read 65,616 cells, at most 130,000, in the same run.
+
+Early strip in the speed grade
+------------------------------
+
+The grade's strip fill beside the passes (plan, section `Rate and energy`
+of the speed grade, and the interface's `Window fill`) had the same review,
+by reading only the requirements, the plan and the interface, after its
+first RTL and before the grade was laid out again. The review worked the
+column arithmetic with reads that wrap at column 128, gaps in the passes,
+row and picture starts, discards, a core reset in mid-strip, a strip that
+ends at the last read, GMC decisions and the cycle counts, and found them
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - ES-1
+     - serious
+     - A row of four-vector macroblocks whose top field vector has ``x`` of -40, inside the interface's range, reads window column 15, so the grade keeps the block's order at 663 cycles, below the floor of 612, while the plan claimed the floor on content that window modes win. The rule of -39 for every partition is also stricter than needed for blocks 1 and 3, whose column offset of 8 keeps them clear down to -47.
+     - The bound is -39, and -47 for blocks 1 and 3. The plan, the interface and the integration notes say that the floor holds on window-mode content only within the bound and that content past it is expected at the block's 663 cycles.
+     - The edges case's range picture: a macroblock on the bound, one past it in every partition and one past it in block 3 alone, with the sequencer's check on every pass of a macroblock that lets the strip in.
+     - The grade passes every run. Copies with either bound one column lower fail the edges run on the check. No run measures the rate past the bound, which stays an open item.
+   * - ES-2
+     - minor
+     - The plan opened the window "at the macroblock's start", the interface once the next macroblock's vectors were held, so with slow vectors the two give 663 or about 611 cycles, and the interface did not say which beats count as held.
+     - One rule, in the interface: from the start of the macroblock before to its last window read, in every cycle in which its vectors keep the bound and all four vector beats of the strip's own macroblock are held with bit 48 of beat 1 at 0, as the RTL does. The plan follows it.
+     - Reading of the RTL against the interface.
+     - The sequencer's condition is the interface's, evaluated in every cycle.
+   * - ES-3
+     - minor
+     - The plan gave the grade's SRAM power as 14.4 mW, the block's total, while its limits scale each macro to 1.35 and 0.9 mW, 16.2 mW in all.
+     - The plan gives 16.2 mW.
+     - The grade's power check, which reads the limits' figures.
+     - The plan now agrees with the limits.
 
 Stream run-ahead and picture start
 ----------------------------------
