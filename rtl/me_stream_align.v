@@ -22,13 +22,7 @@ module me_stream_align (
     input  wire       beat_ready
 );
 
-    // The dropped picture's own first beat may still wait at the head, so
-    // skipping passes over it rather than starting from it again.
-    reg dropped_valid;
-    reg [1:0] dropped_picture;
-
-    wire stale_first = dropped_valid & (head_picture == dropped_picture);
-    wire start = ~entered & head_valid & head_first & ~stale_first;
+    wire start = ~entered & head_valid & head_first;
 
     assign beat_valid = entered & head_valid;
     assign head_ready = entered ? beat_ready : ~start;
@@ -36,14 +30,10 @@ module me_stream_align (
     always @(posedge clk) begin
         if (rst) begin
             entered <= 1'b0;
-            dropped_valid <= 1'b0;
         end else if (drop) begin
             entered <= 1'b0;
-            dropped_valid <= 1'b1;
-            dropped_picture <= picture;
         end else if (start) begin
             entered <= 1'b1;
-            dropped_valid <= 1'b0;
         end
     end
 
