@@ -839,11 +839,11 @@ resizes and moves no cell:
   decode, or of three where no pair decodes it. ``scripts/eco_decode.py``
   finds them by evaluating the base's routed netlist with the cells' Liberty
   functions over all 1,024 word addresses, and prefers the nets wired
-  lowest. In the built base it finds 532 nets that depend on the address
-  alone, no pair and two sets of three, and takes a set wired up to M4. In
-  the group nearest the register (``spare_g29``, 3.5 um away) a spare NAND2
-  and inverter AND two of them, and a spare AOI21 and inverter do the last
-  AND and the OR.
+  lowest. In the built base it finds 544 nets that depend on the address
+  alone and two pairs that decode the word, and takes the pair wired up to
+  M3. In the group nearest the register (``spare_g64``, 4.7 um away) a
+  spare AOI21 and inverter do the AND and the OR. Where three nets are
+  needed, a spare NAND2 and inverter of the same group AND two of them.
 
 On a routed block the router also moves wires of nets that nobody changed,
 clock trunks among them (design review MX-2). So the stage strips the wires
