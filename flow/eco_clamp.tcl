@@ -174,6 +174,21 @@ proc cone_kind {start} {
     return $::cone_kind($key)
 }
 
+# Input pins on a net, leaving out the ECO's own cells
+proc input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match eco_* [[$iterm getInst] getName]]} {
+            continue
+        }
+        lappend pins $iterm
+    }
+    return $pins
+}
+
 # Loads of a net through buffers and inverters: {iterm inverted} pairs
 proc loads_of {net} {
     set loads {}
@@ -181,14 +196,8 @@ proc loads_of {net} {
     while {[llength $queue]} {
         set queue [lassign $queue item]
         lassign $item net inverted
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
+        foreach iterm [input_pins $net] {
             set inst [$iterm getInst]
-            if {[string match eco_* [$inst getName]]} {
-                continue
-            }
             if {[is_repeater $inst]} {
                 lappend queue [list [output_net $inst] [expr {$inverted ^ [is_inverter $inst]}]]
             } else {
@@ -270,14 +279,8 @@ proc cone_registers {start} {
 # being left without a load.
 proc lookahead_loads {net inverted index} {
     set items {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
+    foreach iterm [input_pins $net] {
         set inst [$iterm getInst]
-        if {[string match eco_* [$inst getName]]} {
-            continue
-        }
         if {[is_repeater $inst]} {
             set inner [lookahead_loads [output_net $inst] [expr {$inverted ^ [is_inverter $inst]}] $index]
             if {[lsort -unique [lmap item $inner {lindex $item 2}]] eq "data"} {
