@@ -192,13 +192,16 @@ ECO                 12     pass          600                         663
 row width 8 grade   12     pass          353                         391
 low-power grade     12     pass          353                         391
 its metal-only ECO  12     pass          353                         391
-speed grade         12     pass          600                         663
+speed grade         12     pass          562                         611
 =================== ====== ============= =========================== ====================
 
 At row width 8 the frame rows take 387 cycles and the four-vector and
-field rows 391, within the count of 398. The speed grade's 663 cycles at
-800 ps are 1.89 million macroblocks a second, below its floor of 2.04, which
-stands as an open item.
+field rows 391, within the count of 398. The speed grade's figures are
+those with its early strip fill, which took its window-mode rate from 663
+to 611 cycles a macroblock, 2.05 million a second at 800 ps (run record
+`Speed grade: window-mode rate`). The edges case has since gained a
+picture with vectors at both ends of their range, and every level passes
+with it.
 
 Not checked
 -----------
