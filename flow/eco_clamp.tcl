@@ -381,7 +381,7 @@ set clones 0
 # Split a gate of the look-ahead whose own loads include the data path of
 # entry bit index: a copy takes the clamped bit and drives those loads.
 set split_gates [dict create]
-proc split_lookahead {iterm source prefix index} {
+proc split_lookahead {iterm source prefix index {depth 0}} {
     set gate [$iterm getInst]
     if {[dict exists $::split_gates [$gate getId]]} {
         return
@@ -389,12 +389,16 @@ proc split_lookahead {iterm source prefix index} {
     dict set ::split_gates [$gate getId] 1
     set loads [loads_of [output_net $gate]]
     set data {}
+    set mixed {}
     foreach load $loads {
-        if {[lookahead_kind [[lindex $load 0] getInst] $index] eq "data"} {
+        set kind [lookahead_kind [[lindex $load 0] getInst] $index]
+        if {$kind eq "data"} {
             lappend data $load
+        } elseif {$kind eq "entries" && $depth == 0 && [has_data_load [[lindex $load 0] getInst] $index]} {
+            lappend mixed $load
         }
     }
-    if {[llength $data] == 0} {
+    if {[llength $data] + [llength $mixed] == 0} {
         return
     }
     # The bit may reach the gate on more than one pin, and each moves
@@ -433,6 +437,23 @@ proc split_lookahead {iterm source prefix index} {
         lassign $load load_iterm inverted
         move_load $load_iterm [expr {$inverted ? [complement $clone_out $name] : $clone_out}]
     }
+
+    # Synthesis may share a select of two gates between the look-ahead and
+    # the entries' data. Its second gate is split in turn, behind the clone,
+    # where it drives the data path itself.
+    foreach load $mixed {
+        lassign $load load_iterm inverted
+        split_lookahead $load_iterm [expr {$inverted ? [complement $clone_out $name] : $clone_out}] $prefix $index 1
+    }
+}
+
+proc has_data_load {gate index} {
+    foreach load [loads_of [output_net $gate]] {
+        if {[lookahead_kind [[lindex $load 0] getInst] $index] eq "data"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 
