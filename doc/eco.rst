@@ -112,14 +112,17 @@ patched RTL and the database:
    only one. A register pin that the lane bit reaches directly, such as the
    scan input of the next register in a chain, always keeps it, so scan
    chains are unchanged. A gate of the second kind that has loads of the
-   first kind is split: a copy takes the clamped bit and drives those loads. On the
-   signed-off database that is the select of the look-ahead pair between
-   ``entry1`` and the lanes, once for each of the eight bits of the first
-   lane's pair.
+   first kind is split: a copy takes the clamped bit and drives those loads.
+   That is the select of the look-ahead pair between ``entry1`` and the
+   lanes, once for each of the eight bits of the first lane's pair. Where
+   synthesis built that select from two gates and shares it with the
+   entries' next state, the second gate is split behind the first one's
+   copy (for ``lane_v[0][16]``, an OR2 into an OAI21), so 9 gates are split.
+#. A buffer or inverter whose loads are all of the first kind is fed from
+   the clamp as a whole, so no cell of the signed-off layout is left without
+   a load.
 #. A moved load that saw the bit inverted gets the clamp's output through
    one new inverter per bit.
-#. Buffers and inverters of the old trees that are left without a load are
-   removed.
 
 Equivalence of the ECO's netlist with the patched RTL, in the ECO's
 sign-off, confirms the sorting of the loads in functional mode. The scan
@@ -130,20 +133,17 @@ compares with ``scan_en`` held at 0.
 Placement
 ---------
 
-The lane registers stand at x = 46 to 71 um and y = 108 to 139 um, and the
-fetch queue at x = 70 to 87 um and y = 109 to 121 um, about 140 um west of
-the tile macros on the east edge. The warp unit's setup registers are fed
-from the control registers on the west edge, and the placer pulled the
-position logic toward them. The tile read and tap registers stand beside the
-tile macros.
+The lane registers stand at x = 182 to 211 um and y = 90 to 131 um, and the
+fetch queue's entries at x = 202 to 220 um and y = 91 to 113 um, north-west
+of the tile macros on the east edge (x = 223 um, y = 2 to 80 um and up).
 
 The clamp's cells go in the rows just west of the tile macros' halo, at the
 height of the nearest macro, as the requirements ask. Its feed buffers go
 beside the lane registers, and the inverters and split gates near their
-loads in the fetch queue. The path from a lane register through its feed
-buffer, the crossing to the clamp, the clamp and the crossing back to an
-entry is a plain register-to-register path of one cycle with no decision
-logic on it.
+loads in the fetch queue. The clamps stand at x = 214 to 222 um and y = 92
+to 105 um. The path from a lane register through its feed buffer, the
+clamp and back to an entry is a plain register-to-register path of one
+cycle with no decision logic on it.
 
 Each new cell goes to the nearest filler or decap gap that is wide enough,
 near the target for its kind. A gap already opened is preferred to a new one
@@ -175,27 +175,24 @@ Two stages meet in the change. The look-ahead stage runs from a lane register
 through the look-ahead's pair select and compare and the read decision into
 the fetch queue's count, and it keeps the unclamped bits, so it sees only the
 split select's changed load. The clamp stage runs from a lane register
-through its feed buffer, about 140 um of wire east to the clamp, the clamp,
-and 140 um back west into an entry. With the stage's own extraction at SS
-in functional mode:
+through its feed buffer and the clamp into an entry. With the stage's own
+extraction at SS in functional mode:
 
 ================================== ========== ========
 Figure                             Before     After
 ================================== ========== ========
-look-ahead stage, worst slack      +137.3 ps  +128.9 ps
-clamp stage, worst slack           --         +224.2 ps
-worst setup slack of the block     +18.0 ps   +17.5 ps
-worst hold slack of the block      +8.4 ps    +7.8 ps
+look-ahead stage, worst slack      +82.6 ps   +64.7 ps
+clamp stage, worst slack           --         +463.7 ps
+worst setup slack of the block     +16.5 ps   +16.5 ps
+worst hold slack of the block      +8.2 ps    +8.2 ps
 ================================== ========== ========
 
-The worst clamp path (``lane_u[0][26]`` to ``entry0[11]``) spends 108 ps in
-the lane register, whose ``QN`` drives seven loads, 45 ps in the feed
-buffer, 86 ps in the first clamp gate with the wire before it, 188 ps in the
-rest of the clamp, whose last inverter drives the crossing back, and 182 ps
-in the two gates after the crossing, most of it wire. The worst look-ahead
-path (``lane_v[0][19]`` to ``count[1]``) is the same path as before the
-change. Its lane register is 6 ps slower with the feed buffer's pin and the
-rerouted net, and its clock arrives 2 ps later, so it loses 8.4 ps. The repair may only size and buffer the new cells and nets, so a
+The worst clamp path (``lane_u[1][30]`` to ``entry0[33]``) spends 105 ps in
+the lane register, whose ``QN`` drives seven loads, 30 ps in the feed
+buffer, 151 ps in the clamp and 95 ps in the two gates after it. The worst
+look-ahead path (``lane_v[0][17]`` to ``count[1]``) is the same path as
+before the change and loses 17.9 ps with the feed buffer's pin, the
+rerouted net and the split select. The repair may only size and buffer the new cells and nets, so a
 hold miss on a kept branch of a rerouted lane net (for example a lane
 register's scan input) could not be mended in the stage. Sign-off times
 hold at the fast corner in both modes, and its figures for both levels
@@ -209,25 +206,25 @@ Cells                                           At most    Added
 =============================================== ========== ==========
 clamps (2 lanes x (28 + 26))                    108        108
 feed buffers, one for each clamp input          96         96
-inverters for the inverted loads                38         8
-split look-ahead selects                        8          8
-repair buffers, one for each net a new cell     250        14
-drives (96 + 108 + 38 + 8)
-functional cells                                500        234
-fill cells that close the opened gaps           3,114      140
+inverters for the inverted loads                38         7
+split look-ahead selects                        16         9
+repair buffers, one for each net a new cell     258        0
+drives (96 + 108 + 38 + 16)
+functional cells                                516        220
+fill cells that close the opened gaps           3,210      114
 =============================================== ========== ==========
 
 Each new cell stands at the west end of the free part of its gap, so a gap
-keeps one rest however many cells it takes. Each new cell (500), each cell
-that the repair resizes or moves (500 more) and each removed repeater (one
-for each clamped bit, 38) opens at most one gap, 1,038 in all. A rest is narrower than the
+keeps one rest however many cells it takes. Each new cell (516), each cell
+that the repair resizes or moves (516 more) and each removed repeater (one
+for each clamped bit, 38) opens at most one gap, 1,070 in all. A rest is narrower than the
 widest decap (22 sites) and closes with at most three fill cells, because
 the widths 22, 14, 10, 6, 4, 2 and 1 sites leave at most three for any rest
 of 1 to 21 sites (19 = 14 + 4 + 1, for example). Sign-off's frozen check
 counts the functional cells alone, and its goal keeps the bound of 768
-added cells that the first plan of the ECO set, which the 500 above stay
-within. No cell may move. The stage took out 128 fill and decap cells and
-no repeater, and its repair resized 13 of the new cells.
+added cells that the first plan of the ECO set, which the 516 above stay
+within. No cell may move. The stage took out 143 fill and decap cells and
+no repeater, and its repair changed no cell.
 
 Testbench
 ---------
