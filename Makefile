@@ -87,6 +87,11 @@ $(eval $(call stage,9_spares,spares,$(PNR_DIR)/9_place.def.sum))
 endif
 $(eval $(call stage,10_cts,cts,$(PNR_DIR)/$(CTS_FROM).def.sum flow/scenes.tcl $(FUNC_SDC)))
 $(eval $(call stage,11_route,route,$(PNR_DIR)/10_cts.def.sum flow/scenes.tcl $(FUNC_SDC)))
+# A level whose scan enable tree needs it has its slews repaired on the
+# routed database
+ifdef REPAIR_STAGE
+$(eval $(call stage,12_repair,repair,$(PNR_DIR)/11_route.def.sum flow/scenes.tcl $(FUNC_SDC)))
+endif
 
 $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/1_floorplan.odb: export NETLIST = $(SYNTH_DIR)/steerage_me.v
 
@@ -253,7 +258,7 @@ signoff: views eco-synth w8-gds w8-views-w8 lp-gds lp-views-lp lpe-synth lpe-gds
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	signoff run signoff/steerage_me_w8.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/w8/signoff/steerage_me_w8 || status=1; \
-	$(MAKE) --no-print-directory w8-own-checks NETLIST_STAGE=11_route || status=1; \
+	$(MAKE) --no-print-directory w8-own-checks NETLIST_STAGE=12_repair || status=1; \
 	signoff run signoff/steerage_me_w8_lp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/w8_lp/signoff/steerage_me_w8_lp || status=1; \
 	$(MAKE) --no-print-directory lp-own-checks NETLIST_STAGE=11_route || status=1; \
 	$(MAKE) --no-print-directory lp-check-pins || status=1; \

@@ -36,13 +36,13 @@ BASE_PNR := $(LP_DIR)/pnr
 # The two nets of the grade's address decode whose AND is word 0x003
 SS_LIBS := $(foreach flavour,LVT RVT SLVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*))
 
-$(PNR_DIR)/base.v: $(BASE_PNR)/11_route.def.sum flow/write_stage_netlist.tcl
+$(PNR_DIR)/base.v: $(BASE_PNR)/$(ROUTED_STAGE).def.sum flow/write_stage_netlist.tcl
 	@mkdir -p $(PNR_DIR)
-	PNR_DIR=$(BASE_PNR) NETLIST_STAGE=11_route NETLIST_OUT=$@ $(LAYOUT) flow/write_stage_netlist.tcl \
+	PNR_DIR=$(BASE_PNR) NETLIST_STAGE=$(ROUTED_STAGE) NETLIST_OUT=$@ $(LAYOUT) flow/write_stage_netlist.tcl \
 		> $(PNR_DIR)/base_netlist.log 2>&1 || { tail -20 $(PNR_DIR)/base_netlist.log; exit 1; }
 
 $(PNR_DIR)/decode.txt: $(PNR_DIR)/base.v scripts/eco_decode.py
-	python3 scripts/eco_decode.py --netlist $< --def $(BASE_PNR)/11_route.def --liberty $(SS_LIBS) --word 0x003 > $@.new \
+	python3 scripts/eco_decode.py --netlist $< --def $(BASE_PNR)/$(ROUTED_STAGE).def --liberty $(SS_LIBS) --word 0x003 > $@.new \
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 	@head -1 $@
@@ -50,9 +50,9 @@ $(PNR_DIR)/decode.txt: $(PNR_DIR)/base.v scripts/eco_decode.py
 # Connections on the grade's routed database; the changed nets lose their
 # wires and are listed
 $(PNR_DIR)/12_patched.def $(PNR_DIR)/12_patched.odb $(PNR_DIR)/eco_nets.txt &: \
-		flow/w8_lp_eco/eco.tcl flow/setup.tcl $(BASE_PNR)/11_route.def.sum $(PNR_DIR)/decode.txt
+		flow/w8_lp_eco/eco.tcl flow/setup.tcl $(BASE_PNR)/$(ROUTED_STAGE).def.sum $(PNR_DIR)/decode.txt
 	@mkdir -p $(PNR_DIR)
-	PNR_DIR=$(PNR_DIR) BASE_DB=$(BASE_PNR)/11_route.odb ECO_DECODE=$(PNR_DIR)/decode.txt $(LAYOUT) flow/w8_lp_eco/eco.tcl \
+	PNR_DIR=$(PNR_DIR) BASE_DB=$(BASE_PNR)/$(ROUTED_STAGE).odb ECO_DECODE=$(PNR_DIR)/decode.txt $(LAYOUT) flow/w8_lp_eco/eco.tcl \
 		> $(PNR_DIR)/12_patched.log 2>&1 || { tail -20 $(PNR_DIR)/12_patched.log; exit 1; }
 	@grep '^eco:' $(PNR_DIR)/12_patched.log
 

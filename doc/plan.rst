@@ -539,6 +539,17 @@ placed path is the warp unit's bilinear stage at -0.5 ps. The clamp's own
 stage, from the position lanes' registers through the clamp into the fetch
 queue's entries, keeps 142.6 ps at placement.
 
+Both modes hold ``scan_en`` at a constant, so no stage's repair sees its
+tree switch, while sign-off judges the tree's slews like any other. In the
+derivative's layout the repair of the other paths left weak branches on
+that tree, with 34 scan enable pins at up to 369 ps at SS against the
+cells' limit of 320 ps. A stage after routing (``flow/repair.tcl``, stage
+``12_repair``) lifts the case analysis on ``scan_en``, repairs slew and
+capacitance on the route's extraction with a margin of 10%, and routes
+again only the nets of the cells that it adds or moves. The block and the
+low-power grade keep their slews without it, so their layouts end with the
+route.
+
 Sign-off at this size
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -14,6 +14,12 @@ FROZEN_ROWS := 574
 # Stage scripts of its own
 LEVEL_FLOW := flow/w8
 
+# The scan enable tree's slews are repaired on the routed database, which is
+# then the level's layout
+REPAIR_STAGE := 1
+FINAL_STAGE := 12_repair
+ROUTED_STAGE := 12_repair
+
 # Two further draws of the design-rule windows; the flow's deck judges the
 # windows that no draw reached
 DRC_SEEDS := 1 2

@@ -21,6 +21,12 @@ DRC_SEEDS := 1 2 3 4 5 6 7 8
 # Stage scripts of its own ahead of the row width 8 grade's
 LEVEL_FLOW := flow/w8_lp flow/w8
 
+# Its scan enable tree keeps its slews without the row width 8 grade's
+# repair stage, so its layout ends with the route
+REPAIR_STAGE :=
+FINAL_STAGE := 11_route
+ROUTED_STAGE := 11_route
+
 # Spare cell groups, placed after placement; the tree starts from them
 SPARE_STAGE := 1
 CTS_FROM := 9_spares
