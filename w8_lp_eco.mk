@@ -47,12 +47,20 @@ $(PNR_DIR)/decode.txt: $(PNR_DIR)/base.v scripts/eco_decode.py
 	mv $@.new $@
 	@head -1 $@
 
+# The loads that synthesis put on revision bits 0 and 1
+$(PNR_DIR)/revision_loads.txt: $(LP_DIR)/synth/steerage_me.v scripts/revision_loads.py
+	@mkdir -p $(PNR_DIR)
+	python3 scripts/revision_loads.py $< --bits 0 1 > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
 # Connections on the grade's routed database; the changed nets lose their
 # wires and are listed
 $(PNR_DIR)/12_patched.def $(PNR_DIR)/12_patched.odb $(PNR_DIR)/eco_nets.txt &: \
-		flow/w8_lp_eco/eco.tcl flow/setup.tcl $(BASE_PNR)/$(ROUTED_STAGE).def.sum $(PNR_DIR)/decode.txt
+		flow/w8_lp_eco/eco.tcl flow/setup.tcl $(BASE_PNR)/$(ROUTED_STAGE).def.sum $(PNR_DIR)/decode.txt \
+		$(PNR_DIR)/revision_loads.txt
 	@mkdir -p $(PNR_DIR)
-	PNR_DIR=$(PNR_DIR) BASE_DB=$(BASE_PNR)/$(ROUTED_STAGE).odb ECO_DECODE=$(PNR_DIR)/decode.txt $(LAYOUT) flow/w8_lp_eco/eco.tcl \
+	PNR_DIR=$(PNR_DIR) BASE_DB=$(BASE_PNR)/$(ROUTED_STAGE).odb ECO_DECODE=$(PNR_DIR)/decode.txt \
+		ECO_REVISION_LOADS=$(PNR_DIR)/revision_loads.txt $(LAYOUT) flow/w8_lp_eco/eco.tcl \
 		> $(PNR_DIR)/12_patched.log 2>&1 || { tail -20 $(PNR_DIR)/12_patched.log; exit 1; }
 	@grep '^eco:' $(PNR_DIR)/12_patched.log
 

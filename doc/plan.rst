@@ -845,6 +845,10 @@ design description (design review MX-4). The ECO itself is a stage script,
 resizes and moves no cell:
 
 * Bits 0 and 1 of the revision move to their open ties, which gives 0x02.
+  Repair in placement gives loads of a tie net tie cells of their own, so
+  the stage first puts every load that synthesis gave a bit's net back on
+  it (``scripts/revision_loads.py``). In the built base each bit's AND-OR
+  gate takes the bit on two pins, one of them from such a copy.
 * The read data register's bit 4 takes ``old | config``, where ``config`` is
   the decode of word 0x003 as the AND of two nets of the existing address
   decode, or of three where no pair decodes it. ``scripts/eco_decode.py``
@@ -868,7 +872,7 @@ then put into the patched DEF by ``scripts/splice_def.py``.
 Sign-off holds the ECO against the base's routed DEF with pins, pin order,
 outline, placement and base layers kept, and with every layer from V5 up
 kept as well. Its own goals hold cells added, removed, resized and moved at
-0 and nets rerouted at the eight that the stage lists. ``make lpe-report``
+0 and nets rerouted at the ten that the stage lists. ``make lpe-report``
 lists the spares used, the nets changed and the layers changed, and fails
 on any cell change or on wiring changed on a kept layer.
 
@@ -999,12 +1003,11 @@ Utilization
 ~~~~~~~~~~~
 
 The core is the block's, 237.60 x 140.94 um (33,487 um2). The grade's
-netlist has 632 more flip-flops than the trial of the block's RTL at 800 ps
-(15,578 against 14,946), and at the floorplan its 9,916.4 um2 of standard
-cells with 7,784.8 um2 of SRAMs and tap cells fill 52.9% of the core. The
-spare stage adds 88 groups of 12 cells (82.1 um2) after placement, and
-repair and the clock tree raise the whole to 60% after the tree, as on the
-block (run record `Speed grade sign-off`).
+netlist has 15,589 flip-flops, and at the floorplan its 9,997.6 um2 of
+standard cells with 7,784.8 um2 of SRAMs and tap cells fill 53.1% of the
+core. The spare stage adds 83 groups of 12 cells (77.4 um2) after
+placement, and repair and the clock tree raise the whole to 60%, as on the
+block (run record `Sign-off after the design fixes`).
 
 Changes
 ~~~~~~~

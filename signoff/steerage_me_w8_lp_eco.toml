@@ -65,7 +65,7 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only ECO of the low-power grade: the base's masks from V5 up are reused"
 
 # The ECO's own bounds: no cell added, removed, resized or moved, and no net
-# rerouted beyond the eight that it reconnects
+# rerouted beyond the ten that it reconnects
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -84,7 +84,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 8
+max = 10
 
 # Hand-off views, committed and built again by make views
 [[rebuilt]]

@@ -49,6 +49,12 @@ set changed_pins {}
 # Revision 0x02
 # Bit 0 moves from its high tie to the low one beside it, bit 1 the other
 # way. The open partner's one-pin net goes to the tie that is left open.
+# Repair in placement may have given some of a bit's loads a copy of its tie,
+# which the move would not reach, so each load that synthesis put on the
+# bit's net (scripts/revision_loads.py) goes back to it first.
+set channel [open $::env(ECO_REVISION_LOADS)]
+set revision_loads [regexp -all -inline -line {^bit (\d+) (\S+) (\S+)$} [read $channel]]
+close $channel
 foreach {bit from to} {0 hi lo 1 lo hi} {
     set driver [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$from/u_tie"]
     set partner [find_inst "u_control_regs/u_revision/g_bit\[$bit\].u_rev_$to/u_tie"]
@@ -58,6 +64,26 @@ foreach {bit from to} {0 hi lo 1 lo hi} {
     set open_net [$spare_out getNet]
     if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
         error "eco: revision bit $bit is not driven by its $from tie"
+    }
+    set loads 0
+    foreach {line load_bit name pin} $revision_loads {
+        if {$load_bit != $bit} continue
+        incr loads
+        set iterm [[find_inst $name] findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq $bit_net} continue
+        set copy [[lindex [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0] getInst]
+        if {![string match TIE* [[$copy getMaster] getName]]} {
+            error "eco: $name/$pin of revision bit $bit is on [$net getName], which no tie drives"
+        }
+        free [$iterm getInst] $net
+        $iterm disconnect
+        $iterm connect $bit_net
+        lappend touched $net
+        lappend changed_pins "$name/$pin from [$net getName] to [$bit_net getName]"
+    }
+    if {$loads == 0} {
+        error "eco: no load of revision bit $bit is listed"
     }
     free $driver $partner $bit_net $open_net
     $out disconnect
