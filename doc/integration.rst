@@ -239,14 +239,14 @@ straps start at x = 3.36 um and ``VDD`` straps at x = 5.96 um. Below them
 lie an M8 mesh at the same pitch, M5 and M6 straps at 5.4 um and the M1 and
 M2 rails. The top connects its grid to the M9 straps.
 
-The block's own static IR drop is 1.80% against the limit of 3%, computed
+The block's own static IR drop is 1.94% against the limit of 3%, computed
 at TT (0.70 V) on the testbench's workload with ideal supplies on the M9
-straps. In the second sign-off run (commit 7c8087b, same layout) the worst
-rail was ``VSS`` with 1.80% (12.6 mV), and ``VDD`` had 1.76%. The drop of
-the top's grid and bumps down to the M9 straps comes on top of this, so if
-the chip keeps to 3% at the cells, the top has 1.2% (about 8 mV) left for
-its share. The block draws 72.9 mW at TT on that workload, 39.7 mW of it in
-the SRAMs, which is an estimate.
+straps. In the sign-off run of commit 808ef33 the worst rail was ``VDD``
+with 1.94% (13.6 mV), and ``VSS`` had 1.83%. The drop of the top's grid
+and bumps down to the M9 straps comes on top of this, so if the chip keeps
+to 3% at the cells, the top has 1.06% (about 7 mV) left for its share. The
+block draws 73.6 mW at TT on that workload, 39.8 mW of it in the SRAMs,
+which is an estimate.
 
 Scan
 ----
@@ -307,9 +307,10 @@ keep the constraints' derates and the block's clock tree. The layout tool
 extracts each corner with the kit's RC rules, which hold one set for every
 corner, so the three parasitics files describe the same wires and the
 corners differ in their libraries only. Sign-off extracts on its own. At SS
-the views' session reads +18.0 ps of setup slack where sign-off read
-+25.4 ps, and both read +8.0 ps of hold at FF. On the ECO database the
-views' session reads +17.5 ps of setup at SS and +7.8 ps of hold at FF.
+the views' session reads +16.5 ps of setup slack where sign-off read
++23.0 ps, and at FF +8.0 ps of hold where sign-off read +8.3 ps. On the ECO
+database the views' session reads +16.5 ps of setup at SS and +8.0 ps of
+hold at FF.
 
 The stand-alone constraints are written from the committed SDC on the
 routed block, at all three corners at once. Every port budget is a plain
@@ -333,33 +334,37 @@ is active high. The scan swap keeps the name. The whole path is one
 instance name in the flat netlist, so the SDC escapes each ``/`` inside it
 as ``\/``, and the pin follows the last plain ``/``.
 
-========================= =========== ======================================================= ===========================================
-Level                     Clock       Reference pin in the SDC                                RTL register
-========================= =========== ======================================================= ===========================================
-``steerage_me``           ``clk``     ``u_decision\/g_slot[1].sad[18]$_DFF_P_/CLK``           ``sad[18]`` of generate block ``g_slot[1]``
-                                                                                              in ``me_decision`` (``u_decision``)
-``steerage_me``           ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              ``warp[94]`` in ``me_control_regs``
-                                                                                              (``u_control_regs``)
-``steerage_me_eco``       ``clk``     ``u_search_engine\/u_history\/history[50]$_DFF_P_/CLK`` ``history[50]`` in ``me_vertical_select``
-                                                                                              (``u_search_engine.u_history``)
-``steerage_me_eco``       ``ctl_clk`` ``u_control_regs\/warp[94]$_DFFE_PP_/CLK``              as the block's
-``steerage_me_w8``        ``clk``     ``u_search_engine\/u_history\/pairs0[327]$_DFF_P_/CLK`` ``pairs0[327]`` in ``me_vertical_select``
-                                                                                              (``u_search_engine.u_history``)
-``steerage_me_w8``        ``ctl_clk`` ``u_control_regs\/w_data[1]$_DFFE_PP_/CLK``             ``w_data[1]`` in ``me_control_regs``
-                                                                                              (``u_control_regs``)
-``steerage_me_w8_lp``     ``clk``     ``u_search_engine\/tag[5][33]$_DFF_P_/CLK``             ``tag[5][33]`` in ``me_search_engine``
-                                                                                              (``u_search_engine``)
-``steerage_me_w8_lp``     ``ctl_clk`` ``u_control_regs\/warp[58]$_DFFE_PP_/CLK``              ``warp[58]`` in ``me_control_regs``
-                                                                                              (``u_control_regs``)
-``steerage_me_w8_lp_eco`` ``clk``     ``u_search_engine\/tag[5][33]$_DFF_P_/CLK``             as the grade's
-``steerage_me_w8_lp_eco`` ``ctl_clk`` ``u_control_regs\/warp[63]$_DFFE_PP_/CLK``              ``warp[63]`` in ``me_control_regs``
-                                                                                              (``u_control_regs``)
-========================= =========== ======================================================= ===========================================
+========================= =========== =================================================================== =============================================
+Level                     Clock       Reference pin in the SDC                                            RTL register
+========================= =========== =================================================================== =============================================
+``steerage_me``           ``clk``     ``u_search_engine\/g_down[1].u_second\/sum_q[1]$_DFF_P_/CLK``       ``sum_q[1]`` in ``me_half_filter``
+                                                                                                          (``u_search_engine.g_down[1].u_second``)
+``steerage_me``           ``ctl_clk`` ``u_control_regs\/warp[26]$_DFFE_PP_/CLK``                          ``warp[26]`` in ``me_control_regs``
+                                                                                                          (``u_control_regs``)
+``steerage_me_eco``       ``clk``     ``u_search_engine\/g_horizontal[1].u_phase\/value[22]$_DFF_P_/CLK`` ``value[22]`` in ``me_quarter_stage``
+                                                                                                          (``u_search_engine.g_horizontal[1].u_phase``)
+``steerage_me_eco``       ``ctl_clk`` ``u_control_regs\/warp[26]$_DFFE_PP_/CLK``                          as the block's
+``steerage_me_w8``        ``clk``     ``u_sequencer\/warp_tile_y[3]$_DFFE_PP_/CLK``                       ``warp_tile_y[3]`` in ``me_sequencer``
+                                                                                                          (``u_sequencer``)
+``steerage_me_w8``        ``ctl_clk`` ``u_control_regs\/warp[51]$_DFFE_PP_/CLK``                          ``warp[51]`` in ``me_control_regs``
+                                                                                                          (``u_control_regs``)
+``steerage_me_w8_lp``     ``clk``     ``u_decision\/g_slot[3].sad[59]$_DFF_P_/CLK``                       ``sad[59]`` of generate block ``g_slot[3]``
+                                                                                                          in ``me_decision`` (``u_decision``)
+``steerage_me_w8_lp``     ``ctl_clk`` ``u_control_regs\/warp[91]$_DFFE_PP_/CLK``                          ``warp[91]`` in ``me_control_regs``
+                                                                                                          (``u_control_regs``)
+``steerage_me_w8_lp_eco`` ``clk``     ``u_decision\/g_slot[3].sad[59]$_DFF_P_/CLK``                       as the grade's
+``steerage_me_w8_lp_eco`` ``ctl_clk`` ``u_control_regs\/warp[91]$_DFFE_PP_/CLK``                          as the grade's
+``steerage_me_1g25``      ``clk``     ``u_decision\/g_slot[0].sad[9]$_DFF_P_/CLK``                        ``sad[9]`` of generate block ``g_slot[0]``
+                                                                                                          in ``me_decision`` (``u_decision``)
+``steerage_me_1g25``      ``ctl_clk`` ``u_control_regs\/warp[4]$_DFFE_PP_/CLK``                           ``warp[4]`` in ``me_control_regs``
+                                                                                                          (``u_control_regs``)
+========================= =========== =================================================================== =============================================
 
 Both modes of a level name the same pins. The ``clk`` pin serves every port
 of that clock and the ``ctl_clk`` pin the ``s_axi_*`` ports. The ECO's new
 wiring moved the arrivals slightly, so its ``clk`` reference differs from
-the block's. A chip team that renames the netlist must rename these pins in
+the block's. The pins depend on the layout, and these are the current
+layouts' (run record `Sign-off after the design fixes`). A chip team that renames the netlist must rename these pins in
 the constraints too.
 
 Figures that rest on the SRAMs are estimates. The kit has one typical view
@@ -399,22 +404,21 @@ end. ``steerage_me_w8_pins.txt`` gives every pin. The supply pins are
 twelve M9 straps of each net at 21.6 um, VSS from x = 3.36 um and VDD from
 x = 5.96 um, running from y = 2.151 to 157.149 um.
 
-The block draws 79.4 mW at TT on the testbench's workload, 38.1 mW of it in
-the SRAMs (an estimate), and its own static drop is 1.91% (13.4 mV on VSS),
-which leaves the top 1.09 points of the 3%. The clock tree has 19.5 ps of
-skew and 36.9 ps of slew at TT, and the port registers lie within 11.6 ps
-of the mean arrival. The 16 scan chains hold 1,146 or 1,147 flip-flops, so
-a load takes 11.47 us at 100 MHz. These figures come from the Release 2.0
-run at commit 38b6146, and equal those of the derivative's first sign-off
-at commit 4196c79.
+The block draws 80.2 mW at TT on the testbench's workload, 38.3 mW of it in
+the SRAMs (an estimate), and its own static drop is 1.90% (13.3 mV on VSS),
+which leaves the top 1.10 points of the 3%. The clock tree has 16.3 ps of
+skew and 37.6 ps of slew at TT, and the port registers lie within 7.6 ps of
+the mean arrival. The 16 scan chains hold 1,146 or 1,147 flip-flops, so a
+load takes 11.47 us at 100 MHz. These figures come from the sign-off run of
+commit 0829a7e (run record `Sign-off after the design fixes`).
 
 ``make views`` writes its views into ``build/w8/views/steerage_me_w8/``,
 from a copy of the routed database whose block is renamed, and ``make
 views-copy`` commits the abstract, the timing models and the constraints
 as ``views/steerage_me_w8*``. Its stand-alone constraints name their own
 reference pins, given in section Reference pins. At SS the views' session reads
-+30.9 ps of setup slack where sign-off read +42.1 ps, and at FF +6.4 ps of
-hold where sign-off read +7.6 ps.
++7.7 ps of setup slack where sign-off read +20.0 ps, and at FF +8.2 ps of
+hold where sign-off read +8.3 ps.
 
 Low-power grade
 ---------------
@@ -427,16 +431,16 @@ the row width 8 grade takes it in the same place with no change around it.
 Only its views differ, and they carry the name ``steerage_me_w8_lp`` as LEF
 macro, Liberty cell, netlist module and GDS top cell.
 
-It draws 62.4 mW at TT on the testbench's workload against the row width 8
-grade's 79.4 mW, 30.0 mW of it in the SRAMs (an estimate), and 24.39 nJ a
-macroblock against 31.05 nJ. Window reads clock only the SRAMs that the
+It draws 62.5 mW at TT on the testbench's workload against the row width 8
+grade's 80.2 mW, 30.1 mW of it in the SRAMs (an estimate), and 24.21 nJ a
+macroblock against 31.06 nJ. Window reads clock only the SRAMs that the
 search engine takes, and 104 clock gates stop registers whose enables are
-low. Its clock tree has 23.5 ps of skew at TT by sign-off's measure (the row
-width 8 grade's 19.5 ps), and 31.1 ps of clock-pin slew, and the port
-registers lie within 11.3 ps of the mean arrival. The 16 scan chains hold
+low. Its clock tree has 18.4 ps of skew at TT by sign-off's measure (the row
+width 8 grade's 16.3 ps), and 31.5 ps of clock-pin slew, and the port
+registers lie within 10.4 ps of the mean arrival. The 16 scan chains hold
 1,146 or 1,147 flip-flops, as in the row width 8 grade. These figures come
-from the Release 3.0 run of the grade laid out again with spares; Release
-2.1's layout read 62.3 mW, 23.7 ps and 13.1 ps.
+from the sign-off run of commit 0829a7e (run record `Sign-off after the
+design fixes`).
 
 A chip team tells the two grades apart by the name in the views, and by
 power. Software can't tell the row width 8 grade from the low-power grade as
@@ -458,15 +462,12 @@ Level                     ID           ROW_WIDTH  LOW_POWER  CONFIG
 
 ``make views`` writes its views into ``build/w8_lp/views/steerage_me_w8_lp/``,
 and ``views/steerage_me_w8_lp*`` holds the abstract, the timing models and
-the constraints. On the Release 3.0 layout their reference pins are
-``u_search_engine\/tag[5][33]$_DFF_P_/CLK`` for ``clk`` (``tag[5][33]``
-in ``me_search_engine``) and ``u_control_regs\/warp[58]$_DFFE_PP_/CLK``
-for ``ctl_clk`` (``warp[58]`` in ``me_control_regs``). At SS the views'
-session reads +10.3 ps of setup slack where sign-off read +20.8 ps, and at
-FF +5.3 ps of hold where sign-off read +5.4 ps. The metal-only ECO's views
-(``build/w8_lp_eco/views/steerage_me_w8_lp_eco/``,
-``views/steerage_me_w8_lp_eco*``) read the same slacks and take
-``u_control_regs\/warp[63]$_DFFE_PP_/CLK`` for ``ctl_clk``.
+the constraints, with the reference pins of section Reference pins. At SS
+the views' session reads +14.4 ps of setup slack where sign-off read
++22.8 ps, and at FF +7.3 ps of hold where sign-off read +8.0 ps. The
+metal-only ECO's views (``build/w8_lp_eco/views/steerage_me_w8_lp_eco/``,
+``views/steerage_me_w8_lp_eco*``) read the same slacks and take the same
+reference pins.
 
 Low-power grade's metal-only ECO
 --------------------------------
@@ -522,7 +523,7 @@ with more wherever a row would otherwise be far from a group, and with
 groups beside the control registers (six in their placement region under
 the AXI pins), the shadow registers, the sequencer, the search engine's
 control, the warp fetch and the decision unit. No standard cell lies more
-than 14.2 um from the centre of a group. ``make lp-spares`` writes the
+than 14.5 um from the centre of a group. ``make lp-spares`` writes the
 report (``build/w8_lp/spares/report.txt``) with every group's centre, and
 ``make lpe-spares`` the same for the ECO, with the spares that it uses.
 The spares hold no flip-flop, so a change that needs state needs new base
@@ -593,9 +594,9 @@ high.
 ``build/1g25/views/steerage_me_1g25/``, and ``views/steerage_me_1g25*``
 holds the abstract, the timing models at SS, TT and FF and the constraints
 of both modes, under the macro name ``steerage_me_1g25``. The grade's
-sign-off run read +19.0 ps of setup at SS, +8.3 ps of hold at FF, 83.5 mW at
-TT on the workload and a static IR drop of 1.82% (run record `Speed grade
-sign-off`). Its spare groups (88 of 12 cells) and revision ties are laid
+sign-off run of commit 808ef33 read +41.1 ps of setup at SS, +5.8 ps of
+hold at FF, 86.4 mW at TT on the workload, 44.5 nJ a macroblock, and a
+static IR drop of 2.25% (run record `Sign-off after the design fixes`). Its spare groups (83 of 12 cells) and revision ties are laid
 out as on the low-power grade's base, so a later revision of the grade can
 be a metal-only change.
 
