@@ -490,9 +490,10 @@ reused       every base layer (wells, active, gate, V0 and the implants), V5,
              M6, V6, M7, V7, M8, V8, M9, V9 and the pad layer
 ============ ==================================================================
 
-It changes ten nets and uses two spare gates (an AOI21 and an inverter of
-group ``spare_g64``, beside the read data registers) and the open revision
-ties of bits 0 and 1. ``make lpe-report`` lists them, and the
+It changes twelve nets and uses two spare gates (an AOI21 and an inverter
+of group ``spare_g64``, beside the read data registers) and the open
+revision ties of bits 0 and 1, whose nets take back the two read-path pins
+that placement had given tie copies. ``make lpe-report`` lists them, and the
 ECO's sign-off holds every cell and its place, the pins and the kept layers
 against the base.
 

@@ -102,6 +102,12 @@ eco   9018649 release    +25.0  0      +6.5   --           0     19,454
 w8    9018649 release    +42.1  0      +7.6   --           0     23,445
 lp    9018649 release    +20.8  0      +5.4   --           0     --
 lpe   9018649 release    +20.8  0      +5.4   --           0     --
+w4    808ef33 sign-off   +23.0  0      +8.3   --           0     19,515
+1g25  808ef33 sign-off   +41.1  0      +5.8   --           0     19,964
+eco   0829a7e sign-off   +23.0  0      +8.3   --           0     19,536
+w8    0829a7e sign-off   +20.0  0      +8.3   --           0     23,427
+lp    0829a7e sign-off   +22.8  0      +8.0   --           0     23,056
+lpe   f64fa71 sign-off   +22.8  0      +8.0   --           0     23,056
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -214,6 +220,17 @@ Record                  Width    Commit   Decision
                                           fresh clone, SIGNOFF PASS under the
                                           release bars, five DEF sums
                                           unchanged
+``design_fixes.rst``    all      eac40aa  three design fixes: each new test
+                                          fails on b458698 and passes after;
+                                          every level's bench
+``g25_window_rate.rst`` 4, 1.25  06d278f  the speed grade's strip filled beside
+                        GHz               the passes: 663 to 611 cycles a
+                                          macroblock on window modes
+``fixes_signoff.rst``   all      808ef33, six levels laid out again from one
+                                 0829a7e, fresh clone; the ECO's two-gate
+                                 f64fa71  split, the scan enable repair at row
+                                          width 8, the metal-only ECO's
+                                          revision loads
 ======================= ======== ======== ===============================================
 
 Checks
