@@ -138,6 +138,17 @@ figure = "mb_per_us_window_modes"
 value = "1000 / (period_ns * bench_window_cycles_per_mb)"
 min = 2.04
 
+# The same floor on window-mode content whose integer vectors lie at the
+# left end of their range: frame-only pictures, and pictures in which
+# four-vector and field win, in which every macroblock's integer vectors
+# have x of -48 to -40, every port at full rate. The bench prints FIGURE
+# window_far_cycles_per_mb, the worst steady-state mean within a picture row
+
+[[goal]]
+figure = "mb_per_us_window_far_vectors"
+value = "1000 / (period_ns * bench_window_far_cycles_per_mb)"
+min = 2.04
+
 # Energy a macroblock over the workload run's 32 macroblocks: at most 10%
 # above the block's 44.6 nJ (72.85 mW over 21,786 cycles of 0.9 ns)
 
