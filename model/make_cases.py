@@ -602,6 +602,66 @@ def window_case():
     return case
 
 
+# Window modes with far vectors
+
+# Spans of integer x: left of the early strip's bound, and the right end of
+# the range
+FAR_LEFT = (-48, -40)
+FAR_RIGHT = (39, 47)
+
+# Per picture, the mode and the span of x of even and then odd macroblocks
+FAR_PICTURES = (
+    (("F", FAR_LEFT), ("F", FAR_LEFT)),
+    (("4", FAR_LEFT), ("D", FAR_LEFT)),
+    (("F", FAR_LEFT), ("F", FAR_RIGHT)),
+    (("4", FAR_LEFT), ("D", FAR_RIGHT)),
+)
+FAR_COLUMNS = 14
+
+
+def random_reference(rng, mb_rows, mb_columns):
+    left, top, width, height = picture_region(mb_rows, mb_columns)
+    return Reference(left, top, [[rng.randrange(256) for _ in range(width)] for _ in range(height)])
+
+
+def far_macroblock(rng, letter, span):
+    """Truth and integer vectors of a macroblock whose integer vectors all have x in span."""
+    vectors = {}
+    for part in range(7):
+        limit_y = 24 if part >= 5 else 48
+        vectors[part] = (rng.randint(*span), rng.randint(-limit_y, limit_y - 1))
+    quarter = {part: (4 * x + rng.randint(-1, 2), 4 * y + rng.randint(-1, 2))
+               for part, (x, y) in vectors.items()}
+    mode = SHORT_MODES[letter]
+    if mode == mm.FRAME:
+        return dict(mode=mode, frame=quarter[0]), vectors
+    if mode == mm.FOUR_VECTOR:
+        return dict(mode=mode, blocks=[quarter[part] for part in range(1, 5)]), vectors
+    return dict(mode=mode, fields=[quarter[5], quarter[6]]), vectors
+
+
+def window_far_case():
+    """Four pictures of one row of 14 macroblocks whose integer vectors lie
+    far from the macroblock, with no warp.
+
+    Frame macroblocks, then four-vector and field in turn, all with x of -48
+    to -40, so that no strip fills early. Then the same two pictures with x
+    of 39 to 47 on odd macroblocks. The references hold random samples, so
+    the current rows match the window at their true vectors alone and GMC
+    never wins.
+    """
+    case = Case("window_far", 1, FAR_COLUMNS)
+    rng = random.Random("window_far")
+    setup = make_setup(lam=6, f_code=2)
+    for picture in FAR_PICTURES:
+        plan, fixed = [[]], {}
+        for mb_x in range(FAR_COLUMNS):
+            truth, fixed[(mb_x, 0)] = far_macroblock(rng, *picture[mb_x % 2])
+            plan[0].append(truth)
+        case.add_picture(random_reference(rng, 1, FAR_COLUMNS), setup, plan, rng, noise=0, fixed_vectors=fixed)
+    return case
+
+
 # Long cases, written at run time and never committed
 
 INDEX_RANGE = 4096
@@ -649,6 +709,17 @@ def check_averages(name, results):
             raise AssertionError(f"{name}: averaged GMC vector {average} leaves its 10-bit field")
 
 
+def check_far_vectors(case):
+    """Every integer vector on ivec has x in its macroblock's span."""
+    for index, result in enumerate(case.results):
+        words = [mm.split_narrow(beat, 64)[2] for beat in case.ivec[4 * index:4 * index + 4]]
+        low, high = FAR_PICTURES[result["picture"]][result["mb_x"] % 2][1]
+        outside = [vector for vector in mm.read_ivec(words)["vectors"] if not low <= vector[0] <= high]
+        if outside:
+            raise AssertionError(f"window_far: picture {result['picture']} macroblock {result['mb_x']} "
+                                 f"has integer vectors {outside} outside x of {low} to {high}")
+
+
 def check_case(case):
     counts = case.mode_counts()
     check_averages(case.name, case.results)
@@ -663,11 +734,13 @@ def check_case(case):
         check_rounding(case)
     if case.name == "workload" and counts["GMC"] == 0:
         raise AssertionError("workload: no GMC macroblock")
-    if case.name == "window":
+    if case.name in ("window", "window_far"):
         missed = [index for index, (result, truth) in enumerate(zip(case.results, case.truths))
                   if result["decision"]["mode"] != truth["mode"]]
         if missed or counts["GMC"]:
-            raise AssertionError(f"window: macroblocks {missed} are not decided in their intended mode")
+            raise AssertionError(f"{case.name}: macroblocks {missed} are not decided in their intended mode")
+    if case.name == "window_far":
+        check_far_vectors(case)
     if case.name == "edges":
         short = [part for part, phases in phase_coverage(case).items() if len(phases) < 16]
         if short:
@@ -702,7 +775,9 @@ def main():
     parser.add_argument("--long", choices=sorted(long_cases),
                         help="write this long case alone, which is never committed")
     arguments = parser.parse_args()
-    makers = [long_cases[arguments.long]] if arguments.long else CASES
+    # The far-vector case stays out of CASES, whose line the ECO's model patch
+    # rewrites
+    makers = [long_cases[arguments.long]] if arguments.long else CASES + (window_far_case,)
 
     differences = []
     for make in makers:
