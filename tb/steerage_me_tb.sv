@@ -336,6 +336,7 @@ module steerage_me_tb #(
   longint row_rate_sum [int];
   int     row_rate_count [int];
   int     decided_mode [int];
+  int     dec_first_at [int];
 
   function automatic void final_checks();
     for (int slot = 0; slot < slot_count && slot < SLOTS; slot++)
@@ -673,6 +674,7 @@ module steerage_me_tb #(
     compare_decision(where, beat0, beat1, line);
     mode_count[beat0[1:0]]++;
     decided_mode[slot * INDEX_RANGE + mb] = int'(beat0[1:0]);
+    dec_first_at[slot * INDEX_RANGE + mb] = first_cycle;
     mbs_checked++;
     last_index = index;
     if (mb > 0 && index == 0) index_wraps++;
@@ -1862,19 +1864,19 @@ module steerage_me_tb #(
   endtask
 
   // Intended modes of the window case: frame in picture 0, then four-vector
-  // and field in turn along the rows of picture 1
+  // and field in turn along the rows of picture 1. The window_far case has
+  // frame in pictures 0 and 2, and four-vector and field in turn in 1 and 3.
   function automatic int intended_window_mode(int pic, int mb);
+    if (test_name == "window_far") return (pic % 2 == 0) ? 0 : 1 + mb % 2;
     if (pic == 0) return 0;
     return ((mb % row_mbs + mb / row_mbs) % 2 == 0) ? 1 : 2;
   endfunction
 
-  task automatic run_window_rate();
-    int worst = 0;
+  // Every macroblock of the case decided once, in its intended mode
+  function automatic void check_window_modes();
     int missed = 0;
-    if (pictures != 2 || row_mbs < 2) finish_run("the window rate run needs the window case");
-    run_plain();
-
-    // modes decided against the case's intent
+    int total = 0;
+    for (int p = 0; p < pictures; p++) total += mb_count[p];
     foreach (decided_mode[key]) begin
       int pic = slot_picture(key / INDEX_RANGE);
       int mb = key % INDEX_RANGE;
@@ -1886,8 +1888,15 @@ module steerage_me_tb #(
     end
     $display("modes decided: frame %0d, four-vector %0d, field %0d, GMC %0d; %0d of %0d macroblocks not as intended",
              mode_count[0], mode_count[1], mode_count[2], mode_count[3], missed, decided_mode.size());
-    if (decided_mode.size() != mb_count[0] + mb_count[1])
-      report_error($sformatf("%0d macroblocks decided, the case has %0d", decided_mode.size(), mb_count[0] + mb_count[1]));
+    if (decided_mode.size() != total)
+      report_error($sformatf("%0d macroblocks decided, the case has %0d", decided_mode.size(), total));
+  endfunction
+
+  task automatic run_window_rate();
+    int worst = 0;
+    if (pictures != 2 || row_mbs < 2) finish_run("the window rate run needs the window case");
+    run_plain();
+    check_window_modes();
 
     // rate, the worst row
     if (row_rate_count.size() == 0) report_error("no interval between macroblocks of one row was measured");
@@ -1902,6 +1911,43 @@ module steerage_me_tb #(
     $display("FIGURE window_cycles_per_mb %0d", worst);
   endtask
 
+  // Mean interval between the first dec beats of macroblocks 3 and 13 of a
+  // slot, rounded up, or 0 where either beat was not seen
+  function automatic int far_interval(int slot);
+    int first = slot * INDEX_RANGE + 3;
+    int last = slot * INDEX_RANGE + 13;
+    if (!dec_first_at.exists(first) || !dec_first_at.exists(last)) return 0;
+    return (dec_first_at[last] - dec_first_at[first] + 9) / 10;
+  endfunction
+
+  // The window_far case: pictures 0 and 1 with every integer vector's x in
+  // -48 to -40, pictures 2 and 3 with odd macroblocks' x in 39 to 47
+  task automatic run_window_far();
+    string contents [4] = '{"frame, x of -48 to -40", "four-vector and field, x of -48 to -40",
+                            "frame, x of -48 to -40 and 39 to 47 in turn",
+                            "four-vector and field, x of -48 to -40 and 39 to 47 in turn"};
+    string figures [2] = '{"window_far_cycles_per_mb", "window_swing_cycles_per_mb"};
+    int interval [4];
+    bit fits = pictures == 4 && row_mbs == 14;
+    for (int p = 0; p < pictures; p++)
+      if (mb_count[p] != row_mbs) fits = 1'b0;
+    if (!fits) finish_run("the window_far run needs four pictures of one row of 14 macroblocks");
+    run_plain();
+    check_window_modes();
+
+    // rate of each picture, then the worst of each pair
+    for (int p = 0; p < 4; p++) begin
+      interval[p] = far_interval(p);
+      if (interval[p] <= 0)
+        report_error($sformatf("picture %0d, %s: no interval from macroblock 3 to 13 was measured", p, contents[p]));
+      else
+        $display("picture %0d, %s: %0d cycles a macroblock from macroblock 3 to 13", p, contents[p], interval[p]);
+    end
+    for (int f = 0; f < 2; f++)
+      if (interval[2 * f] > 0 && interval[2 * f + 1] > 0)
+        $display("FIGURE %s %0d", figures[f], (interval[2 * f] > interval[2 * f + 1]) ? interval[2 * f] : interval[2 * f + 1]);
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1914,6 +1960,7 @@ module steerage_me_tb #(
       "index_wrap": case_name = "index_wrap";
       "serial_ports": case_name = "serial";
       "window_rate": case_name = "window";
+      "window_far": case_name = "window_far";
       "modes": case_name = "modes";
       "edges": case_name = "edges";
       "sets": case_name = "sets";
@@ -1947,6 +1994,7 @@ module steerage_me_tb #(
       "late_streams": run_late_streams();
       "serial_ports": run_serial_ports();
       "window_rate": run_window_rate();
+      "window_far": run_window_far();
       "index_wrap": run_plain();
       default: finish_run({"unknown test ", test_name});
     endcase
