@@ -592,31 +592,33 @@ def serial_case():
     return case
 
 
-def window_case():
-    """Frame macroblocks only, then four-vector and field macroblocks in turn."""
-    case = Case("window", 2, 8)
-    rng = random.Random("window")
-    pan = make_setup(lam=6, f_code=2, points=1, du=(-40, 0, 0), dv=(12, 0, 0))
-    for rows in (["F F F F F F F F"] * 2, ["4 D 4 D 4 D 4 D", "D 4 D 4 D 4 D 4"]):
-        case.add_picture(natural_reference(rng, 2, 8), pan, plan_rows(rng, rows), rng, noise=2)
-    return case
+# Window modes
 
+WINDOW_COLUMNS = 14
 
-# Window modes with far vectors
+# Spans of integer x and y. NEAR is the reach of the integer search around
+# a truth of at most 10 samples. LEFT keeps every read left of the early
+# strip's bound, RIGHT and BOTTOM lie at the other ends of the range. The y
+# spans are those of the frame and the blocks and then of the fields.
+NEAR = (-12, 12)
+LEFT = (-48, -40)
+RIGHT = (39, 47)
+NEAR_Y = (NEAR, NEAR)
+ANY_Y = ((-48, 47), (-24, 23))
+BOTTOM_Y = ((40, 47), (20, 23))
 
-# Spans of integer x: left of the early strip's bound, and the right end of
-# the range
-FAR_LEFT = (-48, -40)
-FAR_RIGHT = (39, 47)
-
-# Per picture, the mode and the span of x of even and then odd macroblocks
-FAR_PICTURES = (
-    (("F", FAR_LEFT), ("F", FAR_LEFT)),
-    (("4", FAR_LEFT), ("D", FAR_LEFT)),
-    (("F", FAR_LEFT), ("F", FAR_RIGHT)),
-    (("4", FAR_LEFT), ("D", FAR_RIGHT)),
+# Per picture, whether its vectors are drawn near the truth or far, then the
+# mode, the span of x and the spans of y of even and of odd macroblocks
+WINDOW_PICTURES = (
+    ("near", ("F", NEAR, NEAR_Y), ("F", NEAR, NEAR_Y)),
+    ("near", ("4", NEAR, NEAR_Y), ("D", NEAR, NEAR_Y)),
+    ("far", ("F", LEFT, ANY_Y), ("F", LEFT, ANY_Y)),
+    ("far", ("4", LEFT, ANY_Y), ("D", LEFT, ANY_Y)),
+    ("far", ("F", LEFT, ANY_Y), ("F", RIGHT, ANY_Y)),
+    ("far", ("4", LEFT, ANY_Y), ("D", RIGHT, ANY_Y)),
+    ("far", ("F", LEFT, ANY_Y), ("F", RIGHT, BOTTOM_Y)),
+    ("far", ("4", LEFT, ANY_Y), ("D", RIGHT, BOTTOM_Y)),
 )
-FAR_COLUMNS = 14
 
 
 def random_reference(rng, mb_rows, mb_columns):
@@ -624,12 +626,11 @@ def random_reference(rng, mb_rows, mb_columns):
     return Reference(left, top, [[rng.randrange(256) for _ in range(width)] for _ in range(height)])
 
 
-def far_macroblock(rng, letter, span):
-    """Truth and integer vectors of a macroblock whose integer vectors all have x in span."""
+def far_macroblock(rng, letter, span, rows):
+    """Truth and integer vectors of a macroblock whose integer vectors all lie in its spans."""
     vectors = {}
     for part in range(7):
-        limit_y = 24 if part >= 5 else 48
-        vectors[part] = (rng.randint(*span), rng.randint(-limit_y, limit_y - 1))
+        vectors[part] = (rng.randint(*span), rng.randint(*rows[part >= 5]))
     quarter = {part: (4 * x + rng.randint(-1, 2), 4 * y + rng.randint(-1, 2))
                for part, (x, y) in vectors.items()}
     mode = SHORT_MODES[letter]
@@ -640,25 +641,34 @@ def far_macroblock(rng, letter, span):
     return dict(mode=mode, fields=[quarter[5], quarter[6]]), vectors
 
 
-def window_far_case():
-    """Four pictures of one row of 14 macroblocks whose integer vectors lie
-    far from the macroblock, with no warp.
+def window_case():
+    """Eight pictures of one row of 14 macroblocks in which the window modes
+    win, frame in even pictures and four-vector and field in turn in odd ones.
 
-    Frame macroblocks, then four-vector and field in turn, all with x of -48
-    to -40, so that no strip fills early. Then the same two pictures with x
-    of 39 to 47 on odd macroblocks. The references hold random samples, so
-    the current rows match the window at their true vectors alone and GMC
-    never wins.
+    Pictures 0 and 1 have a natural texture and a pan that GMC never
+    matches, with vectors within 12 samples of the macroblock. The others
+    hold random samples with no warp, so the current rows match the window
+    at their true vectors alone, and every integer vector is set. In
+    pictures 2 and 3 they have x of -48 to -40, so that no strip fills
+    early. Pictures 4 and 5 move the odd macroblocks' x to 39 to 47, and
+    pictures 6 and 7 also their y to the bottom of the range, 40 to 47 for
+    the frame and the blocks and 20 to 23 for the fields.
     """
-    case = Case("window_far", 1, FAR_COLUMNS)
-    rng = random.Random("window_far")
-    setup = make_setup(lam=6, f_code=2)
-    for picture in FAR_PICTURES:
+    case = Case("window", 1, WINDOW_COLUMNS)
+    rng = random.Random("window")
+    pan = make_setup(lam=6, f_code=2, points=1, du=(-40, 0, 0), dv=(12, 0, 0))
+    still = make_setup(lam=6, f_code=2)
+    for kind, *macroblocks in WINDOW_PICTURES:
+        letters = [macroblocks[mb_x % 2][0] for mb_x in range(WINDOW_COLUMNS)]
+        if kind == "near":
+            case.add_picture(natural_reference(rng, 1, WINDOW_COLUMNS), pan, plan_rows(rng, [" ".join(letters)]),
+                             rng, noise=2)
+            continue
         plan, fixed = [[]], {}
-        for mb_x in range(FAR_COLUMNS):
-            truth, fixed[(mb_x, 0)] = far_macroblock(rng, *picture[mb_x % 2])
+        for mb_x in range(WINDOW_COLUMNS):
+            truth, fixed[(mb_x, 0)] = far_macroblock(rng, *macroblocks[mb_x % 2])
             plan[0].append(truth)
-        case.add_picture(random_reference(rng, 1, FAR_COLUMNS), setup, plan, rng, noise=0, fixed_vectors=fixed)
+        case.add_picture(random_reference(rng, 1, WINDOW_COLUMNS), still, plan, rng, noise=0, fixed_vectors=fixed)
     return case
 
 
@@ -709,15 +719,17 @@ def check_averages(name, results):
             raise AssertionError(f"{name}: averaged GMC vector {average} leaves its 10-bit field")
 
 
-def check_far_vectors(case):
-    """Every integer vector on ivec has x in its macroblock's span."""
+def check_window_vectors(case):
+    """Every integer vector on ivec lies in its macroblock's spans."""
     for index, result in enumerate(case.results):
         words = [mm.split_narrow(beat, 64)[2] for beat in case.ivec[4 * index:4 * index + 4]]
-        low, high = FAR_PICTURES[result["picture"]][result["mb_x"] % 2][1]
-        outside = [vector for vector in mm.read_ivec(words)["vectors"] if not low <= vector[0] <= high]
+        _, span, rows = WINDOW_PICTURES[result["picture"]][1 + result["mb_x"] % 2]
+        vectors = mm.read_ivec(words)["vectors"]
+        outside = [vector for part, vector in enumerate(vectors)
+                   if not (span[0] <= vector[0] <= span[1] and rows[part >= 5][0] <= vector[1] <= rows[part >= 5][1])]
         if outside:
-            raise AssertionError(f"window_far: picture {result['picture']} macroblock {result['mb_x']} "
-                                 f"has integer vectors {outside} outside x of {low} to {high}")
+            raise AssertionError(f"window: picture {result['picture']} macroblock {result['mb_x']} has "
+                                 f"integer vectors {outside} outside x of {span} and y of {rows}")
 
 
 def check_case(case):
@@ -734,13 +746,12 @@ def check_case(case):
         check_rounding(case)
     if case.name == "workload" and counts["GMC"] == 0:
         raise AssertionError("workload: no GMC macroblock")
-    if case.name in ("window", "window_far"):
+    if case.name == "window":
         missed = [index for index, (result, truth) in enumerate(zip(case.results, case.truths))
                   if result["decision"]["mode"] != truth["mode"]]
         if missed or counts["GMC"]:
-            raise AssertionError(f"{case.name}: macroblocks {missed} are not decided in their intended mode")
-    if case.name == "window_far":
-        check_far_vectors(case)
+            raise AssertionError(f"window: macroblocks {missed} are not decided in their intended mode")
+        check_window_vectors(case)
     if case.name == "edges":
         short = [part for part, phases in phase_coverage(case).items() if len(phases) < 16]
         if short:
@@ -775,9 +786,7 @@ def main():
     parser.add_argument("--long", choices=sorted(long_cases),
                         help="write this long case alone, which is never committed")
     arguments = parser.parse_args()
-    # The far-vector case stays out of CASES, whose line the ECO's model patch
-    # rewrites
-    makers = [long_cases[arguments.long]] if arguments.long else CASES + (window_far_case,)
+    makers = [long_cases[arguments.long]] if arguments.long else CASES
 
     differences = []
     for make in makers:

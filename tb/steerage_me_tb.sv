@@ -333,8 +333,6 @@ module steerage_me_tb #(
   int     fence_slot [3] = '{0, 0, 0};
   int     fence_index [3] = '{0, 0, 0};
   string  fence_reason [3];
-  longint row_rate_sum [int];
-  int     row_rate_count [int];
   int     decided_mode [int];
   int     dec_first_at [int];
 
@@ -688,15 +686,8 @@ module steerage_me_tb #(
       $display("cycle %0d: picture %0d (slot %0d) decided, %0d macroblocks", cycle, slot_picture(slot), slot, out_count[slot]);
 
     if (rate_slot == slot && rate_mb == mb - 1 && mb % row_mbs != 0) begin
-      int row_key = slot * INDEX_RANGE + mb / row_mbs;
       rate_sum += longint'(first_cycle) - longint'(rate_cycle);
       rate_count++;
-      if (!row_rate_count.exists(row_key)) begin
-        row_rate_sum[row_key] = 0;
-        row_rate_count[row_key] = 0;
-      end
-      row_rate_sum[row_key] += longint'(first_cycle) - longint'(rate_cycle);
-      row_rate_count[row_key]++;
     end
     rate_slot = slot;
     rate_mb = mb;
@@ -1863,13 +1854,10 @@ module steerage_me_tb #(
     wait_for_end();
   endtask
 
-  // Intended modes of the window case: frame in picture 0, then four-vector
-  // and field in turn along the rows of picture 1. The window_far case has
-  // frame in pictures 0 and 2, and four-vector and field in turn in 1 and 3.
+  // Intended modes of the window case: frame in even pictures, four-vector
+  // and field in turn along the row in odd ones
   function automatic int intended_window_mode(int pic, int mb);
-    if (test_name == "window_far") return (pic % 2 == 0) ? 0 : 1 + mb % 2;
-    if (pic == 0) return 0;
-    return ((mb % row_mbs + mb / row_mbs) % 2 == 0) ? 1 : 2;
+    return (pic % 2 == 0) ? 0 : 1 + mb % 2;
   endfunction
 
   // Every macroblock of the case decided once, in its intended mode
@@ -1892,60 +1880,52 @@ module steerage_me_tb #(
       report_error($sformatf("%0d macroblocks decided, the case has %0d", decided_mode.size(), total));
   endfunction
 
-  task automatic run_window_rate();
-    int worst = 0;
-    if (pictures != 2 || row_mbs < 2) finish_run("the window rate run needs the window case");
-    run_plain();
-    check_window_modes();
-
-    // rate, the worst row
-    if (row_rate_count.size() == 0) report_error("no interval between macroblocks of one row was measured");
-    foreach (row_rate_count[key]) begin
-      int mean = int'((row_rate_sum[key] + longint'(row_rate_count[key]) - 1) / longint'(row_rate_count[key]));
-      string modes = "frame";
-      if (slot_picture(key / INDEX_RANGE) != 0) modes = "four-vector and field";
-      $display("picture %0d row %0d, %s: %0d cycles a macroblock over %0d intervals", slot_picture(key / INDEX_RANGE),
-               key % INDEX_RANGE, modes, mean, row_rate_count[key]);
-      if (mean > worst) worst = mean;
-    end
-    $display("FIGURE window_cycles_per_mb %0d", worst);
-  endtask
-
   // Mean interval between the first dec beats of macroblocks 3 and 13 of a
   // slot, rounded up, or 0 where either beat was not seen
-  function automatic int far_interval(int slot);
+  function automatic int window_interval(int slot);
     int first = slot * INDEX_RANGE + 3;
     int last = slot * INDEX_RANGE + 13;
     if (!dec_first_at.exists(first) || !dec_first_at.exists(last)) return 0;
     return (dec_first_at[last] - dec_first_at[first] + 9) / 10;
   endfunction
 
-  // The window_far case: pictures 0 and 1 with every integer vector's x in
-  // -48 to -40, pictures 2 and 3 with odd macroblocks' x in 39 to 47
-  task automatic run_window_far();
-    string contents [4] = '{"frame, x of -48 to -40", "four-vector and field, x of -48 to -40",
+  // Window rate, one figure for each group of pictures
+  task automatic run_window_rate();
+    string contents [8] = '{"frame, vectors within 12 samples", "four-vector and field, vectors within 12 samples",
+                            "frame, x of -48 to -40", "four-vector and field, x of -48 to -40",
                             "frame, x of -48 to -40 and 39 to 47 in turn",
-                            "four-vector and field, x of -48 to -40 and 39 to 47 in turn"};
-    string figures [2] = '{"window_far_cycles_per_mb", "window_swing_cycles_per_mb"};
-    int interval [4];
-    bit fits = pictures == 4 && row_mbs == 14;
+                            "four-vector and field, x of -48 to -40 and 39 to 47 in turn",
+                            "frame, x of -48 to -40 and 39 to 47 with y at the bottom in turn",
+                            "four-vector and field, x of -48 to -40 and 39 to 47 with y at the bottom in turn"};
+    string figures [3] = '{"window_cycles_per_mb", "window_far_cycles_per_mb", "window_swing_cycles_per_mb"};
+    int figure_first [4] = '{0, 2, 4, 8};
+    int interval [8];
+    bit fits = pictures == 8 && row_mbs == 14;
     for (int p = 0; p < pictures; p++)
       if (mb_count[p] != row_mbs) fits = 1'b0;
-    if (!fits) finish_run("the window_far run needs four pictures of one row of 14 macroblocks");
+    if (!fits) finish_run("the window rate run needs the window case, eight pictures of one row of 14 macroblocks");
     run_plain();
     check_window_modes();
 
-    // rate of each picture, then the worst of each pair
-    for (int p = 0; p < 4; p++) begin
-      interval[p] = far_interval(p);
+    // rate of each picture
+    for (int p = 0; p < 8; p++) begin
+      interval[p] = window_interval(p);
       if (interval[p] <= 0)
         report_error($sformatf("picture %0d, %s: no interval from macroblock 3 to 13 was measured", p, contents[p]));
       else
         $display("picture %0d, %s: %0d cycles a macroblock from macroblock 3 to 13", p, contents[p], interval[p]);
     end
-    for (int f = 0; f < 2; f++)
-      if (interval[2 * f] > 0 && interval[2 * f + 1] > 0)
-        $display("FIGURE %s %0d", figures[f], (interval[2 * f] > interval[2 * f + 1]) ? interval[2 * f] : interval[2 * f + 1]);
+
+    // worst of each group, none where a picture has no interval
+    for (int f = 0; f < 3; f++) begin
+      int worst = 0;
+      bit measured = 1'b1;
+      for (int p = figure_first[f]; p < figure_first[f + 1]; p++) begin
+        if (interval[p] <= 0) measured = 1'b0;
+        if (interval[p] > worst) worst = interval[p];
+      end
+      if (measured) $display("FIGURE %s %0d", figures[f], worst);
+    end
   endtask
 
   // Main
@@ -1960,7 +1940,6 @@ module steerage_me_tb #(
       "index_wrap": case_name = "index_wrap";
       "serial_ports": case_name = "serial";
       "window_rate": case_name = "window";
-      "window_far": case_name = "window_far";
       "modes": case_name = "modes";
       "edges": case_name = "edges";
       "sets": case_name = "sets";
@@ -1994,7 +1973,6 @@ module steerage_me_tb #(
       "late_streams": run_late_streams();
       "serial_ports": run_serial_ports();
       "window_rate": run_window_rate();
-      "window_far": run_window_far();
       "index_wrap": run_plain();
       default: finish_run({"unknown test ", test_name});
     endcase
