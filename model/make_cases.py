@@ -592,13 +592,83 @@ def serial_case():
     return case
 
 
+# Window modes
+
+WINDOW_COLUMNS = 14
+
+# Spans of integer x and y. NEAR is the reach of the integer search around
+# a truth of at most 10 samples. LEFT keeps every read left of the early
+# strip's bound, RIGHT and BOTTOM lie at the other ends of the range. The y
+# spans are those of the frame and the blocks and then of the fields.
+NEAR = (-12, 12)
+LEFT = (-48, -40)
+RIGHT = (39, 47)
+NEAR_Y = (NEAR, NEAR)
+ANY_Y = ((-48, 47), (-24, 23))
+BOTTOM_Y = ((40, 47), (20, 23))
+
+# Per picture, whether its vectors are drawn near the truth or far, then the
+# mode, the span of x and the spans of y of even and of odd macroblocks
+WINDOW_PICTURES = (
+    ("near", ("F", NEAR, NEAR_Y), ("F", NEAR, NEAR_Y)),
+    ("near", ("4", NEAR, NEAR_Y), ("D", NEAR, NEAR_Y)),
+    ("far", ("F", LEFT, ANY_Y), ("F", LEFT, ANY_Y)),
+    ("far", ("4", LEFT, ANY_Y), ("D", LEFT, ANY_Y)),
+    ("far", ("F", LEFT, ANY_Y), ("F", RIGHT, ANY_Y)),
+    ("far", ("4", LEFT, ANY_Y), ("D", RIGHT, ANY_Y)),
+    ("far", ("F", LEFT, ANY_Y), ("F", RIGHT, BOTTOM_Y)),
+    ("far", ("4", LEFT, ANY_Y), ("D", RIGHT, BOTTOM_Y)),
+)
+
+
+def random_reference(rng, mb_rows, mb_columns):
+    left, top, width, height = picture_region(mb_rows, mb_columns)
+    return Reference(left, top, [[rng.randrange(256) for _ in range(width)] for _ in range(height)])
+
+
+def far_macroblock(rng, letter, span, rows):
+    """Truth and integer vectors of a macroblock whose integer vectors all lie in its spans."""
+    vectors = {}
+    for part in range(7):
+        vectors[part] = (rng.randint(*span), rng.randint(*rows[part >= 5]))
+    quarter = {part: (4 * x + rng.randint(-1, 2), 4 * y + rng.randint(-1, 2))
+               for part, (x, y) in vectors.items()}
+    mode = SHORT_MODES[letter]
+    if mode == mm.FRAME:
+        return dict(mode=mode, frame=quarter[0]), vectors
+    if mode == mm.FOUR_VECTOR:
+        return dict(mode=mode, blocks=[quarter[part] for part in range(1, 5)]), vectors
+    return dict(mode=mode, fields=[quarter[5], quarter[6]]), vectors
+
+
 def window_case():
-    """Frame macroblocks only, then four-vector and field macroblocks in turn."""
-    case = Case("window", 2, 8)
+    """Eight pictures of one row of 14 macroblocks in which the window modes
+    win, frame in even pictures and four-vector and field in turn in odd ones.
+
+    Pictures 0 and 1 have a natural texture and a pan that GMC never
+    matches, with vectors within 12 samples of the macroblock. The others
+    hold random samples with no warp, so the current rows match the window
+    at their true vectors alone, and every integer vector is set. In
+    pictures 2 and 3 they have x of -48 to -40, so that no strip fills
+    early. Pictures 4 and 5 move the odd macroblocks' x to 39 to 47, and
+    pictures 6 and 7 also their y to the bottom of the range, 40 to 47 for
+    the frame and the blocks and 20 to 23 for the fields.
+    """
+    case = Case("window", 1, WINDOW_COLUMNS)
     rng = random.Random("window")
     pan = make_setup(lam=6, f_code=2, points=1, du=(-40, 0, 0), dv=(12, 0, 0))
-    for rows in (["F F F F F F F F"] * 2, ["4 D 4 D 4 D 4 D", "D 4 D 4 D 4 D 4"]):
-        case.add_picture(natural_reference(rng, 2, 8), pan, plan_rows(rng, rows), rng, noise=2)
+    still = make_setup(lam=6, f_code=2)
+    for kind, *macroblocks in WINDOW_PICTURES:
+        letters = [macroblocks[mb_x % 2][0] for mb_x in range(WINDOW_COLUMNS)]
+        if kind == "near":
+            case.add_picture(natural_reference(rng, 1, WINDOW_COLUMNS), pan, plan_rows(rng, [" ".join(letters)]),
+                             rng, noise=2)
+            continue
+        plan, fixed = [[]], {}
+        for mb_x in range(WINDOW_COLUMNS):
+            truth, fixed[(mb_x, 0)] = far_macroblock(rng, *macroblocks[mb_x % 2])
+            plan[0].append(truth)
+        case.add_picture(random_reference(rng, 1, WINDOW_COLUMNS), still, plan, rng, noise=0, fixed_vectors=fixed)
     return case
 
 
@@ -649,6 +719,19 @@ def check_averages(name, results):
             raise AssertionError(f"{name}: averaged GMC vector {average} leaves its 10-bit field")
 
 
+def check_window_vectors(case):
+    """Every integer vector on ivec lies in its macroblock's spans."""
+    for index, result in enumerate(case.results):
+        words = [mm.split_narrow(beat, 64)[2] for beat in case.ivec[4 * index:4 * index + 4]]
+        _, span, rows = WINDOW_PICTURES[result["picture"]][1 + result["mb_x"] % 2]
+        vectors = mm.read_ivec(words)["vectors"]
+        outside = [vector for part, vector in enumerate(vectors)
+                   if not (span[0] <= vector[0] <= span[1] and rows[part >= 5][0] <= vector[1] <= rows[part >= 5][1])]
+        if outside:
+            raise AssertionError(f"window: picture {result['picture']} macroblock {result['mb_x']} has "
+                                 f"integer vectors {outside} outside x of {span} and y of {rows}")
+
+
 def check_case(case):
     counts = case.mode_counts()
     check_averages(case.name, case.results)
@@ -668,6 +751,7 @@ def check_case(case):
                   if result["decision"]["mode"] != truth["mode"]]
         if missed or counts["GMC"]:
             raise AssertionError(f"window: macroblocks {missed} are not decided in their intended mode")
+        check_window_vectors(case)
     if case.name == "edges":
         short = [part for part, phases in phase_coverage(case).items() if len(phases) < 16]
         if short:
