@@ -21,6 +21,11 @@ LEVEL_FLOW := flow/w8_lp
 SPARE_STAGE := 1
 CTS_FROM := 9_spares
 
+# Its cells fill the core's edge rows, which the spare stage's 2 um grid of
+# row points leaves out, so the placed cells count as row points too
+SPARE_COVER_CELLS := 1
+export SPARE_COVER_CELLS
+
 # Port buffers stay through repair
 KEEP_PORT_BUFFERS := 1
 export KEEP_PORT_BUFFERS

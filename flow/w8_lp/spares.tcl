@@ -90,6 +90,18 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step}
 }
 if {[llength $points] == 0} { error "spares: no row point found" }
 
+# The grid leaves up to 2 um at the core's top and right edges unsampled, so
+# where SPARE_COVER_CELLS is 1 every placed standard cell's centre counts as
+# a row point too
+if {[info exists ::env(SPARE_COVER_CELLS)] && $::env(SPARE_COVER_CELLS) == 1} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        lassign [$inst getLocation] x y
+        lappend points [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+    }
+}
+
 # Lattice points that fall on rows, alternate lines shifted by half a pitch
 set centres {}
 set px [expr {round($pitch_x * $dbu)}]
@@ -138,33 +150,45 @@ foreach {pattern count} $dense {
 }
 set dense_groups [expr {[llength $centres] - $lattice}]
 
-# Groups wherever a row point is still out of reach, farthest first
+# Groups wherever a row point is still out of reach, farthest first. Each
+# point keeps the square of its distance to the nearest group, which only a
+# new group can lower.
 set limit [expr {($reach * $dbu) ** 2}]
-proc nearest_sq {x y} {
+proc distance_sq {x y centre} {
+    lassign $centre cx cy
+    return [expr {double($x - $cx) ** 2 + double($y - $cy) ** 2}]
+}
+set nearest {}
+foreach point $points {
+    lassign $point x y
     set best inf
-    foreach centre $::centres {
-        lassign $centre cx cy
-        set d [expr {double($x - $cx) ** 2 + double($y - $cy) ** 2}]
+    foreach centre $centres {
+        set d [distance_sq $x $y $centre]
         if {$d < $best} { set best $d }
     }
-    return $best
+    lappend nearest $best
 }
 set filled 0
 while 1 {
     set worst 0
     set worst_point {}
-    foreach point $points {
-        lassign $point x y
-        set d [nearest_sq $x $y]
-        if {$d > $worst} {
-            set worst $d
+    foreach point $points best $nearest {
+        if {$best > $worst} {
+            set worst $best
             set worst_point $point
         }
     }
     if {$worst <= $limit} break
     lassign $worst_point x y
-    lappend centres [list $x $y fill]
+    set centre [list $x $y fill]
+    lappend centres $centre
     incr filled
+    set lowered {}
+    foreach point $points best $nearest {
+        lassign $point px py
+        lappend lowered [expr {min($best, [distance_sq $px $py $centre])}]
+    }
+    set nearest $lowered
 }
 puts [format "spares: %d groups, %d on the lattice, %d beside sequencing logic, %d filling gaps; farthest row point %.1f um" \
     [llength $centres] $lattice $dense_groups $filled [expr {sqrt($worst) / $dbu}]]
