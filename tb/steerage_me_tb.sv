@@ -51,6 +51,8 @@ module steerage_me_tb #(
   localparam int ERRORS_SHOWN = 40;
   localparam int ERRORS_MAX = 400;
   localparam int HOLD_CYCLES = 15000;
+  localparam int STRIP_HOLD_CYCLES = 1500;
+  localparam int STRIP_HOLD_BEAT = 11;
   localparam int SERIAL_WAIT_LIMIT = 4000;
 
   // Ports of the block
@@ -1705,13 +1707,48 @@ module steerage_me_tb #(
     end
   endtask
 
+  // win stops after strip beat 10 of a macroblock for STRIP_HOLD_CYCLES,
+  // longer than the passes of a macroblock, while the other ports and the
+  // sinks go on at full rate
+  task automatic held_strip(int slot, int mb);
+    int pic = slot_picture(slot);
+    int strip_first = beat_first[WIN][pic] + win_offset(mb) + 64;
+    int index = strip_first + STRIP_HOLD_BEAT;
+    int start = cycle;
+    hold_port(WIN, slot, index);
+    while (!(src_slot[WIN] == slot && src_index[WIN] == index)) begin
+      @(negedge clk);
+      if (cycle - start > 50000)
+        finish_run($sformatf("picture %0d: win did not reach strip beat %0d of macroblock %0d", pic, STRIP_HOLD_BEAT, mb));
+    end
+
+    // The hold is the source's own, so a beat offered or taken meanwhile is
+    // a fault of the bench.
+    start = cycle;
+    while (cycle - start < STRIP_HOLD_CYCLES) begin
+      @(negedge clk);
+      if (win_valid !== 1'b0 || src_slot[WIN] != slot || src_index[WIN] != index) begin
+        report_error($sformatf("picture %0d: win %s strip beat %0d of macroblock %0d %0d cycles into its hold",
+                               pic, (src_index[WIN] != index) ? "took" : "offered", src_index[WIN] - strip_first,
+                               mb, cycle - start));
+        break;
+      end
+    end
+    hold_on[WIN] = 1'b0;
+    $display("cycle %0d: picture %0d macroblock %0d: win held at strip beat %0d for %0d cycles, %0d macroblocks of the picture decided",
+             cycle, pic, mb, STRIP_HOLD_BEAT, cycle - start, out_count[slot]);
+  endtask
+
   // Slot 0 with pred_ready held, slot 1 with dec_ready held, then slots 2
-  // and 3 at full rate, each with one macroblock's vectors held back
+  // and 3 at full rate, each with one macroblock's vectors held back. Slot 4
+  // feeds picture 0 again with its strips of the second and third columns
+  // held.
   task automatic run_late_streams();
     bit fits = pictures == 4 && row_mbs >= 3;
     for (int p = 0; p < pictures; p++)
       if (mb_count[p] < 2 * row_mbs) fits = 1'b0;
     if (!fits) finish_run("the late streams run needs four pictures of at least two rows of three macroblocks");
+    check_wrap();
     slot_count = 4;
     for (int s = 0; s < slot_count; s++) required[s] = 1'b1;
 
@@ -1735,6 +1772,16 @@ module steerage_me_tb #(
         late_vectors(3, row_mbs - 1);
       end
     join
+    wait_for_end();
+
+    // held strips
+    wait_commit_clear();
+    write_set(4);
+    commit();
+    required[4] = 1'b1;
+    slot_count = 5;
+    held_strip(4, 1);
+    held_strip(4, 2);
     wait_for_end();
   endtask
 
