@@ -468,7 +468,7 @@ The result column gives what the runs showed.
      - Two decision registers make each decision at least 2 cycles later after the last quarter result. The prediction pass, which ends in the macroblock's last window read, then comes later, so ``win_ready`` and ``cur_ready`` move on the first macroblock of the workload run, and the bench's STATUS polls land later. The reset runs assert ``rst_n`` on the first cycle with ``win_valid``, ``cur_valid``, ``ivec_valid`` and a ``dec`` or ``pred`` valid, which comes later in the grade, so the number of beats taken from the cut macroblock differs. A comparison cycle for cycle, or by transfer over the whole reset run, fails a correct grade.
      - The grade is compared with the block's ECO by transfer: ``win``, ``cur``, ``ivec``, ``dec`` and ``pred`` carry the same transfers with the same data in the same order, with each port's latency difference recorded; on ``s_axi`` the writes and every read but the COMMIT and STATUS polls agree; the reset runs are compared up to the reset and from the first picture after it, and the locked bench judges the cut macroblock against the model.
      - ``make g25-compare`` on all ten runs, and ``make g25-compare-fault`` with a swapped prediction beat and a dropped decision.
-     - ``make g25-compare`` passes all twelve runs, 96,609 transfers alike on ten ports, with COMMIT and STATUS polls left out. With the early strip (below) the grade's transfers come from 1,871 cycles earlier to 20 later than on the block's ECO, and the core reset run is compared up to its second reset, after which the two restart at different pictures. ``make g25-compare-fault`` fails the comparison on both fault copies, first on ``pred`` and on ``dec``.
+     - ``make g25-compare`` passes all twelve runs, 113,762 transfers alike on ten ports, with COMMIT and STATUS polls left out. With the early and late strips (below) the grade's transfers come from 5,896 cycles earlier to 20 later than on the block's ECO, and the core reset run is compared up to its second reset, after which the two restart at different pictures. ``make g25-compare-fault`` fails the comparison on both fault copies, first on ``pred`` and on ``dec``.
    * - SG-2
      - serious
      - The specification gives the port budgets in ps, with 70 ps more for the vectors and 90 ps more for the decision for distance (the integer search beyond the fetch unit, the far encoder controller), which does not shrink at 1.25 GHz. Scaled as shares of the period, the decision budget is 400 ps while the outside needs about 360 x 0.889 + 90 = 410 ps, so the boundary path is 810 ps in 800. Every other budget fell too (window 330 to 294 ps, control 990 to 880 ps).
@@ -509,7 +509,7 @@ sound.
      - A row of four-vector macroblocks whose top field vector has ``x`` of -40, inside the interface's range, reads window column 15, so the grade keeps the block's order at 663 cycles, below the floor of 612, while the plan claimed the floor on content that window modes win. The rule of -39 for every partition is also stricter than needed for blocks 1 and 3, whose column offset of 8 keeps them clear down to -47.
      - The bound is -39, and -47 for blocks 1 and 3. The plan, the interface and the integration notes say that the floor holds on window-mode content only within the bound and that content past it is expected at the block's 663 cycles.
      - The edges case's range picture: a macroblock on the bound, one past it in every partition and one past it in block 3 alone, with the sequencer's check on every pass of a macroblock that lets the strip in.
-     - The grade passes every run. Copies with either bound one column lower fail the edges run on the check. No run measures the rate past the bound, which stays an open item.
+     - The grade passes every run. Copies with either bound one column lower fail the edges run on the check. Past the bound the late strip (below) now keeps the rate, which the window_rate run measures at 589 and 597 cycles.
    * - ES-2
      - minor
      - The plan opened the window "at the macroblock's start", the interface once the next macroblock's vectors were held, so with slow vectors the two give 663 or about 611 cycles, and the interface did not say which beats count as held.
@@ -522,6 +522,83 @@ sound.
      - The plan gives 16.2 mW.
      - The grade's power check, which reads the limits' figures.
      - The plan now agrees with the limits.
+
+Late strip in the speed grade
+-----------------------------
+
+The late strip and the fill rows beside reads (plan, section `Rate and
+energy` of the speed grade, ``17-late-strip``) had the same review twice,
+by reading only the requirements, the plan and the interface, after the
+RTL and before the grade was laid out again. The first report ends after
+its second finding. The second review read the reworded plan and worked
+column and row ranges for every partition and step, beats with one row in
+when the reading macroblock changes, tile order on the window port, row and
+picture starts, resets, a strip held for long and GMC decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - LS-1
+     - serious
+     - The wait was stated for a late strip only, and nothing said that a macroblock starts only once the previous strip is complete. An early strip that stops at beat 10 while its macroblock ends, with the next macroblock at ``x`` of 45, or a late strip still coming when its macroblock ends, with the next at ``x`` of 30, would be read before it is written.
+     - One rule: a macroblock that takes a strip starts after the last read of the one before and once the previous strip is complete, with or without its own strip, and its passes that reach the strip's columns wait. The RTL had the rule, and the plan now states it.
+     - The sequencer's check on every pass of a macroblock whose strip is still to come, in every run; the stalls runs, where an early strip is unfinished at its macroblock's end once in each seed; the held strip part of late_streams.
+     - Every run passes with the check. In the held strips of late_streams the grade decides each held macroblock before its strip is in and the next one waits for it, as the model's beats show.
+   * - LS-2
+     - serious
+     - Content with macroblocks at ``x`` of -40 or less and of 39 or more in turn misses the floor, and the plan gave the window's 128 columns as the cause, which holds only for differences of 94 or more. For most such content the loss comes from the beats' row order, since each beat holds all 16 columns of its rows.
+     - A waiting pass waits only until the strip holds the beat with its last row. The remaining miss, for rows low in the window, is listed with its cause.
+     - window_rate pictures 4 to 7 (swing, and swing with the right-hand macroblocks' ``y`` of 40 to 47).
+     - 607 and 622 cycles with ``y`` anywhere, 619 and 628 with ``y`` low, against 612; listed as a miss in the pending list and the README.
+   * - LS-3
+     - minor
+     - The plan gave blocks 1 and 3 columns 63 + x to 81 + x, which would put their late bound at 31, while it stated 39.
+     - Blocks 1 and 3 read 63 + x to 73 + x.
+     - Reading of the RTL's bounds against the plan.
+     - The RTL uses 39 for them, and the plan agrees.
+   * - LS-4
+     - minor
+     - The plan said every pass but a waiting one runs at once, while passes issue in order, so the passes after a waiting one wait too. Reordering would break the quarter step's wait for its half result.
+     - The plan states in-order issue.
+     - Reading of the sequencer.
+     - Passes issue in order.
+   * - LS-5
+     - minor
+     - The early condition reads the vectors of the macroblock, which are freed before its prediction pass, so taken from the vector store it could let a strip over columns that the prediction still reads.
+     - The condition and the wait bounds are taken when the macroblock starts and held until its last window read, as the RTL does. The plan says so.
+     - The sequencer's check that a pass of a macroblock with the early strip starts right of column 15, in every run.
+     - Every run passes.
+   * - LS-6
+     - minor
+     - The miss was described for a far-right macroblock after a far-left one only. Within one macroblock, a frame vector at ``x`` of -48 keeps the strip late while block 0 at ``x`` of 47 and ``y`` of 47 waits for beat 56, by the review's count about 618 cycles with four-vector content.
+     - The plan describes the miss as a reaching pass that issues before the strip holds its rows, in both forms.
+     - The swing pictures measure the first form. The second has no run.
+     - Listed with the miss.
+   * - LS-7
+     - minor
+     - The plan said a field pass lets half of each beat in, while a beat is taken only once both rows are in, so a field pass lets one row in.
+     - The plan says one row.
+     - Reading of the window store.
+     - The late strip still fills in 128 cycles beside the frame and block passes.
+   * - LS-8
+     - minor
+     - The text gave the row split to one patch and the table to the other, and window_rate's 14 cycles come from the row split alone.
+     - The plan names each rule's patch, and the table gives each gain its cause.
+     - Reading of the patches.
+     - Both agree.
+   * - LS-9
+     - minor
+     - The interface's table said a strip beat and a window read never meet, while in the grade a row goes in beside a read of the other parity, and it said a reaching pass waits for the whole strip.
+     - The table and the fill section give the grade's outcomes and the wait for the beat with the pass's last row.
+     - Reading of the interface.
+     - Both follow the plan.
 
 Stream run-ahead and picture start
 ----------------------------------

@@ -546,36 +546,36 @@ at 100 MHz on the same 16 chains.
 
 Software sees the block: ID reads 0x534D4501 and CONFIG 0x04, and every
 register, its reset value and the STATUS flags behave as on the block. The
-grade fills the next macroblock's window strip beside the passes of a
-macroblock whose integer vectors all have ``x`` of -39 or more (-47 for
-blocks 1 and 3), where the block waits for the last window read
-(interface, `Window fill`).
-On the testbench's workload, whose content GMC wins in part, it takes 562
-cycles a macroblock, 2.22 million macroblocks a second against 1.85 on the
-block. Where a window mode wins every macroblock (the window_rate run) it
-takes 603 cycles with frame predictions and 611 with four-vector and field
-ones, 2.07 and 2.05 million macroblocks a second, over the grade's floor of
-2.04 million. The vectors of that run lie within 12 samples of their
-macroblock. A row whose macroblocks reach further left is expected at the
-block's rate, 663 cycles, below the floor, which no run measures on the
-grade.
+grade takes window strip beats earlier than the block (interface, `Window
+fill`), so ``win_ready`` rises earlier, and it reaches its floor of 2.04
+million macroblocks a second on every content but one. On the testbench's
+workload, whose content GMC wins in part, it takes 536 cycles a
+macroblock, 2.33 million macroblocks a second against 1.85 on the block.
+Where a window mode wins every macroblock (the window_rate run) it takes
+589 cycles with frame predictions and 597 with four-vector and field ones,
+2.12 and 2.09 million a second, whether the vectors lie near the
+macroblock or at the left end of their range. Where macroblocks with
+vectors at the left end alternate with ones at the right end, a strip
+comes between the two again, and the run measures up to 628 cycles, 1.99
+million a second, below the floor (plan, section `Rate and energy` of the
+speed grade).
 
 The order and the data of every transfer on ``win``, ``cur``, ``ivec``,
 ``dec`` and ``pred`` are the block's, and so are the AXI writes and reads.
 Over all twelve testbench runs (``make g25-compare``, against the block's
-ECO) the grade makes each transfer between 1,871 cycles earlier and 20
+ECO) the grade makes each transfer between 5,896 cycles earlier and 20
 cycles later than the block:
 
 =================================== ========== ================
 Ports                               Transfers  Cycles later
 =================================== ========== ================
-``win``                             82,686     -1,871 to 9
-``cur``                             5,090      -1,352 to 9
-``ivec``                            1,278      -1,352 to 9
-``dec``                             616        -1,456 to 10
-``pred``                            4,913      -1,456 to 10
-``s_axi`` writes                    480        -1,080 to 20
-``s_axi`` reads                     293        -216 to 2
+``win``                             96,382     -5,896 to 9
+``cur``                             6,466      -5,436 to 9
+``ivec``                            1,622      -5,436 to 9
+``dec``                             788        -5,507 to 10
+``pred``                            6,289      -5,507 to 10
+``s_axi`` writes                    543        -4,640 to 20
+``s_axi`` reads                     293        -326 to 2
 =================================== ========== ================
 
 The later transfers are in run ``serial_ports``, where each macroblock's

@@ -169,8 +169,15 @@ in every cycle in which both of these hold:
   bit 48 of its beat 1 is 0.
 
 Such a macroblock reads no sample of the 16 columns that the strip
-replaces. The beats are written in cycles without a window read. A window
-load is accepted by the rule above alone.
+replaces. Otherwise the strip waits for the last window read as in the
+block, but its own macroblock may start before the strip is in. A pass of
+that macroblock that reads the strip's columns then waits until the beat
+with the pass's last row is in (plan, section `Rate and energy` of the
+speed grade). In the grade the two rows of a beat go in separately: row ``2n`` in a cycle
+without a window read of an even row, row ``2n + 1`` in a cycle without
+one of an odd row. The beat is accepted in the cycle in which its second
+row goes in, or both go in together. A window load is accepted by the
+block's rule alone, and its rows go in the same way.
 
 Current macroblock
 ------------------
@@ -404,10 +411,12 @@ core reset between the copy and the COMMIT clear    the clear is dropped, so COM
                                                     the set again
 write to a register of the set while COMMIT is 1    ignored
 write address before write data, or the other way   both orders are accepted
-strip or window load beat versus window reads       never at once: the beat waits for the last
-                                                    window read of the macroblock before it, or
-                                                    in the speed grade an early strip beat for a
-                                                    cycle without a read
+strip or window load beat versus window reads       the beat waits for the last window read of
+                                                    the macroblock before it; in the speed grade
+                                                    each row of the beat goes in during a cycle
+                                                    without a read of its row parity, and a read
+                                                    of a strip still to come waits for the beat
+                                                    with the pass's last row
 tile beat versus tile reads                         never in one tile buffer: tiles ping-pong
 current macroblock beat versus its buffer's reads   never in one buffer: buffers ping-pong
 =================================================== =============================================

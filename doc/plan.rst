@@ -895,10 +895,10 @@ clocks                   ``clk`` 800 ps at SS with 5% OCV, ``ctl_clk`` 1,600 ps
                          from the same clock gate, scan shift at 100 MHz;
                          uncertainty 27 ps setup and 8 ps hold
 port budgets             the specification's, in ps (below)
-rate                     at least 2.04 million macroblocks a second on the
-                         workload run and on the window_rate run, so at
-                         most 612 cycles a macroblock; the four-vector loop
-                         at most 5 cycles
+rate                     at least 2.04 million macroblocks a second, so at
+                         most 612 cycles a macroblock (measured by content
+                         in `Rate and energy`); the four-vector loop at
+                         most 5 cycles
 energy                   at most 49.1 nJ a macroblock on the workload run
 cells                    at most 130,000 at synthesis
 outline and pins         the block's die (241.92 x 145.26 um), pins and pin
@@ -955,38 +955,81 @@ at most (5 cycles by the unit bench's count, from ``j_valid`` to
 The grade's registers cost no cycle of the macroblock. In the block a
 window mode runs its prediction pass and then waits 64 cycles for the next
 strip, because the strip overwrites the 16 window columns at the left edge
-(`Window store`), which the prediction may read. The grade fills that strip
-beside the passes instead (``16-strip-fill``). The lowest window column that
-a pass of a partition reads is 55 + x + the partition's column offset (8
-for blocks 1 and 3, else 0), where x is its integer vector, since the half
-step, the quarter step and the decided vector all lie within one sample of
-it. When this is 16 or more for all seven partitions, that is x of -39 or
-more (-47 for blocks 1 and 3), no pass of the macroblock reads the strip's
-columns. From the macroblock's start on, the sequencer then lets the next
-strip in as soon as it holds the next macroblock's vectors and they do not
-mark a row start, since a row start brings a window load, which waits as
-before. The strip beats are written in the cycles without a window read,
-that is during the 21 cycles of pipeline drain and the 20 of the decision
-ahead of the prediction pass and during the drain after it, and the next
-search finds its window full. A macroblock with a vector further left keeps
-the block's order.
+(`Window store`), which the prediction may read. The grade lets the strip
+in beside the passes instead, by the rules below.
 
-=================================== ============= =============================
-Content (testbench run)             Cycles a      Million macroblocks a second
-                                    macroblock    at 800 ps
-=================================== ============= =============================
-workload, GMC wins part (workload)  562           2.22
-frame only (window_rate)            603           2.07
-four-vector and field (window_rate) 611           2.05
-=================================== ============= =============================
+We count window columns from the macroblock's left edge, where the next
+strip goes. A pass of a partition with integer vector ``(x, y)`` reads
+columns 55 + x to 73 + x for the frame, the fields and blocks 1 and 3
+(whose first column is 63 + x), and 55 + x to 65 + x for blocks 0 and 2.
+Its last window row is 73 + y for the frame and blocks 2 and 3, 65 + y for
+blocks 0 and 1, and 74 + 2y plus the field's parity for a field. This holds
+for the half step, the quarter step and the decided vector, because they
+all lie within one sample of the integer vector. The sequencer takes these
+bounds from the integer vectors when the macroblock starts and holds them
+until its last window read. Its rules are:
 
-The window_rate run's vectors lie within 12 samples of their macroblock. A
-macroblock with one vector past the bound keeps the block's order and its
-64 cycles of strip fill, so a picture row of such macroblocks is expected at
-the block's rate, which the window_rate run measures at 663 cycles with
-four-vector and field predictions (1.89 million macroblocks a second at
-800 ps), below the floor. No run measures the grade on such content, so the
-floor holds on window-mode content only within the bound.
+* When no pass of the macroblock reads columns 0 to 15, that is ``x`` of
+  -39 or more (-47 or more for blocks 1 and 3), the next strip fills from
+  the macroblock's start, once the next macroblock's vectors are in and do
+  not mark a row start (``16-strip-fill``). Otherwise it fills after the
+  macroblock's last window read.
+* A macroblock that takes a strip starts when the one before has made its
+  last window read and the previous strip is complete, whether or not its
+  own strip is in (``17-late-strip``). Seen from that macroblock, its own
+  strip lies at columns 112 to 127. Passes issue in order, and one that
+  reaches those columns, with ``x`` of 39 or more (47 or more for blocks 0
+  and 2), waits until the strip holds the beat with its last row, with the
+  passes after it.
+* A macroblock at a row start waits for its whole window load, as in the
+  block.
+
+The strip also goes in beside the reads (``17-late-strip``). A read of row
+``y`` uses only the macro of ``y``'s parity in each bank, so the grade
+enables only that macro, and the beat's row of the other parity goes in in
+the same cycle. A beat is taken once both its rows are in. Frame and block
+passes read rows of both parities in turn, so a beat goes in beside every
+two reads, a field pass, which reads one parity, lets one row in, and an
+idle cycle takes a whole beat. A late strip must be in early in the
+macroblock, because the next tile follows it on the window port and the
+next GMC pass needs that tile. Beside the first passes a late strip takes
+128 cycles.
+
+The grade misses the floor on content where a pass that reaches the new
+strip's columns issues before the strip holds its rows. A beat holds all 16
+columns of its two rows and the beats come in row order, so every beat
+down to that pass's last row must go in after the last read of the strip's
+old columns. Where the macroblock before read those columns until its
+prediction pass, and the waiting pass's rows lie low in the window, most of
+the strip comes between the two macroblocks again. This happens with a
+macroblock whose vectors have ``x`` of -40 or less followed by one with
+``x`` of 39 or more, or within one macroblock whose frame vector keeps the
+strip late while a block vector reaches it. At the extremes the two
+macroblocks also need more than the window's 128 columns (130 for ``x`` of
+-48 and then 47). The window_rate run measures the first kind with such
+macroblocks in turn (content "swing").
+
+=================================== ============= ============================
+Content (testbench run window_rate, Cycles a      Million macroblocks a second
+pictures of one row of 14)          macroblock    at 800 ps
+=================================== ============= ============================
+workload, GMC wins part (workload)  536           2.33
+frame, vectors within 12 samples    589           2.12
+four-vector and field, vectors      597           2.09
+within 12 samples
+frame, every ``x`` of -48 to -40    589           2.12
+four-vector and field, every ``x``  597           2.09
+of -48 to -40
+frame, swing: ``x`` of -48 to -40   607           2.06
+and of 39 to 47 in turn
+four-vector and field, swing        622           2.01, below the floor
+frame, swing with the right-hand    619           2.02, below the floor
+macroblocks' ``y`` of 40 to 47
+four-vector and field, swing with   628           1.99, below the floor
+``y`` of 40 to 47
+=================================== ============= ============================
+
+The window_rate rates are means from macroblock 3 to 13 of each picture.
 
 The block's energy is 72.85 mW over 21,786 cycles of 0.9 ns for the
 workload run's 32 macroblocks, 44.6 nJ a macroblock. The grade may use 10%
@@ -1046,6 +1089,12 @@ byte enables at the ports   north ports         ``ivec_valid`` fanned out to the
 strip filled beside the     sequencer, window   none, a rate change: the strip     52 fewer in a window
 passes (``16-strip-fill``)  fill                waited for the last window read    mode, 38 fewer on the
                                                                                    workload
+late strip and fill rows    sequencer, window   none, a rate change: a strip that  14 fewer in a window
+beside reads                store               the macroblock's reads kept out    mode and 26 fewer on
+(``17-late-strip``)                             still waited for its last window   the workload (rows
+                                                read, and a strip beat only went   beside reads), 66 fewer
+                                                in without a read                  with every ``x`` of -48
+                                                                                   to -40 (late strip)
 =========================== =================== ================================== =====================
 
 The decision registers stand inside the four-vector loop, so the unit

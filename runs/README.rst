@@ -108,6 +108,8 @@ eco   0829a7e sign-off   +23.0  0      +8.3   --           0     19,536
 w8    0829a7e sign-off   +20.0  0      +8.3   --           0     23,427
 lp    0829a7e sign-off   +22.8  0      +8.0   --           0     23,056
 lpe   f64fa71 sign-off   +22.8  0      +8.0   --           0     23,056
+lpe   9c0163f sign-off   +22.8  0      +8.0   --           0     23,056
+1g25  0577324 sign-off   +14.1  0      +7.8   --           0     19,903
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -231,6 +233,11 @@ Record                  Width    Commit   Decision
                                  f64fa71  split, the scan enable repair at row
                                           width 8, the metal-only ECO's
                                           revision loads
+``g25_far_vectors.rst`` 4, 1.25  0577324  the speed grade's late strip and fill
+                        GHz               rows beside reads: 663 to 597 cycles a
+                                          macroblock with far vectors, 628 at
+                                          worst on swing content (a miss); the
+                                          spare reach on the new layout
 ======================= ======== ======== ===============================================
 
 Checks
