@@ -1046,11 +1046,14 @@ Utilization
 ~~~~~~~~~~~
 
 The core is the block's, 237.60 x 140.94 um (33,487 um2). The grade's
-netlist has 15,589 flip-flops, and at the floorplan its 9,997.6 um2 of
-standard cells with 7,784.8 um2 of SRAMs and tap cells fill 53.1% of the
-core. The spare stage adds 83 groups of 12 cells (77.4 um2) after
-placement, and repair and the clock tree raise the whole to 60%, as on the
-block (run record `Sign-off after the design fixes`).
+netlist has 15,642 flip-flops, and at the floorplan its 9,916.5 um2 of
+standard cells with 7,784.8 um2 of SRAMs and tap cells fill 52.9% of the
+core. The spare stage adds 90 groups of 12 cells (84.0 um2) after
+placement, and repair and the clock tree raise the whole to 59.8%, as on
+the block (run record `Speed grade: window modes with far vectors`). The
+stage counts every placed cell's centre as a row point in this grade,
+because its cells fill the core's edge rows, which the stage's 2 um grid
+leaves out.
 
 Changes
 ~~~~~~~
