@@ -149,6 +149,21 @@ figure = "mb_per_us_window_far_vectors"
 value = "1000 / (period_ns * bench_window_far_cycles_per_mb)"
 min = 2.04
 
+# The same floor where a pass reads the columns of a strip that is still to
+# come: frame-only pictures, and pictures in which four-vector and field
+# win, every port at full rate, of three kinds: macroblocks whose integer
+# vectors have x of -48 to -40 in turn with ones whose vectors have x of 39
+# to 47 (47 for blocks 0 and 2) and y of 40 to 47 (fields 20 to 23);
+# macroblocks whose frame vector lies so right and low while their block
+# and field vectors have x of -48 to -40; and the other way round. The
+# bench prints FIGURE window_reach_cycles_per_mb, the worst steady-state
+# mean within a picture row over these pictures
+
+[[goal]]
+figure = "mb_per_us_window_reach"
+value = "1000 / (period_ns * bench_window_reach_cycles_per_mb)"
+min = 2.04
+
 # Energy a macroblock over the workload run's 32 macroblocks: at most 10%
 # above the block's 44.6 nJ (72.85 mW over 21,786 cycles of 0.9 ns)
 
