@@ -12,7 +12,7 @@
 
 module steerage_me_tb #(
   // Case array sizes
-  parameter int WIN_LINES = 20000,
+  parameter int WIN_LINES = 40960,
   parameter int CUR_LINES = 4096,
   parameter int IVEC_LINES = 1024,
   parameter int MB_LINES = 512
@@ -23,7 +23,7 @@ module steerage_me_tb #(
   // The clock period comes from a plusarg, so every delay below is a variable.
   /* verilator lint_off ZERODLY */
 
-  localparam int PICTURE_LINES = 16;
+  localparam int PICTURE_LINES = 32;
   localparam int SLOTS = 32;
   localparam int INDEX_RANGE = 4096;
 
