@@ -598,26 +598,61 @@ WINDOW_COLUMNS = 14
 
 # Spans of integer x and y. NEAR is the reach of the integer search around
 # a truth of at most 10 samples. LEFT keeps every read left of the early
-# strip's bound, RIGHT and BOTTOM lie at the other ends of the range. The y
-# spans are those of the frame and the blocks and then of the fields.
+# strip's bound, RIGHT and BOTTOM lie at the other ends of the range, and
+# EDGE is the last x alone. ANY_FIELD and BOTTOM_FIELD are the fields'
+# halves of ANY and BOTTOM.
 NEAR = (-12, 12)
 LEFT = (-48, -40)
 RIGHT = (39, 47)
-NEAR_Y = (NEAR, NEAR)
-ANY_Y = ((-48, 47), (-24, 23))
-BOTTOM_Y = ((40, 47), (20, 23))
+EDGE = (47, 47)
+ANY = (-48, 47)
+ANY_FIELD = (-24, 23)
+BOTTOM = (40, 47)
+BOTTOM_FIELD = (20, 23)
+
+
+def layout(frame, blocks, field):
+    """Spans (x, y) of the seven partitions: the frame, blocks 0 to 3 and both fields."""
+    return (frame, *blocks, field, field)
+
+
+NEAR_ALL = layout((NEAR, NEAR), [(NEAR, NEAR)] * 4, (NEAR, NEAR))
+LEFT_ALL = layout((LEFT, ANY), [(LEFT, ANY)] * 4, (LEFT, ANY_FIELD))
+RIGHT_ALL = layout((RIGHT, ANY), [(RIGHT, ANY)] * 4, (RIGHT, ANY_FIELD))
+RIGHT_LOW = layout((RIGHT, BOTTOM), [(RIGHT, BOTTOM)] * 4, (RIGHT, BOTTOM_FIELD))
+
+# Macroblocks that read their own strip's columns, which can still be
+# filling when the macroblock starts, with some partitions only. Blocks 0
+# and 2 start 8 columns left of blocks 1 and 3, so they need the last x to
+# read as far.
+FRAME_REACH = layout((RIGHT, BOTTOM), [(LEFT, ANY)] * 4, (LEFT, ANY_FIELD))
+PARTS_REACH = layout((LEFT, ANY), [(EDGE, BOTTOM), (RIGHT, BOTTOM)] * 2, (RIGHT, BOTTOM_FIELD))
+ALL_REACH = layout((RIGHT, BOTTOM), [(EDGE, BOTTOM), (RIGHT, BOTTOM)] * 2, (RIGHT, BOTTOM_FIELD))
 
 # Per picture, whether its vectors are drawn near the truth or far, then the
-# mode, the span of x and the spans of y of even and of odd macroblocks
+# mode and the partitions' spans of even and of odd macroblocks. Pictures 8
+# on reach their strips with the frame alone (8 to 11), with the blocks and
+# fields alone (12 and 13) or with every partition on every second
+# macroblock (14 to 17).
 WINDOW_PICTURES = (
-    ("near", ("F", NEAR, NEAR_Y), ("F", NEAR, NEAR_Y)),
-    ("near", ("4", NEAR, NEAR_Y), ("D", NEAR, NEAR_Y)),
-    ("far", ("F", LEFT, ANY_Y), ("F", LEFT, ANY_Y)),
-    ("far", ("4", LEFT, ANY_Y), ("D", LEFT, ANY_Y)),
-    ("far", ("F", LEFT, ANY_Y), ("F", RIGHT, ANY_Y)),
-    ("far", ("4", LEFT, ANY_Y), ("D", RIGHT, ANY_Y)),
-    ("far", ("F", LEFT, ANY_Y), ("F", RIGHT, BOTTOM_Y)),
-    ("far", ("4", LEFT, ANY_Y), ("D", RIGHT, BOTTOM_Y)),
+    ("near", ("F", NEAR_ALL), ("F", NEAR_ALL)),
+    ("near", ("4", NEAR_ALL), ("D", NEAR_ALL)),
+    ("far", ("F", LEFT_ALL), ("F", LEFT_ALL)),
+    ("far", ("4", LEFT_ALL), ("D", LEFT_ALL)),
+    ("far", ("F", LEFT_ALL), ("F", RIGHT_ALL)),
+    ("far", ("4", LEFT_ALL), ("D", RIGHT_ALL)),
+    ("far", ("F", LEFT_ALL), ("F", RIGHT_LOW)),
+    ("far", ("4", LEFT_ALL), ("D", RIGHT_LOW)),
+    ("far", ("F", FRAME_REACH), ("F", FRAME_REACH)),
+    ("far", ("F", FRAME_REACH), ("F", FRAME_REACH)),
+    ("far", ("4", FRAME_REACH), ("D", FRAME_REACH)),
+    ("far", ("4", FRAME_REACH), ("D", FRAME_REACH)),
+    ("far", ("4", PARTS_REACH), ("D", PARTS_REACH)),
+    ("far", ("4", PARTS_REACH), ("D", PARTS_REACH)),
+    ("far", ("F", LEFT_ALL), ("F", ALL_REACH)),
+    ("far", ("F", ALL_REACH), ("F", LEFT_ALL)),
+    ("far", ("4", LEFT_ALL), ("D", ALL_REACH)),
+    ("far", ("4", ALL_REACH), ("D", LEFT_ALL)),
 )
 
 
@@ -626,11 +661,11 @@ def random_reference(rng, mb_rows, mb_columns):
     return Reference(left, top, [[rng.randrange(256) for _ in range(width)] for _ in range(height)])
 
 
-def far_macroblock(rng, letter, span, rows):
+def far_macroblock(rng, letter, spans):
     """Truth and integer vectors of a macroblock whose integer vectors all lie in its spans."""
     vectors = {}
-    for part in range(7):
-        vectors[part] = (rng.randint(*span), rng.randint(*rows[part >= 5]))
+    for part, (span, rows) in enumerate(spans):
+        vectors[part] = (rng.randint(*span), rng.randint(*rows))
     quarter = {part: (4 * x + rng.randint(-1, 2), 4 * y + rng.randint(-1, 2))
                for part, (x, y) in vectors.items()}
     mode = SHORT_MODES[letter]
@@ -642,8 +677,9 @@ def far_macroblock(rng, letter, span, rows):
 
 
 def window_case():
-    """Eight pictures of one row of 14 macroblocks in which the window modes
-    win, frame in even pictures and four-vector and field in turn in odd ones.
+    """Eighteen pictures of one row of 14 macroblocks in which the window
+    modes win, each picture either frame throughout or four-vector and field
+    in turn (four-vector on even macroblocks).
 
     Pictures 0 and 1 have a natural texture and a pan that GMC never
     matches, with vectors within 12 samples of the macroblock. The others
@@ -653,6 +689,19 @@ def window_case():
     early. Pictures 4 and 5 move the odd macroblocks' x to 39 to 47, and
     pictures 6 and 7 also their y to the bottom of the range, 40 to 47 for
     the frame and the blocks and 20 to 23 for the fields.
+
+    From picture 8 on, vectors that read the columns of their macroblock's
+    own strip, which can still be filling when the macroblock starts, are
+    mixed with vectors at x of -48 to -40, within a macroblock or from one
+    macroblock to the next. In 8 to 11 the frame vector lies right and low
+    as in pictures 6 and 7 while the block and field vectors have x of -48
+    to -40, with frame winning in 8 and 9 and four-vector and field in 10
+    and 11. Pictures 12 and 13 turn this round, with blocks 0 and 2 at x of
+    47, where they read as far as blocks 1 and 3 do at 39. In 14 to 17,
+    macroblocks with every vector left alternate with ones whose frame lies
+    as in 8 and whose blocks and fields lie as in 12, the left ones first
+    in 14 and 16 and the right ones first in 15 and 17. Frame wins in
+    14 and 15, four-vector and field in 16 and 17.
     """
     case = Case("window", 1, WINDOW_COLUMNS)
     rng = random.Random("window")
@@ -723,13 +772,13 @@ def check_window_vectors(case):
     """Every integer vector on ivec lies in its macroblock's spans."""
     for index, result in enumerate(case.results):
         words = [mm.split_narrow(beat, 64)[2] for beat in case.ivec[4 * index:4 * index + 4]]
-        _, span, rows = WINDOW_PICTURES[result["picture"]][1 + result["mb_x"] % 2]
+        _, spans = WINDOW_PICTURES[result["picture"]][1 + result["mb_x"] % 2]
         vectors = mm.read_ivec(words)["vectors"]
-        outside = [vector for part, vector in enumerate(vectors)
-                   if not (span[0] <= vector[0] <= span[1] and rows[part >= 5][0] <= vector[1] <= rows[part >= 5][1])]
-        if outside:
+        outside = [(part, vector) for part, (vector, (span, rows)) in enumerate(zip(vectors, spans))
+                   if not (span[0] <= vector[0] <= span[1] and rows[0] <= vector[1] <= rows[1])]
+        if len(vectors) != len(spans) or outside:
             raise AssertionError(f"window: picture {result['picture']} macroblock {result['mb_x']} has "
-                                 f"integer vectors {outside} outside x of {span} and y of {rows}")
+                                 f"integer vectors (partition, vector) {outside} outside their spans")
 
 
 def check_case(case):

@@ -1901,10 +1901,13 @@ module steerage_me_tb #(
     wait_for_end();
   endtask
 
-  // Intended modes of the window case: frame in even pictures, four-vector
-  // and field in turn along the row in odd ones
+  // Window case pictures, each frame throughout or four-vector and field in
+  // turn along the row (four-vector on even macroblocks)
+  localparam int WINDOW_PICTURES = 18;
+  localparam bit WINDOW_FRAME [WINDOW_PICTURES] = '{1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0};
+
   function automatic int intended_window_mode(int pic, int mb);
-    return (pic % 2 == 0) ? 0 : 1 + mb % 2;
+    return WINDOW_FRAME[pic] ? 0 : 1 + mb % 2;
   endfunction
 
   // Every macroblock of the case decided once, in its intended mode
@@ -1938,24 +1941,38 @@ module steerage_me_tb #(
 
   // Window rate, one figure for each group of pictures
   task automatic run_window_rate();
-    string contents [8] = '{"frame, vectors within 12 samples", "four-vector and field, vectors within 12 samples",
-                            "frame, x of -48 to -40", "four-vector and field, x of -48 to -40",
-                            "frame, x of -48 to -40 and 39 to 47 in turn",
-                            "four-vector and field, x of -48 to -40 and 39 to 47 in turn",
-                            "frame, x of -48 to -40 and 39 to 47 with y at the bottom in turn",
-                            "four-vector and field, x of -48 to -40 and 39 to 47 with y at the bottom in turn"};
-    string figures [3] = '{"window_cycles_per_mb", "window_far_cycles_per_mb", "window_swing_cycles_per_mb"};
-    int figure_first [4] = '{0, 2, 4, 8};
-    int interval [8];
-    bit fits = pictures == 8 && row_mbs == 14;
+    string contents [WINDOW_PICTURES] = '{
+      "frame, vectors within 12 samples", "four-vector and field, vectors within 12 samples",
+      "frame, x of -48 to -40", "four-vector and field, x of -48 to -40",
+      "frame, x of -48 to -40 and 39 to 47 in turn",
+      "four-vector and field, x of -48 to -40 and 39 to 47 in turn",
+      "frame, x of -48 to -40 and 39 to 47 with y at the bottom in turn",
+      "four-vector and field, x of -48 to -40 and 39 to 47 with y at the bottom in turn",
+      "frame, frame vector right and low, the others at x of -48 to -40",
+      "frame, frame vector right and low, the others at x of -48 to -40",
+      "four-vector and field, frame vector right and low, the others at x of -48 to -40",
+      "four-vector and field, frame vector right and low, the others at x of -48 to -40",
+      "four-vector and field, blocks and fields right and low, frame at x of -48 to -40",
+      "four-vector and field, blocks and fields right and low, frame at x of -48 to -40",
+      "frame, every vector at x of -48 to -40 and every vector right and low in turn",
+      "frame, every vector right and low and every vector at x of -48 to -40 in turn",
+      "four-vector and field, every vector at x of -48 to -40 and every vector right and low in turn",
+      "four-vector and field, every vector right and low and every vector at x of -48 to -40 in turn"};
+    string figures [4] = '{"window_cycles_per_mb", "window_far_cycles_per_mb", "window_swing_cycles_per_mb",
+                           "window_reach_cycles_per_mb"};
+    int figure_first [4] = '{0, 2, 4, 4};
+    int figure_end [4] = '{2, 4, 8, WINDOW_PICTURES};
+    int interval [WINDOW_PICTURES];
+    bit fits = pictures == WINDOW_PICTURES && row_mbs == 14;
     for (int p = 0; p < pictures; p++)
       if (mb_count[p] != row_mbs) fits = 1'b0;
-    if (!fits) finish_run("the window rate run needs the window case, eight pictures of one row of 14 macroblocks");
+    if (!fits) finish_run($sformatf("the window rate run needs the window case, %0d pictures of one row of 14 macroblocks",
+                                    WINDOW_PICTURES));
     run_plain();
     check_window_modes();
 
     // rate of each picture
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < WINDOW_PICTURES; p++) begin
       interval[p] = window_interval(p);
       if (interval[p] <= 0)
         report_error($sformatf("picture %0d, %s: no interval from macroblock 3 to 13 was measured", p, contents[p]));
@@ -1964,10 +1981,10 @@ module steerage_me_tb #(
     end
 
     // worst of each group, none where a picture has no interval
-    for (int f = 0; f < 3; f++) begin
+    for (int f = 0; f < 4; f++) begin
       int worst = 0;
       bit measured = 1'b1;
-      for (int p = figure_first[f]; p < figure_first[f + 1]; p++) begin
+      for (int p = figure_first[f]; p < figure_end[f]; p++) begin
         if (interval[p] <= 0) measured = 1'b0;
         if (interval[p] > worst) worst = interval[p];
       end
