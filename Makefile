@@ -270,7 +270,7 @@ signoff: views eco-synth w8-gds w8-views-w8 lp-gds lp-views-lp lpe-synth lpe-gds
 	$(MAKE) --no-print-directory lpe-spares || status=1; \
 	$(MAKE) --no-print-directory lpe-compare || status=1; \
 	signoff run signoff/steerage_me_1g25.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/1g25/signoff/steerage_me_1g25 || status=1; \
-	$(MAKE) --no-print-directory g25-own-checks NETLIST_STAGE=11_route || status=1; \
+	$(MAKE) --no-print-directory g25-own-checks NETLIST_STAGE=12_repair || status=1; \
 	$(MAKE) --no-print-directory g25-check-pins || status=1; \
 	$(MAKE) --no-print-directory g25-compare || status=1; \
 	$(MAKE) --no-print-directory g25-spares || status=1; \

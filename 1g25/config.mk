@@ -26,6 +26,12 @@ CTS_FROM := 9_spares
 SPARE_COVER_CELLS := 1
 export SPARE_COVER_CELLS
 
+# The scan enable tree's slews are repaired on the routed database, which is
+# then the grade's layout
+REPAIR_STAGE := 1
+FINAL_STAGE := 12_repair
+ROUTED_STAGE := 12_repair
+
 # Port buffers stay through repair
 KEEP_PORT_BUFFERS := 1
 export KEEP_PORT_BUFFERS
