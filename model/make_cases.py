@@ -656,24 +656,76 @@ WINDOW_PICTURES = (
 )
 
 
+# Ends of the range as spans of one value: -48 and 47 (EDGE) for x and for
+# the frame and block vectors' y, -24 and 23 for the field vectors' y
+FIRST = (-48, -48)
+FIRST_FIELD = (-24, -24)
+LAST_FIELD = (23, 23)
+
+TOP_LEFT = layout((FIRST, FIRST), [(FIRST, FIRST)] * 4, (FIRST, FIRST_FIELD))
+BOTTOM_LEFT = layout((FIRST, EDGE), [(FIRST, EDGE)] * 4, (FIRST, LAST_FIELD))
+BOTTOM_RIGHT = layout((EDGE, EDGE), [(EDGE, EDGE)] * 4, (EDGE, LAST_FIELD))
+FRAME_APART_TOP = layout((EDGE, EDGE), [(FIRST, FIRST)] * 4, (FIRST, FIRST_FIELD))
+FRAME_APART_BOTTOM = layout((EDGE, EDGE), [(FIRST, EDGE)] * 4, (FIRST, LAST_FIELD))
+PARTS_APART = layout((FIRST, FIRST), [(EDGE, EDGE)] * 4, (EDGE, LAST_FIELD))
+
+# Mode and spans of the even and of the odd macroblocks of each picture
+EXTREME_PICTURES = (
+    (("F", FRAME_APART_TOP), ("F", FRAME_APART_TOP)),
+    (("4", FRAME_APART_TOP), ("D", FRAME_APART_TOP)),
+    (("F", FRAME_APART_BOTTOM), ("F", FRAME_APART_BOTTOM)),
+    (("4", FRAME_APART_BOTTOM), ("D", FRAME_APART_BOTTOM)),
+    (("4", PARTS_APART), ("D", PARTS_APART)),
+    (("F", TOP_LEFT), ("F", BOTTOM_RIGHT)),
+    (("4", TOP_LEFT), ("D", BOTTOM_RIGHT)),
+    (("F", BOTTOM_LEFT), ("F", BOTTOM_RIGHT)),
+    (("4", BOTTOM_LEFT), ("D", BOTTOM_RIGHT)),
+    (("4", BOTTOM_RIGHT), ("D", TOP_LEFT)),
+    (("4", BOTTOM_RIGHT), ("D", BOTTOM_LEFT)),
+)
+
+# Mode and spans of the even and odd macroblocks, by case
+WINDOW_LAYOUTS = {"window": [macroblocks for _, *macroblocks in WINDOW_PICTURES],
+                  "window_extremes": EXTREME_PICTURES}
+
+
 def random_reference(rng, mb_rows, mb_columns):
     left, top, width, height = picture_region(mb_rows, mb_columns)
     return Reference(left, top, [[rng.randrange(256) for _ in range(width)] for _ in range(height)])
 
 
-def far_macroblock(rng, letter, spans):
-    """Truth and integer vectors of a macroblock whose integer vectors all lie in its spans."""
+def far_macroblock(rng, letter, spans, in_range=False):
+    """Truth and integer vectors of a macroblock whose integer vectors all lie in its spans.
+
+    The true vectors lie from a quarter sample below to half a sample above
+    their integer vectors. With in_range, a true vector never goes below the
+    first integer vector of the range (-48, and -24 for a field's y), so its
+    integer part stays in the range too.
+    """
     vectors = {}
     for part, (span, rows) in enumerate(spans):
         vectors[part] = (rng.randint(*span), rng.randint(*rows))
-    quarter = {part: (4 * x + rng.randint(-1, 2), 4 * y + rng.randint(-1, 2))
-               for part, (x, y) in vectors.items()}
+    quarter = {}
+    for part, (x, y) in vectors.items():
+        below_x = 0 if in_range and x == -48 else -1
+        below_y = 0 if in_range and y == (-24 if part >= 5 else -48) else -1
+        quarter[part] = (4 * x + rng.randint(below_x, 2), 4 * y + rng.randint(below_y, 2))
     mode = SHORT_MODES[letter]
     if mode == mm.FRAME:
         return dict(mode=mode, frame=quarter[0]), vectors
     if mode == mm.FOUR_VECTOR:
         return dict(mode=mode, blocks=[quarter[part] for part in range(1, 5)]), vectors
     return dict(mode=mode, fields=[quarter[5], quarter[6]]), vectors
+
+
+def far_picture(case, rng, setup, macroblocks, in_range=False):
+    """One row of random samples whose even and odd macroblocks take the
+    first and the second of macroblocks, each a mode and its spans."""
+    plan, fixed = [[]], {}
+    for mb_x in range(WINDOW_COLUMNS):
+        truth, fixed[(mb_x, 0)] = far_macroblock(rng, *macroblocks[mb_x % 2], in_range)
+        plan[0].append(truth)
+    case.add_picture(random_reference(rng, 1, WINDOW_COLUMNS), setup, plan, rng, noise=0, fixed_vectors=fixed)
 
 
 def window_case():
@@ -713,11 +765,7 @@ def window_case():
             case.add_picture(natural_reference(rng, 1, WINDOW_COLUMNS), pan, plan_rows(rng, [" ".join(letters)]),
                              rng, noise=2)
             continue
-        plan, fixed = [[]], {}
-        for mb_x in range(WINDOW_COLUMNS):
-            truth, fixed[(mb_x, 0)] = far_macroblock(rng, *macroblocks[mb_x % 2])
-            plan[0].append(truth)
-        case.add_picture(random_reference(rng, 1, WINDOW_COLUMNS), still, plan, rng, noise=0, fixed_vectors=fixed)
+        far_picture(case, rng, still, macroblocks)
     return case
 
 
@@ -748,6 +796,30 @@ def index_wrap_case():
     return case
 
 
+def window_extremes_case():
+    """Eleven pictures of one row of 14 macroblocks whose integer vectors
+    lie at the ends of their range, the slowest content for a strip that
+    fills beside the passes.
+
+    As in the window case's far pictures, the samples are random, there is
+    no warp and every integer vector is set. In pictures 0 to 3 the frame
+    vector is (47, 47) while the block vectors have x of -48 and y of -48
+    (0 and 1) or 47 (2 and 3), and the field vectors x of -48 and y of -24
+    or 23. Picture 4 puts the frame at (-48, -48), the blocks at (47, 47)
+    and the fields at (47, 23). From picture 5 on, macroblocks with every
+    vector at x of -48 alternate with ones whose every vector is at (47,
+    47), (47, 23) for the fields. The left ones have y of -48 (-24) in 5, 6
+    and 9 and 47 (23) in 7, 8 and 10, and come first up to picture 8. Frame
+    wins in 0, 2, 5 and 7, four-vector and field in turn in the others.
+    """
+    case = Case("window_extremes", 1, WINDOW_COLUMNS)
+    rng = random.Random("window_extremes")
+    still = make_setup(lam=6, f_code=2)
+    for macroblocks in EXTREME_PICTURES:
+        far_picture(case, rng, still, macroblocks, in_range=True)
+    return case
+
+
 CASES = (workload_case, modes_case, edges_case, sets_case, resets_case, serial_case, window_case)
 
 
@@ -772,12 +844,12 @@ def check_window_vectors(case):
     """Every integer vector on ivec lies in its macroblock's spans."""
     for index, result in enumerate(case.results):
         words = [mm.split_narrow(beat, 64)[2] for beat in case.ivec[4 * index:4 * index + 4]]
-        _, spans = WINDOW_PICTURES[result["picture"]][1 + result["mb_x"] % 2]
+        _, spans = WINDOW_LAYOUTS[case.name][result["picture"]][result["mb_x"] % 2]
         vectors = mm.read_ivec(words)["vectors"]
         outside = [(part, vector) for part, (vector, (span, rows)) in enumerate(zip(vectors, spans))
                    if not (span[0] <= vector[0] <= span[1] and rows[0] <= vector[1] <= rows[1])]
         if len(vectors) != len(spans) or outside:
-            raise AssertionError(f"window: picture {result['picture']} macroblock {result['mb_x']} has "
+            raise AssertionError(f"{case.name}: picture {result['picture']} macroblock {result['mb_x']} has "
                                  f"integer vectors (partition, vector) {outside} outside their spans")
 
 
@@ -795,11 +867,11 @@ def check_case(case):
         check_rounding(case)
     if case.name == "workload" and counts["GMC"] == 0:
         raise AssertionError("workload: no GMC macroblock")
-    if case.name == "window":
+    if case.name in WINDOW_LAYOUTS:
         missed = [index for index, (result, truth) in enumerate(zip(case.results, case.truths))
                   if result["decision"]["mode"] != truth["mode"]]
         if missed or counts["GMC"]:
-            raise AssertionError(f"window: macroblocks {missed} are not decided in their intended mode")
+            raise AssertionError(f"{case.name}: macroblocks {missed} are not decided in their intended mode")
         check_window_vectors(case)
     if case.name == "edges":
         short = [part for part, phases in phase_coverage(case).items() if len(phases) < 16]
@@ -831,7 +903,7 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare the committed files with fresh output")
     parser.add_argument("--out", default=CASES_DIR, help="folder of the cases")
-    long_cases = {"index_wrap": index_wrap_case}
+    long_cases = {"index_wrap": index_wrap_case, "window_extremes": window_extremes_case}
     parser.add_argument("--long", choices=sorted(long_cases),
                         help="write this long case alone, which is never committed")
     arguments = parser.parse_args()
