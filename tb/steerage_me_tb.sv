@@ -1906,8 +1906,17 @@ module steerage_me_tb #(
   localparam int WINDOW_PICTURES = 18;
   localparam bit WINDOW_FRAME [WINDOW_PICTURES] = '{1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0};
 
+  // The same for the long case window_extremes, which +case names
+  localparam int EXTREME_PICTURES = 11;
+  localparam bit EXTREME_FRAME [EXTREME_PICTURES] = '{1, 0, 1, 0, 0, 1, 0, 1, 0, 0, 0};
+
+  function automatic bit window_extremes();
+    return case_name == "window_extremes";
+  endfunction
+
   function automatic int intended_window_mode(int pic, int mb);
-    return WINDOW_FRAME[pic] ? 0 : 1 + mb % 2;
+    bit frame = window_extremes() ? EXTREME_FRAME[pic] : WINDOW_FRAME[pic];
+    return frame ? 0 : 1 + mb % 2;
   endfunction
 
   // Every macroblock of the case decided once, in its intended mode
@@ -1941,7 +1950,7 @@ module steerage_me_tb #(
 
   // Window rate, one figure for each group of pictures
   task automatic run_window_rate();
-    string contents [WINDOW_PICTURES] = '{
+    string window_contents [WINDOW_PICTURES] = '{
       "frame, vectors within 12 samples", "four-vector and field, vectors within 12 samples",
       "frame, x of -48 to -40", "four-vector and field, x of -48 to -40",
       "frame, x of -48 to -40 and 39 to 47 in turn",
@@ -1958,21 +1967,53 @@ module steerage_me_tb #(
       "frame, every vector right and low and every vector at x of -48 to -40 in turn",
       "four-vector and field, every vector at x of -48 to -40 and every vector right and low in turn",
       "four-vector and field, every vector right and low and every vector at x of -48 to -40 in turn"};
-    string figures [4] = '{"window_cycles_per_mb", "window_far_cycles_per_mb", "window_swing_cycles_per_mb",
-                           "window_reach_cycles_per_mb"};
-    int figure_first [4] = '{0, 2, 4, 4};
-    int figure_end [4] = '{2, 4, 8, WINDOW_PICTURES};
+    // The labels give a field's y in frame rows, twice the field vector's
+    string extreme_contents [EXTREME_PICTURES] = '{
+      "frame, frame at (47, 47), blocks at (-48, -48), fields at (-48, -24)",
+      "four-vector and field, frame at (47, 47), blocks at (-48, -48), fields at (-48, -24)",
+      "frame, frame at (47, 47), blocks at (-48, 47), fields at (-48, 23)",
+      "four-vector and field, frame at (47, 47), blocks at (-48, 47), fields at (-48, 23)",
+      "four-vector and field, frame at (-48, -48), blocks at (47, 47), fields at (47, 23)",
+      "frame, every vector at (-48, -48) and every vector at (47, 47) in turn",
+      "four-vector and field, every vector at (-48, -48) and every vector at (47, 47) in turn",
+      "frame, every vector at (-48, 47) and every vector at (47, 47) in turn",
+      "four-vector and field, every vector at (-48, 47) and every vector at (47, 47) in turn",
+      "four-vector and field, every vector at (47, 47) and every vector at (-48, -48) in turn",
+      "four-vector and field, every vector at (47, 47) and every vector at (-48, 47) in turn"};
+    string contents [$];
+    string figures [$];
+    int figure_first [$];
+    int figure_end [$];
+    string expected_case = "window";
+    int expected_pictures = WINDOW_PICTURES;
     int interval [WINDOW_PICTURES];
-    bit fits = pictures == WINDOW_PICTURES && row_mbs == 14;
+    bit fits;
+
+    // pictures and figures of the case
+    if (window_extremes()) begin
+      foreach (extreme_contents[p]) contents.push_back(extreme_contents[p]);
+      figures = {"window_extremes_cycles_per_mb"};
+      figure_first = {0};
+      figure_end = {EXTREME_PICTURES};
+      expected_case = "window_extremes";
+      expected_pictures = EXTREME_PICTURES;
+    end else begin
+      foreach (window_contents[p]) contents.push_back(window_contents[p]);
+      figures = {"window_cycles_per_mb", "window_far_cycles_per_mb", "window_swing_cycles_per_mb",
+                 "window_reach_cycles_per_mb"};
+      figure_first = {0, 2, 4, 4};
+      figure_end = {2, 4, 8, WINDOW_PICTURES};
+    end
+    fits = pictures == expected_pictures && row_mbs == 14;
     for (int p = 0; p < pictures; p++)
       if (mb_count[p] != row_mbs) fits = 1'b0;
-    if (!fits) finish_run($sformatf("the window rate run needs the window case, %0d pictures of one row of 14 macroblocks",
-                                    WINDOW_PICTURES));
+    if (!fits) finish_run($sformatf("the window rate run needs the %s case, %0d pictures of one row of 14 macroblocks",
+                                    expected_case, expected_pictures));
     run_plain();
     check_window_modes();
 
     // rate of each picture
-    for (int p = 0; p < WINDOW_PICTURES; p++) begin
+    for (int p = 0; p < expected_pictures; p++) begin
       interval[p] = window_interval(p);
       if (interval[p] <= 0)
         report_error($sformatf("picture %0d, %s: no interval from macroblock 3 to 13 was measured", p, contents[p]));
@@ -1981,7 +2022,7 @@ module steerage_me_tb #(
     end
 
     // worst of each group, none where a picture has no interval
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < figures.size(); f++) begin
       int worst = 0;
       bit measured = 1'b1;
       for (int p = figure_first[f]; p < figure_end[f]; p++) begin
