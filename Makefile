@@ -295,6 +295,7 @@ include w8_tests.mk
 include clamp_trace.mk
 include survivors.mk
 include 1g25.mk
+include window_extremes.mk
 
 # Further draws of the design-rule windows on the signed-off GDS, and the
 # windows that each draw and the whole run judged
