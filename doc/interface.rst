@@ -169,11 +169,17 @@ in every cycle in which both of these hold:
   bit 48 of its beat 1 is 0.
 
 Such a macroblock reads no sample of the 16 columns that the strip
-replaces. Otherwise the strip waits for the last window read as in the
-block, but its own macroblock may start before the strip is in. A pass of
-that macroblock that reads the strip's columns then waits until the beat
-with the pass's last row is in (plan, section `Rate and energy` of the
-speed grade). In the grade the two rows of a beat go in separately: row ``2n`` in a cycle
+replaces. From the decision of the macroblock before on, the grade also
+accepts the strip where that macroblock's prediction reads none of those
+columns: the decided frame vector, the four decided block vectors or both
+decided field vectors, by mode, have a quarter-sample ``x`` of -160 or more
+(-192 or more for blocks 1 and 3). Otherwise the strip waits for the last
+window read as in the block. In the grade the last window read is that of
+the prediction's last row, which comes before that row's result reaches the
+spare words, and the next macroblock may start there, before its strip is
+in. A pass of that macroblock that reads the strip's columns then waits
+until the beat with the pass's last row is in (plan, section `Rate and
+energy` of the speed grade). In the grade the two rows of a beat go in separately: row ``2n`` in a cycle
 without a window read of an even row, row ``2n + 1`` in a cycle without
 one of an odd row. The beat is accepted in the cycle in which its second
 row goes in, or both go in together. A window load is accepted by the
@@ -190,7 +196,8 @@ Integer vectors
 ---------------
 
 Four beats per macroblock. The block holds the vectors of two macroblocks
-and frees those of a macroblock when its search ends. It takes the first
+and frees those of a macroblock when its search ends, which in the speed
+grade is at its last window read. It takes the first
 beat of macroblock ``m`` once it holds all beats of macroblock ``m - 1``, and
 then up to one more beat in its port register, so beats 2 and 3 of ``m``
 wait until the search of macroblock ``m - 2`` has ended.

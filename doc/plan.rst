@@ -966,23 +966,46 @@ Its last window row is 73 + y for the frame and blocks 2 and 3, 65 + y for
 blocks 0 and 1, and 74 + 2y plus the field's parity for a field. This holds
 for the half step, the quarter step and the decided vector, because they
 all lie within one sample of the integer vector. The sequencer takes these
-bounds from the integer vectors when the macroblock starts and holds them
-until its last window read. Its rules are:
+bounds from the integer vectors when the macroblock starts, and from the
+decided vectors at the decision. Its rules are:
 
+* The search of a macroblock ends with its last window read, when no pass
+  waits in the search engine's issue register and its row-step generator
+  is idle (``18-strip-reach``). The next macroblock may start then, while
+  the last prediction rows are still on their way to the spare words. The
+  prediction read-out and a picture start wait for the last prediction
+  result, as in the block.
 * When no pass of the macroblock reads columns 0 to 15, that is ``x`` of
   -39 or more (-47 or more for blocks 1 and 3), the next strip fills from
   the macroblock's start, once the next macroblock's vectors are in and do
-  not mark a row start (``16-strip-fill``). Otherwise it fills after the
-  macroblock's last window read.
-* A macroblock that takes a strip starts when the one before has made its
-  last window read and the previous strip is complete, whether or not its
-  own strip is in (``17-late-strip``). Seen from that macroblock, its own
-  strip lies at columns 112 to 127. Passes issue in order, and one that
-  reaches those columns, with ``x`` of 39 or more (47 or more for blocks 0
-  and 2), waits until the strip holds the beat with its last row, with the
-  passes after it.
+  not mark a row start (``16-strip-fill``). Otherwise it fills from the
+  decision where the decided mode's prediction passes start at column 16 or
+  more, quarter-sample ``x`` of -160 or more (-192 for blocks 1 and 3),
+  because every search pass has then made its reads (``18-strip-reach``).
+  Otherwise it fills after the end of the search.
+* A macroblock that takes a strip starts when the one before has ended its
+  search and the previous strip is complete, whether or not its own strip
+  is in (``17-late-strip``). Seen from that macroblock, its own strip lies
+  at columns 112 to 127. A pass that reaches those columns, with ``x`` of
+  39 or more (47 or more for blocks 0 and 2), waits until the strip holds
+  the beat with its last row.
+* Within the half step and within the quarter step, the sequencer issues
+  the lowest part that can go (``18-strip-reach``). A half step that waits
+  for its strip rows gives way to later parts, and a quarter step gives way
+  to later parts whose half results are back. Where every part can go, the
+  order is 0 to 6 as in the block. The decision takes the results in any
+  order.
 * A macroblock at a row start waits for its whole window load, as in the
   block.
+
+For example, take macroblocks whose frame vector is (45, 44) while their
+block and field vectors have ``x`` of -44. Blocks 0 and 2 and both fields
+read from column 11 on, so the next strip can't fill beside the passes.
+Frame wins, and at the decision the strip begins to fill while the frame
+prediction reads columns 100 to 118. The next macroblock starts with its
+strip still coming. Its frame half step reaches column 112 and needs rows
+down to 117, strip beat 58, so it gives way to the six block and field half
+steps, which read nothing of the strip, and runs seventh.
 
 The strip also goes in beside the reads (``17-late-strip``). A read of row
 ``y`` uses only the macro of ``y``'s parity in each bank, so the grade
@@ -995,38 +1018,43 @@ macroblock, because the next tile follows it on the window port and the
 next GMC pass needs that tile. Beside the first passes a late strip takes
 128 cycles.
 
-The grade misses the floor on content where a pass that reaches the new
-strip's columns issues before the strip holds its rows. A beat holds all 16
-columns of its two rows and the beats come in row order, so every beat
-down to that pass's last row must go in after the last read of the strip's
-old columns. Where the macroblock before read those columns until its
-prediction pass, and the waiting pass's rows lie low in the window, most of
-the strip comes between the two macroblocks again. This happens with a
-macroblock whose vectors have ``x`` of -40 or less followed by one with
-``x`` of 39 or more, or within one macroblock whose frame vector keeps the
-strip late while a block vector reaches it. At the extremes the two
-macroblocks also need more than the window's 128 columns (130 for ``x`` of
--48 and then 47). The window_rate run measures the first kind with such
-macroblocks in turn (content "swing").
+The strip still costs cycles where a macroblock reads the strip's old
+columns up to its prediction pass and the next one reaches the new columns
+in every partition, low in the window. A beat holds all 16 columns of its
+two rows and the beats come in row order, so the next macroblock's first
+pass waits for about 50 beats after the end of the search before it. At
+the extremes the two macroblocks need more than the window's 128 columns
+(130 for ``x`` of -48 and then 47), so no fill order could avoid that wait.
+Such macroblocks in turn (content "swing") cost the most, 606 cycles a
+macroblock on the window_rate run with four-vector and field predictions.
 
 =================================== ============= ============================
 Content (testbench run window_rate, Cycles a      Million macroblocks a second
 pictures of one row of 14)          macroblock    at 800 ps
 =================================== ============= ============================
-workload, GMC wins part (workload)  536           2.33
-frame, vectors within 12 samples    589           2.12
-four-vector and field, vectors      597           2.09
+workload, GMC wins part (workload)  528           2.37
+frame, vectors within 12 samples    570           2.19
+four-vector and field, vectors      578           2.16
 within 12 samples
-frame, every ``x`` of -48 to -40    589           2.12
-four-vector and field, every ``x``  597           2.09
+frame, every ``x`` of -48 to -40    570           2.19
+four-vector and field, every ``x``  578           2.16
 of -48 to -40
-frame, swing: ``x`` of -48 to -40   607           2.06
+frame, swing: ``x`` of -48 to -40   576           2.17
 and of 39 to 47 in turn
-four-vector and field, swing        622           2.01, below the floor
-frame, swing with the right-hand    619           2.02, below the floor
+four-vector and field, swing        589           2.12
+frame, swing with the right-hand    591           2.12
 macroblocks' ``y`` of 40 to 47
-four-vector and field, swing with   628           1.99, below the floor
+four-vector and field, swing with   596           2.10
 ``y`` of 40 to 47
+frame, the frame vector right and   570           2.19
+low, the other vectors far left
+four-vector and field, the same     598           2.09
+four-vector and field, the blocks   586           2.13
+and fields right and low, the
+frame far left
+frame, swing of every vector (far   595 and 594   2.10
+left, then right and low)
+four-vector and field, the same     606 and 606   2.06
 =================================== ============= ============================
 
 The window_rate rates are means from macroblock 3 to 13 of each picture.
@@ -1098,6 +1126,12 @@ beside reads                store               the macroblock's reads kept out 
                                                 read, and a strip beat only went   beside reads), 66 fewer
                                                 in without a read                  with every ``x`` of -48
                                                                                    to -40 (late strip)
+passes of a strip to come   sequencer           none, a rate change: passes issued 8 fewer on the
+last, strip from the                            in part order, the strip after the workload, 19 fewer in
+decision, search ends at                        prediction's last result, and the  a window mode, 79 fewer
+the last read                                   next macroblock started only then  where the frame vector
+(``18-strip-reach``)                                                               lies right and low and
+                                                                                   the others far left
 =========================== =================== ================================== =====================
 
 The decision registers stand inside the four-vector loop, so the unit
