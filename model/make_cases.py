@@ -669,6 +669,18 @@ FRAME_APART_TOP = layout((EDGE, EDGE), [(FIRST, FIRST)] * 4, (FIRST, FIRST_FIELD
 FRAME_APART_BOTTOM = layout((EDGE, EDGE), [(FIRST, EDGE)] * 4, (FIRST, LAST_FIELD))
 PARTS_APART = layout((FIRST, FIRST), [(EDGE, EDGE)] * 4, (EDGE, LAST_FIELD))
 
+# One partition at x of -48 and the rest right and low. The fields differ,
+# so their spans are written out in the order of layout().
+RIGHT_LOW_FRAME = (EDGE, EDGE)
+RIGHT_LOW_FIELD = (EDGE, LAST_FIELD)
+BLOCK_0_TOP = layout(RIGHT_LOW_FRAME, [(FIRST, FIRST)] + [RIGHT_LOW_FRAME] * 3, RIGHT_LOW_FIELD)
+BLOCK_0_BOTTOM = layout(RIGHT_LOW_FRAME, [(FIRST, EDGE)] + [RIGHT_LOW_FRAME] * 3, RIGHT_LOW_FIELD)
+BLOCK_2_TOP = layout(RIGHT_LOW_FRAME, [RIGHT_LOW_FRAME] * 2 + [(FIRST, FIRST), RIGHT_LOW_FRAME], RIGHT_LOW_FIELD)
+BLOCK_3_TOP = layout(RIGHT_LOW_FRAME, [RIGHT_LOW_FRAME] * 3 + [(FIRST, FIRST)], RIGHT_LOW_FIELD)
+TOP_FIELD_TOP = (RIGHT_LOW_FRAME, *[RIGHT_LOW_FRAME] * 4, (FIRST, FIRST_FIELD), RIGHT_LOW_FIELD)
+TOP_FIELD_BOTTOM = (RIGHT_LOW_FRAME, *[RIGHT_LOW_FRAME] * 4, (FIRST, LAST_FIELD), RIGHT_LOW_FIELD)
+BOTTOM_FIELD_TOP = (RIGHT_LOW_FRAME, *[RIGHT_LOW_FRAME] * 4, RIGHT_LOW_FIELD, (FIRST, FIRST_FIELD))
+
 # Mode and spans of the even and of the odd macroblocks of each picture
 EXTREME_PICTURES = (
     (("F", FRAME_APART_TOP), ("F", FRAME_APART_TOP)),
@@ -682,6 +694,13 @@ EXTREME_PICTURES = (
     (("4", BOTTOM_LEFT), ("D", BOTTOM_RIGHT)),
     (("4", BOTTOM_RIGHT), ("D", TOP_LEFT)),
     (("4", BOTTOM_RIGHT), ("D", BOTTOM_LEFT)),
+    (("4", BLOCK_0_TOP), ("4", BLOCK_0_TOP)),
+    (("4", BLOCK_0_BOTTOM), ("4", BLOCK_0_BOTTOM)),
+    (("4", BLOCK_2_TOP), ("4", BLOCK_2_TOP)),
+    (("4", BLOCK_3_TOP), ("4", BLOCK_3_TOP)),
+    (("D", TOP_FIELD_TOP), ("D", TOP_FIELD_TOP)),
+    (("D", TOP_FIELD_BOTTOM), ("D", TOP_FIELD_BOTTOM)),
+    (("D", BOTTOM_FIELD_TOP), ("D", BOTTOM_FIELD_TOP)),
 )
 
 # Mode and spans of the even and odd macroblocks, by case
@@ -797,7 +816,7 @@ def index_wrap_case():
 
 
 def window_extremes_case():
-    """Eleven pictures of one row of 14 macroblocks whose integer vectors
+    """Eighteen pictures of one row of 14 macroblocks whose integer vectors
     lie at the ends of their range, the slowest content for a strip that
     fills beside the passes.
 
@@ -810,7 +829,19 @@ def window_extremes_case():
     vector at x of -48 alternate with ones whose every vector is at (47,
     47), (47, 23) for the fields. The left ones have y of -48 (-24) in 5, 6
     and 9 and 47 (23) in 7, 8 and 10, and come first up to picture 8. Frame
-    wins in 0, 2, 5 and 7, four-vector and field in turn in the others.
+    wins in 0, 2, 5 and 7, four-vector and field in turn in pictures 1 to 10.
+
+    In pictures 11 to 17 one mode wins every macroblock and a single
+    partition that it predicts from lies at x of -48, while every other
+    vector lies right and low at (47, 47), or (47, 23) for a field. Each
+    macroblock then reads the columns that the next strip replaces, and the
+    next macroblock needs that strip's low rows. Four-vector wins in 11 to
+    14, with block 0 at y of -48 (11) or 47 (12), block 2 at -48 (13) and
+    block 3 at -48 (14). Block 3 starts 8 columns right of block 2, but at
+    x of -48 it still reads the leftmost 16 columns of the window. Field
+    wins in 15 to 17, with the top field at y of -24 (15) or 23 (16) and
+    the bottom field at -24 (17). These pictures are drawn after the first
+    eleven, whose samples and vectors stay as they were.
     """
     case = Case("window_extremes", 1, WINDOW_COLUMNS)
     rng = random.Random("window_extremes")
