@@ -1906,17 +1906,28 @@ module steerage_me_tb #(
   localparam int WINDOW_PICTURES = 18;
   localparam bit WINDOW_FRAME [WINDOW_PICTURES] = '{1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 0, 0, 0, 1, 1, 0, 0};
 
-  // The same for the long case window_extremes, which +case names
-  localparam int EXTREME_PICTURES = 11;
-  localparam bit EXTREME_FRAME [EXTREME_PICTURES] = '{1, 0, 1, 0, 0, 1, 0, 1, 0, 0, 0};
+  // Kinds of picture by the mode that wins. The first three equal the
+  // decided mode of every macroblock.
+  localparam int ALL_FRAME = 0;
+  localparam int ALL_FOUR_VECTOR = 1;
+  localparam int ALL_FIELD = 2;
+  localparam int IN_TURN = 3;
+
+  // Kinds of the long case window_extremes, which +case names
+  localparam int EXTREME_PICTURES = 18;
+  localparam int EXTREME_KIND [EXTREME_PICTURES] = '{
+    ALL_FRAME, IN_TURN, ALL_FRAME, IN_TURN, IN_TURN, ALL_FRAME, IN_TURN, ALL_FRAME, IN_TURN, IN_TURN, IN_TURN,
+    ALL_FOUR_VECTOR, ALL_FOUR_VECTOR, ALL_FOUR_VECTOR, ALL_FOUR_VECTOR, ALL_FIELD, ALL_FIELD, ALL_FIELD};
 
   function automatic bit window_extremes();
     return case_name == "window_extremes";
   endfunction
 
   function automatic int intended_window_mode(int pic, int mb);
-    bit frame = window_extremes() ? EXTREME_FRAME[pic] : WINDOW_FRAME[pic];
-    return frame ? 0 : 1 + mb % 2;
+    int kind;
+    if (window_extremes()) kind = EXTREME_KIND[pic];
+    else kind = WINDOW_FRAME[pic] ? ALL_FRAME : IN_TURN;
+    return kind == IN_TURN ? 1 + mb % 2 : kind;
   endfunction
 
   // Every macroblock of the case decided once, in its intended mode
@@ -1967,7 +1978,8 @@ module steerage_me_tb #(
       "frame, every vector right and low and every vector at x of -48 to -40 in turn",
       "four-vector and field, every vector at x of -48 to -40 and every vector right and low in turn",
       "four-vector and field, every vector right and low and every vector at x of -48 to -40 in turn"};
-    // The labels give a field's y in frame rows, twice the field vector's
+    // A field named in a label has its y in field rows. Where a label says
+    // every vector, a field's y is in frame rows, twice the field vector's.
     string extreme_contents [EXTREME_PICTURES] = '{
       "frame, frame at (47, 47), blocks at (-48, -48), fields at (-48, -24)",
       "four-vector and field, frame at (47, 47), blocks at (-48, -48), fields at (-48, -24)",
@@ -1979,14 +1991,21 @@ module steerage_me_tb #(
       "frame, every vector at (-48, 47) and every vector at (47, 47) in turn",
       "four-vector and field, every vector at (-48, 47) and every vector at (47, 47) in turn",
       "four-vector and field, every vector at (47, 47) and every vector at (-48, -48) in turn",
-      "four-vector and field, every vector at (47, 47) and every vector at (-48, 47) in turn"};
+      "four-vector and field, every vector at (47, 47) and every vector at (-48, 47) in turn",
+      "four-vector, block 0 at (-48, -48), frame and blocks 1 to 3 at (47, 47), fields at (47, 23)",
+      "four-vector, block 0 at (-48, 47), frame and blocks 1 to 3 at (47, 47), fields at (47, 23)",
+      "four-vector, block 2 at (-48, -48), frame and blocks 0, 1 and 3 at (47, 47), fields at (47, 23)",
+      "four-vector, block 3 at (-48, -48), frame and blocks 0 to 2 at (47, 47), fields at (47, 23)",
+      "field, top field at (-48, -24), frame and blocks at (47, 47), bottom field at (47, 23)",
+      "field, top field at (-48, 23), frame and blocks at (47, 47), bottom field at (47, 23)",
+      "field, bottom field at (-48, -24), frame and blocks at (47, 47), top field at (47, 23)"};
     string contents [$];
     string figures [$];
     int figure_first [$];
     int figure_end [$];
     string expected_case = "window";
     int expected_pictures = WINDOW_PICTURES;
-    int interval [WINDOW_PICTURES];
+    int interval [PICTURE_LINES];
     bit fits;
 
     // pictures and figures of the case
