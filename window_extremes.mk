@@ -4,7 +4,7 @@
 # At most 612 cycles a macroblock, the grade's floor of 2.04 million a second at 800 ps
 EXTREMES_LIMIT := 612
 
-# The step before the grade's latest change (18-strip-reach), on which the run must fail
+# The grade's step before the strip-reach change, on which the run must fail
 EXTREMES_FAULT_STEP := 17
 EXTREMES_FAULT_DIR := build/1g25_step$(EXTREMES_FAULT_STEP)
 

@@ -556,7 +556,7 @@ picture starts, resets, a strip held for long and GMC decisions.
      - Content with macroblocks at ``x`` of -40 or less and of 39 or more in turn misses the floor, and the plan gave the window's 128 columns as the cause, which holds only for differences of 94 or more. For most such content the loss comes from the beats' row order, since each beat holds all 16 columns of its rows.
      - A waiting pass waits only until the strip holds the beat with its last row. The remaining miss, for rows low in the window, is listed with its cause.
      - window_rate pictures 4 to 7 (swing, and swing with the right-hand macroblocks' ``y`` of 40 to 47).
-     - 607 and 622 cycles with ``y`` anywhere, 619 and 628 with ``y`` low, against 612; listed as a miss in the pending list and the README.
+     - Since ``18-strip-reach`` and ``19-prediction-order`` 576 and 579 cycles with ``y`` anywhere, 591 and 584 with ``y`` low, against 612 (RC-1 has the content that still misses).
    * - LS-3
      - minor
      - The plan gave blocks 1 and 3 columns 63 + x to 81 + x, which would put their late bound at 31, while it stated 39.
@@ -566,9 +566,9 @@ picture starts, resets, a strip held for long and GMC decisions.
    * - LS-4
      - minor
      - The plan said every pass but a waiting one runs at once, while passes issue in order, so the passes after a waiting one wait too. Reordering would break the quarter step's wait for its half result.
-     - The plan states in-order issue.
+     - The plan stated in-order issue, which ``18-strip-reach`` has since replaced: a waiting half step gives way to later parts, and a quarter step to later parts whose half results are back.
      - Reading of the sequencer.
-     - Passes issue in order.
+     - The quarter step still waits for its own half result, and every run passes.
    * - LS-5
      - minor
      - The early condition reads the vectors of the macroblock, which are freed before its prediction pass, so taken from the vector store it could let a strip over columns that the prediction still reads.
@@ -579,8 +579,8 @@ picture starts, resets, a strip held for long and GMC decisions.
      - minor
      - The miss was described for a far-right macroblock after a far-left one only. Within one macroblock, a frame vector at ``x`` of -48 keeps the strip late while block 0 at ``x`` of 47 and ``y`` of 47 waits for beat 56, by the review's count about 618 cycles with four-vector content.
      - The plan describes the miss as a reaching pass that issues before the strip holds its rows, in both forms.
-     - The swing pictures measure the first form. The second has no run.
-     - Listed with the miss.
+     - window_rate pictures 12 and 13 (frame far left, blocks and fields right and low).
+     - 618 cycles before ``18-strip-reach``, 586 after.
    * - LS-7
      - minor
      - The plan said a field pass lets half of each beat in, while a beat is taken only once both rows are in, so a field pass lets one row in.
@@ -599,6 +599,48 @@ picture starts, resets, a strip held for long and GMC decisions.
      - The table and the fill section give the grade's outcomes and the wait for the beat with the pass's last row.
      - Reading of the interface.
      - Both follow the plan.
+
+Strip reach in the speed grade
+------------------------------
+
+The pass order, the strip fill from the decision and the end of the search
+at the last window read (plan, section `Rate and energy` of the speed
+grade, ``18-strip-reach``) had the same review, by reading only the
+requirements, the plan and the interface, after the RTL and before the
+grade was laid out again. The review worked column and row ranges of every
+partition at the ends of the range, the issue order against the four-vector
+loop, the interval between the end of the search and the last prediction
+result, row starts, resets, a stalled port and the content that costs the
+most. A first review ended without a report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 26 24 18 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - RC-1
+     - serious
+     - Content worse than swing: in every macroblock block 0 lies at ``x`` of -48 and the other partitions at (47, 47), fields at (47, 23), and four-vector wins. Block 0's prediction keeps the strip out until the end of the search, and the next macroblock's passes but block 0 wait for beats 56 to 60, about 47 idle cycles each macroblock, about 625 cycles. With the top field at the left and field winning, about 634.
+     - The prediction runs the parts that read the strip's old columns first, and the strip fills once the pass after the last of them has started (``19-prediction-order``). A field pass reads rows of one parity, so no beat goes in beside it, and the field content stays listed with its cause.
+     - ``make g25-window-extremes``, pictures 11 to 17; the early-strip check on every pass taken while the strip may fill.
+     - Four-vector content from 626 to 594 cycles. Field content from 636 to 633, 1.97 million a second, listed in the pending list and the README.
+   * - RC-2
+     - serious
+     - The plan defined the end of the search as an idle search engine, which also holds between the last quarter-step read and the decision. A frame prediction at (-190, -80) in quarter samples would then read columns 8 to 15 of a strip already written, and the next macroblock would start beside its prediction.
+     - The search ends at the decision when GMC wins, and otherwise once every prediction pass has been issued and the engine is idle, which is what the RTL does: it ends the search only in the prediction state. The plan and the interface say so.
+     - The early-strip check and the bench's prediction beats against the model, in every run.
+     - Every run passes. The check failed on a copy whose frame bound was two samples too far ("pass of part 0 reads window column 15") and on one that ordered the far parts last ("pass of part 3 reads window column 15").
+   * - RC-3
+     - serious
+     - The fill from the decision did not require the next macroblock's vectors and no row start, so a window load for the next row could be taken as a strip.
+     - Every fill before the end of the search requires the next macroblock's vectors, with no row start, as the RTL does for each of them. The plan and the interface say so.
+     - ``serial_ports`` and ``edges``, whose pictures start a row at every macroblock or every few.
+     - Both pass.
 
 Stream run-ahead and picture start
 ----------------------------------
@@ -632,7 +674,7 @@ the runs showed.
    * - SR-2
      - serious
      - "Has left the filter" is undefined for a last macroblock that GMC wins, and read as the half-sample filter it lets the copy change the rounding control while the quarter stages still use it.
-     - The start waits until every macroblock of the previous picture has been decided and has written the last row of its prediction pass, which is where the RTL frees its vector entry.
+     - The start waits until every macroblock of the previous picture has been decided and has written the last row of its prediction pass, which is where the block frees its vector entry. The speed grade frees the entry at its last window read, earlier, and its start still waits for that row.
      - Every run with more than one picture, among them ``serial_ports`` with pictures of one macroblock, and the rounding pictures of ``modes``.
      - Every run passes with the model's beats, pictures of each set and rounding control alike.
    * - SR-3

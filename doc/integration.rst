@@ -547,18 +547,19 @@ at 100 MHz on the same 16 chains.
 Software sees the block: ID reads 0x534D4501 and CONFIG 0x04, and every
 register, its reset value and the STATUS flags behave as on the block. The
 grade takes window strip beats earlier than the block (interface, `Window
-fill`), so ``win_ready`` rises earlier, and it reaches its floor of 2.04
-million macroblocks a second on every content but one. On the testbench's
-workload, whose content GMC wins in part, it takes 536 cycles a
-macroblock, 2.33 million macroblocks a second against 1.85 on the block.
-Where a window mode wins every macroblock (the window_rate run) it takes
-589 cycles with frame predictions and 597 with four-vector and field ones,
-2.12 and 2.09 million a second, whether the vectors lie near the
-macroblock or at the left end of their range. Where macroblocks with
-vectors at the left end alternate with ones at the right end, a strip
-comes between the two again, and the run measures up to 628 cycles, 1.99
-million a second, below the floor (plan, section `Rate and energy` of the
-speed grade).
+fill`), so ``win_ready`` rises earlier. On the testbench's workload, whose
+content GMC wins in part, it takes 528 cycles a macroblock, 2.37 million
+macroblocks a second against 1.85 on the block. Where a window mode wins
+every macroblock (the window_rate run) it takes 570 cycles with frame
+predictions and 578 with four-vector and field ones, 2.19 and 2.16 million
+a second, whether the vectors lie near the macroblock or at the left end of
+their range, and at most 606 cycles where vectors at both ends of the range
+meet. It misses its floor of 2.04 million a second on one kind of content
+that ``make g25-window-extremes`` measures: where field wins every
+macroblock while one field vector lies at the left end and every other
+vector at the right end and low in the window, it takes 633 cycles, 1.97
+million a second. The plan's section `Rate and energy` of the speed grade
+gives the rate by content and the cause.
 
 The order and the data of every transfer on ``win``, ``cur``, ``ivec``,
 ``dec`` and ``pred`` are the block's, and so are the AXI writes and reads.

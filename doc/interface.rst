@@ -157,7 +157,8 @@ the case unless the GMC pass of the macroblock two places earlier is still
 running. It accepts a strip or window load beat only after the macroblock before
 it in stream order has made its last window read, whether or not that
 macroblock has started. The last window read of a macroblock is the last row of
-its prediction pass, or of its quarter step when GMC wins.
+its prediction pass, and when GMC wins it counts from the decision, which
+follows the quarter step's last row.
 
 The speed grade (``steerage_me_1g25``) also accepts a strip beat from the
 start of the macroblock before it until that macroblock's last window read,
@@ -169,19 +170,28 @@ in every cycle in which both of these hold:
   bit 48 of its beat 1 is 0.
 
 Such a macroblock reads no sample of the 16 columns that the strip
-replaces. From the decision of the macroblock before on, the grade also
-accepts the strip where that macroblock's prediction reads none of those
-columns: the decided frame vector, the four decided block vectors or both
-decided field vectors, by mode, have a quarter-sample ``x`` of -160 or more
-(-192 or more for blocks 1 and 3). Otherwise the strip waits for the last
-window read as in the block. In the grade the last window read is that of
+replaces. After the decision of the macroblock before, and while the second
+condition holds, the grade also accepts the strip in these cases:
+
+* the decided mode's prediction reads none of those columns, that is the
+  decided frame vector, the four decided block vectors or both decided
+  field vectors, by mode, have a quarter-sample ``x`` of -160 or more
+  (-192 or more for blocks 1 and 3), from the decision on;
+* some of the prediction's parts read them, and the prediction pass after
+  the last of those has started, because the grade runs those parts'
+  passes first.
+
+Otherwise the strip waits for the last window read as in the block. In
+the grade the last window read is the decision when GMC wins and otherwise
 the prediction's last row, which comes before that row's result reaches the
-spare words, and the next macroblock may start there, before its strip is
-in. A pass of that macroblock that reads the strip's columns then waits
-until the beat with the pass's last row is in (plan, section `Rate and
-energy` of the speed grade). In the grade the two rows of a beat go in separately: row ``2n`` in a cycle
-without a window read of an even row, row ``2n + 1`` in a cycle without
-one of an odd row. The beat is accepted in the cycle in which its second
+spare words. The next macroblock may start there, before its strip is in.
+A pass of that macroblock that reads the strip's columns then waits until
+the beat with the pass's last row is in (plan, section `Rate and energy` of
+the speed grade).
+
+In the grade the two rows of a beat go in separately: row ``2n`` in a
+cycle without a window read of an even row, row ``2n + 1`` in a cycle
+without one of an odd row. The beat is accepted in the cycle in which its second
 row goes in, or both go in together. A window load is accepted by the
 block's rule alone, and its rows go in the same way.
 

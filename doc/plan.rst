@@ -969,20 +969,26 @@ all lie within one sample of the integer vector. The sequencer takes these
 bounds from the integer vectors when the macroblock starts, and from the
 decided vectors at the decision. Its rules are:
 
-* The search of a macroblock ends with its last window read, when no pass
-  waits in the search engine's issue register and its row-step generator
-  is idle (``18-strip-reach``). The next macroblock may start then, while
-  the last prediction rows are still on their way to the spare words. The
-  prediction read-out and a picture start wait for the last prediction
-  result, as in the block.
-* When no pass of the macroblock reads columns 0 to 15, that is ``x`` of
-  -39 or more (-47 or more for blocks 1 and 3), the next strip fills from
-  the macroblock's start, once the next macroblock's vectors are in and do
-  not mark a row start (``16-strip-fill``). Otherwise it fills from the
-  decision where the decided mode's prediction passes start at column 16 or
-  more, quarter-sample ``x`` of -160 or more (-192 for blocks 1 and 3),
-  because every search pass has then made its reads (``18-strip-reach``).
-  Otherwise it fills after the end of the search.
+* The search of a macroblock ends at its decision when GMC wins, and
+  otherwise once every prediction pass has been issued and the search
+  engine's issue register and row-step generator are idle, which is the
+  last window read (``18-strip-reach``). Before the decision the search
+  never ends, even while the engine is idle. The next macroblock may start
+  at the end of the search, while the last prediction rows are still on
+  their way to the spare words. The prediction read-out and a picture start
+  wait for the last prediction result, as in the block.
+* The next strip may fill before the end of the search only once the next
+  macroblock's vectors are in and do not mark a row start. It then fills
+  from the macroblock's start when no pass of the macroblock reads columns
+  0 to 15, that is ``x`` of -39 or more (-47 or more for blocks 1 and 3)
+  (``16-strip-fill``). Otherwise it fills from the decision where no
+  prediction pass of the decided mode reads those columns, quarter-sample
+  ``x`` of -160 or more (-192 for blocks 1 and 3), because every search pass
+  has then made its reads (``18-strip-reach``). Otherwise the prediction
+  runs the parts that read them first, and the strip fills once the pass
+  after the last of them has started, which is when that one has made its
+  last read (``19-prediction-order``). Where every prediction pass reads
+  them, the strip fills after the end of the search.
 * A macroblock that takes a strip starts when the one before has ended its
   search and the previous strip is complete, whether or not its own strip
   is in (``17-late-strip``). Seen from that macroblock, its own strip lies
@@ -1019,18 +1025,19 @@ next GMC pass needs that tile. Beside the first passes a late strip takes
 128 cycles.
 
 The strip still costs cycles where a macroblock reads the strip's old
-columns up to its prediction pass and the next one reaches the new columns
-in every partition, low in the window. A beat holds all 16 columns of its
-two rows and the beats come in row order, so the next macroblock's first
-pass waits for about 50 beats after the end of the search before it. At
-the extremes the two macroblocks need more than the window's 128 columns
-(130 for ``x`` of -48 and then 47), so no fill order could avoid that wait.
-Such macroblocks in turn (content "swing") cost the most, 606 cycles a
-macroblock on the window_rate run with four-vector and field predictions.
+columns in its prediction and the next one reaches the new columns in
+every partition, low in the window. A beat holds all 16 columns of its two
+rows and the beats come in row order, so the next macroblock's first
+reaching pass waits until about 55 beats are in. At the extremes the two
+macroblocks need more than the window's 128 columns (130 for ``x`` of -48
+and then 47), so no fill order could avoid that wait. A field pass reads
+rows of one parity only, so it lets no beat in after the first row, and a
+wait for the strip beside field passes is a wait of about one cycle a
+beat.
 
 =================================== ============= ============================
-Content (testbench run window_rate, Cycles a      Million macroblocks a second
-pictures of one row of 14)          macroblock    at 800 ps
+Content (pictures of one row of 14) Cycles a      Million macroblocks a second
+                                    macroblock    at 800 ps
 =================================== ============= ============================
 workload, GMC wins part (workload)  528           2.37
 frame, vectors within 12 samples    570           2.19
@@ -1041,23 +1048,38 @@ four-vector and field, every ``x``  578           2.16
 of -48 to -40
 frame, swing: ``x`` of -48 to -40   576           2.17
 and of 39 to 47 in turn
-four-vector and field, swing        589           2.12
+four-vector and field, swing        579           2.16
 frame, swing with the right-hand    591           2.12
 macroblocks' ``y`` of 40 to 47
-four-vector and field, swing with   596           2.10
+four-vector and field, swing with   584           2.14
 ``y`` of 40 to 47
 frame, the frame vector right and   570           2.19
 low, the other vectors far left
-four-vector and field, the same     598           2.09
+four-vector and field, the same     588 and 589   2.12
 four-vector and field, the blocks   586           2.13
 and fields right and low, the
 frame far left
 frame, swing of every vector (far   595 and 594   2.10
 left, then right and low)
-four-vector and field, the same     606 and 606   2.06
+four-vector and field, the same     594 and 606   2.06
+extremes: swing at the corners of   599 to 607    2.06
+the range
+extremes: four-vector throughout,   594           2.10
+block 0 or 2 at ``x`` of -48, the
+rest at (47, 47)
+extremes: field throughout, one     633           1.97, below the floor
+field at ``x`` of -48, the rest at
+(47, 47) and (47, 23)
 =================================== ============= ============================
 
-The window_rate rates are means from macroblock 3 to 13 of each picture.
+The rows without a prefix are the window_rate run's, the rows "extremes"
+those of ``make g25-window-extremes``. Both give means from macroblock 3 to
+13 of each picture. The last row misses the floor. There the far field's
+prediction reads the strip's old columns, and the other field's prediction
+and the next macroblock's far field half step read rows of one parity, so
+no beat goes in beside them, while the next macroblock's other passes need
+the strip's rows down to 120. About 56 beats then go in while the search
+waits, one a cycle.
 
 The block's energy is 72.85 mW over 21,786 cycles of 0.9 ns for the
 workload run's 32 macroblocks, 44.6 nJ a macroblock. The grade may use 10%
@@ -1132,6 +1154,11 @@ decision, search ends at                        prediction's last result, and th
 the last read                                   next macroblock started only then  where the frame vector
 (``18-strip-reach``)                                                               lies right and low and
                                                                                    the others far left
+prediction of the far parts sequencer           none, a rate change: prediction    32 fewer where block 0
+first, strip beside the                         passes in part order, and the      or 2 lies far left in
+rest                                            strip after the whole prediction   four-vector content,
+(``19-prediction-order``)                                                          12 fewer on swing with
+                                                                                   low rows
 =========================== =================== ================================== =====================
 
 The decision registers stand inside the four-vector loop, so the unit
