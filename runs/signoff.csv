@@ -16,29 +16,31 @@ steerage_me,setup_slack_ns,0.022998
 steerage_me,synth_cells,64772
 steerage_me,timed_endpoints,61933
 steerage_me,wire_length_um,526314
-steerage_me_1g25,bench_cycles_per_mb,536
+steerage_me_1g25,bench_cycles_per_mb,528
 steerage_me_1g25,bench_row_width,4
-steerage_me_1g25,bench_window_cycles_per_mb,597
-steerage_me_1g25,bench_window_far_cycles_per_mb,597
-steerage_me_1g25,bench_window_swing_cycles_per_mb,628
-steerage_me_1g25,cell_area_um2,12118
+steerage_me_1g25,bench_window_cycles_per_mb,578
+steerage_me_1g25,bench_window_far_cycles_per_mb,578
+steerage_me_1g25,bench_window_reach_cycles_per_mb,606
+steerage_me_1g25,bench_window_swing_cycles_per_mb,591
+steerage_me_1g25,cell_area_um2,12244.6
 steerage_me_1g25,core_area_um2,33487.3
 steerage_me_1g25,die_area_um2,35141.3
-steerage_me_1g25,energy_per_mb_nj,38.8897
-steerage_me_1g25,excepted_endpoints,8
+steerage_me_1g25,energy_per_mb_nj,38.6782
+steerage_me_1g25,excepted_endpoints,14
 steerage_me_1g25,exceptions,6
-steerage_me_1g25,hold_slack_ns,0.007752
+steerage_me_1g25,hold_slack_ns,0.007622
 steerage_me_1g25,max_delays_ns,0.8
-steerage_me_1g25,mb_per_us,2.33209
-steerage_me_1g25,mb_per_us_window_far_vectors,2.0938
-steerage_me_1g25,mb_per_us_window_modes,2.0938
-steerage_me_1g25,mb_rate_product,2144
+steerage_me_1g25,mb_per_us,2.36742
+steerage_me_1g25,mb_per_us_window_far_vectors,2.16263
+steerage_me_1g25,mb_per_us_window_modes,2.16263
+steerage_me_1g25,mb_per_us_window_reach,2.06271
+steerage_me_1g25,mb_rate_product,2112
 steerage_me_1g25,period_ns,0.8
-steerage_me_1g25,power_mw,78.4004
-steerage_me_1g25,setup_slack_ns,0.014089
-steerage_me_1g25,synth_cells,66206
-steerage_me_1g25,timed_endpoints,64680
-steerage_me_1g25,wire_length_um,540252
+steerage_me_1g25,power_mw,78.8804
+steerage_me_1g25,setup_slack_ns,0.018188
+steerage_me_1g25,synth_cells,67026
+steerage_me_1g25,timed_endpoints,64795
+steerage_me_1g25,wire_length_um,542880
 steerage_me_eco,bench_cycles_per_mb,600
 steerage_me_eco,bench_row_width,4
 steerage_me_eco,bench_window_cycles_per_mb,663
