@@ -32,6 +32,12 @@ REPAIR_STAGE := 1
 FINAL_STAGE := 12_repair
 ROUTED_STAGE := 12_repair
 
+# The kit's AO211x2_ASAP7_75t_L breaks GATE.ACTIVE.S.4 in a layout of its
+# own (make stock-cell-drc), a rule that no sign-off draw has shown, so
+# repair never picks it here
+REPAIR_DONT_USE_MORE := AO211x2_ASAP7_75t_L
+export REPAIR_DONT_USE_MORE
+
 # Port buffers stay through repair
 KEEP_PORT_BUFFERS := 1
 export KEEP_PORT_BUFFERS

@@ -74,3 +74,8 @@ set repair_dont_use {
     DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL* ICG*
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 }
+
+# cells that a level also bars from repair
+if {[info exists ::env(REPAIR_DONT_USE_MORE)]} {
+    lappend repair_dont_use {*}$::env(REPAIR_DONT_USE_MORE)
+}

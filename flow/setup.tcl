@@ -50,6 +50,11 @@ set repair_dont_use {
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 }
 
+# cells that a level also bars from repair
+if {[info exists ::env(REPAIR_DONT_USE_MORE)]} {
+    lappend repair_dont_use {*}$::env(REPAIR_DONT_USE_MORE)
+}
+
 set halo 2.0
 set place_density 0.60
 set tap_cell TAPCELL_ASAP7_75t_L
