@@ -22,13 +22,13 @@ steerage_me_1g25,bench_window_cycles_per_mb,578
 steerage_me_1g25,bench_window_far_cycles_per_mb,578
 steerage_me_1g25,bench_window_reach_cycles_per_mb,606
 steerage_me_1g25,bench_window_swing_cycles_per_mb,591
-steerage_me_1g25,cell_area_um2,12244.6
+steerage_me_1g25,cell_area_um2,12239.3
 steerage_me_1g25,core_area_um2,33487.3
 steerage_me_1g25,die_area_um2,35141.3
-steerage_me_1g25,energy_per_mb_nj,38.6782
+steerage_me_1g25,energy_per_mb_nj,38.6901
 steerage_me_1g25,excepted_endpoints,14
 steerage_me_1g25,exceptions,6
-steerage_me_1g25,hold_slack_ns,0.007622
+steerage_me_1g25,hold_slack_ns,0.008282
 steerage_me_1g25,max_delays_ns,0.8
 steerage_me_1g25,mb_per_us,2.36742
 steerage_me_1g25,mb_per_us_window_far_vectors,2.16263
@@ -36,11 +36,11 @@ steerage_me_1g25,mb_per_us_window_modes,2.16263
 steerage_me_1g25,mb_per_us_window_reach,2.06271
 steerage_me_1g25,mb_rate_product,2112
 steerage_me_1g25,period_ns,0.8
-steerage_me_1g25,power_mw,78.8804
-steerage_me_1g25,setup_slack_ns,0.018188
+steerage_me_1g25,power_mw,78.9047
+steerage_me_1g25,setup_slack_ns,0.017493
 steerage_me_1g25,synth_cells,67026
 steerage_me_1g25,timed_endpoints,64795
-steerage_me_1g25,wire_length_um,542880
+steerage_me_1g25,wire_length_um,543148
 steerage_me_eco,bench_cycles_per_mb,600
 steerage_me_eco,bench_row_width,4
 steerage_me_eco,bench_window_cycles_per_mb,663
