@@ -32,9 +32,9 @@ REPAIR_STAGE := 1
 FINAL_STAGE := 12_repair
 ROUTED_STAGE := 12_repair
 
-# The kit's AO211x2_ASAP7_75t_L breaks GATE.ACTIVE.S.4 in a layout of its
-# own (make stock-cell-drc), a rule that no sign-off draw has shown, so
-# repair never picks it here
+# The kit's AO211x2 cells break GATE.ACTIVE.S.4 in a layout of their own
+# (make stock-cell-drc). Repair here never picks the LVT one, which a layout
+# of this grade held in a window that no sign-off draw of it reached
 REPAIR_DONT_USE_MORE := AO211x2_ASAP7_75t_L
 export REPAIR_DONT_USE_MORE
 
