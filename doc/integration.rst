@@ -564,23 +564,22 @@ gives the rate by content and the cause.
 The order and the data of every transfer on ``win``, ``cur``, ``ivec``,
 ``dec`` and ``pred`` are the block's, and so are the AXI writes and reads.
 Over all twelve testbench runs (``make g25-compare``, against the block's
-ECO) the grade makes each transfer between 5,896 cycles earlier and 20
-cycles later than the block:
+ECO, at commit 6934dd9) the grade makes each transfer between 18,536
+cycles earlier and one cycle later than the block:
 
 =================================== ========== ================
 Ports                               Transfers  Cycles later
 =================================== ========== ================
-``win``                             96,382     -5,896 to 9
-``cur``                             6,466      -5,436 to 9
-``ivec``                            1,622      -5,436 to 9
-``dec``                             788        -5,507 to 10
-``pred``                            6,289      -5,507 to 10
-``s_axi`` writes                    543        -4,640 to 20
-``s_axi`` reads                     293        -326 to 2
+``win``                             118,782    -18,536 to 0
+``cur``                             8,706      -18,059 to 1
+``ivec``                            2,182      -18,078 to 0
+``dec``                             1,068      -18,175 to 1
+``pred``                            8,529      -18,175 to 1
+``s_axi`` writes                    633        -16,480 to 0
+``s_axi`` reads                     293        -422 to 0
 =================================== ========== ================
 
-The later transfers are in run ``serial_ports``, where each macroblock's
-ports are fed one after the other and the grade's added registers show. A
+The transfers one cycle later are in run ``late_streams``. A
 poll of STATUS or COMMIT may see a change at another time. In the core
 reset run the grade has drawn its sources a picture further on when the
 second reset comes, so after it the two restart at different pictures, and
@@ -596,9 +595,10 @@ high.
 ``build/1g25/views/steerage_me_1g25/``, and ``views/steerage_me_1g25*``
 holds the abstract, the timing models at SS, TT and FF and the constraints
 of both modes, under the macro name ``steerage_me_1g25``. The grade's
-sign-off run of commit 808ef33 read +41.1 ps of setup at SS, +5.8 ps of
-hold at FF, 86.4 mW at TT on the workload, 44.5 nJ a macroblock, and a
-static IR drop of 2.25% (run record `Sign-off after the design fixes`). Its spare groups (83 of 12 cells) and revision ties are laid
+whole sign-off run of commit 6934dd9 read +17.5 ps of setup at SS, +8.3 ps
+of hold at FF, 78.9 mW at TT on the workload, 38.7 nJ a macroblock, and a
+static IR drop of 1.95% (run record `Speed grade: passes that reach a strip
+still to come`). Its spare groups (93 of 12 cells) and revision ties are laid
 out as on the low-power grade's base, so a later revision of the grade can
 be a metal-only change.
 
@@ -611,6 +611,12 @@ What sign-off did not judge
   no judged marker. The flow's own deck judged the other 152, and the 71 of
   the ECO's 99 changed windows that its draw missed, with no marker outside
   the rules that stock blocks break (Runs, closure record).
+* On the speed grade, six draws judged 217 of the die's 375 windows. The
+  flow's deck on the 218 that the first three missed found one
+  GATE.ACTIVE.S.4 marker inside the kit's AO211x2_ASAP7_75t_SL, a marker
+  that the lone kit cell gives too and that sign-off's draws passed with on
+  the grade's earlier layout (run record `Speed grade: passes that reach a
+  strip still to come`).
 * On the row width 8 grade, sign-off's three draws judged 184 of the
   die's 432 windows and the flow's deck the other 248, with no marker
   outside the 14 rules that stock blocks break (``runs/w8_drc_windows.txt``).

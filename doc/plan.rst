@@ -1096,11 +1096,11 @@ Utilization
 ~~~~~~~~~~~
 
 The core is the block's, 237.60 x 140.94 um (33,487 um2). The grade's
-netlist has 15,642 flip-flops, and at the floorplan its 9,916.5 um2 of
-standard cells with 7,784.8 um2 of SRAMs and tap cells fill 52.9% of the
-core. The spare stage adds 90 groups of 12 cells (84.0 um2) after
-placement, and repair and the clock tree raise the whole to 59.8%, as on
-the block (run record `Speed grade: window modes with far vectors`). The
+netlist has 15,670 flip-flops, and at the floorplan its 10,039.6 um2 of
+standard cells with 7,784.8 um2 of SRAMs and tap cells fill 53.2% of the
+core. The spare stage adds 93 groups of 12 cells (86.8 um2) after
+placement, and repair and the clock tree raise the whole to 60%, as on the
+block (run record `Speed grade: passes that reach a strip still to come`). The
 stage counts every placed cell's centre as a row point in this grade,
 because its cells fill the core's edge rows, which the stage's 2 um grid
 leaves out.

@@ -110,6 +110,8 @@ lp    0829a7e sign-off   +22.8  0      +8.0   --           0     23,056
 lpe   f64fa71 sign-off   +22.8  0      +8.0   --           0     23,056
 lpe   9c0163f sign-off   +22.8  0      +8.0   --           0     23,056
 1g25  0577324 sign-off   +14.1  0      +7.8   --           0     19,903
+1g25  2bf5413 sign-off   +18.2  0      +7.6   --           0     20,029
+1g25  6934dd9 sign-off   +17.5  0      +8.3   --           0     20,024
 ===== ======= ========== ====== ====== ====== ============ ===== ==========
 
 Width 4 is the build: its cell count was the nearest to the first estimate of 50,000
@@ -238,6 +240,14 @@ Record                  Width    Commit   Decision
                                           macroblock with far vectors, 628 at
                                           worst on swing content (a miss); the
                                           spare reach on the new layout
+``g25_strip_reach.rst`` 4, 1.25  6934dd9  the speed grade's passes of a strip
+                        GHz               still to come: 658 to 606 cycles a
+                                          macroblock on window_rate, 633 on the
+                                          extremes run's field content (a miss);
+                                          the scan enable repair stage; the
+                                          prediction order rewritten for the
+                                          mutants group; a kit cell barred
+                                          from repair for its own DRC marker
 ======================= ======== ======== ===============================================
 
 Checks
